@@ -160,14 +160,16 @@ address    name            access  contents
                                    bit 2 ``BIST_DONE``, bit 3 ``BIST_FAIL``
 0x000C     ``BIST_FAIL``   RO      one fail bit per macro (see Memory BIST)
 0x0010     ``BIST_CYCLES`` RO      core cycles of the last BIST, from the
-                                   ``BIST_START`` write to ``BIST_DONE``
+                                   start of the test after the drain to
+                                   ``BIST_DONE``
 =========  ==============  ======  ============================================
 
 ``IDLE`` is 1 when the packet buffer, the lanes, the filter and the verdict
 table hold no packet and ingress is at a packet boundary.
 
-Writing 1 to ``BIST_START`` clears ``ING_ENABLE``, sets ``BIST_BUSY`` and
-clears ``BIST_DONE``. While ``BIST_BUSY`` is set, writes of 1 to
+``STATUS.BIST_FAIL`` is the OR of the ``BIST_FAIL`` register. Writing 1 to
+``BIST_START`` clears ``ING_ENABLE``, sets ``BIST_BUSY`` and clears
+``BIST_DONE``, whatever the same write gives for ``ING_ENABLE``. While ``BIST_BUSY`` is set, writes of 1 to
 ``ING_ENABLE`` are ignored, and so is a second ``BIST_START``.
 
 Lane tables
@@ -236,7 +238,8 @@ offset ``o``. A byte at a packet offset of 256 or more, or at or beyond the
 packet's length ``L``, reads as zero. Then, in the same step:
 
 1. The key is ``{H[k0], H[k0+1], H[k1], H[k1+1]}``, where ``k0`` and ``k1``
-   are the current key offsets. A key byte past ``H[31]`` reads as zero.
+   are the current key offsets. A key byte past ``H[31]`` reads as zero and
+   is not a used byte.
 2. The first valid entry (lowest index) whose state equals the current state
    and whose value equals the key on every mask bit gives the next state,
    key offsets and length rule.
@@ -269,7 +272,14 @@ order   condition                                              status
 ======  =====================================================  =============
 
 If no row applies, the walk moves to the next state and offset and takes
-another step.
+another step. A step whose window reaches a row of the packet that has not
+arrived waits for it. If the packet then ends with the next offset at or
+above ``L``, the walk ends with status short and takes no further step.
+
+A new packet takes the lowest-numbered free slot of its lane, and slots are
+walked in the order in which their first beats arrived. A lane sends its
+field vectors in the order in which walks finish, which can differ from the
+arrival order. Release restores the arrival order.
 
 Filtering
 ---------
@@ -363,9 +373,9 @@ reset              minimum low time, both clocks running
 
 A core reset alone:
 
-* Ingress closes within 4 cycles of ``core_rst_n`` falling, at a clock edge.
+* Ingress closes within 6 cycles of ``core_rst_n`` falling, at a clock edge.
   A beat accepted before that edge belongs to a packet that is lost.
-* Egress stops within 4 cycles. A packet cut on egress ends without
+* Egress stops within 6 cycles. A packet cut on egress ends without
   ``tlast``; the capture engine must discard it.
 * Every packet in the slice is lost, and the tables and BIST results return
   to their reset values (all entries invalid, default action 0).
@@ -375,6 +385,9 @@ A core reset alone:
   by the reset never enters as a new one.
 * APB accesses complete with ``apb_pslverr`` (see APB).
 * The statistics bus keeps flowing.
+
+Both resets can be asserted together and released in either order; each
+domain then behaves as when it is reset alone.
 
 An APB reset alone ends the access in progress. A write cut by ``presetn``
 may or may not take effect. The first access after ``presetn`` rises may

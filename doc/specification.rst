@@ -7,9 +7,8 @@ AXI4-Stream at one beat per cycle, parses the first 256 bytes of each packet
 in one of four parser lanes, looks the resulting key up in a hashed rule
 table, and releases every packet to egress in arrival order with a verdict
 and a 16-bit tag. What is seen at the ports and registers is given in the
-Arauca-HPF interface document. This document gives the structure that
-produces it: units, pipelines, memories, clocks and resets, test, floorplan
-and budgets.
+Arauca-HPF interface document, and this document describes the structure
+that produces it.
 
 The slice is built in ASAP7 as a top level, ``hpf_top``, with two hardened
 partitions: the parser lane ``hpf_lane``, placed four times, and the filter
@@ -39,22 +38,22 @@ statistics         top        two register stages between ``stat_in`` and
                               ``stat_out``, without reset
 APB bridge         top        APB slave on ``pclk``, four-phase request and
                               acknowledge to the core domain, config bus
-MBIST              all        one March C- engine for each partition instance
+MBIST              all        March C- engines in every partition instance
                               and one for the packet buffer
 =================  =========  ================================================
 
 Packet buffer rows
 ~~~~~~~~~~~~~~~~~~
 
-A row holds two beats: the first half is the beat that reached the writer
-in the odd cycle before the write, the second half the beat that reached it
-in the even cycle of the write. Either half can be empty, and each half has
-a valid bit and a ``tlast`` bit in flops beside the buffer. The writer writes
-a row in every even cycle in which at least one half is filled, so a beat
-never waits for a partner and the last packet before a gap or a BIST start
-always reaches the buffer. Release reads rows in order, each once, and skips
-empty halves. The buffer therefore holds between 256 and 512 beats. The last
-beat's byte count is kept per packet ID.
+A row holds two beats. The first half is the beat that reached the writer
+in the odd cycle before the write, and the second half is the beat that
+reached it in the even cycle of the write. Either half can be empty, and
+each half has a valid bit and a ``tlast`` bit in flops beside the buffer.
+The writer writes a row in every even cycle in which at least one half is
+filled, so a beat never waits for a partner and the last packet before a gap
+or a BIST start always reaches the buffer. Release reads rows in order, each
+once, and skips empty halves. The buffer therefore holds between 256 and 512
+beats. The last beat's byte count is kept per packet ID.
 
 Release
 ~~~~~~~
@@ -66,9 +65,8 @@ waiting for verdicts, so the head packet's first beat is waiting when its
 verdict arrives. A beat moves to the egress register when the register is
 empty or being emptied and its packet's verdict is in the verdict table or
 in the release's input register in that cycle. The 64-entry verdict table is
-indexed by packet ID; an entry, and the packet's ID, are freed when the
-packet's last beat is taken by egress. Two beats per two cycles leave at the
-full rate, so the release sustains one beat per cycle.
+indexed by packet ID. An entry, and the packet's ID, are freed when the
+packet's last beat is taken by egress.
 
 Lane
 ----
@@ -79,14 +77,19 @@ and odd 32-byte word banks), so that slot ``s`` holds packet bytes
 row ``4s + b``. A header window at offset ``32k`` reads even-bank row
 ``4s + ceil(k/2)`` and odd-bank row ``4s + floor(k/2)``.
 
-Both banks share one port schedule. In each cycle the port does one of:
-a header write (first priority), a read for context A or B, a write of the
-extract-action macro (``fakeram7_64x28``, in a cycle where it is not read,
-or first after waiting 16 cycles), or a BIST access. A header step takes two
-cycles for its context: the read cycle, in which the window and the extract
-action are read and the window is aligned by ``o mod 32`` into the
-aligned-header register, and the match cycle, in which the transition table
-is searched, the length and next offset are computed, and the next row
+Both banks share one port schedule. In each cycle the port does one of
+these:
+
+* a header write, which has first priority
+* a read for context A or B
+* a write of the extract-action macro (``fakeram7_64x28``), in a cycle where
+  it is not read, or first after waiting 16 cycles
+* a BIST access
+
+A header step takes two cycles for its context. In the read cycle the window
+and the extract action are read, and the window is aligned by ``o mod 32``
+into the aligned-header register. In the match cycle the transition table is
+searched, the length and next offset are computed, and the next row
 addresses go through the port mux to the macro address pins. The two
 contexts alternate, so each lane starts a packet every six cycles with
 five-step minimum-size packets.
@@ -190,6 +193,110 @@ port                       dir    function
 ``idle``                   out    no lookup in the filter
 =========================  =====  ============================================
 
+Memories and BIST
+-----------------
+
+The slice contains 26 SRAM macros. Each sits behind a wrapper in the common
+RTL, and each has one bit in the ``BIST_FAIL`` register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - level
+     - use
+     - instances
+     - ``BIST_FAIL`` bits
+   * - ``fakeram7_256x256``
+     - 4
+     - top
+     - packet buffer
+     - ``u_buffer.u_ram0`` to ``u_buffer.u_ram3``
+     - 3:0
+   * - ``fakeram7_64x256``
+     - 4
+     - lane
+     - header stack, even bank
+     - ``u_laneN.u_stack_even``
+     - 4, 7, 10, 13
+   * - ``fakeram7_64x256``
+     - 4
+     - lane
+     - header stack, odd bank
+     - ``u_laneN.u_stack_odd``
+     - 5, 8, 11, 14
+   * - ``fakeram7_64x28``
+     - 4
+     - lane
+     - extract actions of 64 parse states
+     - ``u_laneN.u_actions``
+     - 6, 9, 12, 15
+   * - ``fakeram7_64x256``
+     - 8
+     - filter
+     - rule value and mask of one way
+     - ``u_filter.g_way[w].u_way``
+     - 16 + ``w``
+   * - ``fakeram7_256x32``
+     - 2
+     - filter
+     - actions of 512 rules
+     - ``u_filter.g_action[a].u_action``
+     - 24 + ``a``
+
+``N`` is the lane number (0 to 3), ``w`` the way and ``a`` the action macro.
+The lane bits are listed for lanes 0, 1, 2 and 3 in that order.
+
+Collars
+~~~~~~~
+
+Every macro input is driven from a register beside the macro, or in the lane
+from the port mux, which is functional logic. The BIST collar adds its input
+ahead of those registers, so no test gate sits between a register and a
+macro pin. Every read data bus goes straight into its first functional
+register, and the BIST compares the output of that register. In the lane
+the two banks share the aligned-header register, so the BIST forces the
+alignment to zero and tests one bank at a time through it. The extract-action
+macro has its own capture register and is tested in parallel with the
+banks.
+
+Test time
+~~~~~~~~~
+
+March C- makes ten operations on each word: w0 ascending, r0 w1 ascending,
+r1 w0 ascending, r0 w1 descending, r1 w0 descending and r0 in either order.
+One operation is made per cycle, and all engines start together.
+
+================  =========================  =====  ======  ======
+level             macros tested together     words  passes  cycles
+================  =========================  =====  ======  ======
+top               four packet-buffer macros  256    1       2,560
+lane              even bank, then odd bank   64     2       1,280
+lane              extract actions            64     1       640
+filter            eight rule ways            64     1       640
+filter            two action macros          256    1       2,560
+================  =========================  =====  ======  ======
+
+The engine adds a start cycle, and each pass its read latency. The slowest
+engines set the test time, so a BIST started in an idle slice takes about 2,600 cycles,
+against the specification's limit of 20,000.
+
+Drain and ingress
+~~~~~~~~~~~~~~~~~
+
+Writing ``BIST_START`` clears ``ING_ENABLE``. The enable bit closes ingress
+only after the beat with ``tlast``, so a packet in progress enters whole and
+leaves normally. Writes of 1 to ``ING_ENABLE`` are ignored while a BIST is
+pending or running. The slice then waits in hardware until the packet
+buffer, the lanes, the filter and the verdict table are empty, clears every
+transition entry's valid bit and every rule valid bit, and only then hands
+the macros to the engines. With egress taking a beat in every cycle the
+drain takes at most the buffer's 512 beats plus the rest of the packet in
+progress on ingress. With egress stalled it lasts until egress resumes, so
+the limit applies to a BIST started in an idle slice. Ingress stays closed
+after the BIST until you have reloaded the tables and set ``ING_ENABLE``.
+
 Clocks, resets and modes
 ------------------------
 
@@ -199,7 +306,7 @@ builds its own tree. ``pclk`` drives only the APB bridge.
 
 Each reset is synchronized on both edges by two flops of its own clock, so
 assertion as well as release happens at a clock edge. The core reset then
-passes two more top-level stages; the second drives every partition's
+passes two more top-level stages. The second drives every partition's
 ``core_rst_n`` port, and each partition registers it once more before use.
 The top's own core logic takes its reset from a stage at the same depth, so
 the whole core domain enters and leaves reset on one edge, five cycles after
@@ -207,6 +314,31 @@ the whole core domain enters and leaves reset on one edge, five cycles after
 that stage's output, a register, so they change only at clock edges. No flop
 has an asynchronous reset. In ``shift`` and ``capture`` modes ``test_mode``
 selects the raw reset pins in place of the synchronizer outputs.
+
+Reset of each domain
+~~~~~~~~~~~~~~~~~~~~
+
+The cycle counts seen at the ports are given in the Arauca-HPF interface
+document, section Resets.
+
+======================  ============================  ============================  ===============================
+reset                   core domain                   APB bridge                    ports
+======================  ============================  ============================  ===============================
+``core_rst_n`` alone    every packet is lost, tables  keeps running and ends every  ingress and egress close at a
+                        and BIST results return to    access with                   clock edge, ingress discards
+                        their reset values            ``apb_pslverr``               up to the first ``tlast`` after
+                                                                                    release, statistics bus flows
+``presetn`` alone       runs on, and drops or         ends the access in progress,  traffic and statistics bus
+                        finishes the access that      a cut write may or may not    are not affected
+                        was in flight                 take effect
+both                    as for ``core_rst_n`` alone   ends the access in progress,  as for ``core_rst_n`` alone
+                                                      then ends accesses with
+                                                      ``apb_pslverr`` as under a
+                                                      core reset
+======================  ============================  ============================  ===============================
+
+The two resets can be asserted and released in either order. Each must meet
+its own minimum length.
 
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
@@ -232,3 +364,257 @@ mbist       0              0            as func, BIST collars selected
 shift       1              1            both clocks 10 ns
 capture     1              0            both clocks 10 ns
 ==========  =============  ===========  =======================================
+
+Test
+----
+
+Scan flops (``SDFH``) are swapped in for the plain flops after synthesis by
+the project's scan script, which also stitches the chains. A chain holds at most 450 flops, never mixes the two clock domains, and never
+ends on a synchronizer's first stage, because that flop must drive nothing
+but the second stage. Every clock gate takes its test enable from
+``scan_en``, and in the scan modes ``test_mode`` selects the raw reset pins.
+
+The chain counts are fixed in the common package, so the ports are known
+before synthesis.
+
+===============  ======  ===============  ======================
+level            chains  flop capacity    top ``scan_in`` bits
+===============  ======  ===============  ======================
+lane 0           12      5,400            11:0
+lane 1           12      5,400            23:12
+lane 2           12      5,400            35:24
+lane 3           12      5,400            47:36
+filter           16      7,200            63:48
+top (own flops)  24      10,800           87:64
+total            88      39,600           87:0
+===============  ======  ===============  ======================
+
+``scan_out`` uses the same bit assignment. About 36,000 flops are expected in
+the whole slice, but the margin is not spread evenly. The lane's transition
+table alone holds 32 entries of 113 bits (3,616 flops), two thirds of the
+lane's capacity, and the filter's queues and read-data registers take about
+4,200 of its 7,200. You must therefore check each level's flop count
+against this table at the first synthesis. The ``pclk`` flops of the APB bridge form a chain of their own
+among the top's chains.
+
+Budgets
+-------
+
+Verdict latency
+~~~~~~~~~~~~~~~
+
+The latency runs from a packet's first beat at ingress to the egress beat
+that carries its verdict, for a packet sent into an idle slice.
+
+================================================  ===========  ============
+part                                              64 bytes,    256 bytes,
+                                                  five steps   eight steps
+================================================  ===========  ============
+ingress, dispatch and top station                 3            3
+header writes ahead of the first read             1            4
+header steps, two cycles each                     10           16
+field vector out and transport (one top station)  2            2
+filter, queue register to verdict register        10           10
+release input register and egress register        2            2
+total                                             28           37
+================================================  ===========  ============
+
+The specification's limit is 40 cycles. These totals are derived from the
+pipeline structure above and are replaced by the figure that bench run
+``latency`` measures.
+
+Throughput
+~~~~~~~~~~
+
+A lane spends one port cycle on the header write of a minimum-size packet
+and one on each header step, and at full load its port is busy in every
+cycle.
+
+=============  =====================  ======================  ==========
+header steps   port cycles a packet   packets a cycle (x4)    Mpps
+=============  =====================  ======================  ==========
+five           6                      0.667                   708
+six            7                      0.571                   607
+=============  =====================  ======================  ==========
+
+Minimum-size 400GbE traffic is 595 Mpps (64 bytes plus 20 bytes of preamble
+and gap), or 0.56 packets a cycle at 1.0625 GHz. The specification's targets
+are at least 666 packets per 1,000 cycles with five steps and at least 560
+with six. Frames with seven or more steps are parsed at a lower rate under
+backpressure.
+
+Release rate
+~~~~~~~~~~~~
+
+Release reads one row of two beats every two cycles, which matches egress
+at one beat a cycle. A read decided in cycle ``t`` loads the address
+register beside the macros at the next edge, the macros sample it one edge
+later, and the row is captured at edge ``t + 3``. Its two beats move to the
+egress register at edges ``t + 4`` and ``t + 5``, so a row is held for five
+cycles from its reservation. With a read every two cycles, three rows keep
+egress busy, where two would carry only four beats in six cycles.
+
+Field vector credits
+~~~~~~~~~~~~~~~~~~~~
+
+A field vector travels from the lane output register through a top station
+to the filter queue, and its credit returns from the filter's credit
+register through a top station to the lane input register, five cycles in
+all when the entry is taken at once. An entry waits at most four cycles at F0 (three other lanes and one
+configuration slot), so a credit returns within nine cycles. Two entries per
+lane carry two vectors in nine cycles, against one vector per six cycles on
+average from a lane and at most two in close succession. A third vector
+that follows closely waits in its context for a credit.
+
+Packet IDs and buffer
+~~~~~~~~~~~~~~~~~~~~~
+
+A packet holds its ID from its first beat until egress takes its last beat.
+Without egress backpressure at most 0.667 x 36 = 24 packets hold an ID. The
+buffer takes at most one row every two cycles, so at most 18 rows are
+written during the longest walk, and the release queue holds three more.
+Under egress backpressure the rest of both fills up, and ingress closes when
+no ID is free or fewer than two rows are free. The IDs run out first for
+packets shorter than eight beats (64 x 8 = 512 beats), and the buffer for
+longer ones, which it absorbs for at least 460 cycles at the full ingress
+rate.
+
+SRAM timing
+~~~~~~~~~~~
+
+The fakeram views are characterized at the typical corner only (218 ps
+clock to read data, 50 ps setup). Every macro is timed with a 10% cell
+derate at the slow corner, which gives 240 ps and 55 ps, and slack on SRAM
+paths is an estimate.
+
+==================  ==========================================  ========
+cycle               arithmetic                                  budget
+==================  ==========================================  ========
+lane read cycle     941 - 28 uncertainty - 240 read data        673 ps
+lane match cycle    (941 - 28 - 55 setup) x 0.95 OCV            815 ps
+==================  ==========================================  ========
+
+The read-cycle budget runs from the macro's read data to the aligned-header
+register and covers the bank swap, the alignment by ``o mod 32`` and the
+register's setup. The match-cycle budget runs from the aligned-header
+register to the macro address pins and covers the key select, the 32-entry
+compare and priority, the length adder and the port mux. It is the lane's
+critical path. In the filter the bucket register copies
+beside each way macro leave only wire between a register and the macro
+pins, and the read data is captured beside the macro.
+
+Floorplan
+---------
+
+The floorplan follows the data from west to east. Ingress pins are on the
+west edge, egress pins on the east edge, ``stat_in`` on the south edge and
+``stat_out`` on the north edge, with the APB, clock, reset and test pins on
+the north edge. The die is about twice as wide as it is tall.
+
+Placement
+~~~~~~~~~
+
+A thin top-level strip along the west edge holds the ingress registers and
+the dispatcher. The four lanes stand in a 2 x 2 array east of it. Each lane
+is at least 112 um wide and at most 94 um tall, so the array with its
+channels is about 236 x 200 um. Every lane is placed in R0 or MX, so that
+one pin order and one constraint set serve all four. The header bus enters
+each lane on its west edge and the field vector leaves on its east edge.
+The west pair's field vectors cross the east pair on M6.
+
+Inside the lane the macros sit along the south edge, so nothing blocks the
+flow from west to east, which has only M5 above a macro. The two
+header-stack macros face each other with their pins towards the logic
+between them. That gap must be at least 45 um wide, because their 1,040
+signals can leave it only northward on M3 and M5, so the pair takes
+2 x 33.25 + 45 = 111.5 um of the lane's width. The extract-action macro
+stays outside the gap.
+
+The filter follows the lanes. Its eight way macros stand in two columns of
+four with their pin edges facing a central logic column, which also holds
+the two action macros. The field-vector pins are on the filter's west edge.
+F0 and F1 (port registers, queues, arbitration and key select) sit in a
+strip of about 10 um west of the west macro column, because that column
+blocks M1 to M4 and only M5 crosses it. Only the key and its tags (about
+140 signals) pass round the ends of the column to the centre. The verdict
+leaves on the east edge. Above eight ways two columns grow too tall for the
+die (six macros stand 6 x 46.8 = 281 um at twelve ways), so the filter then
+uses four columns of three macros around two logic columns, with the key
+fed to both.
+
+A top-level strip east of the filter holds the release logic, the two
+statistics stations (one in the southern third, one in the northern third)
+and the four packet-buffer macros, whose pins face the release logic beside
+the egress pins. The 512-bit payload bus from the dispatcher to the packet
+buffer runs on M6 over the partitions, with repeater banks and one pipeline
+station in the channels. Plain channels between partitions are at most
+12 um wide.
+
+Macro areas
+~~~~~~~~~~~
+
+======================  ==============  ==========  ================
+macro                   size (um)       area (um2)  per level
+======================  ==============  ==========  ================
+``fakeram7_64x256``     33.25 x 46.8    1,556       lane 2, filter 8
+``fakeram7_64x28``      14.63 x 6.0     88          lane 1
+``fakeram7_256x256``    33.25 x 84.0    2,793       top 4
+``fakeram7_256x32``     8.36 x 42.0     351         filter 2
+======================  ==============  ==========  ================
+
+The macros take 3,200 um2 in each lane, 13,150 um2 in the filter and
+11,170 um2 in the top.
+
+Outline
+~~~~~~~
+
+Utilization counts standard cells, tap cells and macros over the core area.
+It starts at 54% in the lane and 52% in the filter. Each core area is
+derived as::
+
+    core area = (cell area + macro area) / utilization
+
+with the cell area taken from the first synthesis, after the scan flops are
+swapped in. The estimates below assume about 0.12 um2 a cell and are
+estimates only. That figure is low, because a single ``SDFHx1`` is 0.36 um2
+and the lane's transition table alone needs about 1,300 um2 of them, so the
+outlines are set from the measured areas and fixed at RTL freeze.
+
+=========  ==================  ==========  ===========  ===========  ===============
+level      cells (estimate)    cell area   macro area   utilization  core area
+                                                                     (estimate)
+=========  ==================  ==========  ===========  ===========  ===============
+lane       20,000              2,400       3,200        54%          10,370
+filter     19,000 (8 ways)     2,280       13,150       52%          29,670
+top        14,000 of its own   1,680       11,170       derived      derived
+=========  ==================  ==========  ===========  ===========  ===============
+
+A lane larger than 112 x 94 um grows in width, never in height. The top's
+utilization follows from the die outline less the partitions.
+
+Routing layers and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========  ===============  ====================================================
+level      signal layers    power grid
+=========  ===============  ====================================================
+lane       M1 to M5         M1 and M2 rails, M5 straps, supply pins on M5
+filter     M1 to M5         M1 and M2 rails, M5 straps, supply pins on M5
+top        M1 to M7         M1 and M2 rails, M6 and M7 straps, M8 and M9 mesh
+                            reaching the partitions' M5 pins through via stacks
+=========  ===============  ====================================================
+
+Supply enters from the chip's bump array, which is modelled as sources under
+16 um pads with each rail's bumps 50 um apart.
+
+IR drop
+~~~~~~~
+
+The static drop limit of 2% on each rail is shared as 0.6% inside a
+partition and 1.4% on the top grid, because the drops of the two levels
+add.
+Macros are taken at 3.0 mW (64x256), 6.0 mW (256x256), 1.0 mW (256x32) and
+0.5 mW (64x28). The packet-buffer column is the densest area, at about
+1.7 W/mm2 from its four 6 mW macros alone, which is close to what the top's
+share allows with this bump pattern, so the top grid is analysed there
+first.
