@@ -16,18 +16,18 @@ Ports
 Clocks, resets and test
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=================  =====  ======================================================
-port               dir    function
-=================  =====  ======================================================
-``core_clk``       in     core clock, 941 ps
-``core_rst_n``     in     core reset, active low, any phase
-``pclk``           in     APB clock, 10 ns, asynchronous to ``core_clk``
-``presetn``        in     APB reset, active low, any phase
-``test_mode``      in     1 in the scan modes, else 0
-``scan_en``        in     scan shift enable, 0 outside shift
-``scan_in[87:0]``  in     scan chain inputs
-``scan_out[87:0]`` out    scan chain outputs
-=================  =====  ======================================================
+===================  =====  ======================================================
+port                 dir    function
+===================  =====  ======================================================
+``core_clk``         in     core clock, 941 ps
+``core_rst_n``       in     core reset, active low, any phase
+``pclk``             in     APB clock, 10 ns, asynchronous to ``core_clk``
+``presetn``          in     APB reset, active low, any phase
+``test_mode``        in     1 in the scan modes, else 0
+``scan_en``          in     scan shift enable, 0 outside shift
+``scan_in[111:0]``   in     scan chain inputs
+``scan_out[111:0]``  out    scan chain outputs
+===================  =====  ======================================================
 
 Ingress
 ~~~~~~~
@@ -56,8 +56,8 @@ below), so ``tkeep`` gaps are not carried through.
 
 ``ing_tready`` is low while any of these holds:
 
-* the core domain is in reset, or has left it but has not yet discarded the
-  rest of a packet cut by the reset (see Resets);
+* the core domain is in reset (after it, beats up to the next ``tlast`` are
+  accepted and discarded, see Resets);
 * the ingress enable bit is clear and the previous accepted beat had
   ``tlast`` set (the port closes only at a packet boundary);
 * the next beat would be the first of a packet and no packet ID is free, or
@@ -94,12 +94,12 @@ beats of one packet when the next beat is not yet in the slice.
 Statistics bus
 ~~~~~~~~~~~~~~
 
-==================  =====  ====================================================
-port                dir    function
-==================  =====  ====================================================
-``stat_in[263:0]``  in     neighbouring slice's statistics and timestamp bus
-``stat_out[263:0]`` out    the same bus, two cycles later
-==================  =====  ====================================================
+===================  =====  ====================================================
+port                 dir    function
+===================  =====  ====================================================
+``stat_in[263:0]``   in     neighbouring slice's statistics and timestamp bus
+``stat_out[263:0]``  out    the same bus, two cycles later
+===================  =====  ====================================================
 
 ``stat_out`` in cycle ``t + 2`` equals ``stat_in`` in cycle ``t``, in every
 cycle, whatever the state of either reset. The two register stages have no
@@ -150,19 +150,19 @@ zero and ignore writes.
 Slice registers
 ~~~~~~~~~~~~~~~
 
-=========  ==============  ======  ============================================
-address    name            access  contents
-=========  ==============  ======  ============================================
-0x0000     ``ID``          RO      0x48504631
-0x0004     ``CONTROL``     RW      bit 0 ``ING_ENABLE`` (reset 1), bit 1
-                                   ``BIST_START`` (write 1 to start, reads 0)
-0x0008     ``STATUS``      RO      bit 0 ``IDLE``, bit 1 ``BIST_BUSY``,
-                                   bit 2 ``BIST_DONE``, bit 3 ``BIST_FAIL``
-0x000C     ``BIST_FAIL``   RO      one fail bit per macro (see Memory BIST)
-0x0010     ``BIST_CYCLES`` RO      core cycles of the last BIST, from the
-                                   start of the test after the drain to
-                                   ``BIST_DONE``
-=========  ==============  ======  ============================================
+=========  ===============  ======  ============================================
+address    name             access  contents
+=========  ===============  ======  ============================================
+0x0000     ``ID``           RO      0x48504631
+0x0004     ``CONTROL``      RW      bit 0 ``ING_ENABLE`` (reset 1), bit 1
+                                    ``BIST_START`` (write 1 to start, reads 0)
+0x0008     ``STATUS``       RO      bit 0 ``IDLE``, bit 1 ``BIST_BUSY``,
+                                    bit 2 ``BIST_DONE``, bit 3 ``BIST_FAIL``
+0x000C     ``BIST_FAIL``    RO      one fail bit per macro (see Memory BIST)
+0x0010     ``BIST_CYCLES``  RO      core cycles of the last BIST, from the
+                                    start of the test after the drain to
+                                    ``BIST_DONE``
+=========  ===============  ======  ============================================
 
 ``IDLE`` is 1 when the packet buffer, the lanes, the filter and the verdict
 table hold no packet and ingress is at a packet boundary.
@@ -306,23 +306,23 @@ Where requests meet
 requests                                           outcome
 =================================================  ===========================================
 header write and context read in one lane cycle    the write goes first; a context whose
-                                                   window reaches a row of its packet that is
-                                                   not yet written waits until it is, or until
-                                                   the packet has ended
+                                                    window reaches a row of its packet that is
+                                                    not yet written waits until it is, or until
+                                                    the packet has ended
 transition entry or start word written while a     the step sees the old or the new word;
 walk reads it                                      the order is free, so clear an entry's
-                                                   valid bit before you change it
+                                                    valid bit before you change it
 extract action written while a walk reads it       the write waits for a cycle in which the
-                                                   action memory is not read, at most 16
-                                                   cycles; a step sees the old or new action
+                                                    action memory is not read, at most 16
+                                                    cycles; a step sees the old or new action
 filter rule commit, valid bits, action, key        ordered with lookups at the filter's
 select, hash mask or default written during        arbiter: a lookup arbitrated before the
 lookups                                            write sees the old contents, one arbitrated
-                                                   after it the new; the write waits at most
-                                                   16 cycles for a free slot
+                                                    after it the new; the write waits at most
+                                                    16 cycles for a free slot
 two writes to one table word                       applied in APB order
 BIST start during traffic                          ingress closes after the next ``tlast``;
-                                                   the BIST starts once the slice is idle
+                                                    the BIST starts once the slice is idle
 reads of ``STATUS`` during a BIST                  allowed, ``BIST_BUSY`` reads 1
 APB access while the core is in reset              ``apb_pslverr``, no effect
 =================================================  ===========================================

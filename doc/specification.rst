@@ -134,12 +134,12 @@ port                      dir    function
 ``core_clk``              in     clock
 ``core_rst_n``            in     synchronous reset from the top's pipeline
 ``scan_en``               in     scan enable, test enable of clock gates
-``scan_in[11:0]``         in     scan chains
-``scan_out[11:0]``        out    scan chains
+``scan_in[15:0]``         in     scan chains
+``scan_out[15:0]``        out    scan chains
 ``hdr_valid``             in     header beat
 ``hdr_first``             in     first beat of a packet
 ``hdr_tlast``             in     the packet ends in this beat
-``hdr_bytes[6:0]``        in     bytes of the packet in this beat, 1 to 64
+``hdr_bytes[6:0]``        in     bytes of the packet in this beat, 0 to 64
 ``hdr_id[5:0]``           in     packet ID, with the first beat
 ``hdr_data[511:0]``       in     beat data
 ``slot_free``             out    one slot freed, a pulse each
@@ -380,21 +380,19 @@ before synthesis.
 ===============  ======  ===============  ======================
 level            chains  flop capacity    top ``scan_in`` bits
 ===============  ======  ===============  ======================
-lane 0           12      5,400            11:0
-lane 1           12      5,400            23:12
-lane 2           12      5,400            35:24
-lane 3           12      5,400            47:36
-filter           16      7,200            63:48
-top (own flops)  24      10,800           87:64
-total            88      39,600           87:0
+lane 0           16      7,200            15:0
+lane 1           16      7,200            31:16
+lane 2           16      7,200            47:32
+lane 3           16      7,200            63:48
+filter           16      7,200            79:64
+top (own flops)  32      14,400           111:80
+total            112     50,400           111:0
 ===============  ======  ===============  ======================
 
-``scan_out`` uses the same bit assignment. About 36,000 flops are expected in
-the whole slice, but the margin is not spread evenly. The lane's transition
-table alone holds 32 entries of 113 bits (3,616 flops), two thirds of the
-lane's capacity, and the filter's queues and read-data registers take about
-4,200 of its 7,200. You must therefore check each level's flop count
-against this table at the first synthesis. The ``pclk`` flops of the APB bridge form a chain of their own
+``scan_out`` uses the same bit assignment. The counts were set from the first synthesis of each level (lane 6,109
+flops, filter 6,337, top 12,166; see the run records), because the plan's
+estimate of about 36,000 flops for the slice left the lane and the top short
+of chains. The ``pclk`` flops of the APB bridge form a chain of their own
 among the top's chains.
 
 Budgets

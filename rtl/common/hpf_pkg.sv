@@ -7,9 +7,9 @@ package hpf_pkg;
   localparam int FILTER_MACROS = RULE_WAYS + ACTION_MACROS;
 
   // scan chains per level
-  localparam int LANE_CHAINS = 12;
+  localparam int LANE_CHAINS = 16;
   localparam int FILTER_CHAINS = 16;
-  localparam int TOP_CHAINS = 24;
+  localparam int TOP_CHAINS = 32;
   localparam int SCAN_CHAINS = 4 * LANE_CHAINS + FILTER_CHAINS + TOP_CHAINS;
 
   // packet identity and lane resources
