@@ -64,7 +64,11 @@ below), so ``tkeep`` gaps are not carried through.
   no lane has a free header-stack slot;
 * the packet buffer has fewer than two free rows.
 
-``ing_tready`` does not depend on ``ing_tvalid`` in the same cycle.
+``ing_tready`` is a register output and does not depend on ``ing_tvalid``
+in the same cycle. It therefore reacts to the last three conditions one
+cycle late, and up to two accepted beats can wait in the ingress stage until
+an ID, a slot or buffer rows are free. With egress stalled, for example, the
+slice holds 64 packets and accepts the first beats of at most two more.
 
 Egress
 ~~~~~~

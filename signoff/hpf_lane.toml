@@ -1,0 +1,37 @@
+include = "signoff/hpf_lane.limits.toml"
+design = "designs/hpf_lane.json"
+
+[files]
+synth = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/1_2_yosys.v"
+odb = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/6_final.odb"
+gds = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpf_lane/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hpf_lane/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpf_lane/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/hpf_lane/capture.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by the flow after synthesis"

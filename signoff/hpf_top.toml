@@ -1,0 +1,71 @@
+include = "signoff/hpf_top.limits.toml"
+design = "designs/hpf_top.json"
+patience = 4
+
+[files]
+synth = "build/flow/hpf_top/main/results/asap7/hpf_top/base/1_2_yosys.v"
+odb = "build/flow/hpf_top/main/results/asap7/hpf_top/base/6_final.odb"
+gds = "build/flow/hpf_top/main/results/asap7/hpf_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/hpf_top/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/hpf_top/mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hpf_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/hpf_top/capture.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["tb/models/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "hpf_lane"
+lef = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/hpf_lane.lef"
+gds = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/6_final.gds"
+lib = { slow = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/hpf_lane_slow.lib", fast = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/hpf_lane_fast.lib" }
+
+[[macro]]
+name = "hpf_filter"
+lef = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/hpf_filter.lef"
+gds = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/6_final.gds"
+lib = { slow = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/hpf_filter_slow.lib", fast = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/hpf_filter_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's own chains stitched by the flow after synthesis"
+
+# reset pins
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func", "mbist"]
+reason = "both resets are asserted at any phase and synchronized on both edges in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+modes = ["shift", "capture"]
+reason = "test_mode selects the raw reset pins in the scan modes, so the pins act directly on the flops"
