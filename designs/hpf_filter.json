@@ -62,11 +62,14 @@
       "+test=six_step",
       "+test=latency",
       "+test=mbist",
-      "+test=fault +sram_fault=u_lane2.u_stack_odd",
+      "+test=fault +sram_fault=u_lane2.u_actions",
+      "+test=fault +sram_fault=u_filter.g_way[5].u_way",
+      "+test=fault +sram_fault=u_buffer.u_ram2",
       "+test=resets +seed=3",
       "+test=review",
       "+test=errors",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "macros": [

@@ -130,8 +130,8 @@ port                     dir    function
 Every register lives in the core domain. An access crosses to ``core_clk``
 and back, so ``apb_pready`` rises 4 to 8 ``pclk`` cycles after the access
 phase starts when the core is idle. A write to a lane or filter table waits
-for the table's port. Under full traffic every write completes within
-16 ``pclk`` cycles of its access phase.
+for the table's port. Under full traffic every access, read or write,
+completes within 16 ``pclk`` cycles of its access phase.
 
 While the core domain is in reset, and for up to 3 ``pclk`` cycles after it
 leaves reset, an access completes with ``apb_pslverr`` set, reads zero and
@@ -226,6 +226,7 @@ word                contents
 
 A write to the commit word copies the 256 staged bits into way ``w`` at
 row ``b``. A commit to a way at or above ``RULE_WAYS`` has no effect.
+Action ``a`` is held in action macro ``a / 256`` at row ``a mod 256``.
 ``RULE_WAYS`` is 8.
 
 Parsing
@@ -346,7 +347,9 @@ per word with solid backgrounds) and records a sticky fail bit for each.
    result. Ingress stays closed until software has reloaded the tables and
    writes 1 to ``ING_ENABLE``.
 
-Macro contents after a BIST are undefined. ``BIST_FAIL`` bit assignment:
+Macro contents after a BIST are undefined. A BIST changes no flop table
+other than the valid bits, so the start words, key selects, hash mask and
+default action keep their values. ``BIST_FAIL`` bit assignment:
 
 =======  ============================================================
 bits     macros
@@ -381,10 +384,14 @@ A core reset alone:
   A beat accepted before that edge belongs to a packet that is lost.
 * Egress stops within 6 cycles. A packet cut on egress ends without
   ``tlast``; the capture engine must discard it.
-* Every packet in the slice is lost, and the tables and BIST results return
-  to their reset values (all entries invalid, default action 0).
-* ``ing_tready`` rises at most 8 cycles after ``core_rst_n`` rises. The first
-  packet accepted is the one after the next beat with ``tlast``: the slice
+* Every packet in the slice is lost. Every table word held in flops returns
+  to zero (transition entries and rules invalid, start words, key selects,
+  hash mask and default action zero), and the BIST results clear. The
+  contents of the macros (extract actions, rule values and masks, actions)
+  are kept but must be reloaded after power-up, when they are undefined.
+* ``ing_tready`` rises at most 8 cycles after ``core_rst_n`` rises. After
+  every core reset, the power-up reset included, the first packet accepted
+  is the one after the next beat with ``tlast``: the slice
   accepts and discards beats up to and including that beat, so a packet cut
   by the reset never enters as a new one.
 * APB accesses complete with ``apb_pslverr`` (see APB).
