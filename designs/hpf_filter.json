@@ -73,7 +73,9 @@
     ]
   },
   "macros": [
+    "fakeram7_256x256",
     "fakeram7_64x256",
+    "fakeram7_64x28",
     "fakeram7_256x32"
   ],
   "flow": {

@@ -73,8 +73,10 @@
     ]
   },
   "macros": [
+    "fakeram7_256x256",
     "fakeram7_64x256",
-    "fakeram7_64x28"
+    "fakeram7_64x28",
+    "fakeram7_256x32"
   ],
   "flow": {
     "config": "flow/hpf_lane/config.mk",

@@ -30,6 +30,15 @@ model = ["tb/models/fakeram7_64x256.sv"]
 name = "fakeram7_64x28"
 model = ["tb/models/fakeram7_64x28.sv"]
 
+# macros of the rest of the slice, for the bench that tests this level in place
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
