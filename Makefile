@@ -1,0 +1,75 @@
+# Arauca-HPF build
+
+LEVEL ?= hpf_lane
+RUN ?= main
+MODE ?= func
+NUM_CORES ?= 4
+
+FLOW_HOME ?= /opt/orfs/flow
+PROJECT_HOME := $(CURDIR)
+RUN_HOME = $(PROJECT_HOME)/build/flow/$(LEVEL)/$(RUN)
+REPORTS = $(RUN_HOME)/reports/asap7/$(LEVEL)/base
+
+# The platform sets DONT_USE_CELLS itself, so the list must come from the
+# command line. DFFHQx4 has no scan twin and would survive the scan swap.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_HOME)/flow/$(LEVEL)/config.mk \
+	WORK_HOME=$(RUN_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	HPF_MODE=$(MODE) \
+	DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: synth netlist floorplan place report abstract ci-place check-floorplan check-floorplan-cases clean-run
+
+# Yosys netlist alone, for a level whose partition views are not built yet
+netlist:
+	$(ORFS) $(RUN_HOME)/results/asap7/$(LEVEL)/base/1_2_yosys.v
+
+# Scan flops go in on the netlist, ahead of the first session that reads the SDC.
+synth: netlist
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
+	$(ORFS) synth
+
+# ORFS stages
+floorplan place: synth
+	$(ORFS) $@
+
+# Worst slack of the placed level with the sign-off derates
+report:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing_$(MODE)
+
+# Timing views and LEF of a placed partition, one session for each corner
+abstract:
+	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+
+# A check script leaves NAME.pass in the reports only when it passed, since
+# the ORFS run target does not return the tool's exit status.
+CHECK = rm -f $(REPORTS)/$(1).pass && \
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/$(2) RUN_LOG_NAME_STEM=$(1) $(3) && \
+	test -f $(REPORTS)/$(1).pass
+
+# Quick gate for every landing: the level through global placement
+ci-place: RUN = ci
+ci-place:
+	rm -rf $(RUN_HOME)
+	$(ORFS) do-yosys-canonicalize do-yosys
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
+	$(ORFS) do-1_synth
+	$(ORFS) do-floorplan
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call CHECK,ci_checks,flow/ci_checks.tcl)
+	$(call CHECK,check_floorplan,scripts/check_floorplan.tcl,HPF_DB=3_3_place_gp.odb)
+
+# Floorplan and scan targets on a placed database
+check-floorplan:
+	$(call CHECK,check_floorplan,scripts/check_floorplan.tcl,HPF_DB=3_place.odb)
+
+# Every case under tests/cases/floorplan must be refused
+check-floorplan-cases:
+	sh tests/cases/floorplan/run.sh $(LEVEL) $(RUN)
+
+clean-run:
+	rm -rf $(RUN_HOME)

@@ -1,0 +1,42 @@
+# Filter constraints
+
+source constraints/partition.sdc
+
+# field vectors from the four lanes and their credits
+set_input_delay {*}$outside -max $port_max [get_ports {fv_valid* fv_id* fv_status* fv_data*}]
+set_input_delay {*}$outside -min $input_min [get_ports {fv_valid* fv_id* fv_status* fv_data*}]
+set_output_delay {*}$outside -max $port_max [get_ports fv_credit*]
+set_output_delay {*}$outside -min $output_min [get_ports fv_credit*]
+
+# verdicts to the release
+set_output_delay {*}$outside -max $port_max [get_ports {vd_*}]
+set_output_delay {*}$outside -min $output_min [get_ports {vd_*}]
+
+# config bus
+set_input_delay {*}$outside -max $port_max [get_ports {cfg_valid cfg_addr* cfg_wdata*}]
+set_input_delay {*}$outside -min $input_min [get_ports {cfg_valid cfg_addr* cfg_wdata*}]
+set_output_delay {*}$outside -max $port_max [get_ports cfg_done]
+set_output_delay {*}$outside -min $output_min [get_ports cfg_done]
+
+# reset and status
+set_input_delay {*}$outside -max $port_max [get_ports core_rst_n]
+set_input_delay {*}$outside -min $input_min [get_ports core_rst_n]
+set_output_delay {*}$outside -max $port_max [get_ports idle]
+set_output_delay {*}$outside -min $output_min [get_ports idle]
+
+# memory BIST
+set_input_delay {*}$outside -max $port_max [get_ports bist_run]
+set_input_delay {*}$outside -min $input_min [get_ports bist_run]
+set_output_delay {*}$outside -max $port_max [get_ports {bist_done bist_fail*}]
+set_output_delay {*}$outside -min $output_min [get_ports {bist_done bist_fail*}]
+
+# scan chains, unregistered at the boundary
+set_input_delay {*}$outside -max $scan_max [get_ports scan_in*]
+set_input_delay {*}$outside -min $input_min [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_max [get_ports scan_out*]
+set_output_delay {*}$outside -min $output_min [get_ports scan_out*]
+
+# collar selects
+if {$hpf_mode eq "mbist"} {
+  source constraints/march.sdc
+}

@@ -1,0 +1,4 @@
+# Filter, mbist mode
+
+set hpf_mode mbist
+source constraints/hpf_filter/common.sdc

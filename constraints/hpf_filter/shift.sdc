@@ -1,0 +1,4 @@
+# Filter, shift mode
+
+set hpf_mode shift
+source constraints/hpf_filter/common.sdc

@@ -1,0 +1,45 @@
+# Partition clock and port budgets
+
+source /opt/signoff/sdc.tcl
+
+# core clock
+if {$hpf_mode in {func mbist}} {
+  set core_period 941
+} else {
+  set core_period 10000
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The fakeram macros have only a typical view, so their delays carry twice the derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_*]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
+
+# scan enable
+# scan_en is held by the tester in every mode: 1 selects the scan path of every flop and opens every clock gate.
+set_case_analysis [expr {$hpf_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+
+# port environment
+# The clock port gets no driving cell, because the timing views would count it into every arc.
+set data_inputs {}
+foreach port [get_ports *] {
+  if {[get_property $port direction] eq "input" && [get_name $port] ni {core_clk scan_en}} {
+    lappend data_inputs $port
+  }
+}
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+set_load 10 [all_outputs]
+
+# budgets
+# Every data port is registered on both sides of the boundary, so each side keeps 30% of the
+# period for its register, port buffer and wire, and the top keeps the rest for the channel.
+set port_max [expr {round(0.70 * $core_period)}]
+set input_min 15
+set output_min 0
+set scan_max [expr {round(0.50 * $core_period)}]
+set outside [at_mean_arrival core_clk]
+

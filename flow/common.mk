@@ -1,0 +1,41 @@
+# Arauca-HPF flow settings for every level
+
+export PLATFORM = asap7
+export PROJECT_HOME := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_DIR = $(PROJECT_HOME)/flow
+
+# timing mode of the flow's SDC
+export HPF_MODE ?= func
+export SDC_FILE = $(PROJECT_HOME)/constraints/$(DESIGN_NAME)/$(HPF_MODE).sdc
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc -nofsm
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# timing corners, macros with their only view in both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# floorplan
+export FOOTPRINT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAP_DISTANCE = 25
+
+# placement
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_DIR)/repair_timing.tcl
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,24 @@
+# Parser lane partition
+
+export DESIGN_NAME = hpf_lane
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES ?= $(PROJECT_HOME)/rtl/common/hpf_pkg.sv \
+	$(filter-out %/hpf_pkg.sv,$(wildcard $(PROJECT_HOME)/rtl/common/*.sv)) \
+	$(wildcard $(PROJECT_HOME)/rtl/lane/*.sv)
+
+# header stacks and extract actions
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# outline, derived in the flow document
+export DIE_AREA = 0 0 174.96 93.96
+export CORE_AREA = 0.54 0.54 174.42 93.42
+export HEADER_STACK_GAP = 46
+export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
+export PLACE_DENSITY = 0.62
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4

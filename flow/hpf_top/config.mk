@@ -1,0 +1,41 @@
+# Top level
+
+export DESIGN_NAME = hpf_top
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export VERILOG_FILES ?= $(PROJECT_HOME)/rtl/common/hpf_pkg.sv \
+	$(filter-out %/hpf_pkg.sv,$(wildcard $(PROJECT_HOME)/rtl/common/*.sv)) \
+	$(wildcard $(PROJECT_HOME)/rtl/lane/*.sv) \
+	$(wildcard $(PROJECT_HOME)/rtl/filter/*.sv) \
+	$(wildcard $(PROJECT_HOME)/rtl/top/*.sv)
+
+# The partitions come in as the views of their own runs.
+export SYNTH_BLACKBOXES = hpf_lane hpf_filter
+export LANE_RUN ?= main
+export FILTER_RUN ?= main
+LANE_VIEWS = $(PROJECT_HOME)/build/flow/hpf_lane/$(LANE_RUN)/results/asap7/hpf_lane/base
+FILTER_VIEWS = $(PROJECT_HOME)/build/flow/hpf_filter/$(FILTER_RUN)/results/asap7/hpf_filter/base
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(LANE_VIEWS)/hpf_lane.lef $(FILTER_VIEWS)/hpf_filter.lef
+# The partitions' RTL names the other macros, so synthesis reads their views too.
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/hpf_lane_slow.lib $(FILTER_VIEWS)/hpf_filter_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/hpf_lane_fast.lib $(FILTER_VIEWS)/hpf_filter_fast.lib
+
+# outline, derived in the flow document
+export DIE_AREA = 0 0 668.304 212.76
+export CORE_AREA = 2.16 2.16 666.144 210.6
+export INGRESS_STRIP = 16.2
+export RELEASE_STRIP = 32.4
+export CHANNEL = 10.8
+export PLACE_DENSITY = 0.55
+export PDN_TCL = $(FLOW_DIR)/hpf_top/pdn.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M6
+export IO_PLACER_V = M7
