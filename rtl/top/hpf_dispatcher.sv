@@ -36,8 +36,10 @@ module hpf_dispatcher (
   logic         row_needed;
   logic [6:0]   id_next;
   logic [6:0]   id_released_copy;
+  logic [6:0]   id_released_far;
   logic [6:0]   ids_used;
   logic [3:0]   slot_free_copy;
+  logic [3:0]   slot_free_far;
   logic [4:0]   credit [4];
   logic [3:0]   credit_ready;
   logic [1:0]   lane_turn;
@@ -57,16 +59,22 @@ module hpf_dispatcher (
     end
   end
 
-  // register the returns from the far side of the slice
+  // Register the returns from the far side of the slice. IDs and slot
+  // credits pass two stages, so that one can sit halfway, and a later return
+  // only holds an ID or a slot one cycle longer.
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
+      id_released_far <= '0;
+      slot_free_far <= '0;
       rows_read_copy <= '0;
       id_released_copy <= '0;
       slot_free_copy <= '0;
     end else begin
+      id_released_far <= id_released;
+      slot_free_far <= slot_free;
       rows_read_copy <= rows_read;
-      id_released_copy <= id_released;
-      slot_free_copy <= slot_free;
+      id_released_copy <= id_released_far;
+      slot_free_copy <= slot_free_far;
     end
   end
 

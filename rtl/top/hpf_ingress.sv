@@ -2,6 +2,7 @@
 module hpf_ingress (
   input  logic         core_clk,
   input  logic         core_reset,
+  input  logic         port_reset,
   input  logic         scan_en,
 
   input  logic         ing_tvalid,
@@ -174,7 +175,7 @@ module hpf_ingress (
     end
   end
 
-  assign ing_tready = ready && !core_reset;
+  assign ing_tready = ready && !port_reset;
 
   // report the port state
   assign at_boundary = !port_open && (skid_count == 2'd0) && !port_beat;

@@ -2,6 +2,7 @@
 module hpf_release (
   input  logic          core_clk,
   input  logic          core_reset,
+  input  logic          port_reset,
   input  logic          scan_en,
 
   input  logic          vd_valid,
@@ -253,7 +254,7 @@ module hpf_release (
     end
   end
 
-  assign egr_tvalid = egress_valid && !core_reset;
+  assign egr_tvalid = egress_valid && !port_reset;
 
   // free the packet ID and its verdict once the last beat is taken
   always_ff @(posedge core_clk) begin

@@ -7,6 +7,8 @@ module hpf_reset (
   input  logic test_mode,
   output logic partition_rst_n,
   output logic core_reset,
+  output logic ingress_port_reset,
+  output logic egress_port_reset,
   output logic apb_reset
 );
 
@@ -34,6 +36,20 @@ module hpf_reset (
     partition_rst_n <= core_stage_n;
     core_reset <= ~partition_rst_n;
   end
+
+  // Each handshake output is gated by a copy of stage three of its own, kept
+  // apart by synthesis, so that the gate does not wait for the tree that
+  // carries the reset to every register of the top.
+  (* keep *) logic ingress_copy;
+  (* keep *) logic egress_copy;
+
+  always_ff @(posedge core_clk) begin
+    ingress_copy <= ~partition_rst_n;
+    egress_copy <= ~partition_rst_n;
+  end
+
+  assign ingress_port_reset = ingress_copy;
+  assign egress_port_reset = egress_copy;
 
   // synchronize both edges of the APB reset
   hpf_sync #(.WIDTH(1)) u_apb_sync (

@@ -41,6 +41,8 @@ module hpf_top
   // resets
   logic          partition_rst_n;
   logic          core_reset;
+  logic          ingress_port_reset;
+  logic          egress_port_reset;
   logic          apb_reset;
 
   // ingress to dispatcher
@@ -152,12 +154,15 @@ module hpf_top
     .test_mode       (test_mode),
     .partition_rst_n (partition_rst_n),
     .core_reset      (core_reset),
+    .ingress_port_reset (ingress_port_reset),
+    .egress_port_reset (egress_port_reset),
     .apb_reset       (apb_reset)
   );
 
   hpf_ingress u_ingress (
     .core_clk       (core_clk),
     .core_reset     (core_reset),
+    .port_reset     (ingress_port_reset),
     .scan_en        (scan_en),
     .ing_tvalid     (ing_tvalid),
     .ing_tready     (ing_tready),
@@ -433,6 +438,7 @@ module hpf_top
   hpf_release u_release (
     .core_clk      (core_clk),
     .core_reset    (core_reset),
+    .port_reset    (egress_port_reset),
     .scan_en       (scan_en),
     .vd_valid      (vd_valid),
     .vd_id         (vd_id),
