@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	HPF_MODE=$(MODE) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: synth netlist floorplan place report abstract ci-place check-floorplan check-floorplan-cases clean-run
+.PHONY: ci synth netlist floorplan place report abstract ci-place check-floorplan check-floorplan-cases clean-run
 
 # Yosys netlist alone, for a level whose partition views are not built yet
 netlist:
@@ -42,8 +42,8 @@ report:
 
 # Timing views and LEF of a placed partition, one session for each corner
 abstract:
-	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	HPF_VIEW_SDC=1 $(ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	HPF_VIEW_SDC=1 $(ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
 
 # A check script leaves NAME.pass in the reports only when it passed, since
 # the ORFS run target does not return the tool's exit status.
@@ -51,7 +51,8 @@ CHECK = rm -f $(REPORTS)/$(1).pass && \
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/$(2) RUN_LOG_NAME_STEM=$(1) $(3) && \
 	test -f $(REPORTS)/$(1).pass
 
-# Quick gate for every landing: the level through global placement
+# Gate for every landing: the level through global placement with the landing
+# checks, then legalized, since keep-outs hold only after detailed placement
 ci-place: RUN = ci
 ci-place:
 	rm -rf $(RUN_HOME)
@@ -61,7 +62,8 @@ ci-place:
 	$(ORFS) do-floorplan
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call CHECK,ci_checks,flow/ci_checks.tcl)
-	$(call CHECK,check_floorplan,scripts/check_floorplan.tcl,HPF_DB=3_3_place_gp.odb)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call CHECK,check_floorplan,scripts/check_floorplan.tcl,HPF_DB=3_place.odb)
 
 # Floorplan and scan targets on a placed database
 check-floorplan:
@@ -73,3 +75,7 @@ check-floorplan-cases:
 
 clean-run:
 	rm -rf $(RUN_HOME)
+
+# Landing checks, the test command that CI runs
+ci:
+	scripts/ci.sh

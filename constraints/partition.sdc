@@ -24,7 +24,11 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_*]
 set_case_analysis [expr {$hpf_mode eq "shift" ? 1 : 0}] [get_ports scan_en]
 
 # port environment
-# The clock port gets no driving cell, because the timing views would count it into every arc.
+# The clock port gets its driving cell everywhere but in the session that writes the
+# timing views (HPF_VIEW_SDC), because write_timing_model would count it into every arc.
+if {![info exists ::env(HPF_VIEW_SDC)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports core_clk]
+}
 set data_inputs {}
 foreach port [get_ports *] {
   if {[get_property $port direction] eq "input" && [get_name $port] ni {core_clk scan_en}} {

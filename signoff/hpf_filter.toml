@@ -6,6 +6,23 @@ synth = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/1_2_yosys.v"
 odb = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/6_final.odb"
 gds = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/6_final.gds"
 
+# port budgets of the partition, derived in the flow document
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.015, 0.659]
+output_ns = [0.0, 0.659]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.015, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hpf_filter/func.sdc"]
