@@ -7,3 +7,5 @@ hpf_filter-r2,hpf_filter,placement,-5.7,-11.1,-7.9,,,4294,26748
 hpf_top-r1,hpf_top,floorplan,,,,,,5532,39110
 hpf_lane-r4,hpf_lane,placement,-11.4,-68.0,-10.9,,,5540,39795
 hpf_filter-r3,hpf_filter,placement,-2.7,-2.7,-10.5,,,4310,26564
+hpf_top-r2,hpf_top,placement (global placement not converged),-330.7,-5231.2,-12.3,0.22,,,
+hpf_top-r3,hpf_top,stopped in global placement,,,,0.55,,,
