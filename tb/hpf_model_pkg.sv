@@ -211,6 +211,13 @@ package hpf_model_pkg;
     // set when a prediction read contents that the documents leave undefined
     bit unknown;
 
+    // entries matched by the last walk, in step order
+    int path[$];
+
+    // lane tables that a walk uses after its first switch_step steps, if set
+    hpf_model later;
+    int switch_step;
+
     function new();
       power_up();
     endfunction
@@ -383,6 +390,7 @@ package hpf_model_pkg;
       logic [31:0] rule;
       bit truncated;
       bit short_packet;
+      hpf_model tables;
 
       foreach (field[i]) begin
         field[i] = 8'h00;
@@ -393,11 +401,13 @@ package hpf_model_pkg;
       status = STATUS_REJECTED;
       total = packet.length();
       length_counts = packet.beats() <= 4;
-      offsets = start_offsets;
-      rule = start_length;
+      tables = (later != null && switch_step == 0) ? later : this;
+      offsets = tables.start_offsets;
+      rule = tables.start_length;
+      path.delete();
       truncated = 1'b0;
       short_packet = 1'b0;
-      if (!start_known) begin
+      if (!tables.start_known) begin
         unknown = 1'b1;
       end
 
@@ -411,6 +421,7 @@ package hpf_model_pkg;
         logic [27:0] commands;
 
         steps++;
+        tables = (later != null && steps > switch_step) ? later : this;
 
         // form the header window
         for (int i = 0; i < 32; i++) begin
@@ -442,19 +453,20 @@ package hpf_model_pkg;
         // search the transition table
         match = -1;
         for (int e = 0; e < ENTRIES; e++) begin
-          if (entry_word[e][0][31] && int'(entry_word[e][0][5:0]) == state
-              && ((key ^ entry_word[e][1]) & entry_word[e][2]) == 0) begin
+          if (tables.entry_word[e][0][31] && int'(tables.entry_word[e][0][5:0]) == state
+              && ((key ^ tables.entry_word[e][1]) & tables.entry_word[e][2]) == 0) begin
             match = e;
             break;
           end
         end
         if (match >= 0) begin
-          if (!entry_known[match][0] || !entry_known[match][2]
-              || (entry_word[match][2] != 0 && !entry_known[match][1])) begin
+          path.push_back(match);
+          if (!tables.entry_known[match][0] || !tables.entry_known[match][2]
+              || (tables.entry_word[match][2] != 0 && !tables.entry_known[match][1])) begin
             unknown = 1'b1;
           end
-          if (int'(entry_word[match][0][13:8]) < STATE_ACCEPT
-              && (!entry_known[match][3] || !entry_known[match][4])) begin
+          if (int'(tables.entry_word[match][0][13:8]) < STATE_ACCEPT
+              && (!tables.entry_known[match][3] || !tables.entry_known[match][4])) begin
             unknown = 1'b1;
           end
         end
@@ -469,7 +481,7 @@ package hpf_model_pkg;
         end
 
         // extract commands of the current state
-        commands = extract_action[state];
+        commands = tables.extract_action[state];
         for (int c = 0; c < 2; c++) begin
           logic [13:0] command;
           command = commands[14*c +: 14];
@@ -486,7 +498,7 @@ package hpf_model_pkg;
             end
           end
         end
-        if (!extract_known[state]) begin
+        if (!tables.extract_known[state]) begin
           unknown = 1'b1;
         end
 
@@ -508,11 +520,11 @@ package hpf_model_pkg;
           status = STATUS_SHORT;
           return;
         end
-        if (match >= 0 && int'(entry_word[match][0][13:8]) == STATE_ACCEPT) begin
+        if (match >= 0 && int'(tables.entry_word[match][0][13:8]) == STATE_ACCEPT) begin
           status = STATUS_ACCEPTED;
           return;
         end
-        if (match < 0 || int'(entry_word[match][0][13:8]) == STATE_REJECT) begin
+        if (match < 0 || int'(tables.entry_word[match][0][13:8]) == STATE_REJECT) begin
           status = STATUS_REJECTED;
           return;
         end
@@ -530,10 +542,10 @@ package hpf_model_pkg;
         end
 
         // move to the next header
-        state = int'(entry_word[match][0][13:8]);
+        state = int'(tables.entry_word[match][0][13:8]);
         offset = offset + length;
-        offsets = entry_word[match][3];
-        rule = entry_word[match][4];
+        offsets = tables.entry_word[match][3];
+        rule = tables.entry_word[match][4];
       end
     endfunction
 

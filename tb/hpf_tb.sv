@@ -4,7 +4,7 @@ module hpf_tb;
   import hpf_model_pkg::*;
   import hpf_traffic_pkg::*;
 
-  localparam int SCAN_CHAINS = 88;
+  localparam int SCAN_CHAINS = 112;
   localparam real PCLK_PERIOD = 10.0;
   localparam real DRIVE_DELAY = 0.1;
   localparam real SAMPLE_LEAD = 0.02;
@@ -195,12 +195,31 @@ module hpf_tb;
     end
   endfunction
 
+  // A walk in flight while a lane word changes sees the old word in its
+  // first steps and the new one in the rest.
+  function automatic void predict_switched(hpf_packet packet);
+    if (!write_pending || pending_address >= 16'h8000) begin
+      return;
+    end
+    foreach (models[m]) begin
+      hpf_model single[$];
+      single.push_back(models[m]);
+      models[m].later = pending_models[m];
+      for (int k = 1; k < 8; k++) begin
+        models[m].switch_step = k;
+        predict_with(packet, single);
+      end
+      models[m].later = null;
+    end
+  endfunction
+
   function automatic void admit(hpf_packet packet);
     packet.allowed_verdict.delete();
     packet.allowed_tag.delete();
     predict_with(packet, models);
     if (write_pending) begin
       predict_with(packet, pending_models);
+      predict_switched(packet);
     end
     packet.accept_cycle = cycle;
     expected.push_back(packet);
@@ -216,14 +235,15 @@ module hpf_tb;
       next.write(address, value);
       pending_models.push_back(next);
     end
-    foreach (expected[i]) begin
-      if (i > 0 || egress_beat == 0) begin
-        predict_with(expected[i], pending_models);
-      end
-    end
     pending_address = address;
     pending_value = value;
     write_pending = 1'b1;
+    foreach (expected[i]) begin
+      if (i > 0 || egress_beat == 0) begin
+        predict_with(expected[i], pending_models);
+        predict_switched(expected[i]);
+      end
+    end
   endfunction
 
   // outcome: 0 no effect, 1 applied, 2 either
@@ -768,6 +788,50 @@ module hpf_tb;
     $display("tables loaded at cycle %0d", cycle);
   endtask
 
+  // Reload after a BIST: only the macros and the valid bits, because the
+  // start words, other entry words, key selects, hash mask and default
+  // action must have kept their values. Without rules every packet takes
+  // the default action.
+  task automatic reload_after_bist(bit rules);
+    table_write_t writes[$];
+    int count;
+    common_tables(writes);
+    count = 0;
+    foreach (writes[i]) begin
+      int word;
+      bit keep;
+      keep = 1'b1;
+      if (writes[i].address >= 16'h4000 && writes[i].address < 16'h5000) begin
+        word = int'(writes[i].address[11:2]);
+        keep = (word < 'h100 && word % 8 == 0) || (word >= 'h100 && word < 'h140);
+      end else if (writes[i].address >= 16'h8000) begin
+        word = int'(writes[i].address[14:2]);
+        keep = rules && (word < 'h010 || word >= 'h040);
+      end
+      if (keep) begin
+        apb_write(writes[i].address, writes[i].value);
+        count++;
+      end
+    end
+    $display("tables reloaded after the BIST at cycle %0d: %0d APB writes", cycle, count);
+  endtask
+
+  // lane tables, key selects, hash mask and default action, with no rules
+  task automatic load_parse_tables();
+    table_write_t writes[$];
+    int count;
+    common_tables(writes);
+    count = 0;
+    foreach (writes[i]) begin
+      if (writes[i].address < 16'h8000 || (writes[i].address >= filter_address('h010)
+                                           && writes[i].address <= filter_address('h018))) begin
+        apb_write(writes[i].address, writes[i].value);
+        count++;
+      end
+    end
+    $display("parse tables loaded at cycle %0d: %0d APB writes", cycle, count);
+  endtask
+
   task automatic write_default(logic [1:0] verdict, logic [15:0] tag);
     apb_write(filter_address('h018), {14'd0, verdict, tag});
   endtask
@@ -1172,8 +1236,8 @@ module hpf_tb;
     send_packets(10, 1);
     wait_drained(4000, "after BIST");
 
-    // reload and send straight away
-    load_tables();
+    // reload the lane macros and send straight away
+    reload_after_bist(1'b0);
     send_packets(30, 1);
     wait_drained(4000, "after reload");
 
@@ -1211,7 +1275,7 @@ module hpf_tb;
     models_bist_clear();
 
     // reload, enable and send right after
-    load_tables();
+    reload_after_bist(1'b1);
     apb_write(ADDR_CONTROL, 32'h1);
     send_packets(40, 1);
     wait_drained(4000, "after the second BIST");
@@ -1380,7 +1444,7 @@ module hpf_tb;
     bit error;
     bit aborted;
 
-    load_tables();
+    load_parse_tables();
     send_discarded();
     auto_kind = 1;
     auto_left = -1;
@@ -1570,13 +1634,18 @@ module hpf_tb;
     egress_mode = 0;
     wait_drained(8000, "R6 calibration");
     hits = 0;
-    for (int attempt = 1; attempt <= 5 && hits == 0; attempt++) begin
+    // The beat at which ingress stops moves with the fill and with the size
+    // of the fill packets, because IDs and buffer rows run out together, so
+    // both are swept.
+    for (int attempt = 1; attempt <= 12 && hits == 0; attempt++) begin
       longint fill;
+      int chunk;
       egress_mode = 1;
-      fill = count + 2 - attempt;
+      fill = count + 1 - (attempt - 1) % 6;
+      chunk = (attempt <= 6) ? 24 : 17;
       while (fill > 0) begin
         int size;
-        size = (fill > 24) ? 24 : int'(fill);
+        size = (fill > chunk) ? chunk : int'(fill);
         if (size < 4) begin
           size = 4;
         end
@@ -1724,19 +1793,253 @@ module hpf_tb;
     wait_drained(4000, "after register writes");
   endtask
 
+  // note the entries and status of a packet's walk
+  function automatic void note_walk(hpf_graph graph, hpf_model model, hpf_packet packet, ref int statuses[5]);
+    logic [7:0] field[32];
+    int status;
+    int steps;
+    model.field_vector(packet, field, status, steps);
+    foreach (model.path[i]) begin
+      graph.hits[model.path[i]]++;
+    end
+    if (status >= 0 && status < 5) begin
+      statuses[status]++;
+    end
+  endfunction
+
+  function automatic logic [127:0] partial_mask();
+    logic [127:0] mask;
+    for (int b = 0; b < 16; b++) begin
+      int kind;
+      kind = random.range(0, 9);
+      mask[8*b +: 8] = (kind < 4) ? 8'hFF : (kind < 7) ? 8'(random.next()) : 8'h00;
+    end
+    return mask;
+  endfunction
+
+  task automatic send_graph_packets(hpf_graph graph, int count, ref int statuses[5]);
+    for (int i = 0; i < count; i++) begin
+      hpf_packet packet;
+      packet = graph.packet(i);
+      note_walk(graph, models[0], packet, statuses);
+      send_queue.push_back(packet);
+    end
+  endtask
+
+  // Random parse graph over all 32 entries, a catch-all rule in every
+  // bucket and exact rules for some packets, with table writes during traffic.
   task automatic test_random();
-    load_tables();
+    hpf_random graph_random;
+    hpf_graph graph;
+    hpf_model scratch;
+    table_write_t writes[$];
+    hpf_packet batch[$];
+    int selects[16];
+    int others[16];
+    int order[$];
+    logic [127:0] hash;
+    logic [RULE_WAYS-1:0] valid_ways[BUCKETS];
+    int statuses[5];
+    int exact;
+    int least;
+    int unused;
+    int bucket;
+
     send_discarded();
+    graph_random = new(seed);
+    graph = new(graph_random, seed % 2 == 0);
+    foreach (statuses[i]) begin
+      statuses[i] = 0;
+    end
+
+    // key selects: a random half of the field vector now, the other half later
+    for (int i = 0; i < 32; i++) begin
+      order.insert(random.range(0, order.size()), i);
+    end
+    for (int j = 0; j < 16; j++) begin
+      selects[j] = order[j];
+      others[j] = order[16 + j];
+    end
+
+    // lane graph, full hash mask, catch-all rules
+    graph.lane_writes(writes);
+    key_select_writes(writes, selects);
+    hash = '1;
+    hash_mask_writes(writes, hash);
+    writes.push_back('{filter_address('h018), {14'd0, 2'd0, 16'hD0D0}});
+    catch_all_rules(writes, random);
+    scratch = new();
+    foreach (writes[i]) begin
+      scratch.write(writes[i].address, writes[i].value);
+    end
+    foreach (valid_ways[b]) begin
+      valid_ways[b] = 8'h80;
+    end
+
+    // first batch, and exact rules under partial masks for some accepted packets
+    for (int i = 0; i < 500; i++) begin
+      batch.push_back(graph.packet(i));
+      note_walk(graph, scratch, batch[i], statuses);
+    end
+    exact = 0;
+    foreach (batch[i]) begin
+      logic [7:0] field[32];
+      int status;
+      int steps;
+      logic [127:0] key;
+      logic [127:0] mask;
+      int way;
+      scratch.field_vector(batch[i], field, status, steps);
+      if (exact < 6 && status == STATUS_ACCEPTED) begin
+        key = scratch.build_key(field);
+        bucket = scratch.bucket_of(key);
+        way = random.range(0, RULE_WAYS - 2);
+        if (valid_ways[bucket][way] == 1'b0) begin
+          mask = partial_mask();
+          stage_rule(writes, random, key ^ ({random.next(), random.next(), random.next(), random.next()} & ~mask), mask);
+          writes.push_back('{filter_address('h008), {20'd0, 4'(way), 2'd0, 6'(bucket)}});
+          writes.push_back('{filter_address('h400 + bucket * RULE_WAYS + way),
+                             {13'd0, exact != 3, 2'(random.range(0, 2)), 16'h5E00 + 16'(exact)}});
+          valid_ways[bucket][way] = 1'b1;
+          exact++;
+        end
+      end
+    end
+
+    // a few buckets without their catch-all fall back to the default
+    for (int i = 0; i < 3; i++) begin
+      valid_ways[random.range(0, BUCKETS - 1)][RULE_WAYS - 1] = 1'b0;
+    end
+    foreach (valid_ways[b]) begin
+      writes.push_back('{filter_address('h040 + b), {24'd0, valid_ways[b]}});
+    end
+
+    $display("random: loading a graph of %0d states and %0d exact rules, %0d APB writes", graph.states.size(),
+             exact, writes.size());
+    foreach (graph.states[i]) begin
+      string text;
+      text = "";
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (graph.entry_state[e] == graph.states[i]) begin
+          text = {text, $sformatf(" %0d:%0d/%08h", e, graph.entry_next[e], graph.entry_mask[e])};
+        end
+      end
+      $display("random: state %0d, entries%s", graph.states[i], text);
+    end
+    foreach (writes[i]) begin
+      apb_write(writes[i].address, writes[i].value);
+    end
+    $display("random: tables loaded at cycle %0d", cycle);
+
     ingress_gap_percent = random.range(0, 30);
     egress_mode = 2;
     egress_ready_percent = random.range(50, 95);
     $display("random: gaps %0d%%, egress ready %0d%%", ingress_gap_percent, egress_ready_percent);
-    for (int phase = 0; phase < 4; phase++) begin
-      send_packets(100, 1);
-      wait_sent(20000, "random");
-      $display("random: sent %0d packets", first_beats);
+
+    // filter writes while the first batch flows
+    foreach (batch[i]) begin
+      send_queue.push_back(batch[i]);
     end
+    wait_cycles(300);
+    bucket = random.range(0, BUCKETS - 1);
+    $display("random: default, action and valid bits of bucket %0d rewritten under traffic at cycle %0d", bucket,
+             cycle);
+    write_default(2'(random.range(1, 2)), 16'(random.next()));
+    apb_write(filter_address('h400 + bucket * RULE_WAYS + RULE_WAYS - 1),
+              {13'd0, 1'b1, 2'd2, 16'(random.next())});
+    apb_write(filter_address('h040 + bucket), {24'd0, models[0].rule_valid[bucket] ^ 8'h80});
+    wait_sent(20000, "random first batch");
+    $display("random: sent %0d packets", first_beats);
+
+    // other key bytes and a sparser hash mask, switched under traffic
+    send_graph_packets(graph, 150, statuses);
+    wait_cycles(200);
+    $display("random: key selects and hash mask rewritten under traffic at cycle %0d", cycle);
+    writes.delete();
+    key_select_writes(writes, others);
+    for (int i = 0; i < 4; i++) begin
+      hash[32*i +: 32] = random.next() | random.next();
+    end
+    hash_mask_writes(writes, hash);
+    foreach (writes[i]) begin
+      apb_write(writes[i].address, writes[i].value);
+    end
+    send_graph_packets(graph, 300, statuses);
+    wait_sent(20000, "random second batch");
+    $display("random: sent %0d packets", first_beats);
+
+    // Lane words rewritten under traffic, one at a time: a walk can mix the
+    // old and new word of one write, so the packets that were in the slice
+    // during a write leave before the next write starts.
+    send_graph_packets(graph, 100, statuses);
+    wait_cycles(150);
+    $display("random: extract actions, start offsets and a length rule rewritten under traffic at cycle %0d", cycle);
+    writes.delete();
+    for (int i = 0; i < 2; i++) begin
+      int state;
+      logic [27:0] commands;
+      state = graph.states[random.range(0, graph.states.size() - 1)];
+      commands = {extract_command(random.range(0, 31), random.range(0, 31), random.range(1, 8)),
+                  extract_command(random.range(0, 31), random.range(0, 31), random.range(1, 8))};
+      graph.action[state] = commands;
+      writes.push_back('{lane_address('h100 + state), {4'd0, commands}});
+    end
+    graph.start_offsets = next_offsets(random.range(0, 30), random.range(0, 30));
+    writes.push_back('{lane_address('h140), graph.start_offsets});
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (graph.entry_next[e] < STATE_ACCEPT) begin
+        graph.entry_rule[e] = graph.random_rule();
+        writes.push_back('{lane_address(8 * e + 4), graph.entry_rule[e]});
+        break;
+      end
+    end
+    foreach (writes[i]) begin
+      longint started;
+      started = cycle;
+      if (send_queue.size() < 20) begin
+        send_graph_packets(graph, 20, statuses);
+      end
+      apb_write(writes[i].address, writes[i].value);
+      while (expected.size() > 0 && expected[0].accept_cycle <= started) begin
+        @(posedge core_clk);
+      end
+    end
+    wait_sent(20000, "random lane writes");
+
+    // key offsets of the other polarity, written with the slice idle
+    wait_drained(20000, "random before the offsets");
+    $display("random: key offsets inverted at cycle %0d", cycle);
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (graph.entry_next[e] < STATE_ACCEPT) begin
+        graph.entry_offsets[e] = graph.pattern_offsets(e, seed % 2 != 0);
+        apb_write(lane_address(8 * e + 3), graph.entry_offsets[e]);
+      end
+    end
+    send_graph_packets(graph, 250, statuses);
+    wait_sent(20000, "random third batch");
+    $display("random: sent %0d packets", first_beats);
     wait_drained(20000, "random");
+
+    // walk coverage
+    least = 1 << 30;
+    unused = 0;
+    foreach (graph.hits[e]) begin
+      if (graph.hits[e] < least) begin
+        least = graph.hits[e];
+      end
+      if (graph.hits[e] == 0) begin
+        unused++;
+      end
+    end
+    $display("random: walks %0d accepted, %0d rejected, %0d truncated, %0d too deep, %0d short", statuses[0],
+             statuses[1], statuses[2], statuses[3], statuses[4]);
+    $display("random: every entry matched at least %0d times, %0d entries never", least, unused);
+    foreach (graph.hits[e]) begin
+      if (graph.hits[e] == 0) begin
+        $display("random: entry %0d (state %0d to %0d, mask %08h) never matched", e, graph.entry_state[e],
+                 graph.entry_next[e], graph.entry_mask[e]);
+      end
+    end
   endtask
 
   // main sequence

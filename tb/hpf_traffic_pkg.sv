@@ -863,4 +863,430 @@ package hpf_traffic_pkg;
     endfunction
   endclass
 
+  // Random parse graph over every transition entry
+  class hpf_graph;
+    hpf_random random;
+    int states[$];
+    int entry_state[ENTRIES];
+    int entry_next[ENTRIES];
+    logic [31:0] entry_value[ENTRIES];
+    logic [31:0] entry_mask[ENTRIES];
+    logic [31:0] entry_offsets[ENTRIES];
+    logic [31:0] entry_rule[ENTRIES];
+    logic [27:0] action[STATES];
+    logic [31:0] start_offsets;
+    logic [31:0] start_rule;
+    int hits[ENTRIES];
+    int aims[ENTRIES];
+
+    // Key offsets come from a fixed pattern per entry, inverted when flip is
+    // set, so that two runs together drive every offset bit both ways.
+    function new(hpf_random generator, bit flip);
+      int count;
+      int order[$];
+      int owner[ENTRIES];
+      int last_entry[int];
+      random = generator;
+
+      // pick the parse states, state 0 first
+      count = random.range(8, 12);
+      states.push_back(0);
+      while (states.size() < count) begin
+        int candidate;
+        bit known;
+        candidate = random.range(1, 61);
+        known = 1'b0;
+        foreach (states[i]) begin
+          if (states[i] == candidate) begin
+            known = 1'b1;
+          end
+        end
+        if (!known) begin
+          states.push_back(candidate);
+        end
+      end
+
+      // shuffle the entries and give every state at least one
+      for (int e = 0; e < ENTRIES; e++) begin
+        order.insert(random.range(0, order.size()), e);
+      end
+      foreach (order[i]) begin
+        owner[order[i]] = (i < count) ? i : random.range(0, count - 1);
+        entry_state[order[i]] = states[owner[order[i]]];
+        entry_next[order[i]] = -1;
+        hits[order[i]] = 0;
+        aims[order[i]] = 0;
+      end
+
+      // Make every state reachable from an earlier one. Half of the entries
+      // lead on to a state and the other half end the walk, swapped between
+      // the two polarities, so that each entry's key offsets count in one run.
+      for (int i = 1; i < count; i++) begin
+        int choices[$];
+        for (int e = 0; e < ENTRIES; e++) begin
+          if (owner[e] < i && entry_next[e] < 0 && (e + flip) % 2 == 0) begin
+            choices.push_back(e);
+          end
+        end
+        if (choices.size() == 0) begin
+          for (int e = 0; e < ENTRIES; e++) begin
+            if (owner[e] < i && entry_next[e] < 0) begin
+              choices.push_back(e);
+            end
+          end
+        end
+        if (choices.size() > 0) begin
+          entry_next[choices[random.range(0, choices.size() - 1)]] = states[i];
+        end
+      end
+
+      // other targets: accept, reject or a state, mostly further on
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_next[e] < 0) begin
+          int pick;
+          pick = random.range(0, 99);
+          if ((e + flip) % 2 == 1) begin
+            entry_next[e] = (pick < 88) ? STATE_ACCEPT : STATE_REJECT;
+          end else if (pick < 70 && owner[e] < count - 1) begin
+            entry_next[e] = states[random.range(owner[e] + 1, count - 1)];
+          end else begin
+            entry_next[e] = states[random.range(0, count - 1)];
+          end
+        end
+        last_entry[entry_state[e]] = e;
+      end
+
+      // key values and masks, a catch-all only as a state's last entry
+      for (int e = 0; e < ENTRIES; e++) begin
+        int kind;
+        logic [31:0] mask;
+        kind = random.range(0, 99);
+        if (last_entry[entry_state[e]] == e && kind < 35) begin
+          mask = 32'h0;
+        end else if (kind < 50) begin
+          mask = 32'hFFFF_0000;
+        end else if (kind < 65) begin
+          mask = 32'hFFFF_FFFF;
+        end else if (kind < 85) begin
+          mask = 32'h0;
+          for (int b = 0; b < 4; b++) begin
+            if (random.chance(50)) begin
+              mask[8*b +: 8] = 8'hFF;
+            end
+          end
+          mask[31:24] = 8'hFF;
+        end else begin
+          mask = (random.next() & random.next()) | (32'hF << (4 * random.range(4, 7)));
+        end
+        entry_mask[e] = mask;
+        entry_value[e] = random.next();
+        entry_offsets[e] = pattern_offsets(e, flip);
+        entry_rule[e] = random_rule();
+      end
+
+      // extract actions of the states in use, lengths 1 to 8 anywhere in the header
+      foreach (action[s]) begin
+        action[s] = '0;
+      end
+      foreach (states[i]) begin
+        logic [27:0] commands;
+        commands = '0;
+        for (int c = 0; c < 2; c++) begin
+          if (random.chance(85)) begin
+            commands[14*c +: 14] = extract_command(random.range(0, 31), random.range(0, 31), random.range(1, 8));
+          end
+        end
+
+        // often let command 0 read up to the last bytes of the header
+        if (random.chance(50)) begin
+          int count;
+          count = random.range(1, 8);
+          commands[13:0] = extract_command(32 - count - random.range(0, 2), random.range(0, 8), count);
+        end
+        action[states[i]] = commands;
+      end
+
+      start_offsets = next_offsets(random.range(0, 30), random.range(0, 30));
+      start_rule = random_rule();
+    endfunction
+
+    function logic [31:0] pattern_offsets(int entry, bit flip);
+      int field0;
+      int field1;
+      field0 = (entry * 7 + 3) % 32;
+      field1 = (entry * 13 + 5) % 32;
+      return flip ? next_offsets(31 - field0, 31 - field1) : next_offsets(field0, field1);
+    endfunction
+
+    function logic [31:0] random_rule();
+      int kind;
+      kind = random.range(0, 99);
+      if (kind < 30) begin
+        return length_rule(random.range(1, 48), random.range(0, 31), 0, 0, 0);
+      end else if (kind < 55) begin
+        return length_rule(random.range(0, 8), random.range(0, 31), random.range(0, 4), random.range(0, 2), 8'h0F);
+      end else if (kind < 80) begin
+        return length_rule(random.range(0, 20), random.range(0, 31), random.range(0, 2), random.range(0, 1), 8'h3F);
+      end else begin
+        return length_rule(random.range(0, 64), random.range(0, 31), random.range(0, 7), random.range(0, 3),
+                           random.range(1, 255));
+      end
+    endfunction
+
+    // table writes, each entry's valid word last
+    function void lane_writes(ref table_write_t writes[$]);
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_mask[e] != 0) begin
+          writes.push_back('{lane_address(8 * e + 1), entry_value[e]});
+        end
+        writes.push_back('{lane_address(8 * e + 2), entry_mask[e]});
+        if (entry_next[e] < STATE_ACCEPT) begin
+          writes.push_back('{lane_address(8 * e + 3), entry_offsets[e]});
+          writes.push_back('{lane_address(8 * e + 4), entry_rule[e]});
+        end
+        writes.push_back('{lane_address(8 * e), {1'b1, 17'd0, 6'(entry_next[e]), 2'd0, 6'(entry_state[e])}});
+      end
+      foreach (states[i]) begin
+        writes.push_back('{lane_address('h100 + states[i]), {4'd0, action[states[i]]}});
+      end
+      writes.push_back('{lane_address('h140), start_offsets});
+      writes.push_back('{lane_address('h141), start_rule});
+    endfunction
+
+    // entry of a state that the walks have aimed at least
+    function int pick_entry(int state);
+      int best;
+      best = -1;
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (entry_state[e] == state && (best < 0 || aims[e] < aims[best]
+                                        || (aims[e] == aims[best] && random.chance(50)))) begin
+          best = e;
+        end
+      end
+      if (best >= 0) begin
+        aims[best]++;
+      end
+      return best;
+    endfunction
+
+    // length field that gives the length closest to the one wanted
+    function logic [7:0] length_byte(logic [31:0] rule, int wanted);
+      int best;
+      int best_error;
+      best = 0;
+      best_error = 1 << 30;
+      for (int f = 0; f < 256; f++) begin
+        int length;
+        int error;
+        length = int'(rule[7:0]) + (int'((8'(f) >> rule[18:16]) & rule[31:24]) << rule[21:20]);
+        error = (length > wanted) ? length - wanted : wanted - length;
+        if (error < best_error) begin
+          best = f;
+          best_error = error;
+        end
+      end
+      return 8'(best);
+    endfunction
+
+    // A packet that walks least-used entries. The walk planned here can
+    // differ from the real one where bytes collide, so only the model
+    // decides the outcome.
+    function hpf_packet packet(int serial);
+      byte unsigned text[$];
+      int state;
+      int offset;
+      int total;
+      int kind;
+      logic [31:0] offsets;
+      logic [31:0] rule;
+      int edges[$];
+      int last_edges[$];
+      bit fixed[448];
+      hpf_packet result;
+
+      // a byte that an earlier step set is never changed by a later one
+      for (int i = 0; i < 448; i++) begin
+        text.push_back(8'(random.next()));
+        fixed[i] = 1'b0;
+      end
+      state = 0;
+      offset = 0;
+      offsets = start_offsets;
+      rule = start_rule;
+      for (int step = 0; step < 8; step++) begin
+        int entry;
+        int length;
+        int wanted;
+        int key_at[4];
+        logic [27:0] commands;
+
+        // aim the length: a short hop, a longer one, or close to byte 256
+        kind = random.range(0, 99);
+        if (kind < 45) begin
+          wanted = random.range(1, 24);
+        end else if (kind < 85) begin
+          wanted = random.range(20, 64);
+        end else begin
+          wanted = 256 - offset - random.range(1, 40);
+        end
+
+        // key bytes that select the entry
+        entry = random.chance(3) ? -1 : pick_entry(state);
+        key_at[0] = int'(offsets[4:0]);
+        key_at[1] = int'(offsets[4:0]) + 1;
+        key_at[2] = int'(offsets[12:8]);
+        key_at[3] = int'(offsets[12:8]) + 1;
+        if (entry >= 0) begin
+          for (int k = 0; k < 4; k++) begin
+            int at;
+            at = offset + key_at[k];
+            if (key_at[k] < 32 && !fixed[at] && entry_mask[entry][8 * (3 - k) +: 8] != 0) begin
+              logic [7:0] value;
+              logic [7:0] mask;
+              value = entry_value[entry][8 * (3 - k) +: 8];
+              mask = entry_mask[entry][8 * (3 - k) +: 8];
+              text[at] = (value & mask) | (text[at] & ~mask);
+              fixed[at] = 1'b1;
+            end
+          end
+        end
+        if (rule[31:24] != 0) begin
+          logic [7:0] field;
+          int at;
+          field = length_byte(rule, wanted);
+          at = offset + int'(rule[12:8]);
+          if (!fixed[at]) begin
+            text[at] = field;
+            fixed[at] = 1'b1;
+          end
+        end
+
+        // bytes at which a packet end or byte 256 changes the outcome
+        last_edges.delete();
+        for (int k = 0; k < 4; k++) begin
+          if (key_at[k] < 32) begin
+            last_edges.push_back(offset + key_at[k]);
+          end
+        end
+        if (rule[31:24] != 0) begin
+          last_edges.push_back(offset + int'(rule[12:8]));
+        end
+        commands = action[state];
+        for (int c = 0; c < 2; c++) begin
+          if (commands[14*c + 13]) begin
+            int source;
+            int target;
+            int top;
+            source = int'(commands[14*c + 8 +: 5]);
+            target = int'(commands[14*c + 3 +: 5]);
+            top = source + int'(commands[14*c +: 3]);
+            if (source + 31 - target < top) begin
+              top = source + 31 - target;
+            end
+            if (top > 31) begin
+              top = 31;
+            end
+            last_edges.push_back(offset + top);
+          end
+        end
+        foreach (last_edges[i]) begin
+          edges.push_back(last_edges[i]);
+        end
+
+        // follow the plan
+        length = int'(rule[7:0]);
+        if (rule[31:24] != 0) begin
+          logic [7:0] field;
+          int at;
+          at = offset + int'(rule[12:8]);
+          field = text[at];
+          length += int'((field >> rule[18:16]) & rule[31:24]) << rule[21:20];
+        end
+        if (entry < 0 || entry_next[entry] >= STATE_ACCEPT || offset + length >= 256) begin
+          break;
+        end
+        offset += length;
+        state = entry_next[entry];
+        offsets = entry_offsets[entry];
+        rule = entry_rule[entry];
+      end
+
+      // end the packet past byte 256, after the walk, just before or after a used byte, or anywhere
+      kind = random.range(0, 99);
+      if (kind < 25) begin
+        total = random.range(257, 448);
+      end else if (kind < 45 && edges.size() > 0) begin
+        total = 0;
+        foreach (edges[i]) begin
+          if (edges[i] > total) begin
+            total = edges[i];
+          end
+        end
+        total += random.range(1, 64);
+        if (total > 256) begin
+          total = 256;
+        end
+      end else if (kind < 80 && last_edges.size() > 0) begin
+        total = last_edges[random.range(0, last_edges.size() - 1)] + random.range(0, 1);
+      end else if (kind < 90 && edges.size() > 0) begin
+        total = edges[random.range(0, edges.size() - 1)] + random.range(0, 1);
+      end else begin
+        total = random.range(1, 256);
+      end
+      if (total < 1) begin
+        total = 1;
+      end
+      if (total > 448) begin
+        total = 448;
+      end
+      result = new();
+      result.from_bytes(text, total, '0, 1'b0);
+      result.label = "graph walk";
+      result.serial = serial;
+      return result;
+    endfunction
+  endclass
+
+  // rule staging words in a random order
+  function automatic void stage_rule(ref table_write_t writes[$], input hpf_random random, input logic [127:0] value,
+                                     input logic [127:0] mask);
+    int order[$];
+    for (int i = 0; i < 8; i++) begin
+      order.insert(random.range(0, order.size()), i);
+    end
+    foreach (order[i]) begin
+      writes.push_back('{filter_address(order[i]),
+                         (order[i] < 4) ? value[32*order[i] +: 32] : mask[32*(order[i]-4) +: 32]});
+    end
+  endfunction
+
+  function automatic void key_select_writes(ref table_write_t writes[$], input int selects[16]);
+    for (int i = 0; i < 4; i++) begin
+      writes.push_back('{filter_address('h010 + i),
+                         {3'd0, 5'(selects[4*i+3]), 3'd0, 5'(selects[4*i+2]), 3'd0, 5'(selects[4*i+1]),
+                          3'd0, 5'(selects[4*i])}});
+    end
+  endfunction
+
+  function automatic void hash_mask_writes(ref table_write_t writes[$], input logic [127:0] hash);
+    for (int i = 0; i < 4; i++) begin
+      writes.push_back('{filter_address('h014 + i), hash[32*i +: 32]});
+    end
+  endfunction
+
+  // action of the catch-all rule in a bucket: its verdict and tag name the bucket
+  function automatic logic [31:0] catch_all_action(int bucket);
+    return {13'd0, 1'b1, 2'(bucket % 3), 8'hCA, 2'd0, 6'(bucket)};
+  endfunction
+
+  // A catch-all rule at the last way of every bucket, so that the tag of an
+  // accepted packet shows the bucket that its key hashes to.
+  function automatic void catch_all_rules(ref table_write_t writes[$], input hpf_random random);
+    stage_rule(writes, random, '0, '0);
+    for (int b = 0; b < BUCKETS; b++) begin
+      writes.push_back('{filter_address('h008), {20'd0, 4'(RULE_WAYS - 1), 2'd0, 6'(b)}});
+      writes.push_back('{filter_address('h400 + b * RULE_WAYS + RULE_WAYS - 1), catch_all_action(b)});
+    end
+  endfunction
+
 endpackage
