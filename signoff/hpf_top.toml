@@ -7,6 +7,24 @@ synth = "build/flow/hpf_top/main/results/asap7/hpf_top/base/1_2_yosys.v"
 odb = "build/flow/hpf_top/main/results/asap7/hpf_top/base/6_final.odb"
 gds = "build/flow/hpf_top/main/results/asap7/hpf_top/base/6_final.gds"
 
+# ports that the locked budgets leave out in a mode: the scan ports in the
+# functional modes and the data ports in the scan modes
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.471]
+output_ns = [0.0, 0.471]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/hpf_top/func.sdc"]
