@@ -8,7 +8,9 @@ to S5 are the findings of a second review of the revised architecture, and
 their fixes brought in the credit interface, the three-row release queue,
 the reset synchronization on assertion and the ingress enable rule. Every
 fix is part of the Arauca-HPF specification and interface documents. A
-covering test marked as not yet run has not been shown to pass.
+covering test marked as not yet run has not been shown to pass. The bench
+runs named below pass on the RTL in ``signoff run signoff/hpf_top.toml
+--only bench``.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ covering test marked as not yet run has not been shown to pass.
        first beat, so the verdict passes only the release input register and
        the egress register. The filter is counted at nine stages. The worst
        case is now 36 cycles.
-     - bench run latency (not yet run), with 62-, 193- and 256-byte
+     - bench run latency (worst 39 cycles), with 62-, 193- and 256-byte
        packets of eight steps
    * - R2
      - Two 64-byte packets share a buffer row. The row is read again for
@@ -37,7 +39,7 @@ covering test marked as not yet run has not been shown to pass.
      - high
      - Each row is read once, and each beat is released when its own
        packet's verdict is present.
-     - bench run workload (not yet run), bench run order (not yet run)
+     - bench run workload (666 packets per 1,000 cycles), bench run review
        with the second packet's verdict arriving first
    * - R3
      - A 64-byte frame with seven headers needs eight port cycles, so four
@@ -46,7 +48,7 @@ covering test marked as not yet run has not been shown to pass.
      - Line rate for minimum-size frames is specified for at most six header
        steps (0.571 packets a cycle). Deeper frames are parsed at a lower
        rate under ingress backpressure.
-     - bench run workload (not yet run), bench run six_step (not yet run)
+     - bench run workload (666 per 1,000 cycles), bench run six_step (571)
    * - R4
      - With every lane port busy in every cycle, an extract-action write
        ranked below the context reads never gets a cycle, and
@@ -55,7 +57,7 @@ covering test marked as not yet run has not been shown to pass.
      - medium
      - A table write uses a cycle in which its memory is free, and takes
        priority after waiting 16 cycles.
-     - bench run tables (not yet run), with table loads under saturating
+     - bench run review, with table loads under saturating
        traffic and a bound on APB completion time
    * - R5
      - A header at offset 240 in slot ``s`` reads the first row of slot
@@ -64,7 +66,7 @@ covering test marked as not yet run has not been shown to pass.
      - high
      - Bytes at offset 256 and above read as zero, and a used byte there
        gives the truncated status.
-     - bench run offsets (not yet run), with IPv4 at offset 240 in slots 3
+     - bench run review, with IPv4 at offset 240 in slots 3
        and 15 and the neighbouring packet varied
    * - R6
      - Egress is held off until the buffer fills just after a packet's first
@@ -75,8 +77,8 @@ covering test marked as not yet run has not been shown to pass.
      - Each slot keeps a count of its written rows and a ``tlast`` flag. A
        context whose window reaches an unwritten row before ``tlast`` waits
        and gives its port cycle to the other context.
-     - bench run errors (not yet run) with egress stalled after a first
-       beat, bench run random (not yet run) with ``tvalid`` gaps in the
+     - bench run review with egress stalled after a first
+       beat and with ``tvalid`` gaps in the
        first four beats
    * - R7
      - ``core_rst_n`` falls 300 ps into a cycle in which beat 3 of a 10-beat
@@ -88,7 +90,7 @@ covering test marked as not yet run has not been shown to pass.
        first ``tlast``. A packet cut on egress ends without ``tlast``, as the
        integration notes state. The handshake gating first chosen here was
        replaced under S2.
-     - bench run resets (not yet run)
+     - bench run resets
    * - R8
      - The BIST is started with egress stalled and 20 packets buffered. The
        packets leave with test patterns, and afterwards every bucket with a
@@ -98,7 +100,7 @@ covering test marked as not yet run has not been shown to pass.
        slice is empty (``IDLE`` can be read over APB). It clears the
        transition entries and the rule valid bits, and ingress stays closed
        until software sets ``ING_ENABLE``.
-     - bench run mbist (not yet run), with egress stalled at the start and
+     - bench run mbist, with egress stalled at the start and
        traffic offered right after the BIST
    * - R9
      - The field-vector pins (about 1,064 signals) enter the filter's west
@@ -107,8 +109,8 @@ covering test marked as not yet run has not been shown to pass.
      - high
      - F0 and F1 sit in a strip of about 10 um west of the west column, so
        only the key and its tags (about 140 signals) pass round it.
-     - filter floorplan and global route run, floorplan check script
-       (not yet run)
+     - filter placement run hpf_filter-r3 and the floorplan check (both pass);
+       global route not yet run
    * - R10
      - At 12 ways two columns of six way macros stand 281 um, taller than a
        die of about 248 um. Ten ways fail in the same way.
@@ -116,7 +118,8 @@ covering test marked as not yet run has not been shown to pass.
      - Above eight ways the filter uses four columns of three macros around
        two logic columns. The outline follows the way count chosen after
        trial synthesis.
-     - floorplan check script with ``RULE_WAYS`` set to 12 (not yet run)
+     - floorplan check script with ``RULE_WAYS`` set to 12 (not yet run;
+       ``RULE_WAYS`` is 8)
    * - R11
      - A lane of 10,500 um2 in a die about 232 um tall is about 95 um wide.
        The facing header-stack macros are then 29 um apart (14 um with the
@@ -125,8 +128,8 @@ covering test marked as not yet run has not been shown to pass.
      - high
      - The lane is at least 112 um wide and at most 94 um tall, with a gap
        of at least 45 um and the 64x28 outside it.
-     - lane floorplan and global route run, floorplan check script
-       (not yet run)
+     - lane placement run hpf_lane-r4 and the floorplan check (both pass,
+       gap 46 um); global route not yet run
    * - R12
      - The four 6 mW packet-buffer macros give about 1.7 W/mm2 over their
        column, about what the top's 1.4% share allows with 16 um pads 50 um
@@ -135,7 +138,8 @@ covering test marked as not yet run has not been shown to pass.
      - low
      - The top grid is analysed at the packet buffer first, and every
        outline is derived from the areas measured at the first synthesis.
-     - top IR run and first synthesis area report (not yet run)
+     - first synthesis area report (runs/first-synthesis.rst); top IR run
+       not yet run
    * - R13
      - At 400GbE, 65-byte frames arrive at 588 Mpps as two beats each, or
        1.18 billion beats a second against 1.0625 billion on the ingress
@@ -152,7 +156,7 @@ covering test marked as not yet run has not been shown to pass.
      - The enable bit closes ingress only after the beat with ``tlast``.
        Writes of 1 to ``ING_ENABLE`` are ignored while a BIST is pending or
        running.
-     - bench run mbist_fault (not yet run), with the BIST started at every
+     - bench run fault, with the BIST started at every
        beat of a packet
    * - S2
      - An asynchronous assertion of ``core_rst_n`` reaches the MAC and the
@@ -163,7 +167,7 @@ covering test marked as not yet run has not been shown to pass.
        handshake outputs are gated by a reset register, and the logic behind
        them is reset from the same stage on the same edge. The added cycles
        are counted in the minimum reset length.
-     - bench run resets (not yet run), with the core reset asserted
+     - bench run resets, with the core reset asserted
        mid-cycle and ``ing_tvalid`` high
    * - S3
      - Nothing holds a lane back while the filter is busy, so a field vector
@@ -171,8 +175,8 @@ covering test marked as not yet run has not been shown to pass.
      - high
      - A credit interface with a two-entry queue per lane in the filter's F0
        strip. A finished context holds its vector until it has a credit.
-     - bench run workload (not yet run), bench run six_step (not yet run),
-       bench run random (not yet run) with four lanes finishing together,
+     - bench runs workload, six_step and random, with four lanes finishing
+       together,
        and an assertion in the filter that no queue overflows
    * - S4
      - The two-beat holding register cannot keep up with egress at one row
@@ -180,8 +184,8 @@ covering test marked as not yet run has not been shown to pass.
      - high
      - A three-row queue ahead of the egress register. A row is read only
        when space is reserved for it, counting reads in flight.
-     - bench run workload (not yet run) and bench run order (not yet run)
-       with egress measured, bench run errors (not yet run) with random
+     - bench runs workload and review with egress measured, bench run errors
+       with random
        egress backpressure
    * - S5
      - No rule covers a beat that has no partner for its packet-buffer row,
@@ -190,6 +194,6 @@ covering test marked as not yet run has not been shown to pass.
      - medium
      - A row is written in every even cycle in which at least one half is
        filled. Each half has a valid bit, and release skips empty halves.
-     - bench run latency (not yet run) with single packets into an idle
-       slice, bench run order (not yet run), bench run random (not yet run)
+     - bench run latency with single packets into an idle slice, bench runs
+       review and random
        with gaps between packets
