@@ -31,7 +31,8 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 | starting utilization | lane 54%, filter 52% | lane 54.0%, filter 52% | hpf_lane-r4, hpf_filter-r3 |
 | outline | about 2:1 | 668.30 x 212.76 um (3.1:1), not yet fixed | doc/flow.rst |
 | scan chains | at most 450 flops | 16 lane, 16 filter and 32 top chains; stitching not yet in the flow | doc/scan.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | top 73%, lane 67%, filter 83% and 65% | CI (`signoff --only mutants`) |
+| mutants caught | 85% of 30, 70% of 20 in control | top 73%, lane 67%, filter 77 to 83% and 60 to 65%, all on the bench before its last change | `signoff --only mutants`, as in CI |
+| RTL coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff run signoff/hpf_top.toml --only coverage` on the final bench, not yet in CI |
 | static IR drop, DRC, LVS, routed timing | see the limits | not run | |
 
 Every bench figure comes from `signoff run signoff/hpf_top.toml --only bench`
