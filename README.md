@@ -31,7 +31,7 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 | starting utilization | lane 54%, filter 52% | lane 54.0%, filter 52% | hpf_lane-r4, hpf_filter-r3 |
 | outline | about 2:1 | 668.30 x 212.76 um (3.1:1), not yet fixed | doc/flow.rst |
 | scan chains | at most 450 flops | 16 lane, 16 filter and 32 top chains; stitching not yet in the flow | doc/scan.rst |
-| mutants caught | 85% of 30, 70% of 20 in control | top 73%, lane 67%, filter 77 to 83% and 60 to 65%, all on the bench before its last change | `signoff --only mutants`, as in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | top 26 of 30 and 19 of 20 (met), lane 21 of 30 (missed), filter 25 of 30 and 13 of 20 (missed) | `signoff --only mutants` in a CI run of the final bench |
 | RTL coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff run signoff/hpf_top.toml --only coverage` on the final bench, not yet in CI |
 | static IR drop, DRC, LVS, routed timing | see the limits | not run | |
 
@@ -54,8 +54,9 @@ Each miss stands in `signoff/pending` or in the run records.
   were changed in the RTL after that run; the top's global placement did not
   converge (overflow 0.22, and 0.55 on the changed RTL), and the changed top
   has not been placed.
-* The mutant scores are below the bars at every level (listed in
-  `signoff/pending`).
+* The mutant scores of the lane and the filter are below the bars (listed
+  in `signoff/pending`). The top's draw passes at 26 of 30, exactly on the
+  bar.
 * The top's outline comes out about 3.1:1, not the specified 2:1, because the
   lane measured about twice its estimate; the outline is not fixed yet.
 * `RULE_WAYS` stays at 8. The cell totals at the first synthesis are 223,829
@@ -81,6 +82,7 @@ The test command, which CI runs (`.ci/run`), is:
 
     make ci
 
+It takes about 40 minutes on this machine, most of it in the mutant runs.
 It runs the sign-off groups `lock`, `design`, `bench` and `mutants` at every
 level, the lane through global placement with the landing checks, the
 floorplan check and its failing cases, `signoff run --early` at every level,
