@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	HPF_MODE=$(MODE) \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: ci synth netlist floorplan place report abstract ci-place check-floorplan check-floorplan-cases clean-run
+.PHONY: ci synth netlist floorplan place cts route finish report abstract ci-place check-floorplan check-floorplan-cases clean-run
 
 # Yosys netlist alone, for a level whose partition views are not built yet
 netlist:
@@ -33,7 +33,7 @@ synth: netlist
 	$(ORFS) synth
 
 # ORFS stages
-floorplan place: synth
+floorplan place cts route finish: synth
 	$(ORFS) $@
 
 # Worst slack of the placed level with the sign-off derates
@@ -41,9 +41,11 @@ report:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing_$(MODE)
 
 # Timing views and LEF of a placed partition, one session for each corner
+# (from the routed database unless ABSTRACT_SOURCE names an earlier stage)
+ABSTRACT_SOURCE ?= 6_final
 abstract:
-	HPF_VIEW_SDC=1 $(ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	HPF_VIEW_SDC=1 $(ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	HPF_VIEW_SDC=1 $(ORFS) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
+	HPF_VIEW_SDC=1 $(ORFS) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast
 
 # A check script leaves NAME.pass in the reports only when it passed, since
 # the ORFS run target does not return the tool's exit status.

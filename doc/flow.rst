@@ -209,3 +209,80 @@ database and the flow's settings to the targets above: start utilization,
 outline, pin sides and layers, supply pin layer, macro orientation and
 arrangement, halos, narrow channels, the channel width at the top, and that
 every flop is a scan flop enabled by ``scan_en``.
+
+Own checks
+----------
+
+The sign-off command does not measure three of the targets, so the project
+checks them with scripts of its own. Each prints its progress and a table,
+and exits with 1 on a miss and on any input that it cannot read. Each has a
+case folder under ``tests/cases/`` whose ``run.sh`` gives it bad inputs and
+passes only if the script refuses every one of them and accepts a clean one.
+
+SLVT share
+~~~~~~~~~~
+
+``scripts/slvt_share.py`` counts the standard cells of a gate-level netlist
+by threshold voltage, and fails a level at which SLVT cells (names ending in
+``_SL``) are more than 28% of the standard cells. It descends into modules
+defined in the same netlist. Macros, partition instances and the tap, fill
+and decap cells are not counted, because they carry no logic, and a cell of
+any other type fails the check. You give it one netlist per level, the
+routed ``6_final.v`` or, before routing, ``1_2_yosys.v``::
+
+  python3 scripts/slvt_share.py \
+    build/flow/hpf_lane/main/results/asap7/hpf_lane/base/6_final.v \
+    build/flow/hpf_filter/main/results/asap7/hpf_filter/base/6_final.v \
+    build/flow/hpf_top/main/results/asap7/hpf_top/base/6_final.v
+
+BIST macro map
+~~~~~~~~~~~~~~
+
+The BIST macro map (``doc/bist_map.csv``) gives chip integration one row for
+each of the 26 macros.
+
+==================  ===========================================================
+column              contents
+==================  ===========================================================
+``status_bit``      bit of ``BIST_FAIL`` that a March C- fail on the macro sets
+``macro``           macro master
+``level``           level that holds the macro
+``instance``        instance path from ``hpf_top``
+``level_instance``  instance name in the level's own netlist and layout
+``apb_address``     APB byte address of ``BIST_FAIL``
+==================  ===========================================================
+
+``scripts/bist_map.py`` derives the map from the RTL. It follows the fail
+bits from each March compare through the partition ports and the BIST
+controller to the register, and lists the macros of the elaborated top
+(Yosys with ``read_slang``, flattened). It also compares the bit groups with
+the table in the interface document (section Memory BIST) and the register
+address with the testbench. ``write`` writes the map only when all of these
+agree, and ``check`` also holds the committed map to them: every macro
+exactly once, a status bit of its own, and the bit and address that the RTL
+gives. Both need ``FLOW_HOME`` for the macro Liberty files::
+
+  python3 scripts/bist_map.py write
+  python3 scripts/bist_map.py check
+
+You run ``write`` after any change to the macros or the BIST wiring, and
+commit the map with the change.
+
+IR drop split
+~~~~~~~~~~~~~
+
+The drops of a partition and of the top add, so the static drop limit of
+the specification (section IR drop) is checked on each rail as the sum of
+the partition's own drop and the top's drop at that partition.
+``scripts/ir_split.py`` reads the figures from ``report.json`` of the
+sign-off runs of the three levels: ``ir_drop_pct``, and the drop on each
+supply net from the items of the check ``ir``. Where the top's run has left
+``ir/NET.voltage.csv``, the top's drop at a partition is the worst over that
+instance's supply pins, otherwise the top's worst drop on the net. The
+column ``taken`` of the table says which was used, and ``--worst`` always
+takes the top's worst drop. A report without the figure, of another level
+or of an early run fails the check. You run it after sign-off of all three
+levels, with the folders under ``build/signoff`` by default::
+
+  python3 scripts/ir_split.py
+  python3 scripts/ir_split.py --lane DIR --filter DIR --top DIR

@@ -7,6 +7,8 @@ export FLOW_DIR = $(PROJECT_HOME)/flow
 # timing mode of the flow's SDC
 export HPF_MODE ?= func
 export SDC_FILE = $(PROJECT_HOME)/constraints/$(DESIGN_NAME)/$(HPF_MODE).sdc
+# SDC_FILE is unset by the clock tree stage, so the hooks read this name.
+export HPF_SDC = $(SDC_FILE)
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -36,6 +38,13 @@ export TAP_DISTANCE = 25
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_timing.tcl
+# scan chains are stitched by location once the cells have places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# clock tree: timing is repaired after the SDC is read again with the tree built
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

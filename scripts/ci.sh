@@ -55,7 +55,7 @@ start top-netlist make netlist LEVEL=hpf_top RUN=ci NUM_CORES=1
 
 # function groups of the sign-off command at every level
 for level in hpf_lane hpf_filter hpf_top; do
-  start "signoff-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants -j 3 --out "$out/signoff/$level"
+  start "signoff-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j 3 --out "$out/signoff/$level"
 done
 
 finish lane-place filter-synth top-netlist
