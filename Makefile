@@ -6,6 +6,10 @@ MODE ?= func
 NUM_CORES ?= 4
 
 FLOW_HOME ?= /opt/orfs/flow
+
+# Give unchanged sources back the dates of the last build, so that a new
+# checkout reruns only the stages whose inputs changed in content.
+RESTORED := $(shell python3 scripts/restore_mtimes.py build/mtimes.json)
 PROJECT_HOME := $(CURDIR)
 RUN_HOME = $(PROJECT_HOME)/build/flow/$(LEVEL)/$(RUN)
 REPORTS = $(RUN_HOME)/reports/asap7/$(LEVEL)/base
@@ -81,3 +85,36 @@ clean-run:
 # Landing checks, the test command that CI runs
 ci:
 	scripts/ci.sh
+
+# Hand-off views of a level in build/handoff/LEVEL: GDS, LEF, Liberty of
+# each corner, netlist, SPEF, a flat SDC of each mode, pin order and port budgets
+RESULTS = $(RUN_HOME)/results/asap7/$(LEVEL)/base
+HANDOFF = $(PROJECT_HOME)/build/handoff/$(LEVEL)
+VIEW_SESSION = HPF_DB=$(RESULTS)/6_final.odb HPF_LEVEL=$(LEVEL) HPF_OUT=$(HANDOFF) \
+	openroad -no_init -no_splash -exit -threads 1 $(PROJECT_HOME)/scripts/handoff_views.tcl
+.PHONY: handoff gds lef liberty netlist-final spef sdc pins
+gds netlist-final spef: finish
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(LEVEL).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(LEVEL).v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(LEVEL).spef
+lef liberty: finish
+	$(MAKE) --no-print-directory abstract LEVEL=$(LEVEL) RUN=$(RUN) NUM_CORES=$(NUM_CORES)
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/$(LEVEL).lef $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(HANDOFF)/
+sdc pins: finish
+	mkdir -p $(HANDOFF)
+	for mode in func mbist shift capture; do HPF_MODE=$$mode $(VIEW_SESSION) || exit 1; done
+handoff: gds lef sdc
+
+# Every level from the sources to GDS, then the sign-off command at every
+# level and the own checks. The partitions are built side by side.
+SIGNOFF_CORES ?= 7
+.PHONY: signoff partition-hpf_lane partition-hpf_filter
+partition-%:
+	$(MAKE) --no-print-directory finish LEVEL=$* RUN=main NUM_CORES=$(SIGNOFF_CORES)
+	$(MAKE) --no-print-directory abstract LEVEL=$* RUN=main NUM_CORES=$(SIGNOFF_CORES)
+signoff:
+	$(MAKE) --no-print-directory -j 2 partition-hpf_lane partition-hpf_filter
+	$(MAKE) --no-print-directory finish LEVEL=hpf_top RUN=main NUM_CORES=$$(( 2 * $(SIGNOFF_CORES) ))
+	scripts/signoff_all.sh

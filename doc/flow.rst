@@ -17,24 +17,37 @@ folder under ``build/flow/LEVEL/``, and ``MODE`` selects the constraint mode
 of the flow (``func`` by default). ``NUM_CORES`` is passed to every tool, so
 a run repeats exactly when you give the same value.
 
-=========================  ==================================================
-target                     result
-=========================  ==================================================
-``make synth``             Yosys netlist and the ORFS database of it
-``make netlist``           the Yosys netlist alone, for a top whose partition
-                           views are not built yet
-``make floorplan``         outline, pins, macros, scan flops, taps and grid
-``make place``             placed database (``3_place.odb``)
-``make report``            setup and hold after placement with the sign-off
-                           derates, and the worst paths
-``make abstract``          LEF and slow and fast Liberty of a placed partition
-``make ci-place``          the level through global placement, then the
-                           landing checks and the floorplan check
-``make check-floorplan``   the floorplan check on ``3_place.odb``
+==============================  ==============================================
+target                          result
+==============================  ==============================================
+``make synth``                  Yosys netlist and the ORFS database of it
+``make netlist``                the Yosys netlist alone, for a top whose
+                                partition views are not built yet
+``make floorplan``              outline, pins, macros, scan flops, taps and
+                                grid
+``make place``                  placed database with stitched scan chains
+                                (``3_place.odb``)
+``make cts``                    clock tree and the repair after it
+``make route``                  global and detailed routing
+``make finish``                 final database, GDS, netlist and SPEF
+``make report``                 setup and hold after placement with the
+                                sign-off derates, and the worst paths
+``make abstract``               LEF and slow and fast Liberty of a partition,
+                                one session a corner, from ``6_final`` unless
+                                ``ABSTRACT_SOURCE`` names an earlier stage
+``make handoff``                every hand-off view of the level in
+                                ``build/handoff/LEVEL`` (also ``make gds``,
+                                ``lef``, ``liberty``, ``netlist-final``,
+                                ``spef``, ``sdc`` and ``pins``)
+``make signoff``                every level from the sources to GDS, then
+                                ``signoff run`` and the own checks
+``make ci-place``               the level through global placement, then the
+                                landing checks and the floorplan check
+``make check-floorplan``        the floorplan check on ``3_place.odb``
 ``make check-floorplan-cases``  the floorplan check against the wrong settings
-                           in ``tests/cases/floorplan``, each of which it must
-                           refuse
-=========================  ==================================================
+                                in ``tests/cases/floorplan``, each of which it
+                                must refuse
+==============================  ==============================================
 
 For example, ``make place LEVEL=hpf_lane RUN=main NUM_CORES=8``. The top finds
 the partition views in the runs named by ``LANE_RUN`` and ``FILTER_RUN``
@@ -286,3 +299,127 @@ levels, with the folders under ``build/signoff`` by default::
 
   python3 scripts/ir_split.py
   python3 scripts/ir_split.py --lane DIR --filter DIR --top DIR
+
+Flat timing
+~~~~~~~~~~~
+
+The sign-off command times each level on its own, and the top with the
+partitions as their timing views. Flat timing links the top's routed netlist
+with the lane and filter netlists as its modules, so every path across a
+partition boundary is timed through real cells and wires. The top's SPEF is
+read as it is, and each partition's SPEF once for each instance found in the
+top (``read_spef -path`` for ``u_lane0`` to ``u_lane3`` and ``u_filter``).
+The top's SDC of the mode is then read with the clock tree marked as built,
+so that the port budgets follow the mean register arrival, and all clocks
+are propagated. Each mode and corner is a session of its own in OpenSTA
+(one thread), with the flow's slow or fast Liberty list of all three
+threshold voltages and the four fakeram views. The slow corner is judged
+on setup and the fast corner on hold.
+
+You run it from the project root once all three levels are routed::
+
+  scripts/flat_timing.sh                       # every mode at both corners
+  scripts/flat_timing.sh -m func -c slow -j 2
+
+===========================  ==================================================
+option                       effect
+===========================  ==================================================
+``-m MODE``, ``-c CORNER``   modes (``func``, ``mbist``, ``shift``,
+                             ``capture``) and corners (``slow``, ``fast``) to
+                             run, each may be repeated, all by default
+``-j JOBS``                  sessions run at once (1 by default)
+``-o DIR``                   report folder (``build/flat``)
+``--top``, ``--lane``,       result folders of the levels, by default those
+``--filter DIR``             of the run ``HPF_RUN`` (``main``)
+``--constraints DIR``        folder of ``MODE.sdc`` (``constraints/hpf_top``)
+``--spef INSTANCE=FILE``     another SPEF for one instance
+===========================  ==================================================
+
+A session fails on a missing netlist, SPEF, SDC or Liberty file, on any
+driver whose net is not fully annotated, on negative slack, when no path is
+constrained, and when it ends without its verdict line (``FLAT_TIMEOUT``,
+3600 s by default). It prints the worst slack, TNS, the number of violating
+endpoints and the ten worst paths, and ends with a line such as::
+
+  flat_timing: PASS func slow wns 292.9 tns 0.0 violations 0 unannotated 0
+
+The reports are in ``build/flat/MODE/CORNER/``: ``flat_timing.rpt`` (the
+figures and the ten worst paths), ``annotation.rpt`` (the drivers without
+parasitics), ``worst_path.rpt`` and the session's log. Note that the top's
+SDC matches only the top's own cells, so in ``mbist`` the partitions' March
+engines are not held in their test state and their collars are timed in
+both positions, as in ``func``.
+
+``tests/cases/flat_timing/run.sh`` runs the check on a small hierarchy of the
+same names (four lanes of three flops, a filter of five, hand-written SPEF).
+It must pass as written, and fail with a lane copy whose SPEF is missing,
+with a lane copy annotated from a SPEF that lacks a net, with a filter
+folder without a netlist, and at a period of 60 ps.
+
+Partition clock balance
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's tree is built to reach each partition's ``core_clk`` pin early by
+the partition's own insertion delay, so that the partition's port registers
+are clocked with the top's own registers. ``scripts/port_clock.sh`` checks
+this at each corner. For every partition instance it adds the clock arrival
+at the instance's ``core_clk`` pin to the partition's mean insertion at its
+port registers, and compares the sum with the mean insertion of the top's
+own registers. The difference must stay within 47 ps (5% of the 941 ps
+period) either way.
+
+Each corner takes three OpenROAD sessions of one thread. The top's session
+reads its routed database with the partitions' timing views of the corner,
+and measures the top's standard-cell registers on ``core_clk`` (macros and
+partitions left out) and the arrival and slew at each partition's clock pin.
+Each partition's session then reads its own routed database and SDC without
+the clock port's driving cell, as its timing views are written. Its port
+registers are those that capture from a data input or launch into an output.
+Clock ports and inputs held by case analysis (``scan_en``) are left out. They
+are measured once for each instance, with the slew of that instance's pin at
+the clock port. Every insertion is taken midway between the early and the
+late arrival of the rising edge.
+
+You run it from the project root::
+
+  scripts/port_clock.sh                        # func at both corners
+  scripts/port_clock.sh -c slow -l 30
+  scripts/port_clock.sh --parasitics placement --db 4_cts.odb
+
+===========================  ==================================================
+option                       effect
+===========================  ==================================================
+``-c CORNER``                ``slow`` or ``fast``, may be repeated, both by
+                             default
+``-m MODE``                  constraint mode (``func``)
+``-l LIMIT``                 largest difference in ps (47)
+``-o DIR``                   report folder (``build/port_clock``)
+``--parasitics``             ``spef`` reads each level's ``6_final.spef``,
+                             ``placement`` estimates from placement
+``--db NAME``                database of each level (``6_final.odb``)
+``--top``, ``--lane``,       result folders of the levels, by default those
+``--filter DIR``             of the run ``HPF_RUN`` (``main``)
+``--constraints DIR``        folder of ``LEVEL/MODE.sdc`` (``constraints``)
+===========================  ==================================================
+
+Each partition's session prints one row per instance in ps, for example
+for the test case's hierarchy at the slow corner:
+
+===========  ======  =====  =====  =====  ======  ========  ==========
+instance     at pin  mean   min    max    spread  top mean  difference
+===========  ======  =====  =====  =====  ======  ========  ==========
+``u_lane0``  62.6    49.0   49.0   49.1   0.1     106.9     +4.7
+===========  ======  =====  =====  =====  ======  ========  ==========
+
+The reports are in ``build/port_clock/MODE/CORNER/``: ``LEVEL.rpt``,
+``LEVEL.registers`` (each port register's insertion for every instance) and
+``hpf_top.result``, which passes the top's figures to the partitions'
+sessions. A missing database, SPEF, SDC, Liberty file or timing view, a port
+register without a propagated ``core_clk``, or a partition that the top does
+not instantiate fails the check.
+
+``tests/cases/port_clock/run.sh`` builds databases and timing views of the
+flat timing case's hierarchy (with a hand-written LEF of the two blocks),
+and expects a pass on them, and a fail with a long clock wire to
+``u_lane2``, with a lane without its SPEF and with a filter without its fast
+timing view.

@@ -43,6 +43,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # clock tree: timing is repaired after the SDC is read again with the tree built
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# BUFx12 in SLVT for the tree: the stock choice of BUFx24 in LVT gave 410 to
+# 540 ps of insertion, against 290 with these
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SETUP_SLACK_MARGIN = 0

@@ -1,4 +1,17 @@
 # Clock tree set-up
-# The platform estimates clock wires at 51 ohm/um; the tree runs on M4 and M5,
-# so its wires are estimated on M5 (about 19 ohm/um).
+
+# Estimate clock wires on M5, where the tree runs, and not at the platform's 51 ohm/um.
 set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off the clock net. The tree builder would put them
+# on a macro tree with the clock gates, about 130 ps ahead of the registers
+# that drive their address pins; they are hung on the register tree afterwards.
+set ::hpf_sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match fakeram7_* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm clk]
+    lappend ::hpf_sram_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "pre_cts: [llength $::hpf_sram_clocks] SRAM clock pins taken off the tree"

@@ -48,6 +48,12 @@ start xcheck scripts/xcheck.sh
 start xcheck-case tests/cases/xcheck/run.sh
 finish xcheck xcheck-case
 
+# own sign-off checks against their bad inputs, and the BIST map against the RTL
+for case in slvt_share bist_map ir_split flat_timing port_clock; do
+  start "case-$case" bash "tests/cases/$case/run.sh"
+done
+start bist-map python3 scripts/bist_map.py check
+
 # lane through global placement, and the netlists the other levels need
 start lane-place make ci-place LEVEL=hpf_lane NUM_CORES=4
 start filter-synth make synth LEVEL=hpf_filter RUN=ci NUM_CORES=1
@@ -58,6 +64,7 @@ for level in hpf_lane hpf_filter hpf_top; do
   start "signoff-$level" signoff run "signoff/$level.toml" --only lock,design,bench,mutants,coverage -j 3 --out "$out/signoff/$level"
 done
 
+finish case-slvt_share case-bist_map case-ir_split case-flat_timing case-port_clock bist-map
 finish lane-place filter-synth top-netlist
 start floorplan-cases make check-floorplan-cases LEVEL=hpf_lane RUN=ci
 finish floorplan-cases

@@ -8,6 +8,14 @@ gds = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/6_final.gds"
 
 # port budgets of the partition, derived in the flow document
 [[timing.port]]
+name = "fv_*"
+modes = ["func", "mbist"]
+input_ns = [0.015, 0.470]
+output_ns = [0.0, 0.659]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
 input_ns = [0.015, 0.659]

@@ -8,6 +8,14 @@ gds = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/6_final.gds"
 
 # port budgets of the partition, derived in the flow document
 [[timing.port]]
+name = "fv_*"
+modes = ["func", "mbist"]
+input_ns = [0.015, 0.659]
+output_ns = [0.0, 0.753]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
 name = "*"
 modes = ["func", "mbist"]
 input_ns = [0.015, 0.659]

@@ -3,7 +3,15 @@
 source constraints/partition.sdc
 
 # field vectors from the four lanes and their credits
-set_input_delay {*}$outside -max $port_max [get_ports {fv_valid* fv_id* fv_status* fv_data*}]
+# The field vector gets half the period here and only 20% in the lane, which
+# sends it straight from a register, because its valid bit enables 265
+# queue flops of each lane here.
+if {$hpf_mode in {func mbist}} {
+  set fv_input_max [expr {round(0.50 * $core_period)}]
+} else {
+  set fv_input_max $port_max
+}
+set_input_delay {*}$outside -max $fv_input_max [get_ports {fv_valid* fv_id* fv_status* fv_data*}]
 set_input_delay {*}$outside -min $input_min [get_ports {fv_valid* fv_id* fv_status* fv_data*}]
 set_output_delay {*}$outside -max $port_max [get_ports fv_credit*]
 set_output_delay {*}$outside -min $output_min [get_ports fv_credit*]

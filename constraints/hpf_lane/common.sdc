@@ -11,7 +11,14 @@ set_output_delay {*}$outside -max $port_max [get_ports slot_free]
 set_output_delay {*}$outside -min $output_min [get_ports slot_free]
 
 # field vector to the filter and its credits
-set_output_delay {*}$outside -max $port_max [get_ports {fv_valid fv_id* fv_status* fv_data*}]
+# The field vector leaves straight from a register, so the lane keeps 20% of
+# the period for it and the filter, which fans its valid bit out, gets half.
+if {$hpf_mode in {func mbist}} {
+  set fv_output_max [expr {round(0.80 * $core_period)}]
+} else {
+  set fv_output_max $port_max
+}
+set_output_delay {*}$outside -max $fv_output_max [get_ports {fv_valid fv_id* fv_status* fv_data*}]
 set_output_delay {*}$outside -min $output_min [get_ports {fv_valid fv_id* fv_status* fv_data*}]
 set_input_delay {*}$outside -max $port_max [get_ports fv_credit]
 set_input_delay {*}$outside -min $input_min [get_ports fv_credit]

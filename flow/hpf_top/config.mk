@@ -25,8 +25,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/hp
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/hpf_lane_fast.lib $(FILTER_VIEWS)/hpf_filter_fast.lib
 
 # outline, derived in the flow document
-export DIE_AREA = 0 0 668.304 212.76
-export CORE_AREA = 2.16 2.16 666.144 210.6
+export DIE_AREA = 0 0 668.304 334.26
+export CORE_AREA = 2.16 2.16 666.144 332.1
 export INGRESS_STRIP = 16.2
 export RELEASE_STRIP = 32.4
 export CHANNEL = 10.8
@@ -39,3 +39,6 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H = M6
 export IO_PLACER_V = M7
+
+# scan: flops that first read these asynchronous inputs are synchronizer first stages
+export SCAN_ASYNC_INPUTS = core_rst_n presetn

@@ -73,7 +73,6 @@ module hpf_filter
     hpf_filter_queue u_queue (
       .core_clk    (core_clk),
       .reset_n     (reset_n),
-      .scan_en     (scan_en),
       .push        (fv_valid[lane]),
       .push_id     (fv_id[6 * lane +: 6]),
       .push_status (fv_status[3 * lane +: 3]),

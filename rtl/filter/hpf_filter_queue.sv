@@ -2,7 +2,6 @@
 module hpf_filter_queue (
   input  logic         core_clk,
   input  logic         reset_n,
-  input  logic         scan_en,
   input  logic         push,
   input  logic [5:0]   push_id,
   input  logic [2:0]   push_status,
@@ -21,19 +20,15 @@ module hpf_filter_queue (
   logic [264:0] entry [2];
 
   // entries, written straight from the port
+  // A plain enable, not a clock gate: a gate's enable would be sampled at the
+  // gate's early clock, which a push from the port can't reach.
   for (genvar index = 0; index < 2; index++) begin : g_entry
-    logic         entry_clk;
     logic [264:0] value;
 
-    hpf_clock_gate u_gate (
-      .clk       (core_clk),
-      .enable    (push && (tail == index[0])),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      value <= {push_id, push_status, push_data};
+    always_ff @(posedge core_clk) begin
+      if (push && (tail == index[0])) begin
+        value <= {push_id, push_status, push_data};
+      end
     end
 
     assign entry[index] = value;
