@@ -44,6 +44,12 @@ set_load 10 [all_outputs]
 set port_max [expr {round(0.70 * $core_period)}]
 set input_min 15
 set output_min 0
-set scan_max [expr {round(0.50 * $core_period)}]
+# The scan ports carry data only in shift, at the tester's 10 ns, and get half
+# of it. Elsewhere they keep a nominal 10% so that they stay constrained.
+if {$hpf_mode eq "shift" || $hpf_mode eq "capture"} {
+  set scan_max [expr {round(0.50 * $core_period)}]
+} else {
+  set scan_max [expr {round(0.10 * $core_period)}]
+}
 set outside [at_mean_arrival core_clk]
 

@@ -142,40 +142,45 @@ cells, taps and macros over the core. Every outline is on the site grid
 (0.054 um by 0.27 um), and each core keeps 0.54 um (2.16 um at the top)
 from the die edge so that the boundary rails reach the grid.
 
-=============  =========================  ========================  ==========
-level          die (um)                   start utilization         macros
-=============  =========================  ========================  ==========
-``hpf_lane``   174.96 x 93.96             54.0%                     3
-``hpf_filter`` 166.32 x 204.12            52%                       10
-``hpf_top``    668.30 x 212.76            derived from the above    4 + 5
-=============  =========================  ========================  ==========
+==============  ==================  =======================  ==========
+level           die (um)            start utilization        macros
+==============  ==================  =======================  ==========
+``hpf_lane``    174.96 x 93.96      54%                      3
+``hpf_filter``  166.32 x 204.12     53%                      10
+``hpf_top``     668.30 x 334.26     about 54%                4 + 5
+==============  ==================  =======================  ==========
 
 The lane is as tall as it may be (94 um) and as wide as its area needs. Its
-two header stacks stand in the south corners, the west one mirrored so that
-their pin edges face each other across a gap of 46 um, which carries their
-1,040 data signals north. The extract-action macro sits in the south-east
-corner, outside the gap, its pins facing west. The header bus enters on the
-west edge and the field vector leaves on the east edge, each with its
-control bits at mid-height, so that a lane placed mirrored (MX) keeps them
+two header stacks stand on the south edge, the even one in the south-west
+corner (mirrored) and the odd one against the extract-action macro in the
+south-east corner, so that their pin edges face each other across a gap of
+89 um, which carries their 1,024 data signals north. Only a pocket of 19 um
+above the extract actions is left east of the odd stack, because cells there
+would reach the gap across the stack. The header bus enters on the west edge
+and the field vector leaves on the east edge, each only where no macro stands
+behind the pins (a pin beside a macro has no way out on M2 to M4), with its
+control bits at mid-range, so that a lane placed mirrored (MX) keeps them
 there. Clock, reset, config, BIST and scan pins are on the north edge, which
 in the mirrored north row faces the channel between the rows.
 
 The filter stands its eight way macros in two columns of four, the west
 column mirrored, so that both pin edges face the logic column between them.
-A strip of 10 um west of the west column holds the port registers,
-arbitration and key select (F0 and F1). The two action macros stand at the
-middle of the logic column. Each lane's field vector enters on its own
-quarter of the west edge, lane 0 at the south, and the verdict leaves on the
-east edge above the east column.
+A strip of 20 um west of the west column holds the port registers, the
+queues, arbitration and key select (F0 and F1). In a strip of 10 um the
+queues' 2,120 registers did not fit, and the field vectors then crossed the
+west column. The two action macros stand side by side on the south edge of
+the logic column, pins facing each other, so that the column above them stays
+open from side to side. Each lane's field vector enters on its own quarter of
+the west edge, lane 0 at the south, and the verdict leaves on the east edge
+above the east column.
 
 The top has, from west to east, an ingress strip of 16.2 um, the 2 x 2 lane
 array (lanes 0 and 1 south in R0, lanes 2 and 3 north in MX), the filter and
 the packet buffer in two columns of two whose pins face the release logic
 between them. Plain channels are 10.8 um wide. The width follows from these
-sizes (16.2 + 2 x 174.96 + 10.8 + 10.8 + 166.32 + 10.8 + 2 x 33.25 + 32.4, and
-the margins), and the height from the filter (204.12 um). Note that this gives
-an outline about 3.1 times as wide as it is tall, because the lane measured
-twice the cells of its estimate.
+sizes and the height is half the width, as the specification derives under
+Outline. The blocks stand centred on the core height, with rows for the top's
+own logic north and south of them.
 
 Pins are placed by script and fixed, so that the pin placer of the
 placement stage leaves them. Macros are found by master name and placed fixed

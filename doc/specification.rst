@@ -390,7 +390,7 @@ total            112     50,400           111:0
 ===============  ======  ===============  ======================
 
 ``scan_out`` uses the same bit assignment. The counts were set from the first synthesis of each level (lane 6,109
-flops, filter 6,337, top 12,166; see the run records), because the plan's
+flops, filter 6,337, top 12,166; see the run records), because the first
 estimate of about 36,000 flops for the slice left the lane and the top short
 of chains. The ``pclk`` flops of the APB bridge form a chain of their own
 among the top's chains.
@@ -526,15 +526,19 @@ header-stack macros face each other with their pins towards the logic
 between them. That gap must be at least 45 um wide, because their 1,040
 signals can leave it only northward on M3 and M5, so the pair takes
 2 x 33.25 + 45 = 111.5 um of the lane's width. The extract-action macro
-stays outside the gap.
+stays outside the gap, in the south-east corner, with the odd stack against
+it. The header and field-vector pins stand only where no macro is behind
+them.
 
 The filter follows the lanes. Its eight way macros stand in two columns of
 four with their pin edges facing a central logic column, which also holds
 the two action macros. The field-vector pins are on the filter's west edge.
 F0 and F1 (port registers, queues, arbitration and key select) sit in a
-strip of about 10 um west of the west macro column, because that column
-blocks M1 to M4 and only M5 crosses it. Only the key and its tags (about
-140 signals) pass round the ends of the column to the centre. The verdict
+strip of 20 um west of the west macro column, because that column blocks M1
+to M4 and only M5 crosses it. A 10 um strip could not hold the queues'
+2,120 registers. Only the key and its tags (about
+140 signals) pass round the ends of the column to the centre. The two action
+macros stand side by side on the south edge of the logic column. The verdict
 leaves on the east edge. Above eight ways two columns grow too tall for the
 die (six macros stand 6 x 46.8 = 281 um at twelve ways), so the filter then
 uses four columns of three macros around two logic columns, with the key
@@ -567,28 +571,51 @@ Outline
 ~~~~~~~
 
 Utilization counts standard cells, tap cells and macros over the core area.
-It starts at 54% in the lane and 52% in the filter. Each core area is
-derived as::
+It starts at 54% in the lane and 52% in the filter. Each partition core is
+derived from the area that its first synthesis measured, with the scan flops
+swapped in and the taps of the floorplan added::
 
     core area = (cell area + macro area) / utilization
 
-with the cell area taken from the first synthesis, after the scan flops are
-swapped in. The estimates below assume about 0.12 um2 a cell and are
-estimates only. That figure is low, because a single ``SDFHx1`` is 0.36 um2
-and the lane's transition table alone needs about 1,300 um2 of them, so the
-outlines are set from the measured areas and fixed at RTL freeze.
+The lane is as tall as the floorplan allows (94 um), so its width follows from
+its area. The filter's height is set by its two columns of four way macros
+(4 x 46.8 = 187.2 um and the rows around them), so its width follows from its
+area. Every outline is on the site grid (0.054 um by 0.27 um), and each core
+keeps 0.54 um (2.16 um at the top) from the die edge.
 
-=========  ==================  ==========  ===========  ===========  ===============
-level      cells (estimate)    cell area   macro area   utilization  core area
-                                                                     (estimate)
-=========  ==================  ==========  ===========  ===========  ===============
-lane       20,000              2,400       3,200        54%          10,370
-filter     19,000 (8 ways)     2,280       13,150       52%          29,670
-top        14,000 of its own   1,680       11,170       derived      derived
-=========  ==================  ==========  ===========  ===========  ===============
+=========  ==========  ===============  ===========  ============  ================
+level      cells       cells + taps +   utilization  core area     die (um)
+                       macros (um2)                  (um2)
+=========  ==========  ===============  ===========  ============  ================
+lane       39,844      8,675            54%          16,150        174.96 x 93.96
+filter     30,504      17,743           52%          33,749        166.32 x 204.12
+=========  ==========  ===============  ===========  ============  ================
 
-A lane larger than 112 x 94 um grows in width, never in height. The top's
-utilization follows from the die outline less the partitions.
+The cell counts and areas are from the synthesis and floorplan of runs
+hpf_lane-r5 and hpf_filter-r4 (runs/runs.csv). The filter's floorplan gives
+53% because its queue entries became plain enable registers after the
+outline was set; the difference is within the row grid.
+
+The top's width is the row of blocks from west to east, with plain channels
+of 10.8 um (the limit is 12 um)::
+
+    width = 2.16 + 16.2 + 174.96 + 10.8 + 174.96 + 10.8 + 166.32 + 10.8
+            + 33.25 + 32.64 + 33.25 + 2.16 = 668.30 um
+
+These terms are the core margin, the ingress strip, two lanes and the
+channel between them, the channel to the filter, the filter, the channel to
+the packet buffer, and the packet buffer's two macro columns with the
+release strip between them. The die is twice as wide as it is tall, so::
+
+    height = 668.30 / 2 = 334.15 um, or 334.26 um on the row grid
+
+The die is 668.30 x 334.26 um (223,387 um2). The lane array (360.7 x
+198.7 um) and the filter (204.1 um tall) stand centred on the core height,
+and the rows north and south of them hold the top's own logic, the
+statistics stations and the repeaters of the buses that cross the slice.
+The partitions and the packet buffer take 99,709 + 11,172 = 110,881 um2
+of the 219,074 um2 core, so the top's own cells start at about 3% of the
+core and the core as a whole at about 54%.
 
 Routing layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

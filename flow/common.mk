@@ -37,6 +37,7 @@ export TAP_DISTANCE = 25
 # placement
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(FLOW_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/repair_timing.tcl
 # scan chains are stitched by location once the cells have places
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
@@ -48,6 +49,7 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx24_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export HPF_SRAM_CLOCK_LEAD ?= 40
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1

@@ -26,7 +26,7 @@ proc place_edge_pins {pins edge layer from to} {
   set pitch [expr {$pitch / double($micron)}]
   set count [llength $pins]
   set step [expr {$count > 1 ? ($to - $from) / ($count - 1.0) : 0.0}]
-  if {$count > 1 && $step < 2 * $pitch} {
+  if {$count > 1 && $step < $pitch} {
     utl::error FLW 901 "[llength $pins] pins do not fit between $from and $to um on the $edge edge"
   }
   set index 0

@@ -32,6 +32,12 @@ read_slang -D SYNTHESIS --ignore-assertions --top $top {*}$blackboxes {*}$::env(
 setattr -unset init
 hierarchy -check -top $top
 
+# Keep the pipeline stations' and the reset copies' registers apart. Flattened
+# synthesis merges registers with equal inputs, such as the header and payload
+# stations or the reset copies and stage three, which must stand apart.
+yosys proc
+setattr -set keep 1 w:*_station.data_out* w:*_station.control_out* %u w:u_reset.*_copy %u w:u_reset.core_reset %u %ci1 t:\$dff t:\$sdff %u %i
+
 # Generic synthesis, flattened, without the stock adder map. FSM recoding
 # stays off, so that the BIST engine states keep their binary register names.
 synth -top $top -flatten {*}$::env(SYNTH_ARGS)

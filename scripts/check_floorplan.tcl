@@ -113,6 +113,38 @@ foreach bterm [$block getBTerms] {
 verdict [expr {[llength $wrong] == 0}] pin_sides "[llength $wrong] pins off their edge [lrange $wrong 0 4]"
 verdict [expr {[llength $high] == 0}] pin_layers "[llength $high] pins above [dict get $target top_layer] [lrange $high 0 4]"
 
+# Pins clear of macros: nothing but routing space may stand within
+# PIN_MACRO_CLEARANCE um inward of a signal pin, else its wire has no way out.
+set clearance [expr {round(([info exists ::env(PIN_MACRO_CLEARANCE)] ? $::env(PIN_MACRO_CLEARANCE) : 3.0) * $micron)}]
+set macro_boxes_all [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+set blocked {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x - [$die xMin] < 1000} {
+    set probe [list $x $y [expr {$x + $clearance}] $y]
+  } elseif {[$die xMax] - $x < 1000} {
+    set probe [list [expr {$x - $clearance}] $y $x $y]
+  } elseif {$y - [$die yMin] < 1000} {
+    set probe [list $x $y $x [expr {$y + $clearance}]]
+  } else {
+    set probe [list $x [expr {$y - $clearance}] $x $y]
+  }
+  lassign $probe px0 py0 px1 py1
+  foreach macro $macro_boxes_all {
+    if {$px1 >= [$macro xMin] && $px0 <= [$macro xMax] && $py1 >= [$macro yMin] && $py0 <= [$macro yMax]} {
+      lappend blocked [$bterm getName]
+      break
+    }
+  }
+}
+verdict [expr {[llength $blocked] == 0}] pins_clear_of_macros \
+  "[llength $blocked] pins within [um $clearance] um of a macro [lrange $blocked 0 4]"
+
 # Supply pins on the level's supply layer
 set supply_layers {}
 foreach net [$block getNets] {
@@ -205,7 +237,7 @@ if {$level eq "hpf_filter"} {
   verdict [expr {[lsort -unique [lmap box $west {lindex $box 4}]] eq "MY" && [lsort -unique [lmap box $east {lindex $box 4}]] eq "R0"}] way_orientation \
     "west column [lsort -unique [lmap box $west {lindex $box 4}]], east column [lsort -unique [lmap box $east {lindex $box 4}]]"
   set strip [expr {[tcl::mathfunc::min {*}[lmap box $west {lindex $box 0}]] - [$core xMin]}]
-  verdict [expr {$strip >= 8 * $micron && $strip <= 14 * $micron}] front_strip "[um $strip] um west of the west column, about 10"
+  verdict [expr {$strip >= 18 * $micron && $strip <= 22 * $micron}] front_strip "[um $strip] um west of the west column, about 20"
   foreach box [macro_boxes fakeram7_256x32] {
     verdict [expr {[lindex $box 0] >= $column_ux && [lindex $box 2] <= $column_lx}] action_column \
       "action macro at [um [lindex $box 0]] between [um $column_ux] and [um $column_lx]"
@@ -259,8 +291,20 @@ if {[dict exists $target max_channel]} {
   }
 }
 
-# Scan: no plain flop left, every scan flop enabled by scan_en
-set scan_enable [[$block findBTerm scan_en] getNet]
+# Scan: no plain flop left, every scan flop enabled by scan_en, directly or
+# through the buffer tree that repair gives it
+set scan_enable [list [[$block findBTerm scan_en] getNet]]
+for {set index 0} {$index < [llength $scan_enable]} {incr index} {
+  foreach iterm [[lindex $scan_enable $index] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL" && [$output getNet] ni $scan_enable} {
+        lappend scan_enable [$output getNet]
+      }
+    }
+  }
+}
 set scan 0
 set plain 0
 set loose 0
@@ -268,7 +312,7 @@ foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[string match SDFH* $name]} {
     incr scan
-    if {[[$inst findITerm SE] getNet] ne $scan_enable} {
+    if {[[$inst findITerm SE] getNet] ni $scan_enable} {
       incr loose
     }
   } elseif {[regexp {^(DFF|ASYNC|DHL|DLL|SDFL)} $name]} {

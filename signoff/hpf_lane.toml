@@ -11,7 +11,36 @@ gds = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/6_final.gds"
 name = "fv_*"
 modes = ["func", "mbist"]
 input_ns = [0.015, 0.659]
-output_ns = [0.0, 0.753]
+output_ns = [0.0, 0.706]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# The scan ports carry data only in shift; elsewhere they keep a nominal budget.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.015, 0.094]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.094]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift", "capture"]
+input_ns = [0.015, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift", "capture"]
+output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 

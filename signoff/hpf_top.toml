@@ -9,6 +9,21 @@ gds = "build/flow/hpf_top/main/results/asap7/hpf_top/base/6_final.gds"
 
 # ports that the locked budgets leave out in a mode: the scan ports in the
 # functional modes and the data ports in the scan modes
+# The scan ports carry data only in shift; elsewhere they keep a nominal budget.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.094]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.094]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[timing.port]]
 name = "*"
 modes = ["func", "mbist"]

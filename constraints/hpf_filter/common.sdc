@@ -3,7 +3,7 @@
 source constraints/partition.sdc
 
 # field vectors from the four lanes and their credits
-# The field vector gets half the period here and only 20% in the lane, which
+# The field vector gets half the period here and only 25% in the lane, which
 # sends it straight from a register, because its valid bit enables 265
 # queue flops of each lane here.
 if {$hpf_mode in {func mbist}} {

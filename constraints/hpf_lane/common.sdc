@@ -11,10 +11,10 @@ set_output_delay {*}$outside -max $port_max [get_ports slot_free]
 set_output_delay {*}$outside -min $output_min [get_ports slot_free]
 
 # field vector to the filter and its credits
-# The field vector leaves straight from a register, so the lane keeps 20% of
+# The field vector leaves straight from a register, so the lane keeps 25% of
 # the period for it and the filter, which fans its valid bit out, gets half.
 if {$hpf_mode in {func mbist}} {
-  set fv_output_max [expr {round(0.80 * $core_period)}]
+  set fv_output_max [expr {round(0.75 * $core_period)}]
 } else {
   set fv_output_max $port_max
 }

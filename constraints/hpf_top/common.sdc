@@ -2,6 +2,17 @@
 
 source /opt/signoff/sdc.tcl
 
+# ports of one direction from a list
+proc filter_ports {ports direction} {
+  set result {}
+  foreach port $ports {
+    if {[get_property $port direction] eq $direction} {
+      lappend result $port
+    }
+  }
+  return $result
+}
+
 # clocks
 if {$hpf_mode in {func mbist}} {
   set core_period 941
@@ -77,17 +88,47 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {apb_psel apb_penable apb_pwri
 set_output_delay {*}$apb_outside -max 5000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
 
-# Give the scan chains 5 ns in the scan modes and half the period elsewhere.
+# Give the scan chains 5 ns in the scan modes and a nominal 10% elsewhere.
 # Outside shift no flop selects its scan input, so these paths carry no data there.
 if {$hpf_mode in {shift capture}} {
   set scan_max 5000
 } else {
-  set scan_max [expr {round(0.50 * $core_period)}]
+  set scan_max [expr {round(0.10 * $core_period)}]
 }
-set_input_delay {*}$core_outside -max $scan_max [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $scan_max [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+# The stitch gives the pclk flops chains of their own, whose ports are referred
+# to pclk. They are found by query, since the stitch picks the chain by place.
+set pclk_registers {}
+foreach cell [all_registers -clock pclk -cells] {
+  lappend pclk_registers [get_full_name $cell]
+}
+set core_scan_ports {}
+set apb_scan_ports {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  if {[get_property $port direction] eq "input"} {
+    set chain [get_fanout -from $port -endpoints_only -only_cells -flat]
+  } else {
+    set chain [get_fanin -to $port -startpoints_only -only_cells -flat]
+  }
+  if {[llength $chain] > 0 && [get_full_name [lindex $chain 0]] in $pclk_registers} {
+    lappend apb_scan_ports $port
+  } else {
+    lappend core_scan_ports $port
+  }
+}
+set core_scan_inputs [filter_ports $core_scan_ports input]
+set core_scan_outputs [filter_ports $core_scan_ports output]
+set_input_delay {*}$core_outside -max $scan_max $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max $scan_max $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+if {[llength $apb_scan_ports] > 0} {
+  set apb_scan_inputs [filter_ports $apb_scan_ports input]
+  set apb_scan_outputs [filter_ports $apb_scan_ports output]
+  set_input_delay {*}$apb_outside -max 5000 $apb_scan_inputs
+  set_input_delay {*}$apb_outside -min 0 $apb_scan_inputs
+  set_output_delay {*}$apb_outside -max 5000 $apb_scan_outputs
+  set_output_delay {*}$apb_outside -min 0 $apb_scan_outputs
+}
 
 # asynchronous resets
 # Both resets are asserted at any phase and enter through their synchronizers, or in the

@@ -14,7 +14,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM
 # outline, derived in the flow document
 export DIE_AREA = 0 0 166.32 204.12
 export CORE_AREA = 0.54 0.54 165.78 203.58
-export FRONT_STRIP = 10
+export FRONT_STRIP = 20
 export PLACE_DENSITY = 0.60
 export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
 

@@ -30,6 +30,8 @@ place_edge_pins $verdict east M4 [expr {$height - 7.0}] [expr {$height - $margin
 set config [concat core_rst_n cfg_valid [port_bits cfg_addr] [port_bits cfg_wdata] cfg_done]
 set test [concat bist_run bist_done [port_bits bist_fail] idle scan_en [port_bits scan_in] [port_bits scan_out]]
 set middle [expr {$width / 2.0}]
-place_edge_pins $config north M5 [expr {$middle - 40.0}] [expr {$middle - 2.0}]
+# The config pins start east of the west way column, whose top leaves a pin
+# above it no way out.
+place_edge_pins $config north M5 [expr {$middle - 25.0}] [expr {$middle - 2.0}]
 place_edge_pins core_clk north M5 $middle $middle
 place_edge_pins $test north M5 [expr {$middle + 2.0}] [expr {$middle + 40.0}]

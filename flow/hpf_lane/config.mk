@@ -14,6 +14,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM
 # outline, derived in the flow document
 export DIE_AREA = 0 0 174.96 93.96
 export CORE_AREA = 0.54 0.54 174.42 93.42
+# least gap between the header stacks
 export HEADER_STACK_GAP = 46
 export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
 export PLACE_DENSITY = 0.62

@@ -31,6 +31,12 @@ export INGRESS_STRIP = 16.2
 export RELEASE_STRIP = 32.4
 export CHANNEL = 10.8
 export PLACE_DENSITY = 0.55
+# Routability-driven placement inflated cells beside the partitions, where
+# it can't relieve the layers above them, and stopped at an overflow of 0.19.
+export GPL_ROUTABILITY_DRIVEN = 0
+# Repair buffers on wires over the partitions and the packet buffer can stand
+# further from a free row than the stock 500 sites and 100 rows.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 export PDN_TCL = $(FLOW_DIR)/hpf_top/pdn.tcl
 
 # routing

@@ -43,3 +43,24 @@ foreach ram [macros_of fakeram7_256x256] {
     place_fixed $ram $east_x $y R0
   }
 }
+
+# Hold the payload station in the channel between the lane array and the
+# filter, about halfway from the dispatcher to the packet buffer. Flattened
+# synthesis gives the placer no reason to leave it beside either end.
+set block [ord::get_db_block]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set station_x [expr {$array_x + 2 * $lane_width + $channel}]
+set region [odb::dbRegion_create $block payload_station]
+odb::dbBox_create $region [expr {round($station_x * $micron)}] [expr {round($core_ly * $micron)}] \
+  [expr {round(($station_x + $channel) * $micron)}] [expr {round($core_uy * $micron)}]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_payload_station.* [$inst getName]]} {
+    $region addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  utl::error FLW 931 "no payload station registers found for their region"
+}
+utl::info FLW 903 "payload station: $members registers held in x $station_x to [expr {$station_x + $channel}] um"

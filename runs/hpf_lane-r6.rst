@@ -1,0 +1,33 @@
+hpf_lane-r6: pins clear of the macros, odd stack against the extract actions
+=============================================================================
+
+r6 reran the lane from the floorplan with these changes:
+
+* The header pins stand on M4 between 49.9 um (above the west header stack
+  and its halo) and 92 um, the field-vector pins above the extract actions.
+  The floorplan check now refuses any signal pin with a macro within 3 um
+  inward of it (``pins_clear_of_macros``).
+* The odd header stack stands against the extract-action macro in the
+  south-east corner, so the gap between the stacks is 89 um and only a
+  pocket of 19 um is left east of the odd stack.
+* The field vector's budget is 25% of the period in the lane (the filter
+  gets 50%), and the scan enable is buffered at placement.
+
+Placed timing (``make report``), setup at SS and hold at FF:
+
+.. code-block:: text
+
+   mode func setup WNS -27.0 ps TNS -540.0 ps (slow), hold WNS -11.1 ps (fast)
+
+The worst paths end at ``fv_data`` outputs, from a register through an
+SDFHx1 and an inverter, against the tighter 25% budget. After the clock
+tree the repair reached a setup WNS of +0.1 ps with 2,777 hold buffers
+(+2.2% area). Global routing converged with no overflow:
+
+.. code-block:: text
+
+   M2              325289        190626           58.60%             0 /  0 /  0
+   M3              450814        206576           45.82%             0 /  0 /  0
+   M4              348167        195652           56.19%             0 /  0 /  0
+   M5              331826         47715           14.38%             0 /  0 /  0
+   Total          1456096        640569           43.99%             0 /  0 /  0
