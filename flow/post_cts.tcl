@@ -8,6 +8,12 @@ set ::clock_tree_built 1
 source $::env(HPF_SDC)
 estimate_parasitics -placement
 report_clock_skew
-repair_timing_helper
+# HPF_CTS_HOLD_REPAIR = 0 leaves hold to a later ECO (the top, whose hold
+# repair ran out of buffers in hpf_top-r7).
+if {[info exists ::env(HPF_CTS_HOLD_REPAIR)] && !$::env(HPF_CTS_HOLD_REPAIR)} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose

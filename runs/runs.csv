@@ -9,3 +9,13 @@ hpf_lane-r4,hpf_lane,placement,-11.4,-68.0,-10.9,,,5540,39795
 hpf_filter-r3,hpf_filter,placement,-2.7,-2.7,-10.5,,,4310,26564
 hpf_top-r2,hpf_top,placement (global placement not converged),-330.7,-5231.2,-12.3,0.22,,,
 hpf_top-r3,hpf_top,stopped in global placement,,,,0.55,,,
+hpf_lane-r5,hpf_lane,global route (stopped; overflow 19927 in a trial route),-8.6,-32.4,-11.2,19927,,,
+hpf_lane-r6,hpf_lane,detailed route (DRT-0255 at the extract-action pins),-27.0,-540.0,-11.1,0,,,
+hpf_filter-r4,hpf_filter,clock tree (RSZ-0060 hold buffers exhausted),-12.7,-48.1,-9.5,,,,
+hpf_filter-r5,hpf_filter,placement (stopped; queue enable -77 ps),-77.3,-1358.7,,,,,
+hpf_filter-r6,hpf_filter,global route (GRT-0228 on the unbuffered scan enable),,,,,,,
+hpf_filter-r7,hpf_filter,global route (overflow 34316 in a trial route),,,,34316,,,
+hpf_filter-r8,hpf_filter,global route (overflow 6096),-3.2,-5.1,-9.1,6096,,,
+hpf_filter-r9,hpf_filter,global route (overflow 448),,,,448,,,
+hpf_top-r4,hpf_top,placement on placed-partition views (GP overflow 0.19),,,,0.19,,,
+hpf_top-r5,hpf_top,placement on CTS-partition views,-85.3,-31762.4,-22.3,0.19,,,

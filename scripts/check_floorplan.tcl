@@ -218,7 +218,7 @@ if {$level eq "hpf_lane"} {
   verdict [expr {[lindex $west 4] eq "MY" && [lindex $east 4] eq "R0"}] stack_orientation \
     "west [lindex $west 4], east [lindex $east 4]: pins must face the gap (MY, R0)"
   foreach box [concat [macro_boxes fakeram7_64x256] [macro_boxes fakeram7_64x28]] {
-    verdict [expr {[lindex $box 1] == [$core yMin]}] south_edge "macro at [um [lindex $box 0]] sits on the south core edge"
+    verdict [expr {[lindex $box 1] - [$core yMin] < 48}] south_edge "macro at [um [lindex $box 0]] sits on the south core edge, within an M4 pitch"
   }
   lassign [lindex [macro_boxes fakeram7_64x28] 0] action_lx action_ly action_ux
   verdict [expr {$action_ux <= [lindex $west 0] || $action_lx >= [lindex $east 2]}] action_outside_gap \

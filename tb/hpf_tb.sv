@@ -1668,6 +1668,36 @@ module hpf_tb;
     if (hits == 0) begin
       fail("R6: could not stall ingress right after a first beat");
     end
+
+    // R6: a packet whose last beat comes late ends before its next header,
+    // while a deep packet ahead of it walks in the same lane. Five packets
+    // a round move each lane's turn on by one, and the hold sweeps 0 to 15
+    // cycles, so the end of the wait meets every step of the deep walk.
+    $display("review R6: last beat held behind a deep packet in the same lane");
+    for (int round = 0; round < 64; round++) begin
+      hpf_frame frame;
+      hpf_packet cut;
+      wait_drained(2000, "R6 late last beat");
+      send_queue.push_back(traffic.eight_step(256));
+      for (int i = 0; i < 3; i++) begin
+        send_queue.push_back(traffic.unknown_type(64));
+      end
+      frame = new();
+      frame.eth(traffic.mac(), {16'h0200, random.next()}, TYPE_PAD);
+      frame.pad(TYPE_IPV4, random.range(130, 220), random);
+      cut = frame.packet(random.range(65, 128), random, "padding header past the packet end");
+      hold_beat = 1;
+      hold_packet = cut;
+      hold_active = 1'b1;
+      send_queue.push_back(cut);
+      wait_holding(cut, 400, "R6 late last beat");
+      wait_cycles(round / 4);
+      hold_active = 1'b0;
+    end
+    wait_drained(2000, "R6 late last beat");
+
+    // R5 extended: header boundaries, second polarity
+    test_boundaries(1'b1);
   endtask
 
   task automatic expect_status(hpf_packet packet, int status);
@@ -1791,6 +1821,9 @@ module hpf_tb;
     apb_write(lane_address(8 * 1 + 5), 32'hFFFF_FFFF);
     send_packets(20, 1);
     wait_drained(4000, "after register writes");
+
+    // header boundaries, first polarity
+    test_boundaries(1'b0);
   endtask
 
   // note the entries and status of a packet's walk
@@ -2040,6 +2073,273 @@ module hpf_tb;
                  graph.entry_next[e], graph.entry_mask[e]);
       end
     end
+
+    // rule valid bits of every bucket
+    test_valid_bits();
+  endtask
+
+  // count the walk outcomes of queued packets
+  function automatic void note_statuses(hpf_packet packets[$], ref int statuses[5]);
+    foreach (packets[i]) begin
+      logic [7:0] field[32];
+      int status;
+      int steps;
+      models[0].field_vector(packets[i], field, status, steps);
+      if (status >= 0 && status < 5) begin
+        statuses[status]++;
+      end
+    end
+  endfunction
+
+  task automatic send_boundary_batch(hpf_packet batch[$], string what);
+    int statuses[5];
+    foreach (statuses[i]) begin
+      statuses[i] = 0;
+    end
+    note_statuses(batch, statuses);
+    $display("boundaries: %s, %0d packets: %0d accepted, %0d rejected, %0d truncated, %0d too deep, %0d short", what,
+             batch.size(), statuses[0], statuses[1], statuses[2], statuses[3], statuses[4]);
+    foreach (batch[i]) begin
+      send_queue.push_back(batch[i]);
+    end
+    wait_drained(20000, what);
+  endtask
+
+  // Walks whose last header sits at byte 256 or at the packet end, so that
+  // each key, length and extract byte position decides between accepted
+  // and truncated or short. Every probe packet goes out four times in a
+  // row, so that each lane walks it.
+  task automatic test_boundaries(bit flip);
+    hpf_edges edges;
+    hpf_model scratch;
+    table_write_t writes[$];
+    hpf_packet batch[$];
+    int bucket;
+
+    wait_drained(4000, "before the boundary tables");
+    edges = new(random, flip);
+    edges.length_probes();
+    edges.table_writes(writes);
+
+    // every key hashes to one bucket, whose last way accepts it
+    hash_mask_writes(writes, '0);
+    writes.push_back('{filter_address('h018), {14'd0, 2'd1, 16'h0BED}});
+    scratch = models[0].copy();
+    foreach (writes[i]) begin
+      scratch.write(writes[i].address, writes[i].value);
+    end
+    bucket = scratch.bucket_of('0);
+    stage_rule(writes, random, '0, '0);
+    writes.push_back('{filter_address('h008), {20'd0, 4'(RULE_WAYS - 1), 2'd0, 6'(bucket)}});
+    writes.push_back('{filter_address('h400 + bucket * RULE_WAYS + RULE_WAYS - 1), {13'd0, 1'b1, 2'd2, 16'hED00 + 16'(flip)}});
+    writes.push_back('{filter_address('h040 + bucket), 32'h80});
+    $display("boundaries: loading %0d APB writes, polarity %0d, every key in bucket %0d", writes.size(), flip, bucket);
+    foreach (writes[i]) begin
+      apb_write(writes[i].address, writes[i].value);
+    end
+
+    // length byte at each position
+    for (int j = 0; j < 16; j++) begin
+      for (int edge_case = 0; edge_case < 6; edge_case++) begin
+        for (int copy = 0; copy < 4; copy++) begin
+          batch.push_back(edges.probe(j, edge_case));
+        end
+      end
+    end
+    send_boundary_batch(batch, "length byte probes");
+
+    // key and extract bytes
+    writes.delete();
+    edges.key_and_extract_probes();
+    edges.probe_writes(writes);
+    foreach (writes[i]) begin
+      apb_write(writes[i].address, writes[i].value);
+    end
+    batch.delete();
+    for (int j = 0; j < 16; j++) begin
+      for (int edge_case = 0; edge_case < 6; edge_case++) begin
+        for (int copy = 0; copy < 4; copy++) begin
+          batch.push_back(edges.probe(j, edge_case));
+        end
+      end
+    end
+    send_boundary_batch(batch, "key and extract byte probes");
+
+    // The final header lies beyond the first beat and the last beat comes
+    // late, so the walk waits for a row and then either goes on or finds
+    // that the packet ended before the header.
+    $display("boundaries: last beat held back for 0 to 15 cycles at cycle %0d", cycle);
+    for (int i = 0; i < 16; i++) begin
+      hpf_packet packet;
+      int second;
+      int total;
+      for (int filler = 0; filler < (i * 3) % 5; filler++) begin
+        send_queue.push_back(edges.probe(random.range(0, 15), 3));
+      end
+      if (i % 2 == 0) begin
+        second = random.range(100, 220);
+        total = random.range(65, second);
+        packet = edges.packet(i, second, total, "packet ends before the header");
+      end else begin
+        second = random.range(40, 200);
+        total = second + edges.top[i] + 1;
+        packet = edges.packet(i, second, (total > 256) ? 256 : total, "header in the last beat");
+      end
+      hold_beat = packet.beats() - 1;
+      hold_packet = packet;
+      hold_active = 1'b1;
+      send_queue.push_back(packet);
+      wait_holding(packet, 400, "held last beat");
+      wait_cycles(i);
+      hold_active = 1'b0;
+      wait_sent(400, "held last beat");
+    end
+    wait_drained(4000, "held last beats");
+
+    // an entry cleared after the others must stay cleared alone
+    $display("boundaries: dispatch entry %0d cleared at cycle %0d", edges.dispatch_entry[0], cycle);
+    apb_write(lane_address(8 * edges.dispatch_entry[0]), {1'b0, 17'd0, 6'(edges.final_state[0]), 2'd0, 6'(0)});
+    batch.delete();
+    for (int j = 0; j < 16; j++) begin
+      for (int copy = 0; copy < 4; copy++) begin
+        batch.push_back(edges.probe(j, 0));
+        batch.push_back(edges.probe(j, 3));
+      end
+    end
+    send_boundary_batch(batch, "one dispatch entry cleared");
+  endtask
+
+  // Rules in every bucket of a set of ways, with valid words that split
+  // the buckets by parity: a bucket of one parity holds all ways of the
+  // set, the other only the last way or nothing. A valid bit written for
+  // one bucket and landing in another then changes the verdict of keys
+  // that the wrong way matches.
+  task automatic test_valid_bits();
+    table_write_t writes[$];
+    int ways[$];
+    logic [RULE_WAYS-1:0] set_mask;
+    logic [31:0] keys[BUCKETS];
+    bit found[BUCKETS];
+    int missing;
+    logic [31:0] probe;
+
+    wait_drained(20000, "before the valid-bit test");
+    if (seed % 2 != 0) begin
+      ways = '{0, 1, 2, 3};
+    end else begin
+      ways = '{4, 5, 6};
+    end
+    set_mask = '0;
+    foreach (ways[i]) begin
+      set_mask[ways[i]] = 1'b1;
+    end
+
+    // accept every packet at the first step with its first 16 bytes as the field vector
+    writes.push_back('{lane_address(2), 32'h0});
+    writes.push_back('{lane_address(0), {1'b1, 17'd0, 6'(STATE_ACCEPT), 2'd0, 6'(0)}});
+    writes.push_back('{lane_address('h100), {4'd0, extract_command(8, 8, 8), extract_command(0, 0, 8)}});
+    writes.push_back('{lane_address('h140), next_offsets(0, 2)});
+    writes.push_back('{lane_address('h141), length_rule(64, 0, 0, 0, 0)});
+
+    // key bytes 0 to 3 pick the bucket, key byte 4 the way
+    begin
+      int selects[16];
+      logic [127:0] hash;
+      for (int j = 0; j < 16; j++) begin
+        selects[j] = j;
+      end
+      key_select_writes(writes, selects);
+      hash = '0;
+      hash[31:0] = '1;
+      hash_mask_writes(writes, hash);
+    end
+    stage_rule(writes, random, {88'd0, 8'h30 + 8'(ways[0]), 32'd0}, {88'd0, 8'hFF, 32'd0});
+
+    // unmapped words next to the staging words must leave them alone
+    writes.push_back('{filter_address('h00D), random.next()});
+    writes.push_back('{filter_address('h019), random.next()});
+    writes.push_back('{filter_address('h3F9), random.next()});
+    foreach (ways[i]) begin
+      if (i > 0) begin
+        writes.push_back('{filter_address(1), {24'd0, 8'h30 + 8'(ways[i])}});
+      end
+      for (int b = 0; b < BUCKETS; b++) begin
+        writes.push_back('{filter_address('h008), {20'd0, 4'(ways[i]), 2'd0, 6'(b)}});
+        writes.push_back('{filter_address('h400 + b * RULE_WAYS + ways[i]),
+                           {13'd0, 1'b1, 2'((b + ways[i]) % 3), 8'hA0 + 8'(ways[i]), 2'd0, 6'(b)}});
+      end
+    end
+    $display("valid bits: rules in ways %p of every bucket, %0d APB writes", ways, writes.size());
+    foreach (writes[i]) begin
+      apb_write(writes[i].address, writes[i].value);
+    end
+
+    // one key for each bucket
+    foreach (found[b]) begin
+      found[b] = 1'b0;
+    end
+    missing = BUCKETS;
+    probe = random.next();
+    while (missing > 0) begin
+      int bucket;
+      bucket = models[0].bucket_of({96'd0, probe});
+      if (!found[bucket]) begin
+        keys[bucket] = probe;
+        found[bucket] = 1'b1;
+        missing--;
+      end
+      probe = probe + 32'h0001_0101;
+    end
+
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      int order[$];
+      int last;
+      $display("valid bits: pattern %0d at cycle %0d", pattern, cycle);
+
+      // write the donors last, ending with one that holds every way of the set
+      for (int b = 0; b < BUCKETS; b++) begin
+        order.insert(random.range(0, order.size()), b);
+      end
+      last = -1;
+      foreach (order[i]) begin
+        if ($countones(6'(order[i])) % 2 == pattern) begin
+          last = i;
+        end
+      end
+      order.push_back(order[last]);
+      order.delete(last);
+      foreach (order[i]) begin
+        int b;
+        logic [RULE_WAYS-1:0] bits;
+        b = order[i];
+        if ($countones(6'(b)) % 2 == pattern) begin
+          bits = set_mask | 8'h80;
+        end else begin
+          bits = (b % 4 < 2) ? 8'h80 : 8'h00;
+        end
+        apb_write(filter_address('h040 + b), {24'd0, bits});
+      end
+
+      // every way of the set and one other key in every bucket
+      for (int b = 0; b < BUCKETS; b++) begin
+        for (int i = 0; i <= ways.size(); i++) begin
+          byte unsigned text[$];
+          hpf_packet packet;
+          for (int k = 0; k < 64; k++) begin
+            text.push_back(8'(random.next()));
+          end
+          for (int k = 0; k < 4; k++) begin
+            text[k] = keys[b][8*k +: 8];
+          end
+          text[4] = (i < ways.size()) ? 8'h30 + 8'(ways[i]) : 8'h20;
+          packet = new();
+          packet.from_bytes(text, 64, '0, 1'b0);
+          packet.label = $sformatf("bucket %0d, way code %02h", b, text[4]);
+          send_queue.push_back(packet);
+        end
+      end
+      wait_drained(20000, "valid bits");
+    end
   endtask
 
   // main sequence
@@ -2155,6 +2455,8 @@ module hpf_tb;
     // everything sent must have left
     auto_kind = 0;
     wait_drained(20000, "end of test");
+    wait_cycles(40);
+    expect_register(ADDR_STATUS, 32'h1, 32'h1, "STATUS after the last packet left");
     if (write_pending) begin
       fail("a table write is still pending");
     end

@@ -1247,6 +1247,216 @@ package hpf_traffic_pkg;
     endfunction
   endclass
 
+  // Boundary tables: sixteen dispatch entries in state 0 lead to sixteen
+  // final states, and the final step of each walk probes one header byte
+  // against byte 256 or the packet end. Dispatch and final entries swap
+  // places with flip, so two runs together give every entry both roles.
+  class hpf_edges;
+    hpf_random random;
+    bit flip;
+    int dispatch_entry[16];
+    int final_entry[16];
+    int final_state[16];
+    logic [7:0] code[16];
+    logic [7:0] second_code[16];
+    int kind[16];
+    int top[16];
+    logic [31:0] offsets[16];
+    logic [31:0] rule[16];
+    logic [27:0] action[16];
+    logic [31:0] value[16];
+    logic [31:0] mask[16];
+
+    // final states with four or five bits set
+    localparam int FINAL_STATES[16] = '{31, 47, 55, 59, 61, 15, 23, 27, 29, 30, 39, 43, 45, 46, 51, 53};
+
+    function new(hpf_random generator, bit polarity);
+      random = generator;
+      flip = polarity;
+      for (int j = 0; j < 16; j++) begin
+        dispatch_entry[j] = 2 * j + int'(flip);
+        final_entry[j] = 2 * j + 1 - int'(flip);
+        final_state[j] = FINAL_STATES[flip ? 15 - j : j];
+        code[j] = {4'(j), 4'(random.next())};
+        second_code[j] = 8'(random.next());
+      end
+    endfunction
+
+    // highest byte that two extract commands read, or -1
+    function int extract_top(logic [27:0] commands);
+      int result;
+      result = -1;
+      for (int c = 0; c < 2; c++) begin
+        if (commands[14*c + 13]) begin
+          int source;
+          int target;
+          int last;
+          source = int'(commands[14*c + 8 +: 5]);
+          target = int'(commands[14*c + 3 +: 5]);
+          last = source + int'(commands[14*c +: 3]);
+          if (source + 31 - target < last) begin
+            last = source + 31 - target;
+          end
+          if (last > 31) begin
+            last = 31;
+          end
+          if (last > result) begin
+            result = last;
+          end
+        end
+      end
+      return result;
+    endfunction
+
+    // first set: the length byte is the highest byte of the final step
+    function void length_probes();
+      for (int j = 0; j < 16; j++) begin
+        kind[j] = 0;
+        top[j] = (j == 15) ? 31 - int'(flip) : 2 * j + 2 + int'(flip);
+        offsets[j] = next_offsets(0, 0);
+        rule[j] = length_rule(random.range(1, 40), top[j], random.range(0, 3), random.range(0, 2),
+                              random.range(1, 255));
+        action[j] = {extract_command(1, 8 + j, 1), 14'd0};
+        value[j] = random.next();
+        mask[j] = 32'h0;
+      end
+    endfunction
+
+    // second set: a key byte on even slots, an extract byte on odd ones
+    function void key_and_extract_probes();
+      int extract_list[8][3];
+      if (!flip) begin
+        extract_list = '{'{4, 26, 8}, '{9, 0, 7}, '{28, 2, 8}, '{6, 28, 6}, '{15, 4, 5}, '{20, 25, 8}, '{1, 30, 3},
+                         '{24, 8, 4}};
+      end else begin
+        extract_list = '{'{5, 27, 8}, '{10, 1, 8}, '{27, 0, 8}, '{3, 29, 5}, '{13, 6, 3}, '{18, 26, 7}, '{8, 27, 6},
+                         '{22, 10, 6}};
+      end
+      for (int j = 0; j < 16; j++) begin
+        int index;
+        index = j / 2;
+        rule[j] = length_rule(random.range(1, 40), 0, 0, 0, 0);
+        value[j] = random.next();
+        if (j % 2 == 0) begin
+          kind[j] = 1;
+          if (index == 7) begin
+            top[j] = 31;
+            offsets[j] = next_offsets(2 + int'(flip), 31);
+          end else begin
+            top[j] = 4 + 3 * index + int'(flip);
+            offsets[j] = (index % 2 == 0) ? next_offsets(0, top[j] - 1) : next_offsets(top[j] - 1, 0);
+          end
+          for (int b = 0; b < 4; b++) begin
+            if (value[j][8*b +: 8] == 8'h00) begin
+              value[j][8*b +: 8] = 8'h5A;
+            end
+          end
+
+          // the byte after H[31] reads as zero
+          if (index == 7) begin
+            value[j][7:0] = 8'h00;
+          end
+          mask[j] = 32'hFFFF_FFFF;
+          action[j] = {14'd0, extract_command(0, 20, 2)};
+        end else begin
+          logic [13:0] probe;
+          kind[j] = 2;
+          offsets[j] = next_offsets(0, 0);
+          probe = extract_command(extract_list[index][0], extract_list[index][1], extract_list[index][2]);
+          action[j] = (index % 2 == 0) ? {extract_command(0, 12, 2), probe} : {probe, extract_command(0, 12, 2)};
+          top[j] = extract_top(action[j]);
+          mask[j] = 32'h0;
+        end
+      end
+    endfunction
+
+    // every table word of the set, each entry's valid word last
+    function void table_writes(ref table_write_t writes[$]);
+      for (int j = 0; j < 16; j++) begin
+        int entry;
+        entry = dispatch_entry[j];
+        writes.push_back('{lane_address(8 * entry + 1), {code[j], 8'(random.next()), second_code[j], 8'(random.next())}});
+        writes.push_back('{lane_address(8 * entry + 2), 32'hFF00_FF00});
+        writes.push_back('{lane_address(8 * entry + 3), offsets[j]});
+        writes.push_back('{lane_address(8 * entry + 4), rule[j]});
+        writes.push_back('{lane_address(8 * entry), {1'b1, 17'd0, 6'(final_state[j]), 2'd0, 6'(0)}});
+        entry = final_entry[j];
+        writes.push_back('{lane_address(8 * entry + 1), value[j]});
+        writes.push_back('{lane_address(8 * entry + 2), mask[j]});
+        writes.push_back('{lane_address(8 * entry), {1'b1, 17'd0, 6'(STATE_ACCEPT), 2'd0, 6'(final_state[j])}});
+        writes.push_back('{lane_address('h100 + final_state[j]), {4'd0, action[j]}});
+      end
+      writes.push_back('{lane_address('h100), {4'd0, 14'd0, extract_command(1, 0, 4)}});
+      writes.push_back('{lane_address('h140), next_offsets(1, 3)});
+      writes.push_back('{lane_address('h141), length_rule(0, 0, 0, 0, 8'hFF)});
+    endfunction
+
+    // words that change between the two probe sets
+    function void probe_writes(ref table_write_t writes[$]);
+      for (int j = 0; j < 16; j++) begin
+        writes.push_back('{lane_address(8 * dispatch_entry[j] + 3), offsets[j]});
+        writes.push_back('{lane_address(8 * dispatch_entry[j] + 4), rule[j]});
+        writes.push_back('{lane_address(8 * final_entry[j] + 1), value[j]});
+        writes.push_back('{lane_address(8 * final_entry[j] + 2), mask[j]});
+        writes.push_back('{lane_address('h100 + final_state[j]), {4'd0, action[j]}});
+      end
+    endfunction
+
+    // A walk through dispatch entry j whose final header starts at offset
+    // second in a packet of total bytes.
+    function hpf_packet packet(int j, int second, int total, string label);
+      byte unsigned text[$];
+      hpf_packet result;
+      int key_at[4];
+      for (int i = 0; i < 320; i++) begin
+        text.push_back(8'(random.next()));
+      end
+      text[0] = 8'(second);
+      text[1] = code[j];
+      text[3] = second_code[j];
+      key_at[0] = int'(offsets[j][4:0]);
+      key_at[1] = key_at[0] + 1;
+      key_at[2] = int'(offsets[j][12:8]);
+      key_at[3] = key_at[2] + 1;
+      if (kind[j] == 1) begin
+        for (int k = 0; k < 4; k++) begin
+          if (key_at[k] < 32) begin
+            text[second + key_at[k]] = value[j][8 * (3 - k) +: 8];
+          end
+        end
+      end
+      result = new();
+      result.from_bytes(text, total, '0, 1'b0);
+      result.label = $sformatf("%s, slot %0d top %0d at %0d", label, j, top[j], second);
+      return result;
+    endfunction
+
+    // cases around byte 256 (0 to 2) and around the packet end (3 to 5)
+    function hpf_packet probe(int j, int edge_case);
+      int second;
+      case (edge_case)
+        0: return packet(j, 255 - top[j], 300, "below byte 256");
+        1: return packet(j, 256 - top[j], 300, "at byte 256");
+        2: begin
+          second = 256 - top[j] + random.range(1, (top[j] > 8) ? 8 : top[j]);
+          return packet(j, (second > 255) ? 255 : second, 300, "past byte 256");
+        end
+        3: begin
+          second = random.range(8, 150);
+          return packet(j, second, second + top[j] + 1, "ends after the top byte");
+        end
+        4: begin
+          second = random.range(8, 150);
+          return packet(j, second, second + top[j], "ends at the top byte");
+        end
+        default: begin
+          second = random.range(8, 150);
+          return packet(j, second, second + random.range(1, (top[j] > 1) ? top[j] : 1), "ends inside the header");
+        end
+      endcase
+    endfunction
+  endclass
+
   // rule staging words in a random order
   function automatic void stage_rule(ref table_write_t writes[$], input hpf_random random, input logic [127:0] value,
                                      input logic [127:0] mask);

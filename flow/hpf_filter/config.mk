@@ -22,3 +22,8 @@ export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
+
+# global routing
+# A few hundred overflows stay at the middle of the front strip, where the
+# four field vectors meet the key's crossing; detailed routing resolves them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

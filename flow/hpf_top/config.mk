@@ -48,3 +48,9 @@ export IO_PLACER_V = M7
 
 # scan: flops that first read these asynchronous inputs are synchronizer first stages
 export SCAN_ASYNC_INPUTS = core_rst_n presetn
+
+# clock tree and routing
+# Hold repair after the tree ran out of buffers (12,939, hold WNS still
+# -183 ps on scan inputs), so the top repairs setup only until its hold ECO.
+export HPF_CTS_HOLD_REPAIR = 0
+export SKIP_INCREMENTAL_REPAIR = 1
