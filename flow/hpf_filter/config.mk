@@ -24,6 +24,6 @@ export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
 # global routing
-# A few hundred overflows stay at the middle of the front strip, where the
+# A few dozen overflows stay at the middle of the front strip, where the
 # four field vectors meet the key's crossing; detailed routing resolves them.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export HPF_GRT_ALLOW_CONGESTION = 1
