@@ -31,3 +31,20 @@ tree the repair reached a setup WNS of +0.1 ps with 2,777 hold buffers
    M4              348167        195652           56.19%             0 /  0 /  0
    M5              331826         47715           14.38%             0 /  0 /  0
    Total          1456096        640569           43.99%             0 /  0 /  0
+
+Detailed routing stopped on a pin of the extract-action macro, in r6 with
+4 um and in r7 with 10 um between it and the odd header stack:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net net8290 in worker of routeBox ( 159600 0 ) ( 163590 3990 ).
+
+The router had warned about every SRAM pin:
+
+.. code-block:: text
+
+   [WARNING DRT-0419] No routing tracks pass through the center of Term u_actions.u_macro/rd_out[0]
+
+Placed on a row boundary, the SRAMs' M4 pins were 12 nm off the M4 tracks.
+r8 raises each SRAM until its pins lie on the tracks (36 nm in the lane), and
+the top moves its SRAMs and partitions onto its own M4 and M5 tracks.

@@ -16,6 +16,13 @@ hpf_filter-r5,hpf_filter,placement (stopped; queue enable -77 ps),-77.3,-1358.7,
 hpf_filter-r6,hpf_filter,global route (GRT-0228 on the unbuffered scan enable),,,,,,,
 hpf_filter-r7,hpf_filter,global route (overflow 34316 in a trial route),,,,34316,,,
 hpf_filter-r8,hpf_filter,global route (overflow 6096),-3.2,-5.1,-9.1,6096,,,
-hpf_filter-r9,hpf_filter,global route (overflow 448),,,,448,,,
+hpf_filter-r9,hpf_filter,global route (overflow 448 with the strip region),,,,448,,,
 hpf_top-r4,hpf_top,placement on placed-partition views (GP overflow 0.19),,,,0.19,,,
 hpf_top-r5,hpf_top,placement on CTS-partition views,-85.3,-31762.4,-22.3,0.19,,,
+hpf_top-r6,hpf_top,detailed placement (DPL-0036 on one repair buffer),,,,,,,
+hpf_top-r7,hpf_top,clock tree (RSZ-0060 after 12939 hold buffers),-147.0,-52826.4,-12.6,,,,
+hpf_top-r8,hpf_top,global route (after a setup-only repair at the tree; -285.4 ps),,,,,,,
+hpf_lane-r7,hpf_lane,detailed route (DRT-0255 again with a 10 um channel at the extract actions),,,,0,,,
+hpf_lane-r8,hpf_lane,detailed route (macro pins on M4 tracks),,,,0,,,
+hpf_filter-r10,hpf_filter,global route (overflow 573 after the split column),,,,573,,,
+hpf_filter-r11,hpf_filter,detailed route (pins on tracks; overflow 27 left to the router),,,,27,,,

@@ -43,13 +43,49 @@ slacks are estimates.
 
 **The design is not signed off.**
 
-The full `signoff run` of each level is recorded in the run records once its routed database exists (see Open items).
+No level has reached GDS yet, so the full `signoff run` (layout, timing,
+power, IR, DRC and LVS groups) has not been run at any level. CI runs the
+groups `lock`, `design`, `bench`, `mutants` and `coverage` and `--early` at
+every level; the lane's mutant score is the one pending row.
+
+| level | furthest stage | last figures | run |
+|---|---|---|---|
+| `hpf_lane` | detailed routing, in progress when this was written | global route with no overflow; setup +0.1 ps and hold met after the tree's repair | hpf_lane-r8 (hpf_lane-r6 for the route figures) |
+| `hpf_filter` | global routing, 27 overflows left to the router | setup +0.29 ps, hold met after the tree's repair (3,471 hold buffers) | hpf_filter-r11 |
+| `hpf_top` | global routing | setup -285 ps after a setup-only repair at the tree; hold not repaired | hpf_top-r8 |
 
 ## Open items
 
 Each miss stands in `signoff/pending` or in the run records.
 
-* See the run records in `runs/` for the state of each level.
+* GDS, hand-off views and the full sign-off run at every level (`make
+  signoff`, `make handoff` are written but have not completed on this
+  design). Flat timing, port clock balance, IR split and scan shift on the
+  real levels have only run on their test cases.
+* The top misses setup: the egress ready (`egr_tready`, 470 ps into the
+  cycle) loads about 600 register enables (-147 ps placed, hpf_top-r7), the
+  core reset pin reaches its synchronizer 285 ps late after the tree, and the
+  tree skews the partitions against the top's registers by up to 594 ps. The
+  RTL change for the egress path (two egress registers read in turn) is
+  described in the run record and not made.
+* The top's hold is not repaired: hold repair after the tree ran out of
+  buffers at 12,939 (hpf_top-r7). It is left to an ECO stage.
+* The lane's mutant score is 24 of 30 (80%, at least 85% needed), listed in
+  `signoff/pending`; the survivors and why the bench can't reach them are
+  in `runs/bench-mutants.rst`.
+* The filter's front strip is 20 um wide (10 um at first),
+  and its west way column is split in two pairs (run hpf_filter-r4 to r8).
+* `RULE_WAYS` stays at 8. The cell totals are about twice the 113,000
+  estimate at any way count, because the four lanes dominate; the rule that
+  sets `RULE_WAYS` to bring the total nearest 113,000 gives 6, which would
+  also drop the slice from 26 to 24 macros; that choice is open.
+* The filter's `fv_valid` and `cfg_valid` inputs and the lane's field-vector
+  output register also feed logic inside, so those ports are not registered
+  on their own.
+* The packet throughput sits exactly on its limit (666.7 packets per 1,000
+  cycles, printed as 666).
+* RTL freeze is not declared: the egress path above still calls for an RTL
+  change.
 
 ## Running it
 
