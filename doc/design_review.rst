@@ -107,10 +107,12 @@ runs named below pass on the RTL in ``signoff run signoff/hpf_top.toml
        edge behind the west way column, which blocks M1 to M4 over 187 um.
        Passing the column ends needs 74% of the M4 tracks there.
      - high
-     - F0 and F1 sit in a strip of about 10 um west of the west column, so
-       only the key and its tags (about 140 signals) pass round it.
-     - filter placement run hpf_filter-r3 and the floorplan check (both pass);
-       global route not yet run
+     - F0 and F1 (queues, arbiter, field-vector and key registers) are
+       held in a strip of 20 um west of the west column, and the column is
+       split into two pairs with an 11 um gap where the key crosses. At
+       10 um the queues did not fit and the field vectors crossed the column.
+     - global route of hpf_filter-r7 to r11: overflow 34,316, then 6,096,
+       448 and 27 (left to the detailed router); detailed route not yet run
    * - R10
      - At 12 ways two columns of six way macros stand 281 um, taller than a
        die of about 248 um. Ten ways fail in the same way.
@@ -128,8 +130,10 @@ runs named below pass on the RTL in ``signoff run signoff/hpf_top.toml
      - high
      - The lane is at least 112 um wide and at most 94 um tall, with a gap
        of at least 45 um and the 64x28 outside it.
-     - lane placement run hpf_lane-r4 and the floorplan check (both pass,
-       gap 46 um); global route not yet run
+     - global route of hpf_lane-r6: no overflow once the header pins stood
+       clear of the west stack and the odd stack moved beside the extract
+       actions (gap 89 um; overflow 19,927 in hpf_lane-r5); detailed route
+       not yet completed
    * - R12
      - The four 6 mW packet-buffer macros give about 1.7 W/mm2 over their
        column, about what the top's 1.4% share allows with 16 um pads 50 um
