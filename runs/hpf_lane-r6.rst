@@ -48,3 +48,13 @@ The router had warned about every SRAM pin:
 Placed on a row boundary, the SRAMs' M4 pins were 12 nm off the M4 tracks.
 r8 raises each SRAM until its pins lie on the tracks (36 nm in the lane), and
 the top moves its SRAMs and partitions onto its own M4 and M5 tracks.
+
+r8 (pins on tracks) passed global routing with no overflow again, after a
+tree whose repair ended at setup -0.5 ps with 2,901 hold buffers. Its
+detailed routing got past the extract actions and ended its first iteration
+at 22,938 violations; the run was stopped in the second iteration when the
+session ended, so the lane has no GDS yet.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22938.

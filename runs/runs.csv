@@ -23,6 +23,6 @@ hpf_top-r6,hpf_top,detailed placement (DPL-0036 on one repair buffer),,,,,,,
 hpf_top-r7,hpf_top,clock tree (RSZ-0060 after 12939 hold buffers),-147.0,-52826.4,-12.6,,,,
 hpf_top-r8,hpf_top,global route (after a setup-only repair at the tree; -285.4 ps),,,,,,,
 hpf_lane-r7,hpf_lane,detailed route (DRT-0255 again with a 10 um channel at the extract actions),,,,0,,,
-hpf_lane-r8,hpf_lane,detailed route (macro pins on M4 tracks),,,,0,,,
+hpf_lane-r8,hpf_lane,detailed route (stopped in iteration 2; 22938 violations after iteration 1),-0.5,-0.5,,0,22938,,
 hpf_filter-r10,hpf_filter,global route (overflow 573 after the split column),,,,573,,,
 hpf_filter-r11,hpf_filter,detailed route (pins on tracks; overflow 27 left to the router),,,,27,,,

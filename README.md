@@ -50,7 +50,7 @@ every level; the lane's mutant score is the one pending row.
 
 | level | furthest stage | last figures | run |
 |---|---|---|---|
-| `hpf_lane` | detailed routing, in progress when this was written | global route with no overflow; setup +0.1 ps and hold met after the tree's repair | hpf_lane-r8 (hpf_lane-r6 for the route figures) |
+| `hpf_lane` | detailed routing, stopped in its second iteration (22,938 violations after the first) | global route with no overflow; setup -0.5 ps and hold met after the tree's repair (2,901 hold buffers) | hpf_lane-r8 (hpf_lane-r6 for the route figures) |
 | `hpf_filter` | global routing, 27 overflows left to the router | setup +0.29 ps, hold met after the tree's repair (3,471 hold buffers) | hpf_filter-r11 |
 | `hpf_top` | global routing | setup -285 ps after a setup-only repair at the tree; hold not repaired | hpf_top-r8 |
 
