@@ -62,9 +62,13 @@ Release reads a row on an odd cycle only when the three-row queue ahead of
 the egress register has a free row for it, counting reads in flight, so a
 row is never read before there is space for it. The queue is filled without
 waiting for verdicts, so the head packet's first beat is waiting when its
-verdict arrives. A beat moves to the egress register when the register is
-empty or being emptied and its packet's verdict is in the verdict table or
-in the release's input register in that cycle. The 64-entry verdict table is
+verdict arrives. The egress register is a pair of entries that are written
+in turn and read in turn. A beat moves into the pair when an entry is free
+at the start of the cycle and its packet's verdict is in the verdict table
+or in the release's input register in that cycle. ``egr_tready`` moves only
+the read pointer and the entry count, and not the load of 600 data bits, so
+the port's late arrival does not limit the cycle. With ``egr_tready`` held
+high one entry is in use and a beat moves every cycle. The 64-entry verdict table is
 indexed by packet ID. An entry, and the packet's ID, are freed when the
 packet's last beat is taken by egress.
 
@@ -300,8 +304,8 @@ after the BIST until you have reloaded the tables and set ``ING_ENABLE``.
 Clocks, resets and modes
 ------------------------
 
-``core_clk`` enters on the north edge and drives the top's registers and
-macros and the clock pins of the five partition instances. Each partition
+``core_clk`` enters at the middle of the north edge and drives the top's
+registers and macros and the clock pins of the five partition instances. Each partition
 builds its own tree. ``pclk`` drives only the APB bridge.
 
 Each reset is synchronized on both edges by two flops of its own clock, so

@@ -3,7 +3,6 @@ module hpf_ingress (
   input  logic         core_clk,
   input  logic         core_reset,
   input  logic         port_reset,
-  input  logic         scan_en,
 
   input  logic         ing_tvalid,
   output logic         ing_tready,
@@ -48,7 +47,6 @@ module hpf_ingress (
   logic         skid_tail;
   logic         skid_push;
   logic         skid_pop;
-  logic [1:0]   skid_clock;
 
   // capture every beat at the port
   always_ff @(posedge core_clk) begin
@@ -109,22 +107,23 @@ module hpf_ingress (
     end
   end
 
+  // Load the entries by a plain enable. A clock gate's enable is sampled at
+  // the gate, ahead of its 560 registers' tree, which the dispatcher's take
+  // decision could not reach (250 ps short after the clock tree).
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
-    hpf_clock_gate u_gate (
-      .clk       (core_clk),
-      .enable    (skid_push && (skid_tail == 1'(entry))),
-      .scan_en   (scan_en),
-      .gated_clk (skid_clock[entry])
-    );
-
+    logic         load;
     logic [511:0] data;
     logic         tlast;
     logic [6:0]   bytes;
 
-    always_ff @(posedge skid_clock[entry]) begin
-      data <= port_data;
-      tlast <= port_tlast;
-      bytes <= port_bytes;
+    assign load = skid_push && (skid_tail == 1'(entry));
+
+    always_ff @(posedge core_clk) begin
+      if (load) begin
+        data <= port_data;
+        tlast <= port_tlast;
+        bytes <= port_bytes;
+      end
     end
 
     assign skid_data[entry] = data;

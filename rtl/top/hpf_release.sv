@@ -74,6 +74,17 @@ module hpf_release (
   logic         egress_valid;
   logic         egress_finished;
 
+  logic [1:0]   entry_count;
+  logic         write_pointer;
+  logic         read_pointer;
+  logic         pop;
+  logic [1:0]   entry_clock;
+  logic [1:0]   entry_tlast;
+  logic [511:0] entry_data [2];
+  logic [63:0]  entry_keep [2];
+  logic [1:0]   entry_verdict [2];
+  logic [15:0]  entry_tag [2];
+
   // register the verdict from the filter
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -205,8 +216,13 @@ module hpf_release (
     end
   end
 
-  // move the head beat when the egress register is free or being emptied
-  assign move = head_valid && verdict_ready && (!egress_valid || egr_tready);
+  // Move the head beat when an egress entry is free. The egress pair is
+  // written and read in turn; whether an entry is free depends only on
+  // registers, so egr_tready reaches the pointers and the count alone and
+  // not the load enables of the egress data.
+  assign move = head_valid && verdict_ready && (entry_count != 2'd2);
+  assign egress_valid = entry_count != 2'd0;
+  assign pop = egress_valid && egr_tready;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
@@ -232,28 +248,67 @@ module hpf_release (
     end
   end
 
-  // load the egress register
+  // egress pair: count and pointers
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
-      egress_valid <= 1'b0;
-      egr_tlast <= 1'b0;
+      entry_count <= 2'd0;
+      write_pointer <= 1'b0;
+      read_pointer <= 1'b0;
     end else begin
-      egress_valid <= move || (egress_valid && !egr_tready);
+      entry_count <= entry_count + {1'b0, move} - {1'b0, pop};
       if (move) begin
-        egr_tlast <= head_tlast;
+        write_pointer <= !write_pointer;
+      end
+      if (pop) begin
+        read_pointer <= !read_pointer;
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (move) begin
-      egr_tdata <= head_data;
-      egr_tkeep <= head_keep;
-      egr_verdict <= head_verdict;
-      egr_tag <= head_tag;
+  // egress pair: one entry for each pointer value
+  for (genvar entry = 0; entry < 2; entry++) begin : g_egress
+    logic load;
+
+    assign load = move && (write_pointer == 1'(entry));
+
+    always_ff @(posedge core_clk) begin
+      if (core_reset) begin
+        entry_tlast[entry] <= 1'b0;
+      end else if (load) begin
+        entry_tlast[entry] <= head_tlast;
+      end
     end
+
+    hpf_clock_gate u_gate (
+      .clk       (core_clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock[entry])
+    );
+
+    logic [511:0] data;
+    logic [63:0]  keep;
+    logic [1:0]   verdict;
+    logic [15:0]  tag;
+
+    always_ff @(posedge entry_clock[entry]) begin
+      data <= head_data;
+      keep <= head_keep;
+      verdict <= head_verdict;
+      tag <= head_tag;
+    end
+
+    assign entry_data[entry] = data;
+    assign entry_keep[entry] = keep;
+    assign entry_verdict[entry] = verdict;
+    assign entry_tag[entry] = tag;
   end
 
+  assign egr_tdata = entry_data[read_pointer];
+  assign egr_tkeep = entry_keep[read_pointer];
+  assign egr_tlast = entry_tlast[read_pointer];
+  assign egr_verdict = entry_verdict[read_pointer];
+  assign egr_tag = entry_tag[read_pointer];
   assign egr_tvalid = egress_valid && !port_reset;
 
   // free the packet ID and its verdict once the last beat is taken

@@ -163,7 +163,6 @@ module hpf_top
     .core_clk       (core_clk),
     .core_reset     (core_reset),
     .port_reset     (ingress_port_reset),
-    .scan_en        (scan_en),
     .ing_tvalid     (ing_tvalid),
     .ing_tready     (ing_tready),
     .ing_tdata      (ing_tdata),
