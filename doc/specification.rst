@@ -304,8 +304,8 @@ after the BIST until you have reloaded the tables and set ``ING_ENABLE``.
 Clocks, resets and modes
 ------------------------
 
-``core_clk`` enters at the middle of the north edge and drives the top's
-registers and macros and the clock pins of the five partition instances. Each partition
+``core_clk`` enters on the north edge and drives the top's registers and
+macros and the clock pins of the five partition instances. Each partition
 builds its own tree. ``pclk`` drives only the APB bridge.
 
 Each reset is synchronized on both edges by two flops of its own clock, so

@@ -132,10 +132,12 @@ if {[llength $apb_scan_ports] > 0} {
 
 # asynchronous resets
 # Both resets are asserted at any phase and enter through their synchronizers, or in the
-# scan modes through the bypass. Each is referred to its own clock and keeps a bound of
-# one core period in place of a single-cycle check, and no hold check.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
-set_input_delay {*}$apb_outside 0 [get_ports presetn]
+# scan modes through the bypass. Each keeps a bound of one core period on the wire and
+# buffers from its pin, in place of a single-cycle check, and no hold check. They are
+# referred to the ideal clock, since the mean arrival of a reference pin would count as
+# external delay, which -ignore_clock_latency does not remove.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n presetn}]
 set_false_path -hold -from [get_ports {core_rst_n presetn}]
 

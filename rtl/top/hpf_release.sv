@@ -42,9 +42,7 @@ module hpf_release (
   logic [63:0]  table_valid;
   logic [1:0]   table_verdict [64];
   logic [15:0]  table_tag [64];
-  logic [63:0]  table_clock;
   logic [6:0]   last_count [64];
-  logic [63:0]  count_clock;
 
   logic [1023:0] row_data [3];
   logic [3:0]    row_sideband [3];
@@ -100,36 +98,29 @@ module hpf_release (
     verdict_tag <= vd_tag;
   end
 
-  // keep verdicts and last-beat byte counts per packet ID
+  // Keep verdicts and last-beat byte counts per packet ID. The entries load
+  // by a plain enable: with a clock gate for each entry, 128 gates joined the
+  // partitions on the top tree's macro branch, and their registers missed
+  // hold by up to 150 ps after the tree (hpf_top-r9).
   for (genvar entry = 0; entry < 64; entry++) begin : g_entry
-    hpf_clock_gate u_verdict_gate (
-      .clk       (core_clk),
-      .enable    (verdict_valid && (verdict_id == 6'(entry))),
-      .scan_en   (scan_en),
-      .gated_clk (table_clock[entry])
-    );
-
     logic [1:0]  verdict;
     logic [15:0] tag;
     logic [6:0]  count;
 
-    always_ff @(posedge table_clock[entry]) begin
-      verdict <= verdict_code;
-      tag <= verdict_tag;
+    always_ff @(posedge core_clk) begin
+      if (verdict_valid && (verdict_id == 6'(entry))) begin
+        verdict <= verdict_code;
+        tag <= verdict_tag;
+      end
     end
 
     assign table_verdict[entry] = verdict;
     assign table_tag[entry] = tag;
 
-    hpf_clock_gate u_count_gate (
-      .clk       (core_clk),
-      .enable    (last_valid && (last_id == 6'(entry))),
-      .scan_en   (scan_en),
-      .gated_clk (count_clock[entry])
-    );
-
-    always_ff @(posedge count_clock[entry]) begin
-      count <= last_bytes;
+    always_ff @(posedge core_clk) begin
+      if (last_valid && (last_id == 6'(entry))) begin
+        count <= last_bytes;
+      end
     end
 
     assign last_count[entry] = count;
