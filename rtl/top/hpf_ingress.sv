@@ -107,16 +107,18 @@ module hpf_ingress (
     end
   end
 
-  // Load the entries by a plain enable. A clock gate's enable is sampled at
-  // the gate, ahead of its 560 registers' tree, which the dispatcher's take
-  // decision could not reach (250 ps short after the clock tree).
+  // Write every accepted beat into the tail entry, which ready keeps free
+  // whenever a beat can arrive. Only the count follows the dispatcher's take
+  // decision, so that decision does not drive the 520 load enables (it
+  // missed by 250 ps through a clock gate and by 325 ps through a plain
+  // enable after the clock tree).
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
     logic         load;
     logic [511:0] data;
     logic         tlast;
     logic [6:0]   bytes;
 
-    assign load = skid_push && (skid_tail == 1'(entry));
+    assign load = port_beat && (skid_tail == 1'(entry));
 
     always_ff @(posedge core_clk) begin
       if (load) begin
