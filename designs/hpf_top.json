@@ -73,9 +73,9 @@
       "+test=six_step",
       "+test=latency",
       "+test=mbist",
-      "+test=fault +sram_fault=u_lane2.u_actions",
-      "+test=fault +sram_fault=u_filter.g_way[5].u_way",
-      "+test=fault +sram_fault=u_buffer.u_ram2",
+      "+test=fault +sram_fault=u_lane2.u_actions,u_lane0.u_stack_even,u_filter.g_action[0]",
+      "+test=fault +sram_fault=u_filter.g_way[5].u_way,u_lane0.u_actions:0,u_filter.g_action[1]:0",
+      "+test=fault +sram_fault=u_buffer.u_ram2,u_lane0.u_stack_odd:0",
       "+test=resets +seed=3",
       "+test=review",
       "+test=errors",

@@ -1,47 +1,118 @@
 Bench against the mutant draws
 ==============================
 
+Fault runs in lane 0 and the filter action macros
+-------------------------------------------------
+
+With the bench below, the lane stood at 24 of 30 in the all draw. Two of its
+six survivors sit in lane 0's March C- engine (the bench tests lane 0 in
+place), and the filter had two more in the action macros' BIST logic. All
+four change the BIST result only when one of the macros that they test is
+faulty, and the three fault runs planted their stuck bit in ``u_lane2``,
+``g_way[5]`` and ``u_ram2`` alone.
+
+The macro models now take a comma-separated list in ``+sram_fault``, and an
+entry that ends in ``:0`` plants a stuck-at-0 on bit 0 instead of a
+stuck-at-1. The fault test reads the same list, expects ``BIST_FAIL`` to
+hold exactly the bits of the named macros, and names every macro whose bit
+differs. Each fault run now adds a lane-0 macro, and two add a filter action
+macro:
+
+=========================================================================  ========================
+``+sram_fault``                                                            ``BIST_FAIL`` bits
+=========================================================================  ========================
+``u_lane2.u_actions,u_lane0.u_stack_even,u_filter.g_action[0]``            12, 4 and 24 stuck at 1
+``u_filter.g_way[5].u_way,u_lane0.u_actions:0,u_filter.g_action[1]:0``     21 at 1, 6 and 25 at 0
+``u_buffer.u_ram2,u_lane0.u_stack_odd:0``                                  2 at 1, 5 at 0
+=========================================================================  ========================
+
+Lane mutant 28 drops every read but those of the final r0 element. That
+element still finds a stuck-at-1, so the mutant shows only with a
+stuck-at-0, which only the r1 reads find. Lane 0's even bank is faulty
+without its odd bank in the first run, because mutant 21 shortens the drain
+after the even-bank pass and files the last two even-bank compares under
+the odd bank. The run then fails with:
+
+.. code-block:: text
+
+   BENCH FAIL BIST_FAIL reads 01001030, expected 01001010 (cycle 3175, 2987737)
+     lane 0 odd header bank (bit 5): fail, expected pass
+
+Filter mutants 4 and 13 each stop an action macro's fail bit from setting,
+so both fail on a fault run that has an action macro.
+
+Figures
+~~~~~~~
+
+Each level was measured with ``signoff run signoff/NAME.toml --only mutants
+-j 2 --out build/so/FOLDER``, one level after another, on the RTL of commit
+32ec1d1 with the bench changes above. The filter and top figures came before
+a last bench fix that only changes how an unnamed list entry is reported,
+so no run of the list takes another path. The before figures are those of
+the previous bench, measured on commit 749a2c9 with the two-entry egress
+pair in the release stage.
+
+======  ==================  ================  ======================  ================  =========================
+level   all (bar 26 of 30)  control (bar 14)  before (all, control)   folder            folder before
+======  ==================  ================  ======================  ================  =========================
+lane    26 of 30            16 of 20          24, 16                  ``h-mut-lane``    ``h-mut-lane-before``
+filter  28 of 30            18 of 20          26, 18                  ``h-mut-filter``  ``h-mut-filter-before``
+top     26 of 30            20 of 20          26, 19                  ``h-mut-top``     earlier record
+======  ==================  ================  ======================  ================  =========================
+
+The twelve runs took 19.6 s together (``rtl_simulation_s`` of ``signoff
+run signoff/hpf_top.toml --only lock,design,bench --out
+build/so/h-bench-top``), and 28.7 to 30.3 s in earlier runs of the same
+command while two partitions were being routed. A fault run takes 1.0 to
+2.6 s. Every ``FIGURE`` line is still printed by one run only, because the
+fault test prints none.
+
+The lane's row in the pending list was removed, because its all draw now
+meets the bar.
+
+Survivors
+~~~~~~~~~
+
+* Lane 7, 14, 18 and 19 change the truncated flag or zero a header byte of a
+  walk that already ends short. A used byte at or past byte 256 is always
+  past the room that the packet length gives, so the short flag is raised
+  too, and both give the default verdict.
+* Lane 96 (control) skips words in the descending March elements. The
+  skipped words keep the background of the ascending elements, so a stuck
+  bit is still found. Only a coupling fault whose aggressor lies above its
+  victim shows the skip, and the macro models plant stuck-at faults alone.
+* Lane 102 (a header-stack slot returned twice) shows only once lane 0 holds
+  all 16 slots, which the packet IDs run out before. Lane 104 only adds idle
+  reads of the action macro, and 107 is as 14.
+* Top 3, 7, 9 and 19 were not analysed in this change, because the top
+  meets its bar. Top 3 and 7 sit in the filter's config path beside filter
+  21 and 23, 9 changes the header byte count of a beat without ``tlast``
+  and 19 the empty flag of lane 2's field-vector queue in the filter.
+* Filter 21 lets a config write in one cycle early, which the specification
+  allows, and 98 starves config writes only under lookups on every cycle,
+  which the lanes' credits never give. Filter 23 is equivalent under the
+  config bus protocol (no new write while a token is in flight, asserted in
+  the RTL). Filter 108 ends a March element whose stuck fault is found
+  earlier.
+
+The extended BIST check was seen to fail under lane mutants 21 and 28 and
+filter mutants 4 and 13 (``mutants/runs/NUMBER.log`` of each folder). A
+list with an entry that names no macro
+(``+sram_fault=u_lane0.u_stack_even,u_lane0.u_nothing``) was run once by
+hand and fails with ``+sram_fault is missing or names no macro``. Neither
+has a case of its own under ``tests/cases``.
+
+Earlier bench changes
+---------------------
+
 The bench gained test lane tables that use all 32 transition entries (each
 entry both dispatches and ends a walk over the two polarities), probes of
 used bytes just inside, at and past byte 256 and the packet end with the
 last beat held 0 to 15 cycles, a sweep of every way and bucket's valid bit
 through traffic (the table words are write-only), writes to unmapped words
 beside the staging words, and a check that ``STATUS.IDLE`` reads 1 once the
-last packet has left. The twelve runs and their names are unchanged.
-
-Figures (``signoff run ... --only mutants -j 2``, one run each):
-
-=========  ===================  ===================  ==========
-level      all (bar 26 of 30)   control (bar 14)     before
-=========  ===================  ===================  ==========
-lane       24 of 30 (missed)    16 of 20             21, 14
-filter     26 of 30             18 of 20             25, 13
-top        26 of 30             19 of 20             26, 19
-=========  ===================  ===================  ==========
-
-The twelve runs took 21.6 s together (``--only bench``), 28 s on a loaded
-machine.
-
-Survivors and why they survive, as read from each mutant's change:
-
-* Lane 7, 14, 18 and 19 change the truncated flag or zero a header byte of a
-  walk that already ends short. A used byte at or past byte 256 is always
-  past the room that the packet length gives, so the short flag is raised
-  too, and both give the default verdict. The new probes reach exactly these
-  conditions and still see no difference at the slice's ports.
-* Lane 21, 28 and 96 sit in lane 0's March C- engine and change its result
-  only with a fault in a lane-0 macro; the fault runs plant faults in
-  ``u_lane2``, ``g_way[5]`` and ``u_ram2``.
-* Lane 102 (a header-stack slot returned twice) shows only once lane 0 holds
-  all 16 slots, which the packet IDs run out before; a fill-up burst did not
-  catch it. Lane 104 only adds idle reads of the action macro; 107 is as 14.
-* Filter 4 and 13 are in the action macros' BIST logic and need a fault in
-  an action macro. Filter 21 lets a config write in one cycle early, which
-  the specification allows; 98 starves config writes only under lookups on
-  every cycle, which the lanes' credits never give. Filter 23 is equivalent
-  under the config bus protocol (no new write while a token is in flight,
-  asserted in the RTL). Filter 108 ends a March element whose stuck fault is
-  found earlier.
-
-The new checks were seen to fail only under mutants (the idle check under
-mutant 23 of the lane in run ``resets``), not on a case of their own.
+last packet has left. The twelve runs and their names were unchanged. The
+lane went from 21 to 24 of 30 (14 to 16 of 20), the filter from 25 to 26
+(13 to 18) and the top stayed at 26 of 30 and 19 of 20. The twelve runs
+took 21.6 s together, 28 s on a loaded machine. The idle check was seen to
+fail only under lane mutant 23, in run ``resets``.

@@ -82,8 +82,9 @@ module hpf_tb;
   real high_ns;
   real low_ns;
   longint watchdog_cycles;
-  string fault_path;
-  int fault_bit;
+  string fault_list;
+  logic [25:0] fault_mask;
+  bit fault_unnamed;
   bit clock_running;
 
   // shared state
@@ -881,6 +882,14 @@ module hpf_tb;
     apb_read(ADDR_BIST_FAIL, value);
     if (value !== {6'd0, expected_fail}) begin
       fail($sformatf("BIST_FAIL reads %08h, expected %08h", value, {6'd0, expected_fail}));
+
+      // name each macro whose bit differs
+      for (int macro = 0; macro < 26; macro++) begin
+        if (value[macro] !== expected_fail[macro]) begin
+          $display("  %s (bit %0d): %s, expected %s", macro_name(macro), macro, value[macro] ? "fail" : "pass",
+                   expected_fail[macro] ? "fail" : "pass");
+        end
+      end
     end
     expect_register(ADDR_STATUS, 32'hE, {28'd0, expected_fail != 0, 1'b1, 1'b0, 1'b0}, "STATUS after BIST");
   endtask
@@ -1017,7 +1026,22 @@ module hpf_tb;
     return -1;
   endfunction
 
-  // BIST_FAIL bit of the macro that +sram_fault names
+  // macro of a BIST_FAIL bit, as the register map lists it
+  function automatic string macro_name(int index);
+    string banks[3] = '{"even header bank", "odd header bank", "extract actions"};
+    if (index < 4) begin
+      return $sformatf("packet buffer macro %0d", index);
+    end
+    if (index < 16) begin
+      return $sformatf("lane %0d %s", (index - 4) / 3, banks[(index - 4) % 3]);
+    end
+    if (index < 24) begin
+      return $sformatf("filter rule way %0d", index - 16);
+    end
+    return $sformatf("filter action macro %0d", index - 24);
+  endfunction
+
+  // BIST_FAIL bit of a macro that +sram_fault names
   function automatic int fault_bit_of(string path);
     int at;
     int number;
@@ -1047,6 +1071,31 @@ module hpf_tb;
       return 24 + path.getc(at + 9) - "0";
     end
     return -1;
+  endfunction
+
+  // Split +sram_fault into its macros. An entry that ends in ":0" is a
+  // stuck-at-0 and names its macro in the same way.
+  function automatic void split_fault_list();
+    string entry;
+    int first;
+    int index;
+    first = 0;
+    for (int last = 0; last <= fault_list.len(); last++) begin
+      if (last == fault_list.len() || fault_list.getc(last) == ",") begin
+        entry = fault_list.substr(first, last - 1);
+        first = last + 1;
+        if (entry.len() > 2 && entry.substr(entry.len() - 2, entry.len() - 1) == ":0") begin
+          entry = entry.substr(0, entry.len() - 3);
+        end
+        index = fault_bit_of(entry);
+        if (index < 0) begin
+          $display("fault: %s names no macro", entry);
+          fault_unnamed = 1'b1;
+        end else begin
+          fault_mask[index] = 1'b1;
+        end
+      end
+    end
   endfunction
 
   // packets per 1,000 cycles between two egress completions
@@ -1287,12 +1336,19 @@ module hpf_tb;
     longint done_cycle;
     logic [25:0] expected_fail;
 
-    if (fault_bit < 0) begin
+    if (fault_list.len() == 0 || fault_unnamed) begin
       fail("+sram_fault is missing or names no macro");
       return;
     end
-    expected_fail = 26'd1 << fault_bit;
-    if (find_text(fault_path, "u_buffer") >= 0) begin
+    expected_fail = fault_mask;
+
+    // list the macros that must fail
+    for (int macro = 0; macro < 26; macro++) begin
+      if (expected_fail[macro]) begin
+        $display("fault: %s must fail", macro_name(macro));
+      end
+    end
+    if (expected_fail[3:0] != '0) begin
       data_ignore[0] = 1'b1;
       data_ignore[256] = 1'b1;
       $display("fault: buffer fault, egress data bits 0 and 256 not compared");
@@ -2414,9 +2470,10 @@ module hpf_tb;
     traffic = new(random);
     first_model = new();
     models.push_back(first_model);
-    fault_bit = -1;
-    if ($value$plusargs("sram_fault=%s", fault_path)) begin
-      fault_bit = fault_bit_of(fault_path);
+    fault_mask = '0;
+    fault_unnamed = 1'b0;
+    if ($value$plusargs("sram_fault=%s", fault_list)) begin
+      split_fault_list();
     end
     watchdog_cycles = 400000;
     $display("test %s, seed %0d", test_name, seed);

@@ -57,7 +57,18 @@ module hpf_filter_config #(
     end
   end
 
-  assert property (@(posedge core_clk) !reset_n || !cfg_valid || (!pending && token_stage == 9'd0));
+`ifndef SYNTHESIS
+  // Check only once a reset has been seen, since power-up values are random.
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge core_clk) !reset_seen || !reset_n || !cfg_valid || (!pending && token_stage == 9'd0));
+`endif
 
   // decode the filter word
   always_comb begin

@@ -52,8 +52,19 @@ module hpf_filter_queue (
     end
   end
 
+`ifndef SYNTHESIS
+  // Check only once a reset has been seen, since power-up values are random.
+  logic reset_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a lane sends only against a credit
-  assert property (@(posedge core_clk) !reset_n || !push || !filled[tail]);
+  assert property (@(posedge core_clk) !reset_seen || !reset_n || !push || !filled[tail]);
+`endif
 
   // head entry
   always_comb begin
