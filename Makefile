@@ -17,13 +17,17 @@ REPORTS = $(RUN_HOME)/reports/asap7/$(LEVEL)/base
 # The platform sets DONT_USE_CELLS itself, so the list must come from the
 # command line. DFFHQx4 has no scan twin and would survive the scan swap.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The top frees the HB delay cells for hold repair, where its inputs and
+# scan hops need 100 to 270 ps (hpf_top-r9), and keeps every other xp cell out.
+DONT_USE_hpf_top = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+	N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_HOME)/flow/$(LEVEL)/config.mk \
 	WORK_HOME=$(RUN_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	HPF_MODE=$(MODE) \
-	DONT_USE_CELLS='$(DONT_USE)'
+	DONT_USE_CELLS='$(or $(DONT_USE_$(LEVEL)),$(DONT_USE))'
 
 .PHONY: ci synth netlist floorplan place cts route finish report abstract ci-place check-floorplan check-floorplan-cases clean-run
 
@@ -37,8 +41,17 @@ synth: netlist
 	$(ORFS) synth
 
 # ORFS stages
-floorplan place cts route finish: synth
+floorplan place cts: synth
 	$(ORFS) $@
+
+# Detailed routing, then the timing ECO on the routed database, then fill,
+# final reports and GDS
+route: synth
+	$(ORFS) $(RESULTS)/5_2_route.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	grep -q -e "eco after:" -e "FLW-0942" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco.log
+finish: route
+	$(ORFS) finish
 
 # Worst slack of the placed level with the sign-off derates
 report:
@@ -48,8 +61,11 @@ report:
 # (from the routed database unless ABSTRACT_SOURCE names an earlier stage)
 ABSTRACT_SOURCE ?= 6_final
 abstract:
-	HPF_VIEW_SDC=1 $(ORFS) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=slow
-	HPF_VIEW_SDC=1 $(ORFS) do-generate_abstract ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=fast
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
+	  grep -q FLW-0932 $(RUN_HOME)/logs/asap7/$(LEVEL)/base/abstract_$$corner.log || exit 1; \
+	done
 
 # A check script leaves NAME.pass in the reports only when it passed, since
 # the ORFS run target does not return the tool's exit status.

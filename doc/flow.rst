@@ -28,13 +28,16 @@ target                          result
 ``make place``                  placed database with stitched scan chains
                                 (``3_place.odb``)
 ``make cts``                    clock tree and the repair after it
-``make route``                  global and detailed routing
-``make finish``                 final database, GDS, netlist and SPEF
+``make route``                  global and detailed routing, then the timing
+                                ECO on the routed database
+                                (``flow/eco.tcl``)
+``make finish``                 fill, final database, GDS, netlist and SPEF
 ``make report``                 setup and hold after placement with the
                                 sign-off derates, and the worst paths
 ``make abstract``               LEF and slow and fast Liberty of a partition,
-                                one session a corner, from ``6_final`` unless
-                                ``ABSTRACT_SOURCE`` names an earlier stage
+                                one session a corner (``flow/abstract.tcl``),
+                                from ``6_final`` unless ``ABSTRACT_SOURCE``
+                                names an earlier stage
 ``make handoff``                every hand-off view of the level in
                                 ``build/handoff/LEVEL`` (also ``make gds``,
                                 ``lef``, ``liberty``, ``netlist-final``,
@@ -55,9 +58,26 @@ the partition views in the runs named by ``LANE_RUN`` and ``FILTER_RUN``
 
 Settings are arranged by stage in ``flow/common.mk`` and in one
 ``flow/LEVEL/config.mk`` for each level. The platform replaces
-``DONT_USE_CELLS``, so the Makefile passes it on the command line. Note that
+``DONT_USE_CELLS``, so the Makefile passes it on the command line. The top's
+list frees the ``HB`` delay cells for hold repair. Note that
 ORFS does not rebuild the netlist when only ``flow/synth.tcl`` changes, so you
 start a new run after you change it.
+
+Timing views and ECO
+--------------------
+
+A partition's Liberty views are written by ``flow/abstract.tcl``, once for
+each corner with only that corner loaded. With both loaded, the fast view
+takes the slow corner's clock-to-output. The session reads the level's SDC
+afresh with ``HPF_VIEW_SDC`` set, which leaves out the clock port's driving
+cell, because ``write_timing_model`` would add that cell's delay to every arc.
+The stock abstract step reads the SDC that the flow wrote, which still has it.
+
+The timing ECO (``flow/eco.tcl``) runs on the routed database ahead of fill.
+It extracts the parasitics, repairs hold and then setup against them with the
+unchanged cells locked, legalizes the new cells, and routes the changed nets
+incrementally. It keeps the routed database as ``5_2_route_pre_eco.odb`` and
+logs the worst slacks before and after (``5_2_eco.log``).
 
 Constraints
 -----------

@@ -8,12 +8,17 @@ set ::clock_tree_built 1
 source $::env(HPF_SDC)
 estimate_parasitics -placement
 report_clock_skew
-# HPF_CTS_HOLD_REPAIR = 0 leaves hold to a later ECO (the top, whose hold
-# repair ran out of buffers in hpf_top-r7).
+# HPF_CTS_HOLD_REPAIR = 0 leaves hold to a later ECO. HPF_HOLD_BUFFER_PERCENT
+# raises the resizer's cap on inserted buffers (20% of the instances), which
+# the top's hold repair reached in hpf_top-r7.
+set repair_args {}
+if {[info exists ::env(HPF_HOLD_BUFFER_PERCENT)]} {
+  lappend repair_args -max_buffer_percent $::env(HPF_HOLD_BUFFER_PERCENT)
+}
 if {[info exists ::env(HPF_CTS_HOLD_REPAIR)] && !$::env(HPF_CTS_HOLD_REPAIR)} {
-  repair_timing_helper -setup
+  repair_timing_helper -setup {*}$repair_args
 } else {
-  repair_timing_helper
+  repair_timing_helper {*}$repair_args
 }
 detailed_placement
 check_placement -verbose

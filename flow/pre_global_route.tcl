@@ -13,3 +13,24 @@ if {[info exists ::env(HPF_GRT_ALLOW_CONGESTION)] && $::env(HPF_GRT_ALLOW_CONGES
     }
   }
 }
+
+# Give some layers a smaller allowance than the platform's 25%. The top's M6
+# and M7 run over the partitions, where no pin below takes their tracks, and
+# the filter's front strip needs more of M3 to M5.
+if {[info exists ::env(HPF_GRT_UPPER_ADJUSTMENT)]} {
+  set_global_routing_layer_adjustment {*}$::env(HPF_GRT_UPPER_ADJUSTMENT)
+}
+
+# With HPF_GRT_SETUP_ONLY set, the repair after global routing mends setup
+# only, and hold is left to the ECO after detailed routing.
+if {[info exists ::env(HPF_GRT_SETUP_ONLY)] && $::env(HPF_GRT_SETUP_ONLY)} {
+  if {[info procs ::hpf_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::hpf_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+      if {"-setup" ni $args && "-hold" ni $args} {
+        lappend args -setup
+      }
+      uplevel 1 [list ::hpf_repair_timing_helper {*}$args]
+    }
+  }
+}

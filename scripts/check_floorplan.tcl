@@ -237,7 +237,9 @@ if {$level eq "hpf_filter"} {
   verdict [expr {[lsort -unique [lmap box $west {lindex $box 4}]] eq "MY" && [lsort -unique [lmap box $east {lindex $box 4}]] eq "R0"}] way_orientation \
     "west column [lsort -unique [lmap box $west {lindex $box 4}]], east column [lsort -unique [lmap box $east {lindex $box 4}]]"
   set strip [expr {[tcl::mathfunc::min {*}[lmap box $west {lindex $box 0}]] - [$core xMin]}]
-  verdict [expr {$strip >= 18 * $micron && $strip <= 22 * $micron}] front_strip "[um $strip] um west of the west column, about 20"
+  set strip_target $::env(FRONT_STRIP)
+  verdict [expr {abs($strip - $strip_target * $micron) <= 2 * $micron}] front_strip \
+    "[um $strip] um west of the west column, $strip_target wanted"
   foreach box [macro_boxes fakeram7_256x32] {
     verdict [expr {[lindex $box 0] >= $column_ux && [lindex $box 2] <= $column_lx}] action_column \
       "action macro at [um [lindex $box 0]] between [um $column_ux] and [um $column_lx]"

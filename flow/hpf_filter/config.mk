@@ -14,7 +14,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM
 # outline, derived in the flow document
 export DIE_AREA = 0 0 166.32 204.12
 export CORE_AREA = 0.54 0.54 165.78 203.58
-export FRONT_STRIP = 20
+export FRONT_STRIP = 24
 export PLACE_DENSITY = 0.60
 export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
 
@@ -24,6 +24,12 @@ export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
 # global routing
-# A few dozen overflows stay at the middle of the front strip, where the
-# four field vectors meet the key's crossing; detailed routing resolves them.
-export HPF_GRT_ALLOW_CONGESTION = 1
+# 27 to 94 overflows stayed at the middle of the front strip, where the four
+# field vectors meet the key's crossing (hpf_filter-r11, r13), and the flow's
+# incremental global routes after repair then lose their routes (EST-0005).
+# M3 to M5 get an allowance of 15% in place of the platform's 25%.
+export HPF_GRT_UPPER_ADJUSTMENT = M3-M5 0.15
+# The repair at global route spent over an hour on hold at the queue inputs
+# (-199 to -150 ps, hpf_filter-r13), so it mends setup only, and hold is left
+# to the ECO after routing, which repairs against extracted parasitics.
+export HPF_GRT_SETUP_ONLY = 1

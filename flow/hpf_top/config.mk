@@ -50,7 +50,12 @@ export IO_PLACER_V = M7
 export SCAN_ASYNC_INPUTS = core_rst_n presetn
 
 # clock tree and routing
-# Hold repair after the tree ran out of buffers (12,939, hold WNS still
-# -183 ps on scan inputs), so the top repairs setup only until its hold ECO.
-export HPF_CTS_HOLD_REPAIR = 0
+# Hold repair after the tree needs more buffers than the resizer's stock cap
+# (12,939 at the cap in hpf_top-r7, hold WNS still -183 ps on scan inputs).
+export HPF_HOLD_BUFFER_PERCENT = 60
 export SKIP_INCREMENTAL_REPAIR = 1
+# M6 carried 5,428 of 7,054 overflows at the platform's 25% allowance, and
+# 3,444 of 4,394 at 10% (global routes of hpf_top-r9, over the lane array and
+# the filter). A few are left to detailed routing.
+export HPF_GRT_UPPER_ADJUSTMENT = M6-M7 0.05
+export HPF_GRT_ALLOW_CONGESTION = 1

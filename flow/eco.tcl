@@ -1,0 +1,91 @@
+# Timing ECO on the routed database
+
+# The ECO runs between detailed routing and fill. It keeps 5_2_route.odb as
+# 5_2_route_pre_eco.odb and writes the patched database back as
+# 5_2_route.odb, so that the fill and final stages continue from it. A stamp
+# newer than the routed database marks the ECO as done.
+source $::env(SCRIPTS_DIR)/util.tcl
+set routed $::env(RESULTS_DIR)/5_2_route.odb
+set kept $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
+set stamp $::env(RESULTS_DIR)/5_2_eco.done
+if {[file exists $stamp] && [file mtime $stamp] >= [file mtime $routed]} {
+  utl::info FLW 942 "eco: already applied to $routed"
+  exit
+}
+file copy -force $routed $kept
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $kept
+set block [ord::get_db_block]
+
+# read the constraints with the tree built
+set ::clock_tree_built 1
+read_sdc $::env(HPF_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+
+# annotate extracted parasitics at both corners
+proc annotate {tag} {
+  set spef $::env(RESULTS_DIR)/eco_$tag.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc summary {tag} {
+  set setup [sta::worst_slack -max -corner slow]
+  set hold [sta::worst_slack -min -corner fast]
+  set setup_tns [sta::total_negative_slack -max -corner slow]
+  set hold_tns [sta::total_negative_slack -min -corner fast]
+  utl::info FLW 940 [format "eco %s: setup WNS %.1f TNS %.1f ps (slow), hold WNS %.1f TNS %.1f ps (fast)" \
+    $tag $setup $setup_tns $hold $hold_tns]
+}
+
+annotate before
+summary before
+
+# Mend setup by threshold-voltage swaps alone. The three flavours of a cell
+# share its outline and pins, so the routing and the extracted parasitics
+# stand as they are. Sizing or buffering would need the touched nets routed
+# again. Each pass swaps every cell on a failing path to its SLVT flavour.
+set db [ord::get_db]
+set swapped 0
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
+    -endpoint_path_count 1 -slack_max [expr {$::env(SETUP_SLACK_MARGIN) + 0.0}]]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set count 0
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} {
+        continue
+      }
+      set target [$db findMaster $faster]
+      if {$target eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $target
+      incr count
+    }
+  }
+  utl::info FLW 945 "eco pass $pass: [llength $paths] failing endpoints, $count cells swapped"
+  incr swapped $count
+  if {$count == 0} {
+    break
+  }
+}
+utl::info FLW 941 "eco: $swapped cells swapped to SLVT"
+
+annotate after
+summary after
+write_db $routed
+close [open $stamp w]
