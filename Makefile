@@ -48,8 +48,12 @@ floorplan place cts: synth
 # final reports and GDS
 route: synth
 	$(ORFS) $(RESULTS)/5_2_route.odb
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
-	grep -q -e "eco after:" -e "FLW-0942" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco.log
+	if [ ! $(RESULTS)/5_2_eco.done -nt $(RESULTS)/5_2_route.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco && \
+	  grep -q "eco after:" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco.log && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply && \
+	  grep -q "FLW-0947" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_apply.log; \
+	fi
 finish: route
 	$(ORFS) finish
 

@@ -108,11 +108,12 @@ runs named below pass on the RTL in ``signoff run signoff/hpf_top.toml
        Passing the column ends needs 74% of the M4 tracks there.
      - high
      - F0 and F1 (queues, arbiter, field-vector and key registers) are
-       held in a strip of 20 um west of the west column, and the column is
+       held in a strip of 24 um west of the west column, and the column is
        split into two pairs with an 11 um gap where the key crosses. At
        10 um the queues did not fit and the field vectors crossed the column.
      - global route of hpf_filter-r7 to r11: overflow 34,316, then 6,096,
-       448 and 27 (left to the detailed router); detailed route not yet run
+       448 and 27; hpf_filter-r14 (24 um strip, 15% allowance on M3 to M5):
+       no overflow, setup met after the repair at global route
    * - R10
      - At 12 ways two columns of six way macros stand 281 um, taller than a
        die of about 248 um. Ten ways fail in the same way.

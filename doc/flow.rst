@@ -185,10 +185,14 @@ in the mirrored north row faces the channel between the rows.
 
 The filter stands its eight way macros in two columns of four, the west
 column mirrored, so that both pin edges face the logic column between them.
-A strip of 20 um west of the west column holds the port registers, the
+A strip of 24 um west of the west column holds the port registers, the
 queues, arbitration and key select (F0 and F1). In a strip of 10 um the
 queues' 2,120 registers did not fit, and the field vectors then crossed the
-west column. The two action macros stand side by side on the south edge of
+west column. At 20 um the strip's vertical tracks ran short where the four
+field vectors meet the key, and global routing detoured the nets into the
+field-vector register until they missed setup by 455 ps. At 28 um the west
+column stood under the first config pins. The strip's M3 to M5 also get a
+global-routing allowance of 15% in place of 25%. The two action macros stand side by side on the south edge of
 the logic column, pins facing each other, so that the column above them stays
 open from side to side. Each lane's field vector enters on its own quarter of
 the west edge, lane 0 at the south, and the verdict leaves on the east edge

@@ -538,7 +538,7 @@ The filter follows the lanes. Its eight way macros stand in two columns of
 four with their pin edges facing a central logic column, which also holds
 the two action macros. The field-vector pins are on the filter's west edge.
 F0 and F1 (port registers, queues, arbitration and key select) sit in a
-strip of 20 um west of the west macro column, because that column blocks M1
+strip of 24 um west of the west macro column, because that column blocks M1
 to M4 and only M5 crosses it. A 10 um strip could not hold the queues'
 2,120 registers. Only the key and its tags (about
 140 signals) pass round the ends of the column to the centre. The two action

@@ -1,9 +1,10 @@
 # Timing ECO on the routed database
 
-# The ECO runs between detailed routing and fill. It keeps 5_2_route.odb as
-# 5_2_route_pre_eco.odb and writes the patched database back as
-# 5_2_route.odb, so that the fill and final stages continue from it. A stamp
-# newer than the routed database marks the ECO as done.
+# The ECO runs between detailed routing and fill. This session finds the
+# swaps on the extracted database and writes them to eco_swaps.tcl, and
+# flow/eco_apply.tcl applies them to a fresh copy of the routed database.
+# Extraction reorders the wires of the database it reads, which dropped
+# eight M2 shapes from the GDS when this session wrote it back.
 source $::env(SCRIPTS_DIR)/util.tcl
 set routed $::env(RESULTS_DIR)/5_2_route.odb
 set kept $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
@@ -51,6 +52,7 @@ summary before
 # again. Each pass swaps every cell on a failing path to its SLVT flavour.
 set db [ord::get_db]
 set swapped 0
+set swaps {}
 for {set pass 1} {$pass <= 20} {incr pass} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
     -endpoint_path_count 1 -slack_max [expr {$::env(SETUP_SLACK_MARGIN) + 0.0}]]
@@ -74,6 +76,7 @@ for {set pass 1} {$pass <= 20} {incr pass} {
         continue
       }
       $inst swapMaster $target
+      lappend swaps [list [$inst getName] $faster]
       incr count
     }
   }
@@ -87,5 +90,10 @@ utl::info FLW 941 "eco: $swapped cells swapped to SLVT"
 
 annotate after
 summary after
-write_db $routed
-close [open $stamp w]
+
+# write the swaps for the apply session
+set file [open $::env(RESULTS_DIR)/eco_swaps.tcl w]
+foreach swap $swaps {
+  puts $file [list swap {*}$swap]
+}
+close $file

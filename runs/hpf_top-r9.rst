@@ -1,0 +1,74 @@
+hpf_top-r9 to r12: egress pair, clock gates off the macro branch, M6 allowance
+================================================================================
+
+These runs placed the top on partition views written from the partitions'
+clock-tree databases by ``flow/abstract.tcl`` (views ``cv3``: lane r8,
+filter r11), without the clock port's driving cell. The earlier views had it,
+and their insertion delay read 80 ps longer (lane 197 to 301 ps, against 158
+to 222 ps now).
+
+r9: egress pair
+---------------
+
+r9 carried the egress pair (two entries written and read in turn, commit
+"Egress pair read in turn"). The egress ready no longer appears among the
+worst paths. After the tree's setup-only repair the worst endpoints were the
+ingress skid's clock-gate enables, fed by the dispatcher's take decision
+through a gate clocked ahead of its 560 registers:
+
+.. code-block:: text
+
+   -252.6 clone_1_u_ingress.g_skid[0].u_gate.u_cell/ENA  <- u_ingress.skid_count[1]$_SDFF_PP0_/QN
+    -56.9 u_filter/cfg_wdata[23]                         <- u_config.filter_cfg_wdata[23]$_DFFE_PP_/QN
+    -48.9 u_dispatcher.hdr_data[326]$_DFF_P_/D           <- u_ingress.skid_count[1]$_SDFF_PP0_/QN
+
+Hold, not repaired in r9, failed at 9,409 endpoints (fast corner, placement
+parasitics). The largest groups were the statistics station at the south
+(-273 ps, clocked 200 ps after the other registers), the ingress skid
+(-208 ps on scan inputs, -195 ps on data), the verdict table behind its 128
+clock gates (-179 ps) and the ingress port registers (-156 ps). The 128
+gates of the verdict table stood with the partitions on the tree's macro
+branch. The reset pin's bound of one period failed by 398 ps in r8 and met by
+30 ps in r9, because the reference pin's mean arrival (1,294 ps in r8) was
+counted as external delay, which ``-ignore_clock_latency`` does not remove.
+
+r10: clock pin at the middle of the north edge
+----------------------------------------------
+
+r10 moved ``core_clk`` to the middle of the north edge. The top's registers
+were then clocked later (986 to 1,157 ps against 800 to 950 ps in r9), so the
+pin went back to its slot over the lane array.
+
+r11 and r12: RTL and constraint changes
+---------------------------------------
+
+Between r10 and r12 the verdict table and the ingress skid were changed to
+plain enables, the skid writes every accepted beat into its free tail entry
+(the take decision had missed by 325 ps through a plain enable in r11), and
+the reset pins are referred to the ideal clock. The top frees the ``HB``
+delay cells for hold repair and lifts the resizer's buffer cap to 60%.
+
+After the tree of r12:
+
+.. code-block:: text
+
+   final |  6 |  289 |  24 |  6 |  3 |  +0.0% |   0.039 | -10345.4 |  0.0 |  0 | egr_tdata[158]
+   [INFO RSZ-0046] Found 7813 endpoints with hold violations.
+   final |  2 |  132 |   0 | +0.8% | -62.647 | -8370.943 | u_stat_south.stat_out[246]$_DFF_P_/D
+
+Setup met after the tree. Hold repair inserted 132 cells and stopped at
+-62.6 ps. The tree still clocks the top's registers late (up to 1,182 ps)
+against the filter's clock pin (584 ps), a setup skew of 593 ps, because the
+tree builder balances them to the partitions' insertion through a chain of
+delay buffers.
+
+Global routing
+--------------
+
+At the platform's allowance of 25% on every layer, the global route of the
+r9 placement (three congestion iterations) left 7,054 overflows, 5,428 of
+them on M6 over the lane array and the filter, where M6 is the only
+horizontal layer. At 10% on M6 and M7 it left 4,394 (M6 3,444). The top now
+uses 5% on M6 and M7 (``HPF_GRT_UPPER_ADJUSTMENT``), since no pin below
+takes their tracks over a partition, and leaves the rest to detailed
+routing.
