@@ -65,7 +65,7 @@ report:
 # (from the routed database unless ABSTRACT_SOURCE names an earlier stage)
 ABSTRACT_SOURCE ?= 6_final
 abstract:
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
 	  grep -q FLW-0932 $(RUN_HOME)/logs/asap7/$(LEVEL)/base/abstract_$$corner.log || exit 1; \
@@ -121,7 +121,7 @@ gds netlist-final spef: finish
 lef liberty: finish
 	$(MAKE) --no-print-directory abstract LEVEL=$(LEVEL) RUN=$(RUN) NUM_CORES=$(NUM_CORES)
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/$(LEVEL).lef $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(HANDOFF)/
+	cp $(RESULTS)/$(LEVEL).lef $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(RESULTS)/$(LEVEL)_typ.lib $(HANDOFF)/
 sdc pins: finish
 	mkdir -p $(HANDOFF)
 	for mode in func mbist shift capture; do HPF_MODE=$$mode $(VIEW_SESSION) || exit 1; done

@@ -52,6 +52,9 @@ target                          result
                                 must refuse
 ==============================  ==============================================
 
+The pin order and port slack of each routed partition, as ``make sdc``
+writes them, are kept in ``doc/handoff``.
+
 For example, ``make place LEVEL=hpf_lane RUN=main NUM_CORES=8``. The top finds
 the partition views in the runs named by ``LANE_RUN`` and ``FILTER_RUN``
 (``main`` by default).
@@ -73,11 +76,16 @@ afresh with ``HPF_VIEW_SDC`` set, which leaves out the clock port's driving
 cell, because ``write_timing_model`` would add that cell's delay to every arc.
 The stock abstract step reads the SDC that the flow wrote, which still has it.
 
-The timing ECO (``flow/eco.tcl``) runs on the routed database ahead of fill.
-It extracts the parasitics, repairs hold and then setup against them with the
-unchanged cells locked, legalizes the new cells, and routes the changed nets
-incrementally. It keeps the routed database as ``5_2_route_pre_eco.odb`` and
-logs the worst slacks before and after (``5_2_eco.log``).
+The timing ECO runs on the routed database ahead of fill. ``flow/eco.tcl``
+extracts the parasitics and swaps every cell on a failing setup path to its
+SLVT flavour, pass by pass, until no path fails or no cell is left to swap.
+The three flavours share outline and pins, so no wire changes. It writes the
+swaps to ``eco_swaps.tcl`` and logs the worst slacks before and after
+(``5_2_eco.log``). ``flow/eco_apply.tcl`` then applies them to the routed
+database as detailed routing left it, kept as ``5_2_route_pre_eco.odb``,
+because extraction reorders the wires of the database it reads and eight M2
+shapes were lost from a GDS written after it. The ECO neither sizes nor
+buffers, so hold misses after routing are not mended.
 
 Constraints
 -----------

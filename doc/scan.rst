@@ -1,10 +1,10 @@
 Arauca-HPF scan chains
 ======================
 
-Every flop of the slice is a ``SDFH`` scan flop on one of 88 chains. Each
-level is stitched on its own, in its own flow run: the parser lane on 12
-chains, the filter on 16, and the top's own flops on 24. The top level
-wires the partitions' ports to ``scan_in`` and ``scan_out`` bits 63:0 in the
+Every flop of the slice is a ``SDFH`` scan flop on one of 112 chains. Each
+level is stitched on its own, in its own flow run: the parser lane on 16
+chains, the filter on 16, and the top's own flops on 32. The top level
+wires the partitions' ports to ``scan_in`` and ``scan_out`` bits 79:0 in the
 RTL, as given in the Arauca-HPF specification, section Test, so the
 partitions' chains need no further stitching.
 
@@ -24,7 +24,7 @@ The stitch works on the database as follows:
 #. It takes as chain ports every ``scan_in`` bit that nothing reads and
    whose ``scan_out`` bit is tied to a constant. The RTL leaves those bits
    open, and synthesis ties each ``scan_out`` to a ``TIELO`` cell. At the top
-   the partitions' bits are already connected, so only bits 87:64 qualify.
+   the partitions' bits are already connected, so only bits 111:80 qualify.
 #. It traces the clock pin of every scan flop through buffers and clock
    gates to its clock port, and stops if any ``SE`` pin does not reach
    ``scan_en``.
@@ -68,26 +68,23 @@ or fewer than one flop, or if the two stages have different clocks.
 Limits
 ------
 
-=================  ======  ========  ==========================  ========================
-level              chains  capacity  flops at first synthesis    longest chain
-=================  ======  ========  ==========================  ========================
-``hpf_lane``       12      5,400     6,109                       510
-``hpf_filter``     16      7,200     6,337                       397
-``hpf_top``        24      10,800    12,166 (91 on ``pclk``)     525
-=================  ======  ========  ==========================  ========================
+=================  ======  ========  ===========================  =============
+level              chains  capacity  flops in the flow run        longest chain
+=================  ======  ========  ===========================  =============
+``hpf_lane``       16      7,200     6,073 (hpf_lane-r8)          380
+``hpf_filter``     16      7,200     6,334 (hpf_filter-r13)       396
+``hpf_top``        32      14,400    13,298, 90 on ``pclk``       427
+                                     (hpf_top-r12)
+=================  ======  ========  ===========================  =============
 
-A chain holds at most 450 flops. The lane count comes from the flow's
-synthesis, and the filter and top counts from a trial synthesis of the same
-RTL outside the flow, so the chain lengths of those two levels are
-estimates until their flow runs exist. The lane and the top exceed their
-capacity. The stitch still builds balanced chains and warns (``FLW-0915``
-and ``FLW-0919``), and ``scripts/chain_map.py`` fails on every chain over
-the limit. A level over its capacity needs more chain ports
-(``LANE_CHAINS`` or ``TOP_CHAINS`` in ``hpf_pkg``), at least 14 for the lane
-and 28 for the top at these counts.
+A chain holds at most 450 flops, and every level is within its capacity. The
+stitch builds balanced chains and warns (``FLW-0915`` and ``FLW-0919``) when
+a level exceeds its capacity, and ``scripts/chain_map.py`` fails on every
+chain over the limit. The chain ports of each level are ``LANE_CHAINS``,
+``FILTER_CHAINS`` and ``TOP_CHAINS`` in ``hpf_pkg``.
 
 The ``pclk`` flops of the APB bridge form a chain of their own among the
-top's 24. Its bit follows from the stripe order, and the chain map names it.
+top's 32. Its bit follows from the stripe order, and the chain map names it.
 
 Shift simulation
 ----------------
@@ -116,9 +113,9 @@ the filter's::
     scripts/scan_shift.sh hpf_lane build/flow/hpf_lane/main/results/asap7/hpf_lane/base/3_place.odb \
         build/flow/hpf_lane/main/reports/asap7/hpf_lane/base/scan_chains.rpt
 
-The top's run simulates all 88 chains through the partitions' netlists. The
+The top's run simulates all 112 chains through the partitions' netlists. The
 script prints its progress and ends with a line such as
-``scan: 12 passed, 0 failed``. It exits with 1 on any failed chain, and also
+``scan: 16 passed, 0 failed``. It exits with 1 on any failed chain, and also
 when a file, a tool or the build is missing.
 
 ``tests/cases/scan/run.sh LEVEL NETLIST REPORT`` ties one flop's ``SI`` low in
@@ -134,7 +131,7 @@ levels' chain reports and checks them against the limits above::
     scripts/chain_map.py map runs/chain_map.tsv LANE_REPORT FILTER_REPORT TOP_REPORT
 
 The map is a tab-separated file that starts with comment lines. It has one
-``chain`` row for each of the 88 chains, then one ``flop`` row for each flop
+``chain`` row for each of the 112 chains, then one ``flop`` row for each flop
 of each level in shift order. The four lanes share the ``hpf_lane`` rows.
 
 ===============  ==============================================================

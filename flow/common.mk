@@ -24,6 +24,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# typical views, read only when a partition's typical timing view is written
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # floorplan
 export FOOTPRINT_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/pins.tcl

@@ -53,3 +53,34 @@ cells swapped to SLVT                    2,081
 
 The last three endpoints are on paths whose cells are all SLVT already and
 would need sizing or buffering, which the ECO does not do.
+
+Written back from the extracted session, the patched database lost eight M2
+shapes in the GDS (signoff ``lvs``, ``gds/wires``), because extraction
+reorders the wires of the database it reads. The swaps are now chosen in one
+session (``flow/eco.tcl``) and applied to the routed database as detailed
+routing left it in another (``flow/eco_apply.tcl``), and ``lvs`` passes.
+
+Sign-off
+--------
+
+``signoff run signoff/hpf_lane.toml -j 4 --record`` on the ECO's GDS:
+
+.. code-block:: text
+
+   OPEN  slack    setup/func/SS: -0.014780 ns, fv_data[115]$_DFFE_PP_/QN to fv_data[115]; 3 of 289 endpoints miss
+                  setup/func/SS: -0.006026 ns, key_q[0]$_SDFF_PP0_/QN to u_stack_even.u_macro/addr_in[5]
+   OPEN  clocks   slew/func/TT: 92.716 ps (at most 60), read_walk[13]$_DFF_P_/CLK; 1 of 6073 pins over
+   OPEN  electrical  slew on SE pins up to 0.68 ns (at most 0.32); 7 scan ports meet logic with no buffer
+   OPEN  ir       drop/VDD: 0.726 % (at most 0.6) at u_actions.u_macro
+   FAIL  gatesim  seed 3 and all ones: egress beat with no packet expected (cycle 3)
+   ERROR routing  openroad exited with -9 (killed while two detailed routes held 38 GB)
+   SIGNOFF FAIL hpf_lane (not signed off): 21 passed; failed: gatesim, routing; open: ir, slack, clocks, electrical
+
+``routing`` passed when run alone afterwards (``--only routing --out
+build/so/lane-routing``, 6 of 6). ``gatesim`` fails in the top's RTL, which
+the lane's gate simulation runs around the lane's netlist: with power-up
+values from seed 3 or all ones, ``egr_tvalid`` is high in the third cycle
+of the reset, because it is gated by a copy of the synchronized reset four
+stages down the reset pipeline. Seeds 1 and 2 pass. Hold was met at every
+corner (+1.8 ps at FF), coverage was 100% of lines and branches, and the
+mutants passed (26 of 30, 16 of 20).

@@ -72,3 +72,35 @@ horizontal layer. At 10% on M6 and M7 it left 4,394 (M6 3,444). The top now
 uses 5% on M6 and M7 (``HPF_GRT_UPPER_ADJUSTMENT``), since no pin below
 takes their tracks over a partition, and leaves the rest to detailed
 routing.
+
+r12: detailed routing and the ECO
+---------------------------------
+
+Detailed routing of r12 (4 threads) converged in 2 hours 20 minutes
+(21,469 violations after the first iteration, 1,965 after the second, none
+at the end). Extracted, the routed top missed setup by 853 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0940] eco before: setup WNS -852.8 TNS -167225.3 ps (slow), hold WNS -102.6 TNS -72771.4 ps (fast)
+   [INFO FLW-0945] eco pass 1: 1576 failing endpoints, 5279 cells swapped
+   [INFO FLW-0941] eco: 5279 cells swapped to SLVT
+   [INFO FLW-0940] eco after: setup WNS -746.6 TNS -69455.9 ps (slow), hold WNS -102.6 TNS -74497.1 ps (fast)
+
+The worst paths are the payload bus from the payload station in the channel
+to the packet buffer's write registers (457 endpoints, -853 ps) and the
+header bus from the header station to lanes 1 and 3 (-413 ps and -339 ps).
+The placement's repeaters on the payload bus drive routed nets of 60 to
+85 fF, each with 417 to 429 ps of delay and up to 263 ps of slew:
+
+.. code-block:: text
+
+     1   69.2  172.9   46.8 1311.0 v place25209/Y (BUFx3_ASAP7_75t_L)
+     1    1.5   41.9  417.1 1728.1 v place25208/Y (BUFx3_ASAP7_75t_L)
+     1   85.5  263.4   53.5 1781.6 v place25207/Y (BUFx3_ASAP7_75t_L)
+     1   60.7  102.9  429.0 2210.6 v place25206/Y (BUFx3_ASAP7_75t_L)
+
+The top skips the repair after global routing (``SKIP_INCREMENTAL_REPAIR``),
+which would have rebuffered these nets on the global route's parasitics,
+and the ECO does not buffer. Both are open; the next run repairs at global
+route.

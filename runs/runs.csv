@@ -23,6 +23,13 @@ hpf_top-r6,hpf_top,detailed placement (DPL-0036 on one repair buffer),,,,,,,
 hpf_top-r7,hpf_top,clock tree (RSZ-0060 after 12939 hold buffers),-147.0,-52826.4,-12.6,,,,
 hpf_top-r8,hpf_top,global route (after a setup-only repair at the tree; -285.4 ps),,,,,,,
 hpf_lane-r7,hpf_lane,detailed route (DRT-0255 again with a 10 um channel at the extract actions),,,,0,,,
-hpf_lane-r8,hpf_lane,detailed route (stopped in iteration 2; 22938 violations after iteration 1),-0.5,-0.5,,0,22938,,
+hpf_lane-r8,hpf_lane,GDS after the threshold-voltage ECO (signoff run: setup -14.8 ps at SS; before the ECO -91.5),-14.8,-28.1,1.8,0,0,6350,46076
 hpf_filter-r10,hpf_filter,global route (overflow 573 after the split column),,,,573,,,
-hpf_filter-r11,hpf_filter,detailed route (pins on tracks; overflow 27 left to the router),,,,27,,,
+hpf_filter-r11,hpf_filter,global route (27 overflows; setup -455 ps on global-route parasitics; stopped at -328 ps in the repair),-328,,,27,,,
+hpf_filter-r12,hpf_filter,global route (strip 28 um; 6816 overflows over the west column under the config pins),,,,6816,,,
+hpf_filter-r13,hpf_filter,global route (strip 24 um; 94 overflows; setup -101 ps and hold -199 ps; EST-0005 after the incremental routes),-101,,-199,94,,,
+hpf_filter-r14,hpf_filter,GDS (M3 to M5 at 15%; extracted setup -39.6 ps before and +0.6 ps after the threshold-voltage ECO; hold not repaired),0.6,0.0,-126.6,0,0,,
+hpf_top-r9,hpf_top,clock tree (setup-only repair; -252.6 ps at the ingress skid gate enables; 9409 hold misses),-252.6,,-272.8,,,,
+hpf_top-r10,hpf_top,clock tree (core_clk at the middle of the north edge; registers clocked 986 to 1157 ps; stopped),-154,,,,,,
+hpf_top-r11,hpf_top,clock tree (setup repair stopped at -325 ps on the skid load enables),-325,,,,,,
+hpf_top-r12,hpf_top,detailed route (setup +0.04 ps and hold -62.6 ps after the tree; global route with no overflow at 5% on M6 and M7),0.04,,-62.6,0,,,

@@ -43,14 +43,14 @@ foreach bterm [$block getBTerms] {
   set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
   set layer [[$box getTechLayer] getName]
 
-  # edge of the pin, and its place along that edge
-  if {$x <= [$die xMin] + 1} {
+  # edge of the pin, and its place along that edge (within 1 um of the edge)
+  if {$x <= [$die xMin] + $micron} {
     set edge west
     set along $y
-  } elseif {$x >= [$die xMax] - 1} {
+  } elseif {$x >= [$die xMax] - $micron} {
     set edge east
     set along $y
-  } elseif {$y <= [$die yMin] + 1} {
+  } elseif {$y <= [$die yMin] + $micron} {
     set edge south
     set along $x
   } else {

@@ -76,13 +76,18 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "hpf_lane"
 lef = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/hpf_lane.lef"
 gds = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/6_final.gds"
-lib = { slow = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/hpf_lane_slow.lib", fast = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/hpf_lane_fast.lib" }
+lib = { slow = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/hpf_lane_slow.lib", fast = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/hpf_lane_fast.lib", typical = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/hpf_lane_typ.lib" }
 
 [[macro]]
 name = "hpf_filter"
 lef = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/hpf_filter.lef"
 gds = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/6_final.gds"
-lib = { slow = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/hpf_filter_slow.lib", fast = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/hpf_filter_fast.lib" }
+lib = { slow = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/hpf_filter_slow.lib", fast = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/hpf_filter_fast.lib", typical = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/hpf_filter_typ.lib" }
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "APB addresses are word aligned; the byte offset bits are not decoded"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -21,6 +21,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+# The routed partitions' GDS is merged into the top's.
+export ADDITIONAL_GDS = $(PROJECT_HOME)/build/flow/hpf_lane/main/results/asap7/hpf_lane/base/6_final.gds \
+	$(PROJECT_HOME)/build/flow/hpf_filter/main/results/asap7/hpf_filter/base/6_final.gds
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/hpf_lane_slow.lib $(FILTER_VIEWS)/hpf_filter_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/hpf_lane_fast.lib $(FILTER_VIEWS)/hpf_filter_fast.lib
 
@@ -59,3 +62,6 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # the filter). A few are left to detailed routing.
 export HPF_GRT_UPPER_ADJUSTMENT = M6-M7 0.05
 export HPF_GRT_ALLOW_CONGESTION = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hpf_top/pre_final_report.tcl

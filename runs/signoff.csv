@@ -1,0 +1,31 @@
+name,figure,value
+hpf_filter,bench_mbist_cycles,2567
+hpf_filter,bench_packets_per_kcycle,666
+hpf_filter,bench_verdict_latency_cycles,39
+hpf_filter,cell_area_um2,5338.79
+hpf_filter,core_area_um2,33550.3
+hpf_filter,die_area_um2,33949.2
+hpf_filter,excepted_endpoints,0
+hpf_filter,exceptions,2
+hpf_filter,hold_slack_ns,-0.108766
+hpf_filter,period_ns,0.941
+hpf_filter,power_mw,77.5563
+hpf_filter,setup_slack_ns,-0.006297
+hpf_filter,synth_cells,30494
+hpf_filter,timed_endpoints,59707
+hpf_filter,wire_length_um,537621
+hpf_lane,bench_mbist_cycles,2567
+hpf_lane,bench_packets_per_kcycle,666
+hpf_lane,bench_verdict_latency_cycles,39
+hpf_lane,cell_area_um2,6349.79
+hpf_lane,core_area_um2,16150
+hpf_lane,die_area_um2,16439.2
+hpf_lane,excepted_endpoints,0
+hpf_lane,exceptions,3
+hpf_lane,hold_slack_ns,0.001828
+hpf_lane,period_ns,0.941
+hpf_lane,power_mw,29.4081
+hpf_lane,setup_slack_ns,-0.01478
+hpf_lane,synth_cells,39841
+hpf_lane,timed_endpoints,52623
+hpf_lane,wire_length_um,375694

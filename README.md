@@ -20,19 +20,21 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 941 ps | see the run table in `runs/runs.csv`; routed figures below where reached | |
-| placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps (met); top -147.0 ps (missed, `egr_tready` to the egress register) | hpf_lane-r6, hpf_filter-r8, hpf_top-r7 |
+| routed setup at SS, signoff | 0 ps | lane -14.8 ps (4 endpoints), filter -6.3 ps (7), top: see Sign-off status | hpf_lane-r8, hpf_filter-r14, hpf_top-r12 (signoff runs) |
+| routed hold, signoff | 0 ps | lane +1.8 ps, filter -108.8 ps (queue inputs and scan hops) | same |
+| placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -147.0 ps (before the egress pair) | hpf_lane-r6, hpf_filter-r8, hpf_top-r7 |
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
 | minimum-size packets, six steps | at least 560 per 1,000 cycles | 571 | bench run six_step |
 | verdict latency | at most 40 cycles | 39 (193- and 256-byte eight-step packets) | bench run latency |
 | March C- on every macro | at most 20,000 cycles | 2,567 | bench run mbist |
-| SLVT share | at most 28% at each level | lane 16.6%, filter 11.2%, top 11.1% (Yosys netlists, `scripts/slvt_share.py`) | first synthesis of each level |
-| starting utilization | lane 54%, filter 52% | lane 54%, filter 53% | hpf_lane-r6, hpf_filter-r8 (floorplan log) |
-| outline | about 2:1 | 668.30 x 334.26 um (2.0:1), derived in the specification (Outline) | hpf_top-r4 onwards |
-| scan chains | at most 450 flops | lane 16 chains of 379 to 380, top 32 of about 390 | `reports/.../scan_chains.rpt` of hpf_lane-r5 and hpf_top-r4 |
-| mutants caught | 85% of 30, 70% of 20 in control | top 26/30 and 19/20, filter 26/30 and 18/20 (met); lane 24/30 (missed) and 16/20 | `signoff --only mutants -j 2` on the final bench |
-| RTL coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches | `signoff run signoff/hpf_top.toml --only coverage`, in CI |
-| static IR drop, DRC, LVS, routed timing | see the limits | see Sign-off status | |
+| SLVT share | at most 28% at each level | lane 20.2%, filter 7.5%, top 14.6% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r8, hpf_filter-r14, hpf_top-r12 |
+| static IR drop | 0.6% in a partition | lane 0.73%, filter 1.14% (missed) | signoff runs of hpf_lane-r8, hpf_filter-r14 |
+| DRC, LVS | clean | lane and filter clean (`drc`, `lvs` pass) | same |
+| utilization | lane 54%, filter 52% at the start | lane 59.5% routed | hpf_lane-r8 |
+| outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
+| scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 427; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r8, hpf_filter-r14, hpf_top-r12 (`scripts/scan_shift.sh`) |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 26/30 and 20/20 | `signoff --only mutants -j 2` on the final bench |
+| RTL coverage | 90% of lines and branches | lane 100% and 100%, top 99.4% and 98.8% | signoff runs, and `--only coverage` in CI |
 
 Every bench figure comes from `signoff run signoff/hpf_top.toml --only bench`
 on the RTL, with the macros' behavioural models. SRAM timing in every figure
@@ -41,51 +43,52 @@ slacks are estimates.
 
 ## Sign-off status
 
-**The design is not signed off.**
+**The design is not signed off.** Each level has a GDS and a full
+`signoff run` (`--record`, figures in `runs/signoff.csv`); every miss is
+listed in `signoff/pending` with its figure.
 
-No level has reached GDS yet, so the full `signoff run` (layout, timing,
-power, IR, DRC and LVS groups) has not been run at any level. CI runs the
-groups `lock`, `design`, `bench`, `mutants` and `coverage` and `--early` at
-every level; the lane's mutant score is the one pending row.
-
-| level | furthest stage | last figures | run |
+| level | verdict | misses | run |
 |---|---|---|---|
-| `hpf_lane` | detailed routing, stopped in its second iteration (22,938 violations after the first) | global route with no overflow; setup -0.5 ps and hold met after the tree's repair (2,901 hold buffers) | hpf_lane-r8 (hpf_lane-r6 for the route figures) |
-| `hpf_filter` | global routing, 27 overflows left to the router | setup +0.29 ps, hold met after the tree's repair (3,471 hold buffers) | hpf_filter-r11 |
-| `hpf_top` | global routing | setup -285 ps after a setup-only repair at the tree; hold not repaired | hpf_top-r8 |
+| `hpf_lane` | FAIL: `routing` was killed for memory (-9) while two detailed routes ran, and passes alone (`--only routing`, 6 of 6); open: `slack`, `clocks`, `electrical`, `ir`, `gatesim` | setup -14.8 ps, one clock pin at 92.7 ps of slew, scan-enable slew, IR 0.73%, gate simulation from random power-up values | hpf_lane-r8 |
+| `hpf_filter` | see `runs/hpf_filter-r11.rst`; open: `slack`, `clocks`, `electrical`, `ir`, `gatesim` | hold -108.8 ps at the queue inputs, port skew 130 ps, IR 1.14% | hpf_filter-r14 |
+| `hpf_top` | see `runs/hpf_top-r9.rst` | setup -747 ps after the ECO on the payload and header buses, hold -102.6 ps | hpf_top-r12 |
+
+The routed top was built on partition views written from the partitions'
+clock-tree databases; its sign-off run reads their routed views.
 
 ## Open items
 
-Each miss stands in `signoff/pending` or in the run records.
-
-* GDS, hand-off views and the full sign-off run at every level (`make
-  signoff`, `make handoff` are written but have not completed on this
-  design). Flat timing, port clock balance, IR split and scan shift on the
-  real levels have only run on their test cases.
-* The top misses setup: the egress ready (`egr_tready`, 470 ps into the
-  cycle) loads about 600 register enables (-147 ps placed, hpf_top-r7), the
-  core reset pin reaches its synchronizer 285 ps late after the tree, and the
-  tree skews the partitions against the top's registers by up to 594 ps. The
-  RTL change for the egress path (two egress registers read in turn) is
-  described in the run record and not made.
-* The top's hold is not repaired: hold repair after the tree ran out of
-  buffers at 12,939 (hpf_top-r7). It is left to an ECO stage.
-* The lane's mutant score is 24 of 30 (80%, at least 85% needed), listed in
-  `signoff/pending`; the survivors and why the bench can't reach them are
-  in `runs/bench-mutants.rst`.
-* The filter's front strip is 20 um wide (10 um at first),
-  and its west way column is split in two pairs (run hpf_filter-r4 to r8).
+* The top misses setup by up to 747 ps after routing, on the payload bus to
+  the packet buffer and the header bus to lanes 1 and 3, because it skips the
+  repair after global routing and its routed nets are 60 to 85 fF between
+  repeaters (hpf_top-r12). Hold misses by 102.6 ps. The next top run repairs
+  at global route.
+* The ECO (`flow/eco.tcl`) only swaps cells to SLVT. A sizing and buffering
+  ECO that routes its nets again rerouted the whole block and is not used, so
+  hold misses after routing are not mended.
+* The filter's queue registers are clocked up to 130 ps from the mean of its
+  port registers, which gives the hold misses at its field-vector inputs.
+* Static IR drop misses the partitions' 0.6% (lane 0.73%, filter 1.14%).
+* The scan-enable tree is buffered only at placement, so its SE pins see up to
+  680 ps of slew, and a few scan ports meet a flop with no buffer.
+* Gate simulation with power-up values from seed 3 or all ones shows
+  `egr_tvalid` high in the third cycle of reset. The specification wants the
+  handshakes to fall as soon as `core_rst_n` is asserted, while the bench
+  checks that `ing_tready` changes only at clock edges. Gating with the pin
+  passes the first and fails the second, so the specification, bench and RTL
+  must be brought together; not done.
+* The specification says the lane tests its extract actions together with the
+  header banks; the RTL tests them in a third pass (2,567 cycles, within the
+  limit). No test tells them apart.
+* The floorplan check fails on the routed top (`pins_clear_of_macros`: 306
+  egress pins within 3 um of a packet-buffer macro).
 * `RULE_WAYS` stays at 8. The cell totals are about twice the 113,000
   estimate at any way count, because the four lanes dominate; the rule that
   sets `RULE_WAYS` to bring the total nearest 113,000 gives 6, which would
   also drop the slice from 26 to 24 macros; that choice is open.
-* The filter's `fv_valid` and `cfg_valid` inputs and the lane's field-vector
-  output register also feed logic inside, so those ports are not registered
-  on their own.
 * The packet throughput sits exactly on its limit (666.7 packets per 1,000
   cycles, printed as 666).
-* RTL freeze is not declared: the egress path above still calls for an RTL
-  change.
+* RTL freeze is not declared: the reset gating above still calls for a change.
 
 ## Running it
 
