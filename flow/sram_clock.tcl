@@ -17,6 +17,28 @@ proc driver_arrival {net} {
   }
   return ""
 }
+# Whether a net reaches the root net through buffers alone. A leaf behind a
+# clock gate must not clock an SRAM: hpf_top-r12 hung three packet-buffer
+# macros on gated release branches (signoff equiv, macros).
+proc ungated_from {net root} {
+  while {$net ne "NULL"} {
+    if {[$net getName] eq [$root getName]} {
+      return 1
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -48,11 +70,17 @@ foreach pair $::hpf_sram_clocks {
   set best_distance inf
   foreach leaf $leaves {
     lassign $leaf net leaf_x leaf_y
+    if {![ungated_from $net $root]} {
+      continue
+    }
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best $net
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    utl::error FLW 931 "no ungated register-tree leaf for [[$iterm getInst] getName]"
   }
   set leaf_arrival [driver_arrival $best]
   set node $best

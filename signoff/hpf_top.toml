@@ -95,6 +95,29 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's own chains stitched by the flow after synthesis"
 
+# APB bridge and core config bus
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_config.acknowledge"]
+reason = "request and acknowledge of the four-phase handshake between pclk and core_clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.core_reset"]
+reason = "the core reset enters the APB domain through its own synchronizer, so that an access to the core domain in reset completes with an error"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_write", "u_apb_bridge.request_wdata", "u_apb_bridge.request_addr"]
+to = ["u_config.command_write", "u_config.command_wdata", "u_config.command_addr"]
+reason = "the command is held from before the request rises until after the acknowledge, and the core side loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.response_rdata"]
+to = ["u_apb_bridge.apb_prdata"]
+reason = "the response is held from before the acknowledge rises, and the bridge loads it on the synchronized acknowledge"
+
 # reset pins
 [[crossing]]
 scheme = "reset"
