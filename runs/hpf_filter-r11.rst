@@ -55,3 +55,18 @@ Global routing converged with no overflow, and the repair met setup:
 Hold after r13's tree had been met with 3,674 hold buffers (+1.5% area). The
 hold misses that the global route showed at the queue inputs were not
 repaired, because the ECO after routing only swaps threshold voltages.
+
+Sign-off of r14
+---------------
+
+After detailed routing (0 violations) the ECO swapped 57 cells to SLVT
+(setup -39.6 ps to +0.6 ps extracted; hold -126.6 ps, not mended).
+``signoff run signoff/hpf_filter.toml -j 4 --record`` then ended
+``SIGNOFF OPEN hpf_filter``: 22 checks passed, and ``slack`` (setup
+-6.3 ps from ``cfg_valid``, hold -108.8 ps at 418 to 862 endpoints),
+``clocks`` (port skew 130 ps against 47 ps at the queue registers),
+``electrical`` (scan-enable slew up to 0.63 ns), ``ir`` (1.14% on VDD
+against 0.6%) and ``gatesim`` (the reset gating of the handshakes under
+random power-up values) stand in ``signoff/pending``. DRC and LVS passed,
+and the mutants caught 28 of 30 and 18 of 20. A first run had ended FAIL
+only because the ``ir`` and ``clocks`` rows were added after it started.

@@ -104,3 +104,39 @@ The top skips the repair after global routing (``SKIP_INCREMENTAL_REPAIR``),
 which would have rebuffered these nets on the global route's parasitics,
 and the ECO does not buffer. Both are open; the next run repairs at global
 route.
+
+Sign-off of r12
+---------------
+
+``signoff run signoff/hpf_top.toml -j 6 --record`` on r12's GDS found that
+the routed top does not work. Three packet-buffer macros take their clock
+from leaves behind the release row and egress clock gates, which
+``flow/sram_clock.tcl`` had chosen by distance alone, so the workload test
+fails on the final netlist and ``equiv`` and ``rtl`` report the macros'
+clock pins:
+
+.. code-block:: text
+
+   FAIL  equiv   macros: 3 of 4576 macro inputs differ from the synthesised netlist: u_buffer.u_ram3.u_macro/clk, ...
+   ERROR ir      the workload test=workload fails on the final netlist: BENCH FAIL egress data of packet 2 ... differs
+
+The script now takes only leaves that reach the clock root through buffers;
+no run has used it yet. The other findings of the run:
+
+* ``crossings``: the APB bridge's 82 crossings had no ``[[crossing]]``
+  entry. With the entries now in ``signoff/hpf_top.toml`` the check passes
+  on the same layout (``--only crossings --out build/so/top-cross``, 12 of
+  12).
+* ``structure``: ``apb_paddr[1:0]`` are unread, as the interface document
+  says; they are now listed under ``[[allow]]``.
+* ``size``: 42,287 cells at the top against at most 42,000.
+* ``gatesim`` on the synthesized netlist: with power-up values from seeds 2
+  and 3 and all ones, ``ing_tready`` stays high more than four cycles into a
+  core reset (the same reset-gating finding as at the partitions).
+
+Flat timing across the levels (``scripts/flat_timing.sh``, each level's
+final netlist and SPEF, all four lane copies) fails, as the top's own
+figures do: func setup -746.6 ps at SS (852 endpoints), hold -165.0 ps at FF
+(3,334 endpoints), with 3,260 drivers not fully annotated. Scan shift
+(``scripts/scan_shift.sh hpf_top``) passed through all 112 chains of the
+routed netlists.

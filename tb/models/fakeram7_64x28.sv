@@ -23,7 +23,7 @@ module fakeram7_64x28 (
     from = 0;
     first = 0;
     for (int last = 0; last <= pattern.len(); last++) begin
-      if (last == pattern.len() || pattern.getc(last) == ".") begin
+      if (last == pattern.len() || pattern.substr(last, last) == ".") begin
         part = pattern.substr(first, last - 1);
         first = last + 1;
         found = 1'b0;
@@ -55,7 +55,7 @@ module fakeram7_64x28 (
     if ($value$plusargs("sram_fault=%s", list)) begin
       first = 0;
       for (int last = 0; last <= list.len(); last++) begin
-        if (last == list.len() || list.getc(last) == ",") begin
+        if (last == list.len() || list.substr(last, last) == ",") begin
           entry = list.substr(first, last - 1);
           first = last + 1;
           if (entry.len() > 2 && entry.substr(entry.len() - 2, entry.len() - 1) == ":0") begin

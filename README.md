@@ -50,14 +50,17 @@ listed in `signoff/pending` with its figure.
 | level | verdict | misses | run |
 |---|---|---|---|
 | `hpf_lane` | FAIL: `routing` was killed for memory (-9) while two detailed routes ran, and passes alone (`--only routing`, 6 of 6); open: `slack`, `clocks`, `electrical`, `ir`, `gatesim` | setup -14.8 ps, one clock pin at 92.7 ps of slew, scan-enable slew, IR 0.73%, gate simulation from random power-up values | hpf_lane-r8 |
-| `hpf_filter` | see `runs/hpf_filter-r11.rst`; open: `slack`, `clocks`, `electrical`, `ir`, `gatesim` | hold -108.8 ps at the queue inputs, port skew 130 ps, IR 1.14% | hpf_filter-r14 |
-| `hpf_top` | see `runs/hpf_top-r9.rst` | setup -747 ps after the ECO on the payload and header buses, hold -102.6 ps | hpf_top-r12 |
+| `hpf_filter` | OPEN: every miss is listed (`slack`, `clocks`, `electrical`, `ir`, `gatesim`) | hold -108.8 ps at the queue inputs and scan hops, setup -6.3 ps from `cfg_valid`, port skew 130 ps, IR 1.14%, gate simulation from random power-up values | hpf_filter-r14 |
+| `hpf_top` | FAIL (see `runs/hpf_top-r9.rst`): three packet-buffer macros are clocked from gated leaves, so the routed top does not work (`equiv`, `rtl`, and `ir`, whose workload fails on the final netlist) | setup -747 ps after the ECO on the payload and header buses, hold -102.6 ps, 42,287 cells against 42,000 | hpf_top-r12 |
 
 The routed top was built on partition views written from the partitions'
 clock-tree databases; its sign-off run reads their routed views.
 
 ## Open items
 
+* The routed top clocks three packet-buffer macros from leaves behind clock
+  gates (`flow/sram_clock.tcl` chose leaves by distance). The script now
+  takes only ungated leaves; the top must be run again.
 * The top misses setup by up to 747 ps after routing, on the payload bus to
   the packet buffer and the header bus to lanes 1 and 3, because it skips the
   repair after global routing and its routed nets are 60 to 85 fF between
