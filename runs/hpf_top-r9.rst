@@ -48,6 +48,13 @@ plain enables, the skid writes every accepted beat into its free tail entry
 the reset pins are referred to the ideal clock. The top frees the ``HB``
 delay cells for hold repair and lifts the resizer's buffer cap to 60%.
 
+Placed timing of r12 (``make report``, slow corner, ideal clocks, sign-off
+derates):
+
+.. code-block:: text
+
+   mode func setup WNS -21.7 ps TNS -87.5 ps (slow), hold WNS -12.5 ps (fast)
+
 After the tree of r12:
 
 .. code-block:: text

@@ -22,7 +22,7 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 |---|---|---|---|
 | routed setup at SS, signoff | 0 ps | lane -14.8 ps (4 endpoints), filter -6.3 ps (7), top: see Sign-off status | hpf_lane-r8, hpf_filter-r14, hpf_top-r12 (signoff runs) |
 | routed hold, signoff | 0 ps | lane +1.8 ps, filter -108.8 ps (queue inputs and scan hops) | same |
-| placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -147.0 ps (before the egress pair) | hpf_lane-r6, hpf_filter-r8, hpf_top-r7 |
+| placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -21.7 ps (`make report`, SS, ideal clocks) | hpf_lane-r6, hpf_filter-r8, hpf_top-r12 |
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
 | minimum-size packets, six steps | at least 560 per 1,000 cycles | 571 | bench run six_step |
 | verdict latency | at most 40 cycles | 39 (193- and 256-byte eight-step packets) | bench run latency |
