@@ -84,3 +84,8 @@ of the reset, because it is gated by a copy of the synchronized reset four
 stages down the reset pipeline. Seeds 1 and 2 pass. Hold was met at every
 corner (+1.8 ps at FF), coverage was 100% of lines and branches, and the
 mutants passed (26 of 30, 16 of 20).
+
+A second full run, with the ``gatesim`` row listed and the machine less
+loaded, ended ``SIGNOFF OPEN hpf_lane``: 22 checks passed, ``routing``
+among them, and ``slack``, ``clocks``, ``electrical``, ``ir`` and
+``gatesim`` stand in ``signoff/pending``.
