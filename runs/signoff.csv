@@ -29,3 +29,18 @@ hpf_lane,setup_slack_ns,-0.01478
 hpf_lane,synth_cells,39841
 hpf_lane,timed_endpoints,52623
 hpf_lane,wire_length_um,375694
+hpf_top,bench_mbist_cycles,2567
+hpf_top,bench_packets_per_kcycle,666
+hpf_top,bench_verdict_latency_cycles,39
+hpf_top,cell_area_um2,9888.26
+hpf_top,core_area_um2,219075
+hpf_top,die_area_um2,223387
+hpf_top,excepted_endpoints,832
+hpf_top,exceptions,11
+hpf_top,hold_slack_ns,-0.152869
+hpf_top,max_delays_ns,10.941
+hpf_top,period_ns,0.941
+hpf_top,setup_slack_ns,-0.746648
+hpf_top,synth_cells,45339
+hpf_top,timed_endpoints,123325
+hpf_top,wire_length_um,1.46901e+06
