@@ -143,6 +143,7 @@ module hpf_tb;
 
   // resets
   bit core_reset_active;
+  bit power_up_reset;
   longint fall_edge;
   longint rise_edge;
   bit rise_check_pending;
@@ -294,6 +295,7 @@ module hpf_tb;
     last_core_rise = $realtime;
     rise_edge = cycle + 1;
     rise_check_pending = 1'b1;
+    power_up_reset = 1'b0;
     expected.delete();
     egress_beat = 0;
     egress_waiting = 1'b0;
@@ -480,7 +482,9 @@ module hpf_tb;
       if (ingress_fire) begin
         ingress_accept();
       end
-      if (egress_fire) begin
+      // Power-up values drive egress until the reset has acted, so those
+      // beats are not judged.
+      if (egress_fire && !(power_up_reset && cycle < fall_edge + 5)) begin
         egress_take();
       end
       if (watchdog_cycles > 0 && cycle > watchdog_cycles) begin
@@ -2447,7 +2451,11 @@ module hpf_tb;
     worst_latency = 0;
     data_ignore = '0;
     core_reset_active = 1'b1;
-    fall_edge = 0;
+    power_up_reset = 1'b1;
+    // The first edge samples core_rst_n low, as core_reset_fall() counts for
+    // a reset in mid-run: the closing window starts at the same edge for the
+    // power-up reset.
+    fall_edge = 1;
     rise_edge = 0;
     rise_check_pending = 1'b0;
     last_core_fall = 0;

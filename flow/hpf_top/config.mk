@@ -56,7 +56,9 @@ export SCAN_ASYNC_INPUTS = core_rst_n presetn
 # Hold repair after the tree needs more buffers than the resizer's stock cap
 # (12,939 at the cap in hpf_top-r7, hold WNS still -183 ps on scan inputs).
 export HPF_HOLD_BUFFER_PERCENT = 60
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair after global routing rebuffers long nets on the global route's
+# parasitics. Without it (hpf_top-r12) the payload bus repeaters drove routed
+# nets of 60 to 85 fF at 417 to 429 ps each, and setup missed by 853 ps.
 # M6 carried 5,428 of 7,054 overflows at the platform's 25% allowance, and
 # 3,444 of 4,394 at 10% (global routes of hpf_top-r9, over the lane array and
 # the filter). A few are left to detailed routing.
