@@ -70,3 +70,39 @@ against 0.6%) and ``gatesim`` (the reset gating of the handshakes under
 random power-up values) stand in ``signoff/pending``. DRC and LVS passed,
 and the mutants caught 28 of 30 and 18 of 20. A first run had ended FAIL
 only because the ``ir`` and ``clocks`` rows were added after it started.
+
+Hold ECO trial on r14
+---------------------
+
+``flow/eco_hold.tcl`` was run on a copy of r14's routed database
+(``build/flow/hpf_filter/eco-hold``, 4 threads). It reads the extracted
+parasitics at both corners, repairs hold with a 10 ps margin, legalizes the
+new cells only, destroys the wires of the touched nets and routes them again
+incrementally. Before it, on the same database (one corner a session):
+
+.. code-block:: text
+
+   func slow  setup WNS   0.6 ps   hold WNS  -95.2 ps  TNS -22,570.9 ps  782 endpoints
+   func fast  setup WNS 114.5 ps   hold WNS -125.0 ps  TNS -65,213.6 ps  1,976 endpoints
+
+The filter bars every ``xp`` cell, the ``HB`` delay cells among them, so the
+repair used ``BUF`` cells alone: 5,905 buffers (+2.3% area), fast-corner hold
+estimated at -51.3 ps before routing, 25 endpoints held back by setup slack.
+The buffers touched 10,191 nets, and the incremental global route stripped
+the wires of about 1,250 more, a quarter of the block. Detailed routing was
+slower than a full route and stopped in its third iteration:
+
+.. code-block:: text
+
+   iteration 0   17.0 min   29,968 violations
+   iteration 1   16.5 min   17,188 violations
+   iteration 2   stopped at 70%   16,827 violations
+   [ERROR DRT-1231] ... g_lane[2].u_queue.g_entry[0].value[264]$_DFFE_PP_/SE ...
+
+A full route of r14 had gone from 18,686 to 3,895 to 3,430 violations in
+its first three iterations and reached none in 64 minutes. The queue
+registers' clock arrives up to 184 ps after the mean arrival that the port
+budget assumes, so the repair needs thousands of buffers. The ECO is not in
+the flow. The hold misses stay open, and the cure lies ahead of routing: the
+``HB`` cells freed for the filter as at the top, hold repaired before
+detailed routing, or the queue registers clocked earlier by the tree.

@@ -33,3 +33,4 @@ hpf_top-r9,hpf_top,clock tree (setup-only repair; -252.6 ps at the ingress skid 
 hpf_top-r10,hpf_top,clock tree (core_clk at the middle of the north edge; registers clocked 986 to 1157 ps; stopped),-154,,,,,,
 hpf_top-r11,hpf_top,clock tree (setup repair stopped at -325 ps on the skid load enables),-325,,,,,,
 hpf_top-r12,hpf_top,detailed route (setup +0.04 ps and hold -62.6 ps after the tree; global route with no overflow at 5% on M6 and M7),0.04,,-62.6,0,,,
+hpf_filter-r14-hold,hpf_filter,hold ECO on the routed database (5905 BUF cells; detailed route stopped with DRT-1231 in its third iteration at 16827 violations; not used),0.6,0.0,-125.0,,,,
