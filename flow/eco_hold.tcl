@@ -1,4 +1,5 @@
 # Hold ECO on the routed database
+
 # Not called by the Makefile: on hpf_filter-r14 its detailed route stopped
 # with DRT-1231 in the third iteration (runs/hpf_filter-r11.rst).
 
