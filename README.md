@@ -49,7 +49,7 @@ listed in `signoff/pending` with its figure.
 
 | level | verdict | misses | run |
 |---|---|---|---|
-| `hpf_lane` | OPEN: every miss is listed (`slack`, `clocks`, `electrical`, `ir`, `gatesim`) | setup -14.8 ps, one clock pin at 92.7 ps of slew, scan-enable slew, IR 0.73%, gate simulation from random power-up values | hpf_lane-r8 |
+| `hpf_lane` | OPEN: 23 checks pass, every miss is listed (`slack`, `clocks`, `electrical`, `ir`) | setup -14.8 ps, one clock pin at 92.7 ps of slew, scan-enable slew, IR 0.73% | hpf_lane-r8 |
 | `hpf_filter` | OPEN: every miss is listed (`slack`, `clocks`, `electrical`, `ir`, `gatesim`) | hold -108.8 ps at the queue inputs and scan hops, setup -6.3 ps from `cfg_valid`, port skew 130 ps, IR 1.14%, gate simulation from random power-up values | hpf_filter-r14 |
 | `hpf_top` | FAIL (see `runs/hpf_top-r9.rst`): three packet-buffer macros are clocked from gated leaves, so the routed top does not work (`equiv`, `rtl`, and `ir`, whose workload fails on the final netlist) | setup -747 ps after the ECO on the payload and header buses, hold -102.6 ps, 42,287 cells against 42,000 | hpf_top-r12 |
 
@@ -74,12 +74,6 @@ clock-tree databases; its sign-off run reads their routed views.
 * Static IR drop misses the partitions' 0.6% (lane 0.73%, filter 1.14%).
 * The scan-enable tree is buffered only at placement, so its SE pins see up to
   680 ps of slew, and a few scan ports meet a flop with no buffer.
-* Gate simulation with power-up values from seed 3 or all ones shows
-  `egr_tvalid` high in the third cycle of reset. The specification wants the
-  handshakes to fall as soon as `core_rst_n` is asserted, while the bench
-  checks that `ing_tready` changes only at clock edges. Gating with the pin
-  passes the first and fails the second, so the specification, bench and RTL
-  must be brought together; not done.
 * The specification says the lane tests its extract actions together with the
   header banks; the RTL tests them in a third pass (2,567 cycles, within the
   limit). No test tells them apart.
@@ -91,7 +85,22 @@ clock-tree databases; its sign-off run reads their routed views.
   also drop the slice from 26 to 24 macros; that choice is open.
 * The packet throughput sits exactly on its limit (666.7 packets per 1,000
   cycles, printed as 666).
-* RTL freeze is not declared: the reset gating above still calls for a change.
+
+## RTL freeze
+
+The RTL is frozen at commit `d5f560c`, the last commit that changed `rtl/`.
+From here, an RTL change needs a reason from a sign-off report, a review
+finding or a failing test, and its commit message gives it. With the freeze,
+the outline of 668.30 x 334.26 um (223,387 um2) becomes a limit.
+
+Gate simulation had failed from random and all-ones power-up values at every
+level. The bench started the power-up reset's closing window one edge before
+the first edge that samples `core_rst_n`, and checked egress beats that
+power-up values drove before the reset had acted. With both corrected
+(commit `73018a2`), the lane's sign-off run passes `gatesim` on the
+synthesized and the final netlist (24 of 24 items, hpf_lane-r8). The RTL
+gates `ing_tready` and `egr_tvalid` as the specification describes (Clocks,
+resets and modes).
 
 ## Running it
 
