@@ -53,10 +53,14 @@ set station_x [expr {$array_x + 2 * $lane_width + $channel}]
 set region [odb::dbRegion_create $block payload_station]
 odb::dbBox_create $region [expr {round($station_x * $micron)}] [expr {round($core_ly * $micron)}] \
   [expr {round(($station_x + $channel) * $micron)}] [expr {round($core_uy * $micron)}]
+# The placer reads a region's members from its group: without one, the
+# station of hpf_top-r12 spread from x 4 to 563 um, most of it beside the
+# ingress strip.
+set group [odb::dbGroup_create $region payload_station]
 set members 0
 foreach inst [$block getInsts] {
   if {[string match u_payload_station.* [$inst getName]]} {
-    $region addInst $inst
+    $group addInst $inst
     incr members
   }
 }

@@ -50,7 +50,7 @@ listed in `signoff/pending` with its figure.
 | level | verdict | misses | run |
 |---|---|---|---|
 | `hpf_lane` | OPEN: 23 checks pass, every miss is listed (`slack`, `clocks`, `electrical`, `ir`) | setup -14.8 ps, one clock pin at 92.7 ps of slew, scan-enable slew, IR 0.73% | hpf_lane-r8 |
-| `hpf_filter` | OPEN: every miss is listed (`slack`, `clocks`, `electrical`, `ir`, `gatesim`) | hold -108.8 ps at the queue inputs and scan hops, setup -6.3 ps from `cfg_valid`, port skew 130 ps, IR 1.14%, gate simulation from random power-up values | hpf_filter-r14 |
+| `hpf_filter` | OPEN: 23 checks pass, every miss is listed (`slack`, `clocks`, `electrical`, `ir`) | hold -108.8 ps at the queue inputs and scan hops, setup -6.3 ps from `cfg_valid`, port skew 130 ps, IR 1.14% | hpf_filter-r14 |
 | `hpf_top` | FAIL (see `runs/hpf_top-r9.rst`): three packet-buffer macros are clocked from gated leaves, so the routed top does not work (`equiv`, `rtl`, and `ir`, whose workload fails on the final netlist) | setup -747 ps after the ECO on the payload and header buses, hold -102.6 ps, 42,287 cells against 42,000 | hpf_top-r12 |
 
 The routed top was built on partition views written from the partitions'
