@@ -34,3 +34,5 @@ hpf_top-r10,hpf_top,clock tree (core_clk at the middle of the north edge; regist
 hpf_top-r11,hpf_top,clock tree (setup repair stopped at -325 ps on the skid load enables),-325,,,,,,
 hpf_top-r12,hpf_top,detailed route (setup +0.04 ps and hold -62.6 ps after the tree; global route with no overflow at 5% on M6 and M7),0.04,,-62.6,0,,,
 hpf_filter-r14-hold,hpf_filter,hold ECO on the routed database (5905 BUF cells; detailed route stopped with DRT-1231 in its third iteration at 16827 violations; not used),0.6,0.0,-125.0,,,,
+hpf_top-r13,hpf_top,global route (routed views; no overflow; repair after global routing: setup -619.4 to -356.3 ps; hold repair at 7 s an iteration; stopped),-356.3,-21974.3,-182.7,0,,,
+hpf_top-r14p,hpf_top,placement (payload station held in its channel by a group),-116.5,-262.2,-12.1,,,,

@@ -59,6 +59,9 @@ export HPF_HOLD_BUFFER_PERCENT = 60
 # The repair after global routing rebuffers long nets on the global route's
 # parasitics. Without it (hpf_top-r12) the payload bus repeaters drove routed
 # nets of 60 to 85 fF at 417 to 429 ps each, and setup missed by 853 ps.
+# Hold is repaired after the tree only. At global route hpf_top-r13 spent
+# about 7 s an iteration on 2,308 hold endpoints (460 done in 30 minutes).
+export HPF_GRT_SETUP_ONLY = 1
 # M6 carried 5,428 of 7,054 overflows at the platform's 25% allowance, and
 # 3,444 of 4,394 at 10% (global routes of hpf_top-r9, over the lane array and
 # the filter). A few are left to detailed routing.
