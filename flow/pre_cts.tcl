@@ -15,3 +15,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "pre_cts: [llength $::hpf_sram_clocks] SRAM clock pins taken off the tree"
+
+# Release the placement groups. Their members stay where global placement put
+# them, and the tree's buffers can then stand in the channels that the
+# regions cover: hpf_top-r14 could not legalize the clock buffers around the
+# payload station's region (DPL-0036).
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
