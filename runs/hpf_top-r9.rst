@@ -147,3 +147,23 @@ figures do: func setup -746.6 ps at SS (852 endpoints), hold -165.0 ps at FF
 (3,334 endpoints), with 3,260 drivers not fully annotated. Scan shift
 (``scripts/scan_shift.sh hpf_top``) passed through all 112 chains of the
 routed netlists.
+
+Second sign-off run of r12
+--------------------------
+
+``signoff run signoff/hpf_top.toml -j 6 --record`` on the same layout, after
+both partitions' own runs had ended OPEN and with the bench of commit
+``73018a2``, ended ``SIGNOFF OPEN hpf_top``: 19 checks passed (DRC, LVS,
+routing, crossings, structure, bench, coverage, mutants among them), and
+every miss stands in ``signoff/pending``:
+
+.. code-block:: text
+
+   setup/func/SS   -0.74665 ns  u_payload_station.data_out[136]$_DFF_P_/QN to u_buffer.write_first[136]$_DFF_P_/D; 456 of 31157 endpoints miss
+   hold/func/SS    -0.15287 ns  u_lane2/fv_data[254] to u_vector_station2.data_out[254]$_DFF_P_/D; 418 of 31150 endpoints miss
+   hold/func/FF    -0.13232 ns  u_vector_station1.data_out[248]$_DFF_P_/QN to u_filter/fv_data[504]; 1766 of 31150 endpoints miss
+   port_skew/func/SS/core_clk  0.13385 ns (at most 0.04705), u_ingress.port_data[29]$_DFF_P_/CLK at 1.16, mean 1.026
+
+``gatesim`` now passes on the synthesized netlist from every start and
+fails on the final netlist, whose three macros are clocked from gated
+leaves; ``power`` and ``ir`` cannot run for the same reason.

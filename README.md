@@ -21,7 +21,7 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 | target | limit | measured | run |
 |---|---|---|---|
 | routed setup at SS, signoff | 0 ps | lane -14.8 ps (4 endpoints), filter -6.3 ps (7), top: see Sign-off status | hpf_lane-r8, hpf_filter-r14, hpf_top-r12 (signoff runs) |
-| routed hold, signoff | 0 ps | lane +1.8 ps, filter -108.8 ps (queue inputs and scan hops) | same |
+| routed hold, signoff | 0 ps | lane +1.8 ps, filter -108.8 ps (queue inputs and scan hops), top -152.9 ps (field vectors between the lanes and the vector stations) | same |
 | placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -21.7 ps (`make report`, SS, ideal clocks) | hpf_lane-r6, hpf_filter-r8, hpf_top-r12 |
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
 | minimum-size packets, six steps | at least 560 per 1,000 cycles | 571 | bench run six_step |
@@ -29,7 +29,7 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 | March C- on every macro | at most 20,000 cycles | 2,567 | bench run mbist |
 | SLVT share | at most 28% at each level | lane 20.2%, filter 7.5%, top 14.6% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r8, hpf_filter-r14, hpf_top-r12 |
 | static IR drop | 0.6% in a partition | lane 0.73%, filter 1.14% (missed) | signoff runs of hpf_lane-r8, hpf_filter-r14 |
-| DRC, LVS | clean | lane and filter clean (`drc`, `lvs` pass) | same |
+| DRC, LVS | clean | clean at every level (`drc`, `lvs` pass) | same |
 | utilization | lane 54%, filter 52% at the start | lane 59.5% routed | hpf_lane-r8 |
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
 | scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 427; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r8, hpf_filter-r14, hpf_top-r12 (`scripts/scan_shift.sh`) |
@@ -51,24 +51,37 @@ listed in `signoff/pending` with its figure.
 |---|---|---|---|
 | `hpf_lane` | OPEN: 23 checks pass, every miss is listed (`slack`, `clocks`, `electrical`, `ir`) | setup -14.8 ps, one clock pin at 92.7 ps of slew, scan-enable slew, IR 0.73% | hpf_lane-r8 |
 | `hpf_filter` | OPEN: 23 checks pass, every miss is listed (`slack`, `clocks`, `electrical`, `ir`) | hold -108.8 ps at the queue inputs and scan hops, setup -6.3 ps from `cfg_valid`, port skew 130 ps, IR 1.14% | hpf_filter-r14 |
-| `hpf_top` | FAIL (see `runs/hpf_top-r9.rst`): three packet-buffer macros are clocked from gated leaves, so the routed top does not work (`equiv`, `rtl`, and `ir`, whose workload fails on the final netlist) | setup -747 ps after the ECO on the payload and header buses, hold -102.6 ps, 42,287 cells against 42,000 | hpf_top-r12 |
+| `hpf_top` | OPEN: 19 checks pass, every miss is listed (`gatesim`, `size`, `equiv`, `rtl`, `power`, `ir`, `slack`, `clocks`, `electrical`, `levels`); three packet-buffer macros are clocked from gated leaves, so the routed top does not work | setup -746.6 ps on the payload bus, hold -152.9 ps, port skew 134 ps, 1,497 slew and 115 capacitance misses, 42,287 cells against 42,000; DRC and LVS pass | hpf_top-r12 |
 
 The routed top was built on partition views written from the partitions'
 clock-tree databases; its sign-off run reads their routed views.
 
 ## Open items
 
-* The routed top clocks three packet-buffer macros from leaves behind clock
-  gates (`flow/sram_clock.tcl` chose leaves by distance). The script now
-  takes only ungated leaves; the top must be run again.
-* The top misses setup by up to 747 ps after routing, on the payload bus to
-  the packet buffer and the header bus to lanes 1 and 3, because it skips the
-  repair after global routing and its routed nets are 60 to 85 fF between
-  repeaters (hpf_top-r12). Hold misses by 102.6 ps. The next top run repairs
-  at global route.
-* The ECO (`flow/eco.tcl`) only swaps cells to SLVT. A sizing and buffering
-  ECO that routes its nets again rerouted the whole block and is not used, so
-  hold misses after routing are not mended.
+* The routed top (hpf_top-r12) clocks three packet-buffer macros from leaves
+  behind clock gates, so it does not work (`equiv`, `rtl`, `gatesim` on the
+  final netlist, and `power` and `ir`, whose workload fails there).
+  `flow/sram_clock.tcl` now takes only ungated leaves; hpf_top-r13 placed
+  all four macros so, and was stopped during the repair at global route.
+  The top's static IR drop at the packet buffer (R12) is therefore not yet
+  measured.
+* The top misses setup by up to 747 ps after routing (hpf_top-r12). The
+  payload station's region had no group, so its registers stood beside the
+  ingress strip and the payload bus crossed the slice in spans of 175 to
+  185 um over the partitions, about 400 ps each. With a group (hpf_top-r14p)
+  the station stands in its channel and placed setup is -116.5 ps, inside the
+  packet buffer's issue logic. hpf_top-r14 takes that floorplan to GDS,
+  repairing setup at global route and hold after the tree; it is not
+  finished.
+* Hold at the top's ingress port registers: -50.7 ps after the tree and
+  -218.6 ps on the global route's parasitics (hpf_top-r13), with the ingress
+  registers clocked up to 134 ps from the port registers' mean (hpf_top-r12).
+  The hold repair at global route ran about 7 s an iteration and was stopped.
+* The ECO (`flow/eco.tcl`) only swaps cells to SLVT. A hold ECO
+  (`flow/eco_hold.tcl`, not in the flow) buffered 5,905 endpoints of the
+  routed filter and its detailed route stopped with DRT-1231 in the third
+  iteration (`runs/hpf_filter-r11.rst`), so hold misses after routing are not
+  mended.
 * The filter's queue registers are clocked up to 130 ps from the mean of its
   port registers, which gives the hold misses at its field-vector inputs.
 * Static IR drop misses the partitions' 0.6% (lane 0.73%, filter 1.14%).
