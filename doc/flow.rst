@@ -87,6 +87,11 @@ because extraction reorders the wires of the database it reads and eight M2
 shapes were lost from a GDS written after it. The ECO neither sizes nor
 buffers, so hold misses after routing are not mended.
 
+Every level repairs after global routing on the global route's parasitics.
+The filter and the top repair setup only there (``HPF_GRT_SETUP_ONLY``) and
+hold after the tree, because hold repair at global route took about 7 s an
+iteration at the top.
+
 Constraints
 -----------
 
@@ -221,6 +226,13 @@ cut 2 um around every SRAM, and removed from any channel between two SRAMs
 that is narrower than the tap distance (25 um), because such a channel is
 better left to routing. Channels between partitions keep their rows for the
 top's stations and repeaters.
+
+The payload station is held in the channel between the lane array and the
+filter by a region whose group holds the station's registers. The placer
+reads a region's members from its group only. The groups are released ahead
+of the clock tree (``flow/pre_cts.tcl``), because the tree's buffers could
+not be legalized around a region that covers the channel from the south
+edge of the core to the north edge.
 
 Power grid
 ----------
