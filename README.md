@@ -34,7 +34,7 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
 | scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 427; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r8, hpf_filter-r14, hpf_top-r12 (`scripts/scan_shift.sh`) |
 | mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 26/30 and 20/20 | `signoff --only mutants -j 2` on the final bench |
-| RTL coverage | 90% of lines and branches | lane 100% and 100%, top 99.4% and 98.8% | signoff runs, and `--only coverage` in CI |
+| RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r8, hpf_filter-r14 and hpf_top-r12 with the bench of 73018a2, and `--only coverage` in CI |
 
 Every bench figure comes from `signoff run signoff/hpf_top.toml --only bench`
 on the RTL, with the macros' behavioural models. SRAM timing in every figure
