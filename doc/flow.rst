@@ -214,7 +214,9 @@ above the east column.
 The top has, from west to east, an ingress strip of 16.2 um, the 2 x 2 lane
 array (lanes 0 and 1 south in R0, lanes 2 and 3 north in MX), the filter and
 the packet buffer in two columns of two whose pins face the release logic
-between them. Plain channels are 10.8 um wide. The width follows from these
+between them. The east column stands 1.08 um inside the core, so that the
+egress pins keep 3 um of routing space in front of them. Plain channels are
+10.8 um wide. The width follows from these
 sizes and the height is half the width, as the specification derives under
 Outline. The blocks stand centred on the core height, with rows for the top's
 own logic north and south of them.
@@ -227,12 +229,36 @@ that is narrower than the tap distance (25 um), because such a channel is
 better left to routing. Channels between partitions keep their rows for the
 top's stations and repeaters.
 
-The payload station is held in the channel between the lane array and the
-filter by a region whose group holds the station's registers. The placer
-reads a region's members from its group only. The groups are released ahead
+The top's own logic is held in two regions, each with a group that holds
+its members, since the placer reads a region's members from its group only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Members
+     - Place
+   * - ``ingress_strip``
+     - ``u_ingress``, ``u_dispatcher``
+     - the strip along the west edge, beside the ingress pins
+   * - ``payload_station``
+     - ``u_payload_station``
+     - the rows south of the filter, about halfway from the dispatcher to
+       the packet buffer
+
+The payload station stood in the channel between the lane array and the
+filter until hpf_top-r14, where it took the rows that the field vectors need
+to reach the filter's west-edge pins, and global routing overflowed there.
+In the rows south of the filter, the payload bus runs under the partitions
+in rows that can hold its repeaters. Region boxes lie on the site and row
+grid, because detailed placement leaves members outside a box that is off
+it. A third region that held the release logic and the packet buffer's
+logic east of the filter (hpf_top-r15) drew them against its west edge, into
+the channel beside the filter, where detailed placement had not ended after
+13 minutes, so that logic is placed freely. The groups are released ahead
 of the clock tree (``flow/pre_cts.tcl``), because the tree's buffers could
-not be legalized around a region that covers the channel from the south
-edge of the core to the north edge.
+not be legalized around a region that covers a channel from the south edge
+of the core to the north edge.
 
 Power grid
 ----------

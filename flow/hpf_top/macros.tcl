@@ -31,7 +31,9 @@ place_fixed [macros_of hpf_filter] $filter_x $filter_y R0
 # Stand the packet buffer in two columns east of the filter, their pins facing
 # the release logic between them. Rows 0 and 1 form the west column.
 set west_x [expr {$filter_x + $filter_width + $channel}]
-set east_x [expr {$core_ux - $ram_width}]
+# The east column stands 1.08 um inside the core, so that the egress pins on
+# the die edge keep 3 um of routing space in front of them.
+set east_x [expr {$core_ux - $ram_width - 1.08}]
 set ram_pitch [expr {ceil($ram_height / 0.27) * 0.27}]
 set ram_y [expr {($core_ly + $core_uy) / 2.0 - $ram_pitch}]
 foreach ram [macros_of fakeram7_256x256] {
@@ -44,27 +46,56 @@ foreach ram [macros_of fakeram7_256x256] {
   }
 }
 
-# Hold the payload station in the channel between the lane array and the
-# filter, about halfway from the dispatcher to the packet buffer. Flattened
-# synthesis gives the placer no reason to leave it beside either end.
+# Placement regions for the top's own logic. The placer reads a region's
+# members from its group: a region without one is ignored, and the payload
+# station of hpf_top-r12 spread from x 4 to 563 um.
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-set station_x [expr {$array_x + 2 * $lane_width + $channel}]
-set region [odb::dbRegion_create $block payload_station]
-odb::dbBox_create $region [expr {round($station_x * $micron)}] [expr {round($core_ly * $micron)}] \
-  [expr {round(($station_x + $channel) * $micron)}] [expr {round($core_uy * $micron)}]
-# The placer reads a region's members from its group: without one, the
-# station of hpf_top-r12 spread from x 4 to 563 um, most of it beside the
-# ingress strip.
-set group [odb::dbGroup_create $region payload_station]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_payload_station.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
+proc hold_in_region {name patterns lx ly ux uy} {
+  set block [ord::get_db_block]
+  set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+  # on the site and row grid, inside the given box: a box off the grid let
+  # detailed placement leave two members outside it (DPL-0008, hpf_top-r15)
+  set lx [expr {ceil($lx / 0.054 - 1e-6) * 0.054}]
+  set ux [expr {floor($ux / 0.054 + 1e-6) * 0.054}]
+  set ly [expr {ceil($ly / 0.27 - 1e-6) * 0.27}]
+  set uy [expr {floor($uy / 0.27 + 1e-6) * 0.27}]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region [expr {round($lx * $micron)}] [expr {round($ly * $micron)}] \
+    [expr {round($ux * $micron)}] [expr {round($uy * $micron)}]
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr members
+        break
+      }
+    }
   }
+  if {$members == 0} {
+    utl::error FLW 934 "no instances of $patterns found for region $name"
+  }
+  utl::info FLW 935 [format "%s: %d instances held in x %.3f to %.3f um, y %.3f to %.3f um" $name $members $lx $ux $ly $uy]
 }
-if {$members == 0} {
-  utl::error FLW 931 "no payload station registers found for their region"
-}
-utl::info FLW 903 "payload station: $members registers held in x $station_x to [expr {$station_x + $channel}] um"
+
+# The ingress registers and the dispatcher stand in the strip along the west
+# edge, beside the ingress pins. Unheld (hpf_top-r14p), their medians lay at
+# x 183 and 196 um, in the channel between the lane columns, whose global
+# route then overflowed on M4 and M6.
+hold_in_region ingress_strip {u_ingress.* u_dispatcher.*} \
+  $core_lx $core_ly [expr {$core_lx + $::env(INGRESS_STRIP) - 0.54}] $core_uy
+
+# The payload station stands in the free rows south of the filter, so that
+# the payload bus runs under the lane array and the filter in rows that can
+# hold its repeaters. In the channel between the array and the filter
+# (hpf_top-r14) the station took the rows that the field vectors need to
+# reach the filter's 1,024 west-edge pins, and global routing overflowed
+# there (3,570 gcells after 20 iterations, x 365 to 380 um).
+hold_in_region payload_station {u_payload_station.*} \
+  [expr {$filter_x + 30.0}] $core_ly [expr {$filter_x + $filter_width - 10.0}] [expr {$filter_y - 3.0}]
+
