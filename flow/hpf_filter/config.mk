@@ -18,6 +18,15 @@ export FRONT_STRIP = 24
 export PLACE_DENSITY = 0.60
 export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
 
+# clock tree
+# The strip's clock pins get a tree of their own, rooted at the gap in the
+# west way column. The stock tree drove 1,750 of the strip's 2,415 registers
+# from buffers east of the column, whose wires then ran round it
+# (hpf_filter-r14, up to 166 ps late at FF).
+export PRE_CTS_TCL = $(FLOW_DIR)/hpf_filter/pre_cts.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/hpf_filter/post_cts.tcl
+export HPF_STRIP_ROOT_INSET = 4
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
@@ -29,7 +38,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # incremental global routes after repair then lose their routes (EST-0005).
 # M3 to M5 get an allowance of 15% in place of the platform's 25%.
 export HPF_GRT_UPPER_ADJUSTMENT = M3-M5 0.15
-# The repair at global route spent over an hour on hold at the queue inputs
-# (-199 to -150 ps, hpf_filter-r13), so it mends setup only, and hold is left
-# to the ECO after routing, which repairs against extracted parasitics.
-export HPF_GRT_SETUP_ONLY = 1
+# The repair at global route mends hold as well. Its hour on hold at the
+# queue inputs (-199 to -150 ps, hpf_filter-r13) came from the strip's clock
+# wires round the way column, and the ECO after routing mends setup alone.
+export HPF_GRT_SETUP_ONLY = 0
