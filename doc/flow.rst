@@ -88,9 +88,24 @@ shapes were lost from a GDS written after it. The ECO neither sizes nor
 buffers, so hold misses after routing are not mended.
 
 Every level repairs after global routing on the global route's parasitics.
-The filter and the top repair setup only there (``HPF_GRT_SETUP_ONLY``) and
-hold after the tree, because hold repair at global route took about 7 s an
-iteration at the top.
+The top repairs setup only there (``HPF_GRT_SETUP_ONLY``) and hold after the
+tree, because hold repair at global route took about 7 s an iteration at the
+top. The filter repairs both. Its earlier hour of hold repair at global route
+came from the front strip's clock wires round the west way column, which its
+own strip tree now avoids.
+
+The filter's front strip has a clock tree of its own. Before the tree is
+built, ``flow/hpf_filter/pre_cts.tcl`` finds the gap in the west way column,
+places a BUFx24 (``front_strip_root``) in the strip at the gap and moves every
+clock pin of the strip onto its output. The tree builder then builds the
+strip's tree from the gap with every buffer in the strip, and balances the
+root against the rest. The filter routes on M2 to M5, and M5 is vertical, so
+a clock wire from the logic column into the strip can only pass the column
+through the gap. With the stock tree (hpf_filter-r14), level-6 buffers east
+of the column drove 1,750 of the strip's 2,415 clock pins over nets of 85 to
+254 um, and the strip's registers were clocked up to 166 ps late at FF.
+``flow/hpf_filter/post_cts.tcl`` stops the flow when a clock pin in the strip
+is driven from east of it.
 
 Constraints
 -----------
@@ -229,33 +244,25 @@ that is narrower than the tap distance (25 um), because such a channel is
 better left to routing. Channels between partitions keep their rows for the
 top's stations and repeaters.
 
-The top's own logic is held in two regions, each with a group that holds
-its members, since the placer reads a region's members from its group only:
+The payload station is held in the rows south of the filter, about halfway
+from the dispatcher to the packet buffer, by a region whose group holds the
+station's registers, since the placer reads a region's members from its
+group only. In the channel between the lane array and the filter
+(hpf_top-r14), the station took the rows that the field vectors need to reach
+the filter's west-edge pins, and global routing overflowed there. South of
+the filter, the payload bus runs under the partitions in rows that can hold
+its repeaters. Region boxes lie on the site and row grid, because detailed
+placement leaves members outside a box that is off it.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Region
-     - Members
-     - Place
-   * - ``ingress_strip``
-     - ``u_ingress``, ``u_dispatcher``
-     - the strip along the west edge, beside the ingress pins
-   * - ``payload_station``
-     - ``u_payload_station``
-     - the rows south of the filter, about halfway from the dispatcher to
-       the packet buffer
-
-The payload station stood in the channel between the lane array and the
-filter until hpf_top-r14, where it took the rows that the field vectors need
-to reach the filter's west-edge pins, and global routing overflowed there.
-In the rows south of the filter, the payload bus runs under the partitions
-in rows that can hold its repeaters. Region boxes lie on the site and row
-grid, because detailed placement leaves members outside a box that is off
-it. A third region that held the release logic and the packet buffer's
-logic east of the filter (hpf_top-r15) drew them against its west edge, into
-the channel beside the filter, where detailed placement had not ended after
-13 minutes, so that logic is placed freely. The groups are released ahead
+The rest of the top's logic is placed freely. Held in the ingress strip
+(hpf_top-r15b to r17), the ingress logic, the dispatcher and the header
+station took the strip's tracks from the header bus. That bus is broadcast
+to the four lanes, and each bit runs along the strip from its pin on one
+west lane to its mirror image on the other, so global routing overflowed at
+the strip. A region that held the release logic and the packet buffer's
+logic east of the filter (hpf_top-r15) drew them against its west edge,
+into the channel beside the filter, where detailed placement had not ended
+after 13 minutes. The groups are released ahead
 of the clock tree (``flow/pre_cts.tcl``), because the tree's buffers could
 not be legalized around a region that covers a channel from the south edge
 of the core to the north edge.

@@ -51,18 +51,23 @@ foreach ram [macros_of fakeram7_256x256] {
 # station of hpf_top-r12 spread from x 4 to 563 um.
 set block [ord::get_db_block]
 set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-proc hold_in_region {name patterns lx ly ux uy} {
+proc hold_in_region {name patterns boxes} {
   set block [ord::get_db_block]
   set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-  # on the site and row grid, inside the given box: a box off the grid let
-  # detailed placement leave two members outside it (DPL-0008, hpf_top-r15)
-  set lx [expr {ceil($lx / 0.054 - 1e-6) * 0.054}]
-  set ux [expr {floor($ux / 0.054 + 1e-6) * 0.054}]
-  set ly [expr {ceil($ly / 0.27 - 1e-6) * 0.27}]
-  set uy [expr {floor($uy / 0.27 + 1e-6) * 0.27}]
   set region [odb::dbRegion_create $block $name]
-  odb::dbBox_create $region [expr {round($lx * $micron)}] [expr {round($ly * $micron)}] \
-    [expr {round($ux * $micron)}] [expr {round($uy * $micron)}]
+  set extents {}
+  foreach box $boxes {
+    lassign $box lx ly ux uy
+    # on the site and row grid, inside the given box: a box off the grid let
+    # detailed placement leave two members outside it (DPL-0008, hpf_top-r15)
+    set lx [expr {ceil($lx / 0.054 - 1e-6) * 0.054}]
+    set ux [expr {floor($ux / 0.054 + 1e-6) * 0.054}]
+    set ly [expr {ceil($ly / 0.27 - 1e-6) * 0.27}]
+    set uy [expr {floor($uy / 0.27 + 1e-6) * 0.27}]
+    odb::dbBox_create $region [expr {round($lx * $micron)}] [expr {round($ly * $micron)}] \
+      [expr {round($ux * $micron)}] [expr {round($uy * $micron)}]
+    lappend extents [format "x %.3f to %.3f, y %.3f to %.3f um" $lx $ux $ly $uy]
+  }
   set group [odb::dbGroup_create $region $name]
   set members 0
   foreach inst [$block getInsts] {
@@ -80,15 +85,15 @@ proc hold_in_region {name patterns lx ly ux uy} {
   if {$members == 0} {
     utl::error FLW 934 "no instances of $patterns found for region $name"
   }
-  utl::info FLW 935 [format "%s: %d instances held in x %.3f to %.3f um, y %.3f to %.3f um" $name $members $lx $ux $ly $uy]
+  utl::info FLW 935 "$name: $members instances held in [join $extents {; }]"
 }
 
-# The ingress registers and the dispatcher stand in the strip along the west
-# edge, beside the ingress pins. Unheld (hpf_top-r14p), their medians lay at
-# x 183 and 196 um, in the channel between the lane columns, whose global
-# route then overflowed on M4 and M6.
-hold_in_region ingress_strip {u_ingress.* u_dispatcher.*} \
-  $core_lx $core_ly [expr {$core_lx + $::env(INGRESS_STRIP) - 0.54}] $core_uy
+# The ingress logic, the dispatcher and the header station are placed
+# freely. Held in the ingress strip (hpf_top-r15b to r17), they took the
+# strip's tracks from the header bus, which is broadcast to the four lanes
+# and runs from each west lane's header pins to its mirror image on the
+# other west lane along the strip, and global routing overflowed there
+# (x 0 to 40 um, y 80 to 240 um).
 
 # The payload station stands in the free rows south of the filter, so that
 # the payload bus runs under the lane array and the filter in rows that can
@@ -96,6 +101,6 @@ hold_in_region ingress_strip {u_ingress.* u_dispatcher.*} \
 # (hpf_top-r14) the station took the rows that the field vectors need to
 # reach the filter's 1,024 west-edge pins, and global routing overflowed
 # there (3,570 gcells after 20 iterations, x 365 to 380 um).
-hold_in_region payload_station {u_payload_station.*} \
-  [expr {$filter_x + 30.0}] $core_ly [expr {$filter_x + $filter_width - 10.0}] [expr {$filter_y - 3.0}]
+hold_in_region payload_station {u_payload_station.*} [list \
+  [list [expr {$filter_x + 30.0}] $core_ly [expr {$filter_x + $filter_width - 10.0}] [expr {$filter_y - 3.0}]]]
 
