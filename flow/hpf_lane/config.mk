@@ -16,8 +16,17 @@ export DIE_AREA = 0 0 174.96 93.96
 export CORE_AREA = 0.54 0.54 174.42 93.42
 # least gap between the header stacks
 export HEADER_STACK_GAP = 46
-export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
+export PDN_TCL = $(FLOW_DIR)/hpf_lane/pdn.tcl
 export PLACE_DENSITY = 0.62
+
+# after the tree: stray clock sinks, setup margin, scan ports and the scan
+# enable tree
+export POST_CTS_TCL = $(FLOW_DIR)/hpf_lane/post_cts.tcl
+export HPF_CLOCK_SINK_REACH = 20
+export HPF_TREE_SETUP_MARGIN = 20
+export HPF_SCAN_ENABLE_FANOUT = 16
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hpf_lane/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hpf_lane/post_global_route.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
