@@ -189,3 +189,40 @@ logic and also carry the header bus.
 
 r18 places the ingress logic, the dispatcher and the header station freely,
 as r13 did, and keeps only the payload station's region south of the filter.
+
+r18: payload station alone held
+-------------------------------
+
+r18 holds only the payload station, south of the filter, and reads the
+filter's r15 views. The ingress logic settled in the strip by itself (median
+x 13 um), the dispatcher at the mouth of the channel between the lane rows
+(median x 50 um) and the header station in that channel (median x 101 um,
+y 165 um). Placed setup was -64.2 ps (``u_release.read_pointer`` to
+``egr_tdata[219]``), the best of these runs. After the tree, setup stood at
+-67.8 ps (``u_filter/core_rst_n``) and hold at -43.0 ps (4,062 hold
+buffers, at ``u_stat_south.stat_out[246]``).
+
+Global routing overflowed on 429 gcells (431) after 10 extra iterations,
+mostly the header bus in the channel between the lane columns, and ended
+with no overflow after 20 minutes:
+
+.. code-block:: text
+
+   M6             3347353        384706           11.49%             0 /  0 /  0
+   M7             4803938        377657            7.86%             0 /  0 /  0
+   Total         21079867       2652768           12.58%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1669061 um
+
+Repair at global route took 17 minutes of repair_design (857 slew
+violations, 840 buffers in 613 nets) and 29 minutes of setup repair:
+
+.. code-block:: text
+
+   0* |  -729.513 |   -42145.5 |   -82713.4 |    983 | u_lane1/hdr_data[87]
+   final | -202.580 |   -12226.0 |    -4606.0 |    165 | u_lane1/hdr_data[160]
+
+The failing endpoints are the header bus into the lanes (1,161 of the
+repair's worst-endpoint lines name ``u_lane1/hdr_data``). Each header
+station register drives the same bit on all four lanes, from the channel
+between the lane rows to the west lanes' pins at x 18.4 um and the east
+lanes' pins at x 204.1 um, so one flop drives a net over both lane columns.

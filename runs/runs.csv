@@ -38,4 +38,4 @@ hpf_top-r13,hpf_top,global route (routed views; no overflow; repair after global
 hpf_top-r14p,hpf_top,placement (payload station held in its channel by a group),-116.5,-262.2,-12.1,,,,
 hpf_lane-r9,hpf_lane,global route (scan enable tree and scan port buffers after the tree; detailed routing not run: over 8 GB at 3 threads),-33.8,-151.2,8.8,0,,6411,46665
 hpf_lane-r9f,hpf_lane,clock tree (field-vector registers held by the east edge; setup -26.2 ps after the tree against +20.2; stopped),-26.2,,,,,,
-hpf_filter-r15,hpf_filter,global route (strip clock tree from the gap in the west column; detailed route stopped twice at the 12 GB memory cap in its first iteration),-12.2,-12.2,10.0,0,,,
+hpf_filter-r15,hpf_filter,GDS and sign-off (strip clock tree from the gap in the west way column; one M4 short left by detailed routing),4.8,0.0,0.5,0,5,5244,30494
