@@ -11,7 +11,9 @@ import sys
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MAP = "doc/bist_map.csv"
-WORK = "build/bist_map"
+# The failing cases run beside the check in CI, so each run takes a folder
+# of its own: with one shared folder, one run removed the other's listing.
+WORK = os.environ.get("BIST_MAP_WORK", "build/bist_map")
 HEADER = "status_bit,macro,level,instance,level_instance,apb_address"
 PARTITIONS = ("hpf_lane", "hpf_filter")
 rtl_root = "rtl"

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../../.."
 case_root=build/bist_map_case
 rm -rf "$case_root"
 mkdir -p "$case_root"
+export BIST_MAP_WORK=$case_root/work
 passed=0
 failed=0
 
