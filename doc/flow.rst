@@ -254,6 +254,13 @@ the filter, the payload bus runs under the partitions in rows that can hold
 its repeaters. Region boxes lie on the site and row grid, because detailed
 placement leaves members outside a box that is off it.
 
+The east header station is held in the channel between the lane columns,
+beside the header pins of lanes 1 and 3, by a region of the same kind. With
+one station for all four lanes (hpf_top-r18), each station register drove
+the header pins of both columns, and the bus to lane 1 crossed lane 0 and
+missed setup by 202.6 ps after repair at global route. The west copy is
+placed freely and settles beside the west lanes' header pins.
+
 The rest of the top's logic is placed freely. Held in the ingress strip
 (hpf_top-r15b to r17), the ingress logic, the dispatcher and the header
 station took the strip's tracks from the header bus. That bus is broadcast

@@ -104,3 +104,14 @@ proc hold_in_region {name patterns boxes} {
 hold_in_region payload_station {u_payload_station.*} [list \
   [list [expr {$filter_x + 30.0}] $core_ly [expr {$filter_x + $filter_width - 10.0}] [expr {$filter_y - 3.0}]]]
 
+
+# The east header station stands in the channel between the lane columns,
+# beside the header pins of lanes 1 and 3 (on their west edges, 51 to 92 um
+# above each lane's south edge, mirrored in the north row). In hpf_top-r18 a
+# single station served all four lanes and its flops drove both columns: the
+# bus to lane 1 crossed lane 0 and missed setup by 202.6 ps after repair at
+# global route. The box keeps clear of the rows' 2 um halo at the lanes.
+set column_channel_x [expr {$array_x + $lane_width}]
+hold_in_region east_header_station {u_east_header_station.*} [list \
+  [list [expr {$column_channel_x + 2.0}] [expr {$array_y + 45.0}] \
+    [expr {$column_channel_x + $channel - 2.0}] [expr {$array_y + 2 * $lane_height + $channel - 45.0}]]]

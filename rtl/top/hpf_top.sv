@@ -66,13 +66,19 @@ module hpf_top
   logic          dispatch_payload_valid;
   logic          ids_empty;
 
-  // header bus station
+  // header bus stations, one for each lane column: west serves lanes 0 and 2,
+  // east serves lanes 1 and 3
   logic [3:0]    station_hdr_valid;
-  logic          station_hdr_first;
-  logic          station_hdr_tlast;
-  logic [6:0]    station_hdr_bytes;
-  logic [5:0]    station_hdr_id;
-  logic [511:0]  station_hdr_data;
+  logic          west_hdr_first;
+  logic          west_hdr_tlast;
+  logic [6:0]    west_hdr_bytes;
+  logic [5:0]    west_hdr_id;
+  logic [511:0]  west_hdr_data;
+  logic          east_hdr_first;
+  logic          east_hdr_tlast;
+  logic [6:0]    east_hdr_bytes;
+  logic [5:0]    east_hdr_id;
+  logic [511:0]  east_hdr_data;
 
   // payload bus station
   logic          payload_valid;
@@ -203,17 +209,31 @@ module hpf_top
     .ids_empty     (ids_empty)
   );
 
-  // header bus station, one depth for all four lanes
+  // header bus stations, one depth for all four lanes. Each lane column has
+  // its own copy, beside its lanes' header pins, so that no station flop
+  // drives both columns.
   hpf_station #(
-    .CONTROL_BITS (4),
+    .CONTROL_BITS (2),
     .DATA_BITS    (527)
-  ) u_header_station (
+  ) u_west_header_station (
     .core_clk    (core_clk),
     .core_reset  (core_reset),
-    .control_in  (dispatch_hdr_valid),
+    .control_in  ({dispatch_hdr_valid[2], dispatch_hdr_valid[0]}),
     .data_in     ({dispatch_hdr_first, dispatch_hdr_tlast, dispatch_hdr_bytes, dispatch_hdr_id, dispatch_hdr_data}),
-    .control_out (station_hdr_valid),
-    .data_out    ({station_hdr_first, station_hdr_tlast, station_hdr_bytes, station_hdr_id, station_hdr_data})
+    .control_out ({station_hdr_valid[2], station_hdr_valid[0]}),
+    .data_out    ({west_hdr_first, west_hdr_tlast, west_hdr_bytes, west_hdr_id, west_hdr_data})
+  );
+
+  hpf_station #(
+    .CONTROL_BITS (2),
+    .DATA_BITS    (527)
+  ) u_east_header_station (
+    .core_clk    (core_clk),
+    .core_reset  (core_reset),
+    .control_in  ({dispatch_hdr_valid[3], dispatch_hdr_valid[1]}),
+    .data_in     ({dispatch_hdr_first, dispatch_hdr_tlast, dispatch_hdr_bytes, dispatch_hdr_id, dispatch_hdr_data}),
+    .control_out ({station_hdr_valid[3], station_hdr_valid[1]}),
+    .data_out    ({east_hdr_first, east_hdr_tlast, east_hdr_bytes, east_hdr_id, east_hdr_data})
   );
 
   // payload bus station on the way to the buffer
@@ -237,11 +257,11 @@ module hpf_top
     .scan_in    (scan_in[0*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out   (scan_out[0*LANE_CHAINS +: LANE_CHAINS]),
     .hdr_valid  (station_hdr_valid[0]),
-    .hdr_first  (station_hdr_first),
-    .hdr_tlast  (station_hdr_tlast),
-    .hdr_bytes  (station_hdr_bytes),
-    .hdr_id     (station_hdr_id),
-    .hdr_data   (station_hdr_data),
+    .hdr_first  (west_hdr_first),
+    .hdr_tlast  (west_hdr_tlast),
+    .hdr_bytes  (west_hdr_bytes),
+    .hdr_id     (west_hdr_id),
+    .hdr_data   (west_hdr_data),
     .slot_free  (slot_free[0]),
     .fv_valid   (lane_fv_valid[0]),
     .fv_id      (lane_fv_id[5:0]),
@@ -265,11 +285,11 @@ module hpf_top
     .scan_in    (scan_in[1*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out   (scan_out[1*LANE_CHAINS +: LANE_CHAINS]),
     .hdr_valid  (station_hdr_valid[1]),
-    .hdr_first  (station_hdr_first),
-    .hdr_tlast  (station_hdr_tlast),
-    .hdr_bytes  (station_hdr_bytes),
-    .hdr_id     (station_hdr_id),
-    .hdr_data   (station_hdr_data),
+    .hdr_first  (east_hdr_first),
+    .hdr_tlast  (east_hdr_tlast),
+    .hdr_bytes  (east_hdr_bytes),
+    .hdr_id     (east_hdr_id),
+    .hdr_data   (east_hdr_data),
     .slot_free  (slot_free[1]),
     .fv_valid   (lane_fv_valid[1]),
     .fv_id      (lane_fv_id[11:6]),
@@ -293,11 +313,11 @@ module hpf_top
     .scan_in    (scan_in[2*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out   (scan_out[2*LANE_CHAINS +: LANE_CHAINS]),
     .hdr_valid  (station_hdr_valid[2]),
-    .hdr_first  (station_hdr_first),
-    .hdr_tlast  (station_hdr_tlast),
-    .hdr_bytes  (station_hdr_bytes),
-    .hdr_id     (station_hdr_id),
-    .hdr_data   (station_hdr_data),
+    .hdr_first  (west_hdr_first),
+    .hdr_tlast  (west_hdr_tlast),
+    .hdr_bytes  (west_hdr_bytes),
+    .hdr_id     (west_hdr_id),
+    .hdr_data   (west_hdr_data),
     .slot_free  (slot_free[2]),
     .fv_valid   (lane_fv_valid[2]),
     .fv_id      (lane_fv_id[17:12]),
@@ -321,11 +341,11 @@ module hpf_top
     .scan_in    (scan_in[3*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out   (scan_out[3*LANE_CHAINS +: LANE_CHAINS]),
     .hdr_valid  (station_hdr_valid[3]),
-    .hdr_first  (station_hdr_first),
-    .hdr_tlast  (station_hdr_tlast),
-    .hdr_bytes  (station_hdr_bytes),
-    .hdr_id     (station_hdr_id),
-    .hdr_data   (station_hdr_data),
+    .hdr_first  (east_hdr_first),
+    .hdr_tlast  (east_hdr_tlast),
+    .hdr_bytes  (east_hdr_bytes),
+    .hdr_id     (east_hdr_id),
+    .hdr_data   (east_hdr_data),
     .slot_free  (slot_free[3]),
     .fv_valid   (lane_fv_valid[3]),
     .fv_id      (lane_fv_id[23:18]),
