@@ -1,10 +1,14 @@
 include = "signoff/hpf_filter.limits.toml"
 design = "designs/hpf_filter.json"
 
+[vars]
+# the run folder under build/flow that the level comes from
+run = "main"
+
 [files]
-synth = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/1_2_yosys.v"
-odb = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/6_final.odb"
-gds = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/6_final.gds"
+synth = "build/flow/hpf_filter/$run/results/asap7/hpf_filter/base/1_2_yosys.v"
+odb = "build/flow/hpf_filter/$run/results/asap7/hpf_filter/base/6_final.odb"
+gds = "build/flow/hpf_filter/$run/results/asap7/hpf_filter/base/6_final.gds"
 
 # port budgets of the partition, derived in the flow document
 [[timing.port]]

@@ -2,10 +2,16 @@ include = "signoff/hpf_top.limits.toml"
 design = "designs/hpf_top.json"
 patience = 4
 
+[vars]
+# the run folders under build/flow that the level and its partitions come from
+run = "main"
+lane_run = "main"
+filter_run = "main"
+
 [files]
-synth = "build/flow/hpf_top/main/results/asap7/hpf_top/base/1_2_yosys.v"
-odb = "build/flow/hpf_top/main/results/asap7/hpf_top/base/6_final.odb"
-gds = "build/flow/hpf_top/main/results/asap7/hpf_top/base/6_final.gds"
+synth = "build/flow/hpf_top/$run/results/asap7/hpf_top/base/1_2_yosys.v"
+odb = "build/flow/hpf_top/$run/results/asap7/hpf_top/base/6_final.odb"
+gds = "build/flow/hpf_top/$run/results/asap7/hpf_top/base/6_final.gds"
 
 # ports that the locked budgets leave out in a mode: the scan ports in the
 # functional modes and the data ports in the scan modes
@@ -74,15 +80,15 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "hpf_lane"
-lef = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/hpf_lane.lef"
-gds = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/6_final.gds"
-lib = { slow = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/hpf_lane_slow.lib", fast = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/hpf_lane_fast.lib", typical = "build/flow/hpf_lane/main/results/asap7/hpf_lane/base/hpf_lane_typ.lib" }
+lef = "build/flow/hpf_lane/$lane_run/results/asap7/hpf_lane/base/hpf_lane.lef"
+gds = "build/flow/hpf_lane/$lane_run/results/asap7/hpf_lane/base/6_final.gds"
+lib = { slow = "build/flow/hpf_lane/$lane_run/results/asap7/hpf_lane/base/hpf_lane_slow.lib", fast = "build/flow/hpf_lane/$lane_run/results/asap7/hpf_lane/base/hpf_lane_fast.lib", typical = "build/flow/hpf_lane/$lane_run/results/asap7/hpf_lane/base/hpf_lane_typ.lib" }
 
 [[macro]]
 name = "hpf_filter"
-lef = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/hpf_filter.lef"
-gds = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/6_final.gds"
-lib = { slow = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/hpf_filter_slow.lib", fast = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/hpf_filter_fast.lib", typical = "build/flow/hpf_filter/main/results/asap7/hpf_filter/base/hpf_filter_typ.lib" }
+lef = "build/flow/hpf_filter/$filter_run/results/asap7/hpf_filter/base/hpf_filter.lef"
+gds = "build/flow/hpf_filter/$filter_run/results/asap7/hpf_filter/base/6_final.gds"
+lib = { slow = "build/flow/hpf_filter/$filter_run/results/asap7/hpf_filter/base/hpf_filter_slow.lib", fast = "build/flow/hpf_filter/$filter_run/results/asap7/hpf_filter/base/hpf_filter_fast.lib", typical = "build/flow/hpf_filter/$filter_run/results/asap7/hpf_filter/base/hpf_filter_typ.lib" }
 
 [[allow]]
 what = "unread_input"
