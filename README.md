@@ -118,6 +118,12 @@ From here, an RTL change needs a reason from a sign-off report, a review
 finding or a failing test, and its commit message gives it. With the freeze,
 the outline of 668.30 x 334.26 um (223,387 um2) becomes a limit.
 
+RTL changes since the freeze, each with its reason:
+
+| commit | change | reason |
+|---|---|---|
+| `a8a4474` | a header bus station for each lane column (`u_west_header_station`, `u_east_header_station`) in place of one for all four lanes | hpf_top-r18, repair after global routing: setup -202.6 ps at `u_lane1/hdr_data[160]`; one station register drove the header pins of both lane columns, more than one partition width from the lanes of the east column |
+
 Gate simulation had failed from random and all-ones power-up values at every
 level. The bench started the power-up reset's closing window one edge before
 the first edge that samples `core_rst_n`, and checked egress beats that
