@@ -84,16 +84,71 @@ Survivors
 * Lane 102 (a header-stack slot returned twice) shows only once lane 0 holds
   all 16 slots, which the packet IDs run out before. Lane 104 only adds idle
   reads of the action macro, and 107 is as 14.
-* Top 3, 7, 9 and 19 were not analysed in this change, because the top
-  meets its bar. Top 3 and 7 sit in the filter's config path beside filter
-  21 and 23, 9 changes the header byte count of a beat without ``tlast``
-  and 19 the empty flag of lane 2's field-vector queue in the filter.
+* Top 3 keeps the filter's ``cfg_done`` high for as long as its input
+  registers hold a key-select write, so that write and the next filter
+  write are acknowledged before their token has reached its stage. The
+  token still takes its slot at F0 in the same cycle, so every table sees
+  the same writes in the same order, and only ``apb_pready`` comes earlier,
+  by at most the 16-cycle wait and nine stages. The write then completes as
+  early as a staging write does, which the interface allows. No packet can
+  show it either: the acknowledge needs at least two ``pclk`` cycles to
+  reach ``apb_pready``, and a packet accepted after that needs about ten
+  more cycles to reach F0, while the write takes its slot at most 17 cycles
+  after it reaches the filter. The next write comes only after the
+  four-phase handshake, long after the token has left.
+* Top 9 gives a header beat without ``tlast`` a byte count of 68 instead of
+  64. The lanes keep ``hdr_bytes`` only with ``hdr_tlast`` (as the slot
+  length), and the release keeps only the last beat's count, so no output
+  changes under any input. The proof did not finish on the flattened top.
+* Top 19 lets lane 2's queue in the filter report empty while only its
+  second entry is filled. The empty flags feed only the filter's ``idle``,
+  which the top uses only together with ``ids_empty``. A field vector in a
+  filter queue belongs to a packet that holds its ID until its last beat has
+  left egress, so neither ``STATUS.IDLE`` nor the BIST drain can see it.
 * Filter 21 lets a config write in one cycle early, which the specification
   allows, and 98 starves config writes only under lookups on every cycle,
   which the lanes' credits never give. Filter 23 is equivalent under the
   config bus protocol (no new write while a token is in flight, asserted in
   the RTL). Filter 108 ends a March element whose stuck fault is found
   earlier.
+
+Top 7 is caught now. It lets a filter table write take the slot at F0
+while a lookup from lane 1 waits there alone, so that lookup, and any
+queued behind it, leaves a cycle late. A write takes the slot only when no
+lookup waits, or after 16 cycles, so a write beside a short burst must not
+move any packet of it. The ``latency`` run now times a burst of eight
+five-step packets alone (30 cycles for the first four and 31 for the rest),
+then 24 times beside a write of the default action with its own value,
+the burst sent 0 to 23 cycles after the write begins. Every packet must
+keep its latency alone. The mutant, applied by hand to a copy of the RTL
+under ``build/hand``, fails at offsets 11 to 14 and 16 before the run stops
+at its fifth error, and its run in the draw gives the same lines:
+
+.. code-block:: text
+
+   BENCH FAIL packet 7 of a burst sent 11 cycles into a filter write took 32 cycles, 31 alone (cycle 18223, 17147737)
+   BENCH FAIL packet 3 of a burst sent 16 cycles into a filter write took 31 cycles, 30 alone (cycle 18861, 17747737)
+
+The mutant is the only input that the new check was seen to fail on, and
+it has no case of its own under ``tests/cases``.
+
+With this bench, ``signoff run signoff/hpf_top.toml --only mutants -j 2
+--out build/so/mut-top-new`` catches 27 of 30 in the all draw and 20 of 20
+in control logic, against 26 and 20 from the same command on the bench
+before it (``build/so/mut-top``). The draw is the same, because the RTL
+did not change. The twelve runs took 22.8 s together (``rtl_simulation_s``
+of ``--only design,bench --out build/so/bench-top``) on a loaded machine,
+and the ``latency`` run grew by about 3,100 cycles. The partitions' draws
+were run again with the same command (``--out build/so/mut-filter-new`` and
+``build/so/mut-lane-new``) and stay at 28 of 30 and 18 of 20 for the
+filter and 26 of 30 and 16 of 20 for the lane, with the survivors listed
+above.
+
+``--only design,bench`` and ``--only coverage`` pass at all three levels
+(folders ``bench-LEVEL`` and ``cov-LEVEL``), with 100% of lines at every
+level and 100% of branches in the lane and the filter. The top has 534 of
+536 branches, and the two missed are the ``test_mode`` arms of the reset
+selects in ``hpf_reset``.
 
 The extended BIST check was seen to fail under lane mutants 21 and 28 and
 filter mutants 4 and 13 (``mutants/runs/NUMBER.log`` of each folder). A

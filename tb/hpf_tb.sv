@@ -1242,6 +1242,67 @@ module hpf_tb;
     if (worst > 40) begin
       fail($sformatf("verdict latency %0d cycles, above 40", worst));
     end
+
+    test_write_beside_burst();
+  endtask
+
+  // A filter table write takes the slot at F0 only when no lookup waits
+  // there, or after 16 cycles. A burst of eight packets keeps F0 busy for
+  // fewer cycles than that, so a write at any offset must leave every
+  // latency of the burst as it was without the write.
+  task automatic test_write_beside_burst();
+    hpf_packet burst[8];
+    int alone[8];
+    int slower;
+    string text;
+    logic [31:0] word;
+
+    word = {14'd0, models[0].default_verdict, models[0].default_tag};
+    $display("latency: bursts of eight five-step packets beside a default-action write");
+
+    // time the burst alone
+    wait_drained(2000, "burst alone");
+    wait_cycles(40);
+    foreach (burst[i]) begin
+      burst[i] = traffic.five_step();
+      send_queue.push_back(burst[i]);
+    end
+    wait_drained(2000, "burst alone");
+    text = "";
+    foreach (burst[i]) begin
+      alone[i] = int'(burst[i].egress_cycle - burst[i].accept_cycle);
+      text = {text, $sformatf(" %0d", alone[i])};
+    end
+    $display("latency: burst alone,%s cycles", text);
+
+    // start the write at each offset from the burst
+    slower = 0;
+    for (int offset = 0; offset < 24; offset++) begin
+      wait_drained(2000, "burst beside a write");
+      wait_cycles(40);
+      @(posedge pclk);
+      fork
+        apb_write(filter_address('h018), word);
+        begin
+          wait_cycles(offset);
+          foreach (burst[i]) begin
+            burst[i] = traffic.five_step();
+            send_queue.push_back(burst[i]);
+          end
+        end
+      join
+      wait_drained(2000, "burst beside a write");
+      foreach (burst[i]) begin
+        int latency;
+        latency = int'(burst[i].egress_cycle - burst[i].accept_cycle);
+        if (latency != alone[i]) begin
+          slower++;
+          fail($sformatf("packet %0d of a burst sent %0d cycles into a filter write took %0d cycles, %0d alone",
+                         i, offset, latency, alone[i]));
+        end
+      end
+    end
+    $display("latency: 24 bursts beside a filter write, %0d packets off their latency alone", slower);
   endtask
 
   task automatic test_mbist();
