@@ -16,7 +16,7 @@ export DIE_AREA = 0 0 166.32 204.12
 export CORE_AREA = 0.54 0.54 165.78 203.58
 export FRONT_STRIP = 24
 export PLACE_DENSITY = 0.60
-export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
+export PDN_TCL = $(FLOW_DIR)/hpf_filter/pdn.tcl
 
 # clock tree
 # The strip's clock pins get a tree of their own, rooted at the gap in the
@@ -26,6 +26,8 @@ export PDN_TCL = $(FLOW_DIR)/partition_pdn.tcl
 export PRE_CTS_TCL = $(FLOW_DIR)/hpf_filter/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/hpf_filter/post_cts.tcl
 export HPF_STRIP_ROOT_INSET = 4
+# scan enable leaves rebuilt after the tree (flow/scan_enable.tcl)
+export HPF_SCAN_ENABLE_FANOUT = 16
 
 # routing
 export MIN_ROUTING_LAYER = M2

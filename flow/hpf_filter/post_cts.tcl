@@ -44,3 +44,8 @@ if {$far > 0} {
 }
 
 source $::env(FLOW_DIR)/post_cts.tcl
+
+# Buffer the scan ports, then build the scan enable tree and repair it. The
+# tree that repair_design builds at placement gave 1,003 SE pins more than
+# 320 ps of slew at SS once routed (hpf_filter-r15).
+source $::env(FLOW_DIR)/scan_after_tree.tcl
