@@ -58,3 +58,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
+
+# final report
+export PRE_FINAL_REPORT_TCL ?= $(FLOW_DIR)/pre_final_report.tcl

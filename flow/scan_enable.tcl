@@ -90,7 +90,7 @@ proc scan_enable_level {groups master level} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm Y] connect $net
     foreach point $group {
       [lindex $point 2] connect $net

@@ -4,3 +4,5 @@
 # analysis (PSM-0021). Use the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+source $::env(FLOW_DIR)/net_names.tcl

@@ -1,0 +1,3 @@
+# Before the final report
+
+source $::env(FLOW_DIR)/net_names.tcl
