@@ -41,6 +41,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # further from a free row than the stock 500 sites and 100 rows.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 export PDN_TCL = $(FLOW_DIR)/hpf_top/pdn.tcl
+# the SDC again once the chains are stitched
+export PRE_RESIZE_TCL = $(FLOW_DIR)/hpf_top/pre_resize.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2

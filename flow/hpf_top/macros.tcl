@@ -105,13 +105,17 @@ hold_in_region payload_station {u_payload_station.*} [list \
   [list [expr {$filter_x + 30.0}] $core_ly [expr {$filter_x + $filter_width - 10.0}] [expr {$filter_y - 3.0}]]]
 
 
-# The east header station stands in the channel between the lane columns,
-# beside the header pins of lanes 1 and 3 (on their west edges, 51 to 92 um
-# above each lane's south edge, mirrored in the north row). In hpf_top-r18 a
-# single station served all four lanes and its flops drove both columns: the
-# bus to lane 1 crossed lane 0 and missed setup by 202.6 ps after repair at
-# global route. The box keeps clear of the rows' 2 um halo at the lanes.
+# The east header station stands in the channel between the lane rows, on
+# both sides of the column channel, so that its registers drive the header
+# pins of lanes 1 and 3 (on their west edges, facing the column channel)
+# through that channel's vertical tracks. In hpf_top-r18 a single station
+# served all four lanes, its registers drove both columns, and the bus to
+# lane 1 missed setup by 202.6 ps after repair at global route. Held in the
+# column channel itself (hpf_top-r19), the station met the west lanes' field
+# vectors and the east lanes' header pins there, and global routing still
+# overflowed across that channel after 30 iterations.
 set column_channel_x [expr {$array_x + $lane_width}]
+set row_channel_y [expr {$array_y + $lane_height}]
 hold_in_region east_header_station {u_east_header_station.*} [list \
-  [list [expr {$column_channel_x + 2.0}] [expr {$array_y + 45.0}] \
-    [expr {$column_channel_x + $channel - 2.0}] [expr {$array_y + 2 * $lane_height + $channel - 45.0}]]]
+  [list [expr {$column_channel_x - 50.0}] [expr {$row_channel_y + 2.0}] \
+    [expr {$column_channel_x + $channel + 50.0}] [expr {$row_channel_y + $channel - 2.0}]]]
