@@ -282,7 +282,11 @@ and the M5 straps are their supply pins. The macros' M4 supply pins join the
 M5 straps that cross them. The top adds M6 straps (5.4 um pitch), M7 straps
 (10.8 um pitch) and an M8 and M9 mesh (1.6 um straps every 25 um). The M6
 straps reach the partitions' M5 pins through vias, and the M9 straps are the
-top's supply pins. The V6 and V8 cuts are spaced by ``-cut_pitch`` because
+top's supply pins. Rows stop 2 um short of a macro, so a core strap
+that falls in that margin reaches no rail. The lane adds a strap pair over
+its extract-action macro (``flow/hpf_lane/pdn.tcl``), and the filter a pair
+4.6 um west of each way column (``flow/hpf_filter/pdn.tcl``), where its
+core VDD straps at 22.57 and 130.57 um miss the rows. The V6 and V8 cuts are spaced by ``-cut_pitch`` because
 the default arrays break the cut spacing rules.
 
 Scan flops
@@ -297,6 +301,20 @@ script stops if any flop without a scan twin is left, and writes the netlist
 back. It runs before any session reads the SDC, because an exception or case
 analysis that names a replaced flop would otherwise lose its object. The clock
 gates keep their test enable on ``scan_en`` from the RTL.
+
+In the partitions, ``flow/scan_after_tree.tcl`` runs after the clock tree.
+It puts a buffer behind every scan port that meets a flop directly, and
+``flow/scan_enable.tcl`` rebuilds the scan enable tree by location, with at
+most ``HPF_SCAN_ENABLE_FANOUT`` pins on a leaf buffer and eight buffers on
+each level above. New nets take the name of their buffer with ``_net``
+appended, and before the final report ``flow/net_names.tcl`` renames any
+net that still shares an instance's name, since Yosys refuses such a
+netlist.
+
+The top stitches its chains after global placement, after the floorplan's
+SDC was written, so that SDC refers every scan port to ``core_clk``.
+``flow/hpf_top/pre_resize.tcl`` reads the SDC again before the placement
+repair, so that a chain of ``pclk`` flops gets its ``pclk`` budget there.
 
 Checks
 ------

@@ -1,5 +1,5 @@
 hpf_lane-r9: scan enable, scan ports, stray clock sinks, extract-action straps
-=============================================================================
+==============================================================================
 
 r9 (build run ``x9``) rebuilds the lane of hpf_lane-r8 from its power grid
 on, with the same netlist, to mend four open sign-off items. It was built
@@ -103,11 +103,50 @@ and the registers did not follow their pins in y. It was stopped and is not
 part of the flow. With the group kept through detailed placement, DPL-0036
 refused 150 port buffers inside the region.
 
-Not run
--------
+Routing and sign-off
+--------------------
 
-Detailed routing, the ECO, fill, the GDS, the abstracts and ``signoff run``
-were not run on r9, so no sign-off figure exists for it. The next step is
-``make route``, ``make finish`` and ``make abstract`` on this run, on a
-machine with about 17 GB free. The field-vector outputs still need their
-registers placed by their pins, or repeaters on those wires.
+The global route above was taken on to detailed routing (4 threads, 2 hours
+48 minutes, peak 16.9 GB, ending with no violation),
+the ECO, fill and GDS. The ECO swapped 947 cells:
+
+.. code-block:: text
+
+   [INFO FLW-0940] eco before: setup WNS -35.5 TNS -2914.2 ps (slow), hold WNS -0.4 TNS -0.4 ps (fast)
+   [INFO FLW-0940] eco after: setup WNS -9.9 TNS -60.7 ps (slow), hold WNS -0.4 TNS -0.4 ps (fast)
+
+The sign-off's ``gatesim`` and ``ir`` first stopped on the final netlist:
+Yosys refused ``port_scan_in_0``, a name that the scan port buffering had
+given to both a buffer and its net, as the scan enable tree had done for its
+buffers. The final report now renames such nets (``flow/net_names.tcl``,
+458 nets on r9) and the builders name them apart. The final report, GDS and
+abstracts of r9 were written again after that change.
+
+``signoff run signoff/hpf_lane.toml -D run=r9 --record``: OPEN, 25 checks
+pass, open ``slack`` and ``electrical``.
+
+==================================  =================  =================
+figure (sign-off)                   r8                 r9
+==================================  =================  =================
+setup at SS                         -14.8 ps (4)       -10.7 ps (3 outputs), -9.8 ps (9 internal)
+hold                                +1.8 ps            +1.9 ps
+clock pin slew at TT                92.7 ps            47.6 ps
+port skew at SS                     n/a                18.3 ps
+slew over 320 ps at SS              1,552 SE pins      102 pins (data inputs of ``entry_rule``)
+static drop VDD / VSS               0.73% / n/a        0.38% / 0.35%
+SLVT share (own script)             20.2%              19.3%
+scan shift (own script)             16 of 16           16 of 16
+==================================  =================  =================
+
+The remaining slew misses are data nets of the transition table's
+``entry_rule`` registers, which the lane repairs only at global route.
+
+hpf_lane-r9 is not yet the lane's main run, because the routed top
+(hpf_top-r18) was built on r8's views and its sign-off reads them.
+
+Not run on r9
+-------------
+
+The flat timing and port clock scripts were not run on r9, because no top
+is built on it yet. The field-vector outputs still need their registers
+placed by their pins, or repeaters on those wires.

@@ -36,6 +36,10 @@ hpf_top-r12,hpf_top,detailed route (setup +0.04 ps and hold -62.6 ps after the t
 hpf_filter-r14-hold,hpf_filter,hold ECO on the routed database (5905 BUF cells; detailed route stopped with DRT-1231 in its third iteration at 16827 violations; not used),0.6,0.0,-125.0,,,,
 hpf_top-r13,hpf_top,global route (routed views; no overflow; repair after global routing: setup -619.4 to -356.3 ps; hold repair at 7 s an iteration; stopped),-356.3,-21974.3,-182.7,0,,,
 hpf_top-r14p,hpf_top,placement (payload station held in its channel by a group),-116.5,-262.2,-12.1,,,,
-hpf_lane-r9,hpf_lane,global route (scan enable tree and scan port buffers after the tree; detailed routing not run: over 8 GB at 3 threads),-33.8,-151.2,8.8,0,,6411,46665
 hpf_lane-r9f,hpf_lane,clock tree (field-vector registers held by the east edge; setup -26.2 ps after the tree against +20.2; stopped),-26.2,,,,,,
 hpf_filter-r15,hpf_filter,GDS and sign-off (strip clock tree from the gap in the west way column; one M4 short left by detailed routing),4.8,0.0,0.5,0,5,5244,30494
+hpf_lane-r9,hpf_lane,GDS and sign-off (scan enable tree and scan port buffers after the tree; nets renamed apart from instances at the final report),-10.7,-60.7,1.9,0,0,6411,46665
+hpf_top-r18,hpf_top,GDS and sign-off (payload station held south of the filter; all packet-buffer macros on ungated leaves; FAIL on levels only beside listed misses),-408.0,-18312.7,-167.6,0,0,10390,67288
+hpf_top-r19,hpf_top,global route (header station for each lane column; east station in the column channel; 1165 gcells over after 25 extra iterations; killed for memory),,,,1165,,,
+hpf_top-r20,hpf_top,global route (east header station in the row channel; 862 gcells over after 15 extra iterations; stopped),,,,862,,,
+hpf_filter-r16,hpf_filter,global route (strap pair beside each way column; scan enable tree after the tree; detailed routing killed twice for memory),1.1,0.0,10.0,0,,,

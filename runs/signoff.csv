@@ -17,30 +17,31 @@ hpf_filter,wire_length_um,541951
 hpf_lane,bench_mbist_cycles,2567
 hpf_lane,bench_packets_per_kcycle,666
 hpf_lane,bench_verdict_latency_cycles,39
-hpf_lane,cell_area_um2,6349.79
+hpf_lane,cell_area_um2,6410.78
 hpf_lane,core_area_um2,16150
 hpf_lane,die_area_um2,16439.2
 hpf_lane,excepted_endpoints,0
 hpf_lane,exceptions,3
-hpf_lane,hold_slack_ns,0.001828
+hpf_lane,hold_slack_ns,0.001857
 hpf_lane,period_ns,0.941
-hpf_lane,power_mw,29.4081
-hpf_lane,setup_slack_ns,-0.01478
+hpf_lane,power_mw,29.3592
+hpf_lane,setup_slack_ns,-0.010745
 hpf_lane,synth_cells,39841
 hpf_lane,timed_endpoints,52623
-hpf_lane,wire_length_um,375694
+hpf_lane,wire_length_um,378750
 hpf_top,bench_mbist_cycles,2567
 hpf_top,bench_packets_per_kcycle,666
 hpf_top,bench_verdict_latency_cycles,39
-hpf_top,cell_area_um2,9888.26
+hpf_top,cell_area_um2,10389.5
 hpf_top,core_area_um2,219075
 hpf_top,die_area_um2,223387
 hpf_top,excepted_endpoints,832
 hpf_top,exceptions,11
-hpf_top,hold_slack_ns,-0.152869
+hpf_top,hold_slack_ns,-0.167597
 hpf_top,max_delays_ns,10.941
 hpf_top,period_ns,0.941
-hpf_top,setup_slack_ns,-0.746648
+hpf_top,power_mw,286.921
+hpf_top,setup_slack_ns,-0.408005
 hpf_top,synth_cells,45339
-hpf_top,timed_endpoints,123325
-hpf_top,wire_length_um,1.46901e+06
+hpf_top,timed_endpoints,123847
+hpf_top,wire_length_um,1.50586e+06

@@ -9,7 +9,7 @@ built in ASAP7 at 1.0625 GHz as a top level (`hpf_top`) with two hardened
 partitions: the parser lane (`hpf_lane`, placed four times) and the filter
 (`hpf_filter`).
 
-![Placed top level, run hpf_top-r8: the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_placed.png)
+![Routed top level, run hpf_top-r18: the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_routed.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -20,21 +20,21 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| routed setup at SS, signoff | 0 ps | lane -14.8 ps (4 endpoints), filter +4.8 ps, top: see Sign-off status | hpf_lane-r8, hpf_filter-r15, hpf_top-r12 (signoff runs) |
-| routed hold, signoff | 0 ps | lane +1.8 ps, filter +0.5 ps, top -152.9 ps (field vectors between the lanes and the vector stations) | same |
+| routed setup at SS, signoff | 0 ps | lane -10.7 ps (12 endpoints), filter +4.8 ps, top -408.0 ps (header bus) | hpf_lane-r9, hpf_filter-r15, hpf_top-r18 (signoff runs) |
+| routed hold, signoff | 0 ps | lane +1.9 ps, filter +0.5 ps, top -167.6 ps (ingress data ports into their port registers) | same |
 | placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -21.7 ps (`make report`, SS, ideal clocks) | hpf_lane-r6, hpf_filter-r8, hpf_top-r12 |
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
 | minimum-size packets, six steps | at least 560 per 1,000 cycles | 571 | bench run six_step |
 | verdict latency | at most 40 cycles | 39 (193- and 256-byte eight-step packets) | bench run latency |
 | March C- on every macro | at most 20,000 cycles | 2,567 | bench run mbist |
-| SLVT share | at most 28% at each level | lane 20.2%, filter 7.3%, top 14.6% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r8, hpf_filter-r15, hpf_top-r12 |
-| static IR drop | 0.6% in a partition | lane 0.73%, filter 1.06% (missed) | signoff runs of hpf_lane-r8, hpf_filter-r15 |
+| SLVT share | at most 28% at each level | lane 19.3%, filter 7.3%, top 10.6% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r9, hpf_filter-r15, hpf_top-r18 |
+| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 1.06% (missed), top 2.74% (missed); at the packet buffer 0.68 to 0.71%; summed at the filter 3.48% (missed), at the lanes 1.27 to 1.82% | signoff runs of hpf_lane-r9, hpf_filter-r15, hpf_top-r18; `scripts/ir_split.py` on hpf_lane-r8, hpf_filter-r15 and hpf_top-r18 |
 | DRC, LVS | clean | clean at every level (`drc`, `lvs` pass) | same |
 | utilization | lane 54%, filter 52% at the start | lane 59.5% routed | hpf_lane-r8 |
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
-| scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 427; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r8, hpf_filter-r15, hpf_top-r12 (`scripts/scan_shift.sh`) |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 26/30 and 20/20 | `signoff --only mutants -j 2` on the final bench |
-| RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r8, hpf_filter-r15 and hpf_top-r12 with the bench of 73018a2, and `--only coverage` in CI |
+| scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 427; shift simulation passes through all 112 chains of the routed netlists, and the lane's 16 in hpf_lane-r9 | hpf_lane-r8, hpf_filter-r15, hpf_top-r18 (`scripts/scan_shift.sh`) |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 | `signoff --only mutants -j 2` on the bench of dc7e8b6, and the sign-off run of hpf_top-r18 |
+| RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r9, hpf_filter-r15 and hpf_top-r18, and `--only coverage` in CI |
 
 Every bench figure comes from `signoff run signoff/hpf_top.toml --only bench`
 on the RTL, with the macros' behavioural models. SRAM timing in every figure
@@ -49,34 +49,36 @@ listed in `signoff/pending` with its figure.
 
 | level | verdict | misses | run |
 |---|---|---|---|
-| `hpf_lane` | OPEN: 23 checks pass, every miss is listed (`slack`, `clocks`, `electrical`, `ir`) | setup -14.8 ps, one clock pin at 92.7 ps of slew, scan-enable slew, IR 0.73% | hpf_lane-r8 |
+| `hpf_lane` | OPEN: 25 checks pass, every miss is listed (`slack`, `electrical`) | setup -10.7 ps on three field-vector outputs and -9.8 ps inside, 102 data pins over the slew limit | hpf_lane-r9 |
 | `hpf_filter` | OPEN: 23 checks pass, every miss is listed (`routing`, `lvs`, `electrical`, `ir`) | one M4 short between two nets at the west way column, scan-enable slew, IR 1.06%; setup +4.8 ps and hold +0.5 ps pass | hpf_filter-r15 |
-| `hpf_top` | OPEN: 19 checks pass, every miss is listed (`gatesim`, `size`, `equiv`, `rtl`, `power`, `ir`, `slack`, `clocks`, `electrical`, `levels`); three packet-buffer macros are clocked from gated leaves, so the routed top does not work | setup -746.6 ps on the payload bus, hold -152.9 ps, port skew 134 ps, 1,497 slew and 115 capacitance misses, 42,287 cells against 42,000; DRC and LVS pass | hpf_top-r12 |
+| `hpf_top` | FAIL: 23 checks pass, the misses of `size`, `ir`, `slack`, `clocks` and `electrical` are listed, and `levels` fails because the partitions' reports are older than the RTL change of `a8a4474` | setup -408.0 ps on the header bus, hold -167.6 ps at the ingress ports, port skew 196 ps, 514 slew and 19 capacitance misses, IR 2.74%, 42,287 cells against 42,000; DRC, LVS, `equiv`, `rtl`, `gatesim` and `power` pass | hpf_top-r18 |
 
-The routed top was built on partition views written from the partitions'
-clock-tree databases; its sign-off run reads their routed views.
+The routed top (hpf_top-r18) was built on the views of hpf_lane-r8 and
+hpf_filter-r15, the partitions' `main` runs, and its sign-off reads them
+(`lane_run` and `filter_run` in `signoff/hpf_top.toml`). hpf_lane-r9 is
+the lane's signed-off run, in its own folder (`signoff run
+signoff/hpf_lane.toml -D run=r9`); the top has not yet been built on it.
 
 ## Open items
 
-* The routed top (hpf_top-r12) clocks three packet-buffer macros from leaves
-  behind clock gates, so it does not work (`equiv`, `rtl`, `gatesim` on the
-  final netlist, and `power` and `ir`, whose workload fails there).
-  `flow/sram_clock.tcl` now takes only ungated leaves, and every later top run
-  placed all four macros so. The top's static IR drop at the packet buffer
-  (R12) is therefore not yet measured.
-* No later top run has reached sign-off (`runs/hpf_top-r15.rst`). The payload
-  station is now held in the rows south of the filter (r12 missed setup by
-  747 ps with the station spread across the slice). Held in the ingress
-  strip, the ingress logic, the dispatcher and the header station made global
-  routing overflow at the strip in r15b, r16 and r17, because the header bus
-  is broadcast to the four lanes and runs along the strip between the mirrored
-  west lanes. hpf_top-r18 places them freely and routed globally with no
-  overflow; after its repair at global route setup stands at -202.6 ps on the
-  header bus into lane 1 (-729.5 ps before), and it is in detailed routing.
-* Hold at the top's port registers: -43.0 ps after the tree in hpf_top-r18,
-  and the ingress port registers were clocked up to 134 ps from the port
-  registers' mean in hpf_top-r12, later in the south of the strip
-  (1.19 to 1.23 ns at SS) than in the middle (1.06 ns).
+* The header bus. hpf_top-r18 missed setup by 408 ps into lane 1: one
+  station register per bit drove both lane columns from west of lane 0,
+  across 120 fF of wire with no room for a repeater. The RTL now has a
+  header station for each lane column (`a8a4474`), and at placement the
+  header paths meet by 483 ps (hpf_top-r19). Held in the column channel
+  (r19) or in the row channel beside it (r20), the east station left global
+  routing over capacity in that channel, where lane 0's field vectors meet
+  lane 1's header pins (`runs/hpf_top-r19.rst`). No top is routed with the
+  new RTL yet.
+* The partitions must be signed off again on the current RTL, so that the
+  top's `levels` check takes their reports, and the top must then be built
+  on hpf_lane-r9's views (its strap pair changes the lane's supply pins).
+* Hold and port skew at the top's ingress port registers: clocked up to
+  196 ps from the port registers' mean in hpf_top-r18, later in the south
+  of the strip, with hold at -168 ps at FF from the ingress data ports.
+  The top repairs hold after the tree only. Partition clock insertion
+  against the top's tree (`scripts/port_clock.sh`) is off by up to 186 ps
+  at the lanes and 162 ps at the filter.
 * The ECO (`flow/eco.tcl`) only swaps cells to SLVT. A hold ECO
   (`flow/eco_hold.tcl`, not in the flow) buffered 5,905 endpoints of the
   routed filter and its detailed route stopped with DRT-1231 in the third
@@ -84,26 +86,29 @@ clock-tree databases; its sign-off run reads their routed views.
   mended.
 * The filter's routed database (hpf_filter-r15) has one M4 short between
   `g_way[0].macro_rdata[11]` and `net9454` at the west way column, which
-  detailed routing left, so its `routing` and `lvs` fail. Its hold and port
-  skew pass since the front strip has its own clock tree.
-* Static IR drop misses the partitions' 0.6% (lane 0.73%, filter 1.06%).
-* The scan-enable tree of the filter and the top is buffered only at
-  placement, so the filter's SE pins see up to 550 ps of slew (320 ps
-  allowed), and the top's electrical misses include it (hpf_top-r12).
-* The lane's flow now rebuilds the scan-enable tree after the clock tree,
-  buffers the scan ports, moves stray clock sinks to their leaves and adds a
-  strap pair over the extract actions (hpf_lane-r9). r9 reached global route
-  only (SE slew 73 ps, IR 0.33% in an own analysis), so the lane's sign-off
-  figures above are still those of hpf_lane-r8, built by the earlier flow. The
-  new strap pair changes the lane's supply pins, so the top must be built
-  again on r9's views.
+  detailed routing left, so its `routing` and `lvs` fail. hpf_filter-r16
+  adds a strap pair beside each way column (for the 1.06% drop) and the
+  scan enable tree after the clock tree, and reached global route with
+  setup +1.1 ps and no overflow; its detailed route was killed twice for
+  memory beside the top's sign-off and has not finished
+  (`runs/hpf_filter-r16.rst`).
+* Static IR drop: the top drops 2.74% against 1.4%, worst at the filter's
+  outline, and the filter's drop with the top's at its pins is 3.48%
+  against 2%. At the packet buffer (R12) the drop is 0.68 to 0.71%
+  (hpf_top-r18, `runs/hpf_top-r18.rst`).
+* Flat timing (`scripts/flat_timing.sh`, hpf_top-r18 on r8 and r15) fails:
+  setup -668.3 ps into lane 1's header register and hold -163.0 ps. Its
+  slow mbist and capture sessions were killed for memory and gave no
+  verdict, and it counts 3,173 drivers without parasitics, 3,166 of them
+  the clock tree's dummy loads.
+* The top's electrical misses (514 slew, 19 capacitance) are on nets that
+  the top repairs only at global route, and its scan-enable tree is still
+  buffered only at placement.
+* The top's size: 42,287 cells against 42,000, and the header station for
+  each lane column adds 529 flops.
 * The specification says the lane tests its extract actions together with the
   header banks; the RTL tests them in a third pass (2,567 cycles, within the
   limit). No test tells them apart.
-* The floorplan check fails on the routed top of hpf_top-r12
-  (`pins_clear_of_macros`: 306 egress pins within 3 um of a packet-buffer
-  macro). The east SRAM column now stands 1.08 um inside the core, and the
-  check passes on the placed hpf_top-r18.
 * `RULE_WAYS` stays at 8. The cell totals are about twice the 113,000
   estimate at any way count, because the four lanes dominate; the rule that
   sets `RULE_WAYS` to bring the total nearest 113,000 gives 6, which would
