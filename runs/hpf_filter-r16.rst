@@ -1,5 +1,5 @@
 hpf_filter-r16: straps beside the way columns and a scan enable tree
-===================================================================
+====================================================================
 
 r16 starts from r15's synthesis and is built again from the floorplan with
 two changes, one for each of r15's misses in ``ir`` and ``electrical``.
@@ -56,5 +56,37 @@ floorplan check                     pass         pass
 
 Detailed routing was started twice and killed by the kernel for memory
 (17.9 and 12.8 GB reached), each time beside a sign-off run of the top,
-which took up to 26 GB. It has not been run to the end, so r15 stays the
-filter's main run and its sign-off figures stand.
+which took up to 26 GB. The third start, alone with the other runs
+finished, took 59 minutes at 6 threads (peak 19.4 GB) and again left one
+M4 short at the west way column's pin edge:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: inst:g_way\[0\].u_way.u_macro net:g_way\[0\].macro_rdata\[41\]
+           bbox = (57.7330, 38.7840) - (57.7660, 38.8080) on Layer M4
+
+r15's short stood on the same edge (57.83, 73.79 um), so the cause is
+likely the access to that macro's M4 pins, not chance, and it is open.
+The ECO found setup met (+11.7 ps) and swapped nothing. The final report
+renamed 468 nets apart from instances (r16's tree was built before the
+builders named them so).
+
+A partial sign-off run, not recorded (``signoff run signoff/hpf_filter.toml
+-D run=r16 --only ir,electrical,slack,clocks,routing -j 8 --out
+build/so/filter-r16``):
+
+==================================  =================  =================
+check                               r15 (recorded)     r16 (partial run)
+==================================  =================  =================
+ir, VDD / VSS                       1.06% / 0.41%      0.44% / 0.40% (pass)
+electrical, slew over 320 ps, SS    1,003 pins (SE)    44 data pins (worst 405 ps)
+slack, setup at SS                  +4.8 ps            -6.8 ps (4 endpoints, from ``cfg_valid``)
+slack, hold at FF                   +0.5 ps            -1.7 ps (3 endpoints, from ``fv_data``)
+clocks                              pass               pass
+routing                             1 short            1 short
+==================================  =================  =================
+
+Its abstracts were written for the three corners, but the other checks were
+not run on r16, so r15 stays the filter's main run and its recorded figures
+stand.

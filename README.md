@@ -88,9 +88,10 @@ signoff/hpf_lane.toml -D run=r9`); the top has not yet been built on it.
   `g_way[0].macro_rdata[11]` and `net9454` at the west way column, which
   detailed routing left, so its `routing` and `lvs` fail. hpf_filter-r16
   adds a strap pair beside each way column (for the 1.06% drop) and the
-  scan enable tree after the clock tree, and reached global route with
-  setup +1.1 ps and no overflow; its detailed route was killed twice for
-  memory beside the top's sign-off and has not finished
+  scan enable tree after the clock tree, and was routed to GDS. In a partial sign-off
+  run (not recorded) its IR drop passes (0.44%) and slew misses fall from
+  1,003 to 44 pins, but one M4 short is left at the same macro edge, and
+  setup (-6.8 ps) and hold (-1.7 ps) miss by a few ps
   (`runs/hpf_filter-r16.rst`).
 * Static IR drop: the top drops 2.74% against 1.4%, worst at the filter's
   outline, and the filter's drop with the top's at its pins is 3.48%
