@@ -54,6 +54,11 @@ route: synth
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply && \
 	  grep -q "FLW-0947" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_apply.log; \
 	fi
+	if [ -f $(PROJECT_HOME)/flow/$(LEVEL)/reroute.tcl ] && [ ! $(RESULTS)/5_2_reroute.done -nt $(RESULTS)/5_2_route.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_2_reroute \
+	    HPF_REROUTE=$(PROJECT_HOME)/flow/$(LEVEL)/reroute.tcl && \
+	  grep -q "FLW-0965" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_reroute.log; \
+	fi
 finish: route
 	$(ORFS) finish
 

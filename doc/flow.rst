@@ -30,7 +30,9 @@ target                          result
 ``make cts``                    clock tree and the repair after it
 ``make route``                  global and detailed routing, then the timing
                                 ECO on the routed database
-                                (``flow/eco.tcl``)
+                                (``flow/eco.tcl``) and, where the level has
+                                a ``flow/LEVEL/reroute.tcl``, the routing
+                                ECO (``flow/eco_reroute.tcl``)
 ``make finish``                 fill, final database, GDS, netlist and SPEF
 ``make report``                 setup and hold after placement with the
                                 sign-off derates, and the worst paths
@@ -86,6 +88,18 @@ database as detailed routing left it, kept as ``5_2_route_pre_eco.odb``,
 because extraction reorders the wires of the database it reads and eight M2
 shapes were lost from a GDS written after it. The ECO neither sizes nor
 buffers, so hold misses after routing are not mended.
+
+The routing ECO follows it where detailed routing left a violation that its
+last iterations did not mend. ``flow/eco_reroute.tcl`` reads the routed
+database, removes the wires of the nets that ``flow/LEVEL/reroute.tcl``
+names, puts a routing keep-out on each box given there, routes those nets
+again with the rest of the routing kept, removes the keep-outs and writes
+the database back for fill. The original is kept as
+``5_2_route_pre_reroute.odb``. The filter's file names the net of
+hpf_filter-r16's M4 short at the west way column, with an M5 keep-out along
+that memory's pin edge. The stage fails when a named net or layer is missing
+(seen on the first attempt, which looked the net up without the escaped bus
+brackets that the database keeps) or when a net is left unrouted.
 
 Every level repairs after global routing on the global route's parasitics.
 The top repairs setup only there (``HPF_GRT_SETUP_ONLY``) and hold after the

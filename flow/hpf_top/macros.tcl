@@ -105,17 +105,47 @@ hold_in_region payload_station {u_payload_station.*} [list \
   [list [expr {$filter_x + 30.0}] $core_ly [expr {$filter_x + $filter_width - 10.0}] [expr {$filter_y - 3.0}]]]
 
 
-# The east header station stands in the channel between the lane rows, on
-# both sides of the column channel, so that its registers drive the header
-# pins of lanes 1 and 3 (on their west edges, facing the column channel)
-# through that channel's vertical tracks. In hpf_top-r18 a single station
-# served all four lanes, its registers drove both columns, and the bus to
-# lane 1 missed setup by 202.6 ps after repair at global route. Held in the
-# column channel itself (hpf_top-r19), the station met the west lanes' field
-# vectors and the east lanes' header pins there, and global routing still
-# overflowed across that channel after 30 iterations.
+# The east header station drives the header pins of lanes 1 and 3, on their
+# west edges facing the column channel. HPF_EAST_STATION picks where it is
+# held (global route overflow, total over the gcells, in the congestion
+# report of the fifth extra iteration and at the end):
+#   column    in the column channel beside those pins: hpf_top-r19, 2,420,
+#             then 1,165 after 25 iterations
+#   junction  in the row channel, 50 um each side of the column channel:
+#             hpf_top-r20, 2,641, then 862 after 15 iterations
+#   row_west  in the row channel's west part, over 60 um short of the
+#             column channel: hpf_top-r21, 27,016, its outputs crossing
+#             lanes 0 and 2 on M6
+#   free      not held (the default): hpf_top-r22, 613, then 0 after 23
+#             iterations; the placer put it in and beside the column channel
+# In hpf_top-r18 a single station served all four lanes, its registers
+# drove both columns, and the bus to lane 1 missed setup by 408 ps at
+# sign-off.
 set column_channel_x [expr {$array_x + $lane_width}]
 set row_channel_y [expr {$array_y + $lane_height}]
-hold_in_region east_header_station {u_east_header_station.*} [list \
-  [list [expr {$column_channel_x - 50.0}] [expr {$row_channel_y + 2.0}] \
-    [expr {$column_channel_x + $channel + 50.0}] [expr {$row_channel_y + $channel - 2.0}]]]
+set east_station [expr {[info exists ::env(HPF_EAST_STATION)] ? $::env(HPF_EAST_STATION) : "free"}]
+switch $east_station {
+  column {
+    set box [list [expr {$column_channel_x + 2.0}] [expr {$row_channel_y - 48.9}] \
+      [expr {$column_channel_x + $channel - 2.0}] [expr {$row_channel_y + $channel + 48.8}]]
+  }
+  junction {
+    set box [list [expr {$column_channel_x - 50.0}] [expr {$row_channel_y + 2.0}] \
+      [expr {$column_channel_x + $channel + 50.0}] [expr {$row_channel_y + $channel - 2.0}]]
+  }
+  row_west {
+    set box [list [expr {$array_x + 10.0}] [expr {$row_channel_y + 2.0}] \
+      [expr {$column_channel_x - 60.0}] [expr {$row_channel_y + $channel - 2.0}]]
+  }
+  free {
+    set box {}
+  }
+  default {
+    utl::error FLW 936 "HPF_EAST_STATION: no placement $east_station"
+  }
+}
+if {$box ne {}} {
+  hold_in_region east_header_station {u_east_header_station.*} [list $box]
+} else {
+  utl::info FLW 937 "east_header_station: placed freely"
+}
