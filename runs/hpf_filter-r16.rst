@@ -88,5 +88,79 @@ routing                             1 short            1 short
 ==================================  =================  =================
 
 Its abstracts were written for the three corners, but the other checks were
-not run on r16, so r15 stays the filter's main run and its recorded figures
-stand.
+not run on r16 at first.
+
+Routing ECO
+-----------
+
+The short's net ran on M5 along the memory's pin edge, off the routing
+grid's usual side of the outline (x 57.756 um, the memory ends at 57.766),
+from y 0.49 to 38.80 um, and dropped a V4 there whose M4 enclosure met the
+memory's M4 blockage:
+
+.. code-block:: text
+
+   - g_way\[0\].macro_rdata\[41\] + ROUTED ...
+   NEW M4 ( 57756 38796 ) ( 57996 38796 )
+   NEW M5 ( 57756 492 ) ( 57756 38796 )
+
+No other net used M5 within 60 nm of that edge below y 52.6 um (the
+sign-off routing check's ``nets.def``). A new stage, ``flow/eco_reroute.tcl``,
+removed that net's wires, put an M5 keep-out on x 57.70 to 57.82 um, y 0.30
+to 52.60 um (``flow/hpf_filter/reroute.tcl``) and ran detailed routing on
+the routed database with every other wire kept. Its first pass found 128
+violations around the new route; the sixth iteration left none
+(``5_2_reroute.log``, about 20 minutes at 4 threads, 17.6 GB peak). The
+first attempt stopped with FLW-0961, since the database keeps the net's bus
+brackets escaped; the stage now looks the name up both ways.
+
+Fill, final report, GDS and the three abstracts followed on r16. The LEF
+came out identical to the one written before the ECO, and the Liberty
+views moved by about 0.4 ps (the top's r21 and r22 were built on copies
+of the views from before the ECO, ``build/flow/hpf_filter/r16v``).
+r16 is now the filter's main run.
+
+Sign-off ECO and recorded run
+-----------------------------
+
+A first full run on r16 after the routing ECO (not recorded, stopped once
+its misses were known) passed ``routing``, ``lvs`` and ``ir``, which then
+failed only on their stale rows in ``signoff/pending``, and missed by a few
+picoseconds:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.002442 ns (at least 0), cfg_valid to u_config.address[0]$_DFFE_PP_/D; 1 of 14872 endpoints miss
+   fail hold/func/FF: -0.000663 ns (at least 0), fv_data[1011] to g_lane[3].u_queue.g_entry[1].value[243]$_DFFE_PP_/D; 2 of 14872 endpoints miss
+
+The flow's own extraction read these paths with room (setup +11.7 ps), so
+its ECO had swapped nothing. ``flow/hpf_filter/eco_fixed_swaps.tcl`` names
+two swaps, which ``flow/eco_apply.tcl`` now applies after the ECO's own:
+``_38541_`` (AO21x1, the last gate before ``u_config.address[0]``) from RVT
+to SLVT, and the port buffer ``input78`` from LVT to RVT, whose pins had
+176 ps of setup at SS (that run's ``sta.tsv``). On r16 they were applied
+to the routed database after the routing ECO (the same cells, whose three
+flavours share outline and pins), then fill, final report, GDS and the
+three abstracts were written again.
+
+``signoff run signoff/hpf_filter.toml --record -j 4``: **OPEN**, 26 checks
+pass, open: ``electrical`` (44 pins over the slew limit at SS, listed in
+``signoff/pending``).
+
+==========================  ====================
+figure                      hpf_filter-r16
+==========================  ====================
+setup at SS                 +1.1 ps
+hold at FF                  +0.6 ps
+IR drop                     0.44%
+routing, DRC, LVS           pass
+power                       74.4 mW
+cell area                   5,292.8 um2
+utilization                 55.3%
+SLVT share                  6.96% (``scripts/slvt_share.py``)
+floorplan check             pass
+scan shift                  16 of 16 chains (``scripts/scan_shift.sh``)
+==========================  ====================
+
+Picture: ``doc/images/hpf_filter_routed.png`` (``scripts/layout_picture.py``
+on r16's ``6_final.def``).

@@ -42,4 +42,5 @@ hpf_lane-r9,hpf_lane,GDS and sign-off (scan enable tree and scan port buffers af
 hpf_top-r18,hpf_top,GDS and sign-off (payload station held south of the filter; all packet-buffer macros on ungated leaves; FAIL on levels only beside listed misses),-408.0,-18312.7,-167.6,0,0,10390,67288
 hpf_top-r19,hpf_top,global route (header station for each lane column; east station in the column channel; 1165 gcells over after 25 extra iterations; killed for memory),,,,1165,,,
 hpf_top-r20,hpf_top,global route (east header station in the row channel; 862 gcells over after 15 extra iterations; stopped),,,,862,,,
-hpf_filter-r16,hpf_filter,GDS and partial sign-off (strap pair beside each way column; scan enable tree after the tree; one M4 short at the west way column; ir passes at 0.44%),-6.8,0.0,-1.7,0,1,,
+hpf_filter-r16,hpf_filter,GDS and sign-off (routing ECO clears the M4 short at the west way column; two sign-off swaps; OPEN on electrical only),1.1,0.0,0.6,0,0,5293,36559
+hpf_top-r21,hpf_top,global route (east header station in the row channel west part; 27016 over after 5 extra iterations; stopped),,,,27016,,,
