@@ -20,15 +20,15 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| routed setup at SS, signoff | 0 ps | lane -10.7 ps (12 endpoints), filter +4.8 ps, top -408.0 ps (header bus) | hpf_lane-r9, hpf_filter-r15, hpf_top-r18 (signoff runs) |
-| routed hold, signoff | 0 ps | lane +1.9 ps, filter +0.5 ps, top -167.6 ps (ingress data ports into their port registers) | same |
+| routed setup at SS, signoff | 0 ps | lane -10.7 ps (12 endpoints), filter +1.1 ps, top -408.0 ps (header bus) | hpf_lane-r9, hpf_filter-r16, hpf_top-r18 (signoff runs) |
+| routed hold, signoff | 0 ps | lane +1.9 ps, filter +0.6 ps, top -167.6 ps (ingress data ports into their port registers) | same |
 | placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -21.7 ps (`make report`, SS, ideal clocks) | hpf_lane-r6, hpf_filter-r8, hpf_top-r12 |
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
 | minimum-size packets, six steps | at least 560 per 1,000 cycles | 571 | bench run six_step |
 | verdict latency | at most 40 cycles | 39 (193- and 256-byte eight-step packets) | bench run latency |
 | March C- on every macro | at most 20,000 cycles | 2,567 | bench run mbist |
-| SLVT share | at most 28% at each level | lane 19.3%, filter 7.3%, top 10.6% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r9, hpf_filter-r15, hpf_top-r18 |
-| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 1.06% (missed), top 2.74% (missed); at the packet buffer 0.68 to 0.71%; summed at the filter 3.48% (missed), at the lanes 1.27 to 1.82% | signoff runs of hpf_lane-r9, hpf_filter-r15, hpf_top-r18; `scripts/ir_split.py` on hpf_lane-r8, hpf_filter-r15 and hpf_top-r18 |
+| SLVT share | at most 28% at each level | lane 19.3%, filter 7.0%, top 10.6% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r9, hpf_filter-r16, hpf_top-r18 |
+| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%, top 2.74% (missed); at the packet buffer 0.68 to 0.71%; summed at the filter 3.48% (missed), at the lanes 1.27 to 1.82% | signoff runs of hpf_lane-r9, hpf_filter-r16, hpf_top-r18; `scripts/ir_split.py` on hpf_lane-r8, hpf_filter-r15 and hpf_top-r18 |
 | DRC, LVS | clean | clean at every level (`drc`, `lvs` pass) | same |
 | utilization | lane 54%, filter 52% at the start | lane 59.5% routed | hpf_lane-r8 |
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
@@ -50,14 +50,14 @@ listed in `signoff/pending` with its figure.
 | level | verdict | misses | run |
 |---|---|---|---|
 | `hpf_lane` | OPEN: 25 checks pass, every miss is listed (`slack`, `electrical`) | setup -10.7 ps on three field-vector outputs and -9.8 ps inside, 102 data pins over the slew limit | hpf_lane-r9 |
-| `hpf_filter` | OPEN: 23 checks pass, every miss is listed (`routing`, `lvs`, `electrical`, `ir`) | one M4 short between two nets at the west way column, scan-enable slew, IR 1.06%; setup +4.8 ps and hold +0.5 ps pass | hpf_filter-r15 |
+| `hpf_filter` | OPEN: 26 checks pass, every miss is listed (`electrical`) | 44 pins over the slew limit (worst 405 ps); setup +1.1 ps, hold +0.6 ps, IR 0.44%, routing, DRC and LVS pass | hpf_filter-r16 |
 | `hpf_top` | FAIL: 23 checks pass, the misses of `size`, `ir`, `slack`, `clocks` and `electrical` are listed, and `levels` fails because the partitions' reports are older than the RTL change of `a8a4474` | setup -408.0 ps on the header bus, hold -167.6 ps at the ingress ports, port skew 196 ps, 514 slew and 19 capacitance misses, IR 2.74%, 42,287 cells against 42,000; DRC, LVS, `equiv`, `rtl`, `gatesim` and `power` pass | hpf_top-r18 |
 
-The routed top (hpf_top-r18) was built on the views of hpf_lane-r8 and
-hpf_filter-r15, the partitions' `main` runs, and its sign-off reads them
-(`lane_run` and `filter_run` in `signoff/hpf_top.toml`). hpf_lane-r9 is
-the lane's signed-off run, in its own folder (`signoff run
-signoff/hpf_lane.toml -D run=r9`); the top has not yet been built on it.
+The partitions' `main` runs are hpf_lane-r9 and hpf_filter-r16, both
+signed off again on the current RTL (`signoff run --record`). The routed
+top in the table (hpf_top-r18) was built on the views of hpf_lane-r8 and
+hpf_filter-r15 from the RTL before `a8a4474`; the top built on the current
+partitions is hpf_top-r22 (`runs/hpf_top-r21.rst`).
 
 ## Open items
 
@@ -84,15 +84,13 @@ signoff/hpf_lane.toml -D run=r9`); the top has not yet been built on it.
   routed filter and its detailed route stopped with DRT-1231 in the third
   iteration (`runs/hpf_filter-r11.rst`), so hold misses after routing are not
   mended.
-* The filter's routed database (hpf_filter-r15) has one M4 short between
-  `g_way[0].macro_rdata[11]` and `net9454` at the west way column, which
-  detailed routing left, so its `routing` and `lvs` fail. hpf_filter-r16
-  adds a strap pair beside each way column (for the 1.06% drop) and the
-  scan enable tree after the clock tree, and was routed to GDS. In a partial sign-off
-  run (not recorded) its IR drop passes (0.44%) and slew misses fall from
-  1,003 to 44 pins, but one M4 short is left at the same macro edge, and
-  setup (-6.8 ps) and hold (-1.7 ps) miss by a few ps
-  (`runs/hpf_filter-r16.rst`).
+* The filter's slew misses (hpf_filter-r16): 44 pins over 320 ps at SS,
+  on data nets that the filter repairs only at global route and on one
+  scan-enable branch. The ECO after routing swaps threshold voltage only.
+  Its setup (+1.1 ps) and hold (+0.6 ps) pass with almost no margin, and
+  the flow's own extraction read the worst setup path 14 ps better than
+  sign-off did, so two swaps taken from the sign-off report
+  (`flow/hpf_filter/eco_fixed_swaps.tcl`) close it.
 * Static IR drop: the top drops 2.74% against 1.4%, worst at the filter's
   outline, and the filter's drop with the top's at its pins is 3.48%
   against 2%. At the packet buffer (R12) the drop is 0.68 to 0.71%
