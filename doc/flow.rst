@@ -268,12 +268,18 @@ the filter, the payload bus runs under the partitions in rows that can hold
 its repeaters. Region boxes lie on the site and row grid, because detailed
 placement leaves members outside a box that is off it.
 
-The east header station is held in the channel between the lane columns,
-beside the header pins of lanes 1 and 3, by a region of the same kind. With
-one station for all four lanes (hpf_top-r18), each station register drove
-the header pins of both columns, and the bus to lane 1 crossed lane 0 and
-missed setup by 202.6 ps after repair at global route. The west copy is
-placed freely and settles beside the west lanes' header pins.
+Both header stations are placed freely. With one station for all four
+lanes (hpf_top-r18), each station register drove the header pins of both
+columns, and the bus to lane 1 crossed lane 0 and missed setup by 202.6 ps
+after repair at global route. ``HPF_EAST_STATION`` can hold the east copy,
+which serves lanes 1 and 3, in a region of the same kind; each choice was
+judged at global route (``runs/hpf_top-r19.rst``, ``runs/hpf_top-r21.rst``).
+Held in the column channel (r19) or at the junction of the channels (r20),
+it left global routing over capacity there after 25 and 15 extra
+iterations; held in the row channel's west part (r21), its outputs crossed
+lanes 0 and 2 on M6 and overflowed over them. Placed freely (r22), it
+settled in and beside the column channel and global routing converged after
+23 iterations. The west copy settles beside the west lanes' header pins.
 
 The rest of the top's logic is placed freely. Held in the ingress strip
 (hpf_top-r15b to r17), the ingress logic, the dispatcher and the header

@@ -79,3 +79,93 @@ lets it spread. The record does not show which of the two differences
 (the strip's width, or the station's spread into the row channel beside the
 junction) relieved the channel, since the placement of r22 was not mapped
 finer than 20 um bins.
+
+r22: routing and ECO
+--------------------
+
+Detailed routing at 8 threads took 1 h 31 min (peak 20.6 GB) and left no
+violation after eight iterations (20,121, 2,242, 1,441, 64, 2, 1, 1, 0),
+against hpf_top-r18's 24,685 in the first. Post-route steps read the
+filter's final views of r16.
+
+The timing ECO on the routed database (flow extraction, ``5_2_eco.log``):
+
+==============  ==========================  ==========================
+                r18                         r22
+==============  ==========================  ==========================
+setup before    -443.4 ps, TNS -33,694.9    -72.1 ps, TNS -7,667.6
+setup after     -408.0 ps, TNS -18,312.7    -51.0 ps, TNS -737.2
+hold (fast)     -135.2 ps                   -65.1 ps
+SLVT swaps      2,216                       1,212
+==============  ==========================  ==========================
+
+Picture: ``doc/images/hpf_top_routed.png`` (``scripts/layout_picture.py``
+on r22's ``6_final.def`` with the partitions' LEFs). The chain map
+``runs/chain_map.tsv`` was generated from the chain reports of hpf_lane-r9,
+hpf_filter-r16 and hpf_top-r22.
+
+r22: sign-off
+-------------
+
+r22 is now the top's main run. ``signoff run signoff/hpf_top.toml --record
+-j 8`` (about 85 minutes, the last 31 in ``drc``): **OPEN**, 23 checks pass, open:
+size, ir, slack, clocks, electrical and levels. ``levels`` is open, not
+failed, because hpf_lane-r9 and hpf_filter-r16 are signed off OPEN on the
+same RTL. DRC, LVS, routing, ``equiv``, ``rtl``, ``gatesim`` and ``power``
+pass.
+
+================================  ====================  ====================
+figure (SS setup, FF hold)        hpf_top-r18           hpf_top-r22
+================================  ====================  ====================
+setup WNS                         -408.0 ps             -51.0 ps
+setup endpoints missing           148                   48 (0.74 ns in all)
+worst setup path                  header bus, lane 1    March controller into ``u_buffer.write_first``
+header bus into the lanes         -408.0 ps             +179 to +390 ps
+hold WNS                          -167.6 ps             -65.1 ps
+hold endpoints missing (func)     n/a                   945
+ingress port registers, hold      -167.6 ps             -38.2 ps
+port skew at SS                   196 ps                104.7 ps
+slew misses at SS                 514                   295
+capacitance misses at SS          19                    1
+IR drop, VDD / VSS                2.63% / 2.74%         2.56% / 2.66%
+cells (limit 42,000)              42,287                42,976
+power                             286.9 mW              282.8 mW
+mutants, control                  27/30, 20/20          27/30, 20/20
+================================  ====================  ====================
+
+The worst setup path (func, SS):
+
+.. code-block:: text
+
+     6   40.1213    0.0250    0.0239    0.9998 ^ place24325/Y (BUFx6f_ASAP7_75t_SL)
+     1    2.4488    0.1178    0.1865    1.1863 v _49792_/Y (NOR2x2_ASAP7_75t_SL)
+    56   74.5913    0.0455    0.0320    1.3593 v place20638/Y (BUFx12f_ASAP7_75t_SL)
+     1   21.8457    0.2845    0.1907    1.5500 ^ _50068_/Y (AOI21x1_ASAP7_75t_SL)
+                    0.1646    0.0520    1.6830 ^ u_buffer.write_first[285]$_DFF_P_/D (SDFHx1_ASAP7_75t_SL)
+                                       -0.0510   slack (VIOLATED)
+
+It starts at the packet buffer's March controller and is captured by
+``write_first``, whose gated clock arrives 0.18 ns before the controller's.
+The NOR2 and the AOI21 each take about 190 ps into long wires; they are
+SLVT already, so the ECO could do no more, and sizing or buffering them
+needs another route.
+
+Hold misses at FF by block: ``u_buffer`` 321, ``u_release`` 213,
+``u_ingress`` 186 (the port registers, worst -38.2 ps from ``ing_tdata``),
+``u_stat_south`` 144. The worst (-65.1 ps) are scan paths from
+``u_buffer.write_second`` into ``u_release``'s SI pins. The repair after
+the tree stopped with RSZ-0064 after 248 hold buffers (-39.0 ps, TNS
+-5,032 ps in the flow's view), and the ECO after routing mends setup only.
+
+R12, static drop at the packet buffer (the ``ir`` check's node voltages):
+
+===============  ================  ================
+macro            VDD drop          VSS rise
+===============  ================  ================
+``u_ram0``       4.78 mV (0.68%)   4.87 mV (0.70%)
+``u_ram1``       4.92 mV (0.70%)   4.95 mV (0.71%)
+``u_ram2``       4.82 mV (0.69%)   4.78 mV (0.68%)
+``u_ram3``       4.93 mV (0.70%)   4.85 mV (0.69%)
+===============  ================  ================
+
+SRAM power rests on the fakeram Liberty alone, so these are estimates.

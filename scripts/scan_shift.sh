@@ -84,7 +84,8 @@ rm -rf "$build/obj"
 verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style \
   -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-PINMISSING --top-module scan_shift_tb \
   -GCHAINS="$chains" "$define" --Mdir "$build/obj" -o scan_shift_sim \
-  "$cells" "$project/tb/cells/ICGx1_ASAP7_75t_R.sv" "$project"/tb/models/fakeram7_*.sv \
+  "$cells" "$project/tb/cells/ICGx1_ASAP7_75t_R.sv" "$project/tb/cells/ICGx1_ASAP7_75t_L_SL.sv" \
+  "$project"/tb/models/fakeram7_*.sv \
   "${sources[@]}" "$project/tests/scan/scan_shift_tb.sv" \
   >"$build/compile.log" 2>&1 || { tail -20 "$build/compile.log"; fail "verilator could not build the simulation"; }
 

@@ -9,7 +9,7 @@ built in ASAP7 at 1.0625 GHz as a top level (`hpf_top`) with two hardened
 partitions: the parser lane (`hpf_lane`, placed four times) and the filter
 (`hpf_filter`).
 
-![Routed top level, run hpf_top-r18: the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_routed.png)
+![Routed top level, run hpf_top-r22: the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_routed.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -20,21 +20,21 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| routed setup at SS, signoff | 0 ps | lane -10.7 ps (12 endpoints), filter +1.1 ps, top -408.0 ps (header bus) | hpf_lane-r9, hpf_filter-r16, hpf_top-r18 (signoff runs) |
-| routed hold, signoff | 0 ps | lane +1.9 ps, filter +0.6 ps, top -167.6 ps (ingress data ports into their port registers) | same |
+| routed setup at SS, signoff | 0 ps | lane -10.7 ps (12 endpoints), filter +1.1 ps, top -51.0 ps (48 endpoints, March controller into the packet buffer's write registers) | hpf_lane-r9, hpf_filter-r16, hpf_top-r22 (signoff runs) |
+| routed hold, signoff | 0 ps | lane +1.9 ps, filter +0.6 ps, top -65.1 ps at FF (945 endpoints; ingress port registers -38.2 ps) | same |
 | placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -21.7 ps (`make report`, SS, ideal clocks) | hpf_lane-r6, hpf_filter-r8, hpf_top-r12 |
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
 | minimum-size packets, six steps | at least 560 per 1,000 cycles | 571 | bench run six_step |
 | verdict latency | at most 40 cycles | 39 (193- and 256-byte eight-step packets) | bench run latency |
 | March C- on every macro | at most 20,000 cycles | 2,567 | bench run mbist |
-| SLVT share | at most 28% at each level | lane 19.3%, filter 7.0%, top 10.6% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r9, hpf_filter-r16, hpf_top-r18 |
-| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%, top 2.74% (missed); at the packet buffer 0.68 to 0.71%; summed at the filter 3.48% (missed), at the lanes 1.27 to 1.82% | signoff runs of hpf_lane-r9, hpf_filter-r16, hpf_top-r18; `scripts/ir_split.py` on hpf_lane-r8, hpf_filter-r15 and hpf_top-r18 |
+| SLVT share | at most 28% at each level | lane 19.3%, filter 7.0%, top 8.2% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r9, hpf_filter-r16, hpf_top-r22 |
+| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%, top 2.66% (missed); at the packet buffer 0.68 to 0.71%; summed at the filter 3.07% (missed), at the lanes 1.14 to 1.44% | signoff runs of hpf_lane-r9, hpf_filter-r16, hpf_top-r22; `scripts/ir_split.py` on the same runs |
 | DRC, LVS | clean | clean at every level (`drc`, `lvs` pass) | same |
 | utilization | lane 54%, filter 52% at the start | lane 59.5% routed | hpf_lane-r8 |
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
 | scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 427; shift simulation passes through all 112 chains of the routed netlists, and the lane's 16 in hpf_lane-r9 | hpf_lane-r8, hpf_filter-r15, hpf_top-r18 (`scripts/scan_shift.sh`) |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 | `signoff --only mutants -j 2` on the bench of dc7e8b6, and the sign-off run of hpf_top-r18 |
-| RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r9, hpf_filter-r15 and hpf_top-r18, and `--only coverage` in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 | sign-off runs of hpf_lane-r9, hpf_filter-r16 and hpf_top-r22 |
+| RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r9, hpf_filter-r16 and hpf_top-r22, and `--only coverage` in CI |
 
 Every bench figure comes from `signoff run signoff/hpf_top.toml --only bench`
 on the RTL, with the macros' behavioural models. SRAM timing in every figure
@@ -51,34 +51,28 @@ listed in `signoff/pending` with its figure.
 |---|---|---|---|
 | `hpf_lane` | OPEN: 25 checks pass, every miss is listed (`slack`, `electrical`) | setup -10.7 ps on three field-vector outputs and -9.8 ps inside, 102 data pins over the slew limit | hpf_lane-r9 |
 | `hpf_filter` | OPEN: 26 checks pass, every miss is listed (`electrical`) | 44 pins over the slew limit (worst 405 ps); setup +1.1 ps, hold +0.6 ps, IR 0.44%, routing, DRC and LVS pass | hpf_filter-r16 |
-| `hpf_top` | FAIL: 23 checks pass, the misses of `size`, `ir`, `slack`, `clocks` and `electrical` are listed, and `levels` fails because the partitions' reports are older than the RTL change of `a8a4474` | setup -408.0 ps on the header bus, hold -167.6 ps at the ingress ports, port skew 196 ps, 514 slew and 19 capacitance misses, IR 2.74%, 42,287 cells against 42,000; DRC, LVS, `equiv`, `rtl`, `gatesim` and `power` pass | hpf_top-r18 |
+| `hpf_top` | OPEN: 23 checks pass, every miss is listed (`size`, `ir`, `slack`, `clocks`, `electrical`); `levels` is open because both partitions are OPEN | setup -51.0 ps (48 endpoints), hold -65.1 ps at FF (945 endpoints), port skew 104.7 ps, 295 slew and 1 capacitance misses, IR 2.66%, 42,976 cells against 42,000; DRC, LVS, `equiv`, `rtl`, `gatesim` and `power` pass | hpf_top-r22 |
 
-The partitions' `main` runs are hpf_lane-r9 and hpf_filter-r16, both
-signed off again on the current RTL (`signoff run --record`). The routed
-top in the table (hpf_top-r18) was built on the views of hpf_lane-r8 and
-hpf_filter-r15 from the RTL before `a8a4474`; the top built on the current
-partitions is hpf_top-r22 (`runs/hpf_top-r21.rst`).
+The `main` runs are hpf_lane-r9, hpf_filter-r16 and hpf_top-r22, all on the
+current RTL, and the top is built on the partitions' views and signed off
+with them (`lane_run` and `filter_run` in `signoff/hpf_top.toml`).
 
 ## Open items
 
-* The header bus. hpf_top-r18 missed setup by 408 ps into lane 1: one
-  station register per bit drove both lane columns from west of lane 0,
-  across 120 fF of wire with no room for a repeater. The RTL now has a
-  header station for each lane column (`a8a4474`), and at placement the
-  header paths meet by 483 ps (hpf_top-r19). Held in the column channel
-  (r19) or in the row channel beside it (r20), the east station left global
-  routing over capacity in that channel, where lane 0's field vectors meet
-  lane 1's header pins (`runs/hpf_top-r19.rst`). No top is routed with the
-  new RTL yet.
-* The partitions must be signed off again on the current RTL, so that the
-  top's `levels` check takes their reports, and the top must then be built
-  on hpf_lane-r9's views (its strap pair changes the lane's supply pins).
-* Hold and port skew at the top's ingress port registers: clocked up to
-  196 ps from the port registers' mean in hpf_top-r18, later in the south
-  of the strip, with hold at -168 ps at FF from the ingress data ports.
-  The top repairs hold after the tree only. Partition clock insertion
-  against the top's tree (`scripts/port_clock.sh`) is off by up to 186 ps
-  at the lanes and 162 ps at the filter.
+* Setup at the top (hpf_top-r22): -51.0 ps on 48 endpoints, from the
+  packet buffer's March controller into its write registers, through a NOR2
+  and an AOI21 that drive long wires and are SLVT already; egress outputs
+  miss by 2.8 ps. The header bus, which missed by 408 ps in hpf_top-r18,
+  now meets into every lane (+179 to +390 ps) with a station for each lane
+  column, placed freely (`runs/hpf_top-r21.rst`).
+* Hold at the top: -65.1 ps at FF on 945 endpoints in hpf_top-r22, most of
+  them scan paths between `u_buffer` and `u_release` and the ingress port
+  registers (-38.2 ps). The repair after the tree stopped with RSZ-0064
+  after 248 buffers. The port registers are clocked up to 104.7 ps from
+  their mean (196 ps in r18), and three `u_config` clock pins see 172.6 ps
+  of slew at TT. Partition clock insertion against the top's tree
+  (`scripts/port_clock.sh`) is within 47 ps at SS and at the filter, but
+  off by 56.7 ps at lane 0 at the fast corner.
 * The ECO (`flow/eco.tcl`) only swaps cells to SLVT. A hold ECO
   (`flow/eco_hold.tcl`, not in the flow) buffered 5,905 endpoints of the
   routed filter and its detailed route stopped with DRT-1231 in the third
@@ -91,20 +85,24 @@ partitions is hpf_top-r22 (`runs/hpf_top-r21.rst`).
   the flow's own extraction read the worst setup path 14 ps better than
   sign-off did, so two swaps taken from the sign-off report
   (`flow/hpf_filter/eco_fixed_swaps.tcl`) close it.
-* Static IR drop: the top drops 2.74% against 1.4%, worst at the filter's
-  outline, and the filter's drop with the top's at its pins is 3.48%
-  against 2%. At the packet buffer (R12) the drop is 0.68 to 0.71%
-  (hpf_top-r18, `runs/hpf_top-r18.rst`).
+* Static IR drop: the top drops 2.66% against 1.4% (hpf_top-r22), worst at
+  the filter's outline, and the filter's drop with the top's at its pins is
+  3.07% against 2% (`scripts/ir_split.py`). At the packet buffer (R12) the
+  drop is 0.68 to 0.71%.
 * Flat timing (`scripts/flat_timing.sh`, hpf_top-r18 on r8 and r15) fails:
   setup -668.3 ps into lane 1's header register and hold -163.0 ps. Its
   slow mbist and capture sessions were killed for memory and gave no
   verdict, and it counts 3,173 drivers without parasitics, 3,166 of them
   the clock tree's dummy loads.
-* The top's electrical misses (514 slew, 19 capacitance) are on nets that
-  the top repairs only at global route, and its scan-enable tree is still
-  buffered only at placement.
-* The top's size: 42,287 cells against 42,000, and the header station for
-  each lane column adds 529 flops.
+* The top's electrical misses (hpf_top-r22: 295 slew, 1 capacitance) are
+  on the station and packet-buffer buses that the top repairs only at
+  global route, and its scan-enable tree is still buffered only at
+  placement.
+* The top's size: 42,976 cells against 42,000 (hpf_top-r22), with the 529
+  flops of the second header station.
+* The timing ECO swaps clock gates to SLVT along with other cells; the scan
+  shift simulation needed models of the LVT and SLVT clock gates for
+  hpf_top-r22 (`tb/cells/ICGx1_ASAP7_75t_L_SL.sv`).
 * The specification says the lane tests its extract actions together with the
   header banks; the RTL tests them in a third pass (2,567 cycles, within the
   limit). No test tells them apart.
