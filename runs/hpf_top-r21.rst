@@ -169,3 +169,28 @@ macro            VDD drop          VSS rise
 ===============  ================  ================
 
 SRAM power rests on the fakeram Liberty alone, so these are estimates.
+
+r22: own checks
+---------------
+
+All on the main runs hpf_lane-r9, hpf_filter-r16 and hpf_top-r22:
+
+=======================  ===================================================
+check                    result
+=======================  ===================================================
+SLVT share               8.19% at the top (6.96% filter, 19.3% lane), pass
+floorplan check          pass (channels 10.80 um, 13,825 scan flops)
+scan shift               112 of 112 chains pass, after the script took
+                         models of the LVT and SLVT clock gates: the ECO
+                         had swapped two ``ICGx1`` cells to SLVT and the
+                         first attempt stopped with Verilator's MODMISSING
+chain map                112 chains, 44,451 scan flops, the top's longest
+                         444 (``runs/chain_map.tsv``)
+IR split                 fails at the filter: 3.00% on VDD and 3.07% on VSS
+                         against 2%; lanes 1.14 to 1.44%, pass
+port clock               fails at the fast corner: lane 0 +56.7 ps against
+                         47; at SS lane +20.6 ps and filter -15.7 ps, pass
+flat timing              fails in all eight sessions: func setup -51.0 ps
+                         (100 endpoints), func hold -65.1 ps (2,335), shift
+                         hold -49.5 ps; 3,195 drivers not fully annotated
+=======================  ===================================================

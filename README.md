@@ -30,9 +30,9 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 | SLVT share | at most 28% at each level | lane 19.3%, filter 7.0%, top 8.2% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r9, hpf_filter-r16, hpf_top-r22 |
 | static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%, top 2.66% (missed); at the packet buffer 0.68 to 0.71%; summed at the filter 3.07% (missed), at the lanes 1.14 to 1.44% | signoff runs of hpf_lane-r9, hpf_filter-r16, hpf_top-r22; `scripts/ir_split.py` on the same runs |
 | DRC, LVS | clean | clean at every level (`drc`, `lvs` pass) | same |
-| utilization | lane 54%, filter 52% at the start | lane 59.5% routed | hpf_lane-r8 |
+| utilization | lane 54%, filter 52% at the start | lane 59.8%, filter 55.3% routed (sign-off `utilisation_pct`) | hpf_lane-r9, hpf_filter-r16 |
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
-| scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 427; shift simulation passes through all 112 chains of the routed netlists, and the lane's 16 in hpf_lane-r9 | hpf_lane-r8, hpf_filter-r15, hpf_top-r18 (`scripts/scan_shift.sh`) |
+| scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 444; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r9, hpf_filter-r16, hpf_top-r22 (`scripts/scan_shift.sh`) |
 | mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 | sign-off runs of hpf_lane-r9, hpf_filter-r16 and hpf_top-r22 |
 | RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r9, hpf_filter-r16 and hpf_top-r22, and `--only coverage` in CI |
 
@@ -89,11 +89,13 @@ with them (`lane_run` and `filter_run` in `signoff/hpf_top.toml`).
   the filter's outline, and the filter's drop with the top's at its pins is
   3.07% against 2% (`scripts/ir_split.py`). At the packet buffer (R12) the
   drop is 0.68 to 0.71%.
-* Flat timing (`scripts/flat_timing.sh`, hpf_top-r18 on r8 and r15) fails:
-  setup -668.3 ps into lane 1's header register and hold -163.0 ps. Its
-  slow mbist and capture sessions were killed for memory and gave no
-  verdict, and it counts 3,173 drivers without parasitics, 3,166 of them
-  the clock tree's dummy loads.
+* Flat timing (`scripts/flat_timing.sh`, hpf_top-r22 with hpf_lane-r9 and
+  hpf_filter-r16, all eight sessions) fails: setup -51.0 ps (100 endpoints
+  in func at SS), the same worst path as the top's own sign-off, and hold
+  -65.1 ps at FF (2,335 endpoints in func), among them paths across the
+  lane boundary such as `u_vector_station1` into `u_lane1` (-32.0 ps in
+  mbist). It counts 3,195 drivers without full parasitics, the clock
+  tree's dummy loads among them.
 * The top's electrical misses (hpf_top-r22: 295 slew, 1 capacitance) are
   on the station and packet-buffer buses that the top repairs only at
   global route, and its scan-enable tree is still buffered only at
