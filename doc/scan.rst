@@ -71,10 +71,10 @@ Limits
 =================  ======  ========  ===========================  =============
 level              chains  capacity  flops in the flow run        longest chain
 =================  ======  ========  ===========================  =============
-``hpf_lane``       16      7,200     6,073 (hpf_lane-r8)          380
-``hpf_filter``     16      7,200     6,334 (hpf_filter-r13)       396
-``hpf_top``        32      14,400    13,298, 90 on ``pclk``       427
-                                     (hpf_top-r18)
+``hpf_lane``       16      7,200     6,073 (hpf_lane-r9)          380
+``hpf_filter``     16      7,200     6,334 (hpf_filter-r16)       396
+``hpf_top``        32      14,400    13,825, 90 on ``pclk``       444
+                                     (hpf_top-r22)
 =================  ======  ========  ===========================  =============
 
 A chain holds at most 450 flops, and every level is within its capacity. The
