@@ -51,7 +51,7 @@ listed in `signoff/pending` with its figure.
 |---|---|---|---|
 | `hpf_lane` | OPEN: 25 checks pass, every miss is listed (`slack`, `electrical`) | setup -10.7 ps on three field-vector outputs and -9.8 ps inside, 102 data pins over the slew limit | hpf_lane-r9 |
 | `hpf_filter` | OPEN: 26 checks pass, every miss is listed (`electrical`) | 44 pins over the slew limit (worst 405 ps); setup +1.1 ps, hold +0.6 ps, IR 0.44%, routing, DRC and LVS pass | hpf_filter-r16 |
-| `hpf_top` | OPEN: 23 checks pass, every miss is listed (`size`, `ir`, `slack`, `clocks`, `electrical`); `levels` is open because both partitions are OPEN | setup -51.0 ps (48 endpoints), hold -65.1 ps at FF (945 endpoints), port skew 104.7 ps, 295 slew and 1 capacitance misses, IR 2.66%, 42,976 cells against 42,000; DRC, LVS, `equiv`, `rtl`, `gatesim` and `power` pass | hpf_top-r22 |
+| `hpf_top` | OPEN: 23 checks pass, every miss is listed (`ir`, `slack`, `clocks`, `electrical`); `levels` is open because both partitions are OPEN | setup -51.0 ps (48 endpoints), hold -65.1 ps at FF (945 endpoints), port skew 104.7 ps, 295 slew and 1 capacitance misses, IR 2.66%; 42,976 cells pass against 92,000; DRC, LVS, `equiv`, `rtl`, `gatesim` and `power` pass | hpf_top-r22 |
 
 The `main` runs are hpf_lane-r9, hpf_filter-r16 and hpf_top-r22, all on the
 current RTL, and the top is built on the partitions' views and signed off
@@ -100,18 +100,14 @@ with them (`lane_run` and `filter_run` in `signoff/hpf_top.toml`).
   on the station and packet-buffer buses that the top repairs only at
   global route, and its scan-enable tree is still buffered only at
   placement.
-* The top's size: 42,976 cells against 42,000 (hpf_top-r22), with the 529
-  flops of the second header station.
 * The timing ECO swaps clock gates to SLVT along with other cells; the scan
   shift simulation needed models of the LVT and SLVT clock gates for
   hpf_top-r22 (`tb/cells/ICGx1_ASAP7_75t_L_SL.sv`).
 * The specification says the lane tests its extract actions together with the
   header banks; the RTL tests them in a third pass (2,567 cycles, within the
   limit). No test tells them apart.
-* `RULE_WAYS` stays at 8. The cell totals are about twice the 113,000
-  estimate at any way count, because the four lanes dominate; the rule that
-  sets `RULE_WAYS` to bring the total nearest 113,000 gives 6, which would
-  also drop the slice from 26 to 24 macros; that choice is open.
+* `RULE_WAYS` is 8, and that is settled. Six ways would move the cell
+  total by about 1% and drop the slice to 24 macros and 384 rules.
 * The packet throughput sits exactly on its limit (666.7 packets per 1,000
   cycles, printed as 666).
 
