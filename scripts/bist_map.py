@@ -10,11 +10,11 @@ import subprocess
 import sys
 
 PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-MAP = "doc/bist_map.csv"
+MAP = "doc/handoff/bist_map.csv"
 # The failing cases run beside the check in CI, so each run takes a folder
 # of its own: with one shared folder, one run removed the other's listing.
 WORK = os.environ.get("BIST_MAP_WORK", "build/bist_map")
-HEADER = "status_bit,macro,level,instance,level_instance,apb_address"
+HEADER = "status_bit,macro,level,instance,level_instance,collar,apb_address"
 PARTITIONS = ("hpf_lane", "hpf_filter")
 rtl_root = "rtl"
 
@@ -147,6 +147,17 @@ def control_offsets(top):
     return by_net, low
 
 
+def engine(text, name, active=None):
+    """Name the March engine of a module, or the one whose active output is the given net."""
+    engines = [(instance, ports) for module, instance, ports in instances(text) if module == "hpf_march"]
+    if active is not None:
+        engines = [(instance, ports) for instance, ports in engines if ports.get("active") == active]
+    if len(engines) != 1:
+        raise MapError("%s holds %d March engines%s, one expected"
+                       % (name, len(engines), "" if active is None else " driving %s" % active))
+    return engines[0]
+
+
 def buffer_bits(text, wrappers, name):
     """Packet buffer: the macro whose read data is capture slice m sets bit m."""
     need(r"for \(int macro = 0; macro < \d+; macro\+\+\) begin\s*"
@@ -154,13 +165,16 @@ def buffer_bits(text, wrappers, name):
          text, "the compare of capture slice m into fail bit m", name)
     # The release stage returns the read row whole as bist_capture, so capture
     # slice m is slice m of read_data.
+    march, march_ports = engine(text, name)
+    need(r"else if \(%s\) begin\s*macro_ce <=" % march_ports.get("active", "?"), text,
+         "the collar select on the engine's active output", name)
     bits = []
     for module, instance, ports in instances(text):
         if module in wrappers:
             net, low, width = part_select(ports.get("rdata", "?"))
             if net != "read_data" or width != 256:
                 raise MapError("%s of %s does not read a 256-bit slice of read_data" % (instance, name))
-            bits.append((instance, module, low // 256))
+            bits.append((instance, module, low // 256, march))
     return bits
 
 
@@ -171,6 +185,7 @@ def lane_bits(text, wrappers, name):
     enables = dict(re.findall(r"(\w+_ce) = go \? \w+ : (\w+)_ce_stop;", text))
     fail_bits = {int(number): int(bit) for number, bit in re.findall(
         r"march_pass == 2'd(\d+) && [^)]*\) begin\s*bist_fail\[(\d+)\] <= 1'b1;", text)}
+    march, _ = engine(text, name)
     bits = []
     for module, instance, ports in instances(text):
         if module not in wrappers:
@@ -178,7 +193,7 @@ def lane_bits(text, wrappers, name):
         prefix = enables.get(ports.get("ce", "?"))
         if prefix not in passes or passes[prefix] not in fail_bits:
             raise MapError("cannot follow %s of %s to a March pass and a fail bit" % (instance, name))
-        bits.append((instance, module, fail_bits[passes[prefix]]))
+        bits.append((instance, module, fail_bits[passes[prefix]], "%s pass %d" % (march, passes[prefix])))
     return bits
 
 
@@ -203,8 +218,9 @@ def filter_bits(text, wrappers, name):
     ways = [(instance, module) for module, instance, _ in instances(body) if module in wrappers]
     if len(rules) != 1 or len(ways) != 1:
         raise MapError("g_way of %s must hold one rule with fail on way_fail[%s] and one macro" % (name, variable))
+    march, _ = engine(text, name, rules[0].get("test_select"))
     for way in range(known[bound]):
-        bits.append(("g_way[%d].%s" % (way, ways[0][0]), ways[0][1], offsets["way_fail"] + way))
+        bits.append(("g_way[%d].%s" % (way, ways[0][0]), ways[0][1], offsets["way_fail"] + way, march))
 
     # map the action macros
     variable, bound, body = generate_block(text, "g_action", name)
@@ -215,8 +231,9 @@ def filter_bits(text, wrappers, name):
     net, _, _ = part_select(stages[0].get("macro_rdata", "?"))
     if actions[0][2].get("rdata") != "%s[%s]" % (net, variable):
         raise MapError("the action macro of %s does not read %s[%s]" % (name, net, variable))
+    march, _ = engine(text, name, stages[0].get("test_select"))
     for macro in range(known[bound]):
-        bits.append(("g_action[%d].%s" % (macro, actions[0][0]), actions[0][1], offsets["action_fail"] + macro))
+        bits.append(("g_action[%d].%s" % (macro, actions[0][0]), actions[0][1], offsets["action_fail"] + macro, march))
     return bits
 
 
@@ -240,7 +257,7 @@ def derive():
         net, low, width = part_select(ports.get("bist_fail", "?"))
         if net not in offsets:
             raise MapError("bist_fail of %s reaches no input of the BIST controller" % instance)
-        for path, wrapper, bit in local[module]:
+        for path, wrapper, bit, collar in local[module]:
             if width is not None and bit >= width:
                 raise MapError("bit %d of %s falls outside its %d-bit connection" % (bit, instance, width))
             master, macro = wrappers[wrapper]
@@ -248,7 +265,8 @@ def derive():
             level = module if module in PARTITIONS else "hpf_top"
             inside = full.split(".", 1)[1] if level in PARTITIONS else full
             rows.append({"status_bit": offsets[net] + low + bit, "macro": master, "level": level,
-                         "instance": full, "level_instance": inside, "apb_address": "0x%04X" % address})
+                         "instance": full, "level_instance": inside, "collar": "%s.%s" % (instance, collar),
+                         "apb_address": "0x%04X" % address})
     if not rows:
         raise MapError("no macro found behind the BIST controller")
     rows.sort(key=lambda row: row["status_bit"])
@@ -426,7 +444,8 @@ def write(arguments):
         output.write("# Arauca-HPF BIST macro map, generated by scripts/bist_map.py from the RTL with\n")
         output.write("#   python3 scripts/bist_map.py write\n")
         output.write("# Do not edit it. status_bit is the bit of the BIST_FAIL register (APB byte\n")
-        output.write("# address apb_address) that a March C- fail on the macro sets.\n")
+        output.write("# address apb_address) that a March C- fail on the macro sets, and collar is\n")
+        output.write("# the March engine that drives the macro's collar, with its pass where it has several.\n")
         output.write(HEADER + "\n")
         for row in rows:
             output.write(",".join(str(row[field]) for field in HEADER.split(",")) + "\n")

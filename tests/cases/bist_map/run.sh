@@ -24,7 +24,8 @@ map=$case_root/fresh.csv
 grep -v 'u_filter.g_way\[5\].u_way.u_macro,' "$map" > "$case_root/missing.csv"
 sed -e 's/^10,\(.*u_lane2.u_stack_even\)/11,\1/' -e 's/^11,\(.*u_lane2.u_stack_odd\)/10,\1/' "$map" > "$case_root/swapped.csv"
 sed -e '/u_buffer.u_ram2.u_macro,/s/0x000C$/0x0010/' "$map" > "$case_root/address.csv"
-for bad in duplicated missing swapped address; do
+sed -e '/u_lane1.u_stack_odd.u_macro,/s/u_march pass 1,/u_march pass 0,/' "$map" > "$case_root/collar.csv"
+for bad in duplicated missing swapped address collar; do
   if cmp -s "$map" "$case_root/$bad.csv"; then
     echo "bist_map case: the $bad edit matched nothing, cases not run"
     exit 1
@@ -41,7 +42,7 @@ else
 fi
 
 # every bad map must fail
-for bad in duplicated missing swapped address; do
+for bad in duplicated missing swapped address collar; do
   echo "bist_map case $bad.csv: must fail"
   if python3 scripts/bist_map.py check --map "$case_root/$bad.csv"; then
     echo "  accepted, but must be refused"
