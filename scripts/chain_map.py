@@ -145,6 +145,378 @@ def write_expect(arguments):
     return 0 if expected else 1
 
 
+# Final netlists
+
+PASS_CELLS = ("BUF", "HB", "INV", "CKINV")
+PARTITIONS = ("hpf_lane", "hpf_filter")
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhdBHD][0-9a-fA-FxzXZ_]+|\d+|\S")
+
+
+class Netlist:
+    """One flat module of a final netlist: its ports, cells and nets."""
+
+    def __init__(self, path):
+        try:
+            with open(path) as source:
+                text = source.read()
+        except OSError as error:
+            sys.exit("chain_map: cannot read %s: %s" % (path, error.strerror))
+        self.path = path
+        self.widths = {}
+        self.ports = {}
+        self.cells = {}
+        self.loads = {}
+        self.aliases = []
+        statements = self.statements(text)
+        if not statements or statements[0][0] != "module":
+            sys.exit("chain_map: %s holds no module" % path)
+        self.name = statements[0][1]
+        for tokens in statements[1:]:
+            self.statement(tokens)
+        if not self.cells:
+            sys.exit("chain_map: %s holds no cell" % path)
+
+    @staticmethod
+    def statements(text):
+        statements = []
+        current = []
+        for token in TOKEN.findall(text):
+            if token == ";":
+                statements.append(current)
+                current = []
+            else:
+                current.append(token)
+        return [statement for statement in statements if statement]
+
+    def declare(self, tokens):
+        kind = tokens[0]
+        index = 1
+        low, high = None, None
+        if tokens[index] == "[":
+            high, low = int(tokens[index + 1]), int(tokens[index + 3])
+            index += 5
+        for name in tokens[index:]:
+            if name == ",":
+                continue
+            self.widths[name] = (high, low)
+            if kind in ("input", "output"):
+                for bit in self.bits(name):
+                    self.ports[bit] = kind
+
+    def bits(self, name):
+        high, low = self.widths.get(name, (None, None))
+        if high is None:
+            return [name]
+        step = -1 if high >= low else 1
+        return ["%s[%d]" % (name, bit) for bit in range(high, low + step, step)]
+
+    def expression(self, tokens):
+        """Expand a connection into net names, most significant first."""
+        nets = []
+        index = 0
+        while index < len(tokens):
+            token = tokens[index]
+            if token in ("{", "}", ","):
+                index += 1
+            elif re.fullmatch(r"\d+'.*", token):
+                width = int(token.split("'")[0])
+                nets += ["'const"] * width
+                index += 1
+            elif index + 3 < len(tokens) and tokens[index + 1] == "[" and tokens[index + 3] == "]":
+                nets.append("%s[%s]" % (token, tokens[index + 2]))
+                index += 4
+            elif index + 5 < len(tokens) and tokens[index + 1] == "[" and tokens[index + 3] == ":":
+                high, low = int(tokens[index + 2]), int(tokens[index + 4])
+                step = -1 if high >= low else 1
+                nets += ["%s[%d]" % (token, bit) for bit in range(high, low + step, step)]
+                index += 6
+            else:
+                nets += self.bits(token)
+                index += 1
+        return nets
+
+    def statement(self, tokens):
+        if tokens[0] in ("input", "output", "wire", "inout"):
+            self.declare(tokens)
+        elif tokens[0] == "assign":
+            equal = tokens.index("=")
+            left, right = self.expression(tokens[1:equal]), self.expression(tokens[equal + 1:])
+            if len(left) != len(right):
+                sys.exit("chain_map: %s: cannot read the assignment %s" % (self.path, " ".join(tokens)))
+            for target, source in zip(left, right):
+                self.aliases.append((source, target))
+                self.loads.setdefault(source, []).append(("=", target))
+        elif tokens[0] == "endmodule":
+            sys.exit("chain_map: %s holds more than one module, a flat netlist is expected" % self.path)
+        elif len(tokens) > 3 and tokens[2] == "(":
+            master, instance = tokens[0], tokens[1].lstrip("\\")
+            pins = {}
+            index = 3
+            while index < len(tokens):
+                if tokens[index] == "." and index + 2 < len(tokens) and tokens[index + 2] == "(":
+                    pin = tokens[index + 1]
+                    depth = 1
+                    end = index + 3
+                    while depth:
+                        if tokens[end] == "(":
+                            depth += 1
+                        elif tokens[end] == ")":
+                            depth -= 1
+                        end += 1
+                    pins[pin] = self.expression(tokens[index + 3:end - 1])
+                    index = end
+                else:
+                    index += 1
+            self.cells[instance] = (master, pins)
+            for pin, nets in pins.items():
+                for bit, net in enumerate(nets):
+                    name = pin if len(nets) == 1 else "%s[%d]" % (pin, len(nets) - 1 - bit)
+                    self.loads.setdefault(net, []).append((instance, name))
+        else:
+            sys.exit("chain_map: %s: cannot read the statement %s" % (self.path, " ".join(tokens[:6])))
+
+
+def is_scan_flop(master):
+    return master.startswith("SDF")
+
+
+def is_pass_cell(master):
+    return master.startswith(PASS_CELLS)
+
+
+def next_stops(netlist, net):
+    """Follow a net through buffers and inverters to the scan inputs and ports that it reaches."""
+    stops = []
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        current, inversion = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if netlist.ports.get(current) == "output" and current.startswith("scan_out["):
+            stops.append(("port", current, inversion))
+        for instance, pin in netlist.loads.get(current, []):
+            if instance == "=":
+                pending.append((pin, inversion))
+                continue
+            master, pins = netlist.cells[instance]
+            if is_scan_flop(master) and pin == "SI":
+                stops.append(("flop", instance, inversion))
+            elif is_pass_cell(master) and pin == "A":
+                pending.append((pins["Y"][0], inversion ^ master.startswith(("INV", "CKINV"))))
+            elif master in PARTITIONS and pin.startswith("scan_in["):
+                stops.append(("partition", "%s/%s" % (instance, pin), inversion))
+    return stops
+
+
+def clock_root(netlist, instance):
+    """Follow a flop's clock back through the tree to a port or a partition pin."""
+    net = netlist.cells[instance][1]["CLK"][0]
+    for _ in range(200):
+        if net in netlist.ports:
+            return net
+        drivers = driver_cells(netlist, net)
+        if not drivers:
+            return "?"
+        master, pins = netlist.cells[drivers[0]]
+        if is_pass_cell(master):
+            net = pins["A"][0]
+        elif master.startswith("ICG"):
+            net = pins["CLK"][0]
+        else:
+            return "?"
+    return "?"
+
+
+def driver_cells(netlist, net):
+    if not hasattr(netlist, "driver_index"):
+        index = {}
+        for name, (master, pins) in netlist.cells.items():
+            for pin in ("Y", "GCLK"):
+                if pin in pins:
+                    index[pins[pin][0]] = name
+        for source, target in netlist.aliases:
+            index.setdefault(target, "=" + source)
+        netlist.driver_index = index
+    driver = netlist.driver_index.get(net)
+    if driver is None:
+        return []
+    if driver.startswith("="):
+        return driver_cells(netlist, driver[1:])
+    return [driver]
+
+
+def trace_level(netlist, partitions):
+    """Trace every chain of a level from scan_in[k]: its segments, flops and inversion."""
+    chains = {}
+    problems = []
+    owner = {}
+    inputs = sorted((port for port, kind in netlist.ports.items() if kind == "input" and port.startswith("scan_in[")),
+                    key=lambda name: int(name[8:-1]))
+    for port in inputs:
+        bit = int(port[8:-1])
+        flops = []
+        segments = []
+        inversion = 0
+        net = port
+        end = None
+        while end is None:
+            stops = next_stops(netlist, net)
+            if len(stops) != 1:
+                problems.append("%s chain %d: %s reaches %d scan inputs or ports after %d flops (%s)"
+                                % (netlist.name, bit, net, len(stops), len(flops),
+                                   ", ".join(stop[1] for stop in stops[:4]) or "none"))
+                break
+            kind, name, parity = stops[0]
+            inversion ^= parity
+            if kind == "port":
+                end = name
+            elif kind == "flop":
+                if name in owner:
+                    problems.append("%s chain %d: %s is already on chain %d" % (netlist.name, bit, name, owner[name]))
+                    break
+                owner[name] = bit
+                flops.append(name)
+                inversion ^= 1
+                net = netlist.cells[name][1]["QN"][0]
+            else:
+                instance, pin = name.split("/")
+                master = netlist.cells[instance][0]
+                inner = int(pin[8:-1])
+                if master not in partitions or inner not in partitions[master]:
+                    problems.append("%s chain %d: %s has no traced chain %d" % (netlist.name, bit, instance, inner))
+                    break
+                if (instance, inner) in owner:
+                    problems.append("%s chain %d: %s chain %d is already stitched" % (netlist.name, bit, instance, inner))
+                    break
+                owner[(instance, inner)] = bit
+                segments.append((len(flops), instance, master, inner))
+                part = partitions[master][inner]
+                inversion ^= part["inversion"]
+                flops += ["%s.%s" % (instance, flop) for flop in part["flops"]]
+                net = partition_output(netlist, instance, inner)
+                if net is None:
+                    problems.append("%s chain %d: %s/scan_out[%d] is not connected" % (netlist.name, bit, instance, inner))
+                    break
+        if end is None:
+            continue
+        if end != "scan_out[%d]" % bit:
+            problems.append("%s chain %d: enters at %s and leaves at %s" % (netlist.name, bit, port, end))
+        clocks = sorted({clock_root(netlist, flop) for flop in flops if "." not in flop or flop in netlist.cells})
+        chains[bit] = {"flops": flops, "inversion": inversion, "segments": segments, "out": end,
+                       "clocks": clocks}
+    all_flops = {name for name, (master, _) in netlist.cells.items() if is_scan_flop(master)}
+    for name in sorted(all_flops - set(owner))[:10]:
+        problems.append("%s: scan flop %s is on no chain" % (netlist.name, name))
+    for master, part_chains in partitions.items():
+        for instance in sorted(name for name, (cell, _) in netlist.cells.items() if cell == master):
+            for inner in part_chains:
+                if (instance, inner) not in owner:
+                    problems.append("%s: %s chain %d is not stitched to a top scan port" % (netlist.name, instance, inner))
+    return chains, problems
+
+
+def partition_output(netlist, instance, inner):
+    nets = netlist.cells[instance][1].get("scan_out")
+    if nets is None or inner >= len(nets):
+        return None
+    return nets[len(nets) - 1 - inner]
+
+
+def run_name(path):
+    """Name a netlist by its level and flow run, as LEVEL-RUN."""
+    parts = os.path.realpath(path).split(os.sep)
+    if "flow" in parts and len(parts) > parts.index("flow") + 2:
+        index = parts.index("flow")
+        return "%s-%s" % (parts[index + 1], parts[index + 2])
+    return path
+
+
+def write_netlist_map(arguments):
+    lane, filter_level, top = (Netlist(path) for path in arguments.netlists)
+    problems = []
+    traced = {}
+    for netlist, expected in ((lane, "hpf_lane"), (filter_level, "hpf_filter"), (top, "hpf_top")):
+        if netlist.name != expected:
+            sys.exit("chain_map: %s holds %s, not %s" % (netlist.path, netlist.name, expected))
+    for netlist in (lane, filter_level):
+        print("chain_map: tracing %s (%d cells)" % (netlist.name, len(netlist.cells)))
+        chains, level_problems = trace_level(netlist, {})
+        traced[netlist.name] = chains
+        problems += level_problems
+    print("chain_map: tracing hpf_top (%d cells) with the partitions' chains" % len(top.cells))
+    chains, level_problems = trace_level(top, traced)
+    traced["hpf_top"] = chains
+    problems += level_problems
+
+    # check the counts and the lengths
+    counts = {"hpf_lane": package_constant("LANE_CHAINS"), "hpf_filter": package_constant("FILTER_CHAINS"),
+              "hpf_top": 4 * package_constant("LANE_CHAINS") + package_constant("FILTER_CHAINS")
+              + package_constant("TOP_CHAINS")}
+    for level, chains in traced.items():
+        if len(chains) != counts[level]:
+            problems.append("%s has %d chains, hpf_pkg gives %d" % (level, len(chains), counts[level]))
+        for bit, chain in sorted(chains.items()):
+            if len(chain["flops"]) > CHAIN_LIMIT:
+                problems.append("%s chain %d: %d flops, over the limit of %d"
+                                % (level, bit, len(chain["flops"]), CHAIN_LIMIT))
+            if len(chain["clocks"]) > 1:
+                problems.append("%s chain %d: mixes the clocks %s" % (level, bit, ", ".join(chain["clocks"])))
+
+    for bit, chain in sorted(traced["hpf_top"].items()):
+        inside = sum(len(traced[master][inner]["flops"]) for _, _, master, inner in chain["segments"])
+        if chain["segments"] and inside != len(chain["flops"]):
+            problems.append("hpf_top chain %d: holds top flops beside a partition chain, which the map cannot show" % bit)
+
+    # compare the order with the stitch reports, and check their synchronizer stages
+    report_counts = {"hpf_lane": counts["hpf_lane"], "hpf_filter": counts["hpf_filter"],
+                     "hpf_top": package_constant("TOP_CHAINS")}
+    for path in arguments.reports or []:
+        level, reported = read_report(path)
+        problems += check_level(level, reported, report_counts[level])
+        for bit, chain in sorted(reported.items()):
+            names = [name.replace("\\", "") for _, name, _ in chain["flops"]]
+            found = traced.get(level, {}).get(bit, {}).get("flops")
+            if level == "hpf_top":
+                found = [flop for flop in found or [] if "." not in flop or flop in top.cells]
+            if found != names:
+                problems.append("%s chain %d: the final netlist's order differs from the stitch report %s"
+                                % (level, bit, path))
+
+    if problems:
+        for problem in problems:
+            print("chain_map: FAIL %s" % problem)
+        print("chain_map: FAIL, %s not written" % arguments.output)
+        return 1
+    with open(arguments.output, "w") as output:
+        output.write("# Arauca-HPF scan chain map, generated by scripts/chain_map.py from the final\n")
+        output.write("# netlists of %s. Do not edit it: make handoff writes it again.\n"
+                     % ", ".join(run_name(path) for path in arguments.netlists))
+        output.write("# Position 0 is the flop next to scan_in. A top chain that runs through a\n")
+        output.write("# partition lists that partition's chain, and the four lanes share the hpf_lane order.\n")
+        output.write("chain\tscan_in\tscan_out\tlevel\tinstance\tlevel_chain\tclock\tlength\tinversion\n")
+        for bit, chain in sorted(traced["hpf_top"].items()):
+            for _, instance, master, inner in chain["segments"] or [(0, "-", "hpf_top", bit)]:
+                part = traced[master][inner] if master != "hpf_top" else chain
+                clock = ",".join(part["clocks"])
+                output.write("chain\tscan_in[%d]\tscan_out[%d]\t%s\t%s\t%d\t%s\t%d\t%d\n"
+                             % (bit, bit, master, instance, inner, clock, len(chain["flops"]), chain["inversion"]))
+        output.write("flop\tlevel\tlevel_chain\tposition\tinstance\n")
+        for level in ("hpf_lane", "hpf_filter", "hpf_top"):
+            for bit, chain in sorted(traced[level].items()):
+                if level == "hpf_top" and chain["segments"]:
+                    continue
+                for position, name in enumerate(chain["flops"]):
+                    output.write("flop\t%s\t%d\t%d\t%s\n" % (level, bit, position, name))
+    total = sum(len(chain["flops"]) for chain in traced["hpf_top"].values())
+    longest = max((len(chain["flops"]) for chain in traced["hpf_top"].values()), default=0)
+    print("chain_map: %d chains at the top ports, %d scan flops, longest %d, written to %s"
+          % (len(traced["hpf_top"]), total, longest, arguments.output))
+    print("chain_map: PASS, every chain traced, stitched at the top and within %d flops" % CHAIN_LIMIT)
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Build the scan chain map from the stitch reports.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -155,7 +527,13 @@ def main():
     expect_command.add_argument("level", choices=["hpf_lane", "hpf_filter", "hpf_top"])
     expect_command.add_argument("output")
     expect_command.add_argument("reports", nargs="+")
+    netlist_command = commands.add_parser("netlist", help="trace the chains of the final netlists and write the map")
+    netlist_command.add_argument("output")
+    netlist_command.add_argument("netlists", nargs=3, help="final netlists of hpf_lane, hpf_filter and hpf_top")
+    netlist_command.add_argument("--reports", nargs=3, help="stitch reports of the three levels, to compare the order")
     arguments = parser.parse_args()
+    if arguments.command == "netlist":
+        return write_netlist_map(arguments)
     if arguments.command == "map":
         return write_map(arguments)
     return write_expect(arguments)
