@@ -9,6 +9,7 @@ module hpf_tb;
   localparam real DRIVE_DELAY = 0.1;
   localparam real SAMPLE_LEAD = 0.02;
   localparam int MAX_ERRORS = 5;
+  localparam int MBIST_CYCLES = 2567;
 
   // ports
   logic core_clk;
@@ -896,6 +897,12 @@ module hpf_tb;
       end
     end
     expect_register(ADDR_STATUS, 32'hE, {28'd0, expected_fail != 0, 1'b1, 1'b0, 1'b0}, "STATUS after BIST");
+
+    // check the exact test length
+    apb_read(ADDR_BIST_CYCLES, value);
+    if (value != MBIST_CYCLES) begin
+      fail($sformatf("BIST_CYCLES reads %0d, expected %0d", value, MBIST_CYCLES));
+    end
   endtask
 
   // model self-check
@@ -1327,8 +1334,8 @@ module hpf_tb;
     poll_bist_done(30000, done_cycle);
     apb_read(ADDR_BIST_CYCLES, value);
     $display("FIGURE mbist_cycles %0d", value);
-    if (value < 2560 || longint'(value) > done_cycle - start) begin
-      fail($sformatf("BIST_CYCLES %0d outside 2560 to %0d", value, done_cycle - start));
+    if (longint'(value) > done_cycle - start) begin
+      fail($sformatf("BIST_CYCLES %0d above the %0d cycles from BIST_START to BIST_DONE", value, done_cycle - start));
     end
     if (value > 20000) begin
       fail($sformatf("BIST took %0d cycles, above 20,000", value));
@@ -1377,8 +1384,8 @@ module hpf_tb;
     poll_bist_done(30000, done_cycle);
     apb_read(ADDR_BIST_CYCLES, value);
     $display("mbist: BIST with a drain took %0d cycles", value);
-    if (value < 2560 || longint'(value) > done_cycle - released) begin
-      fail($sformatf("BIST_CYCLES %0d outside 2560 to %0d, the time from the egress release to BIST_DONE", value,
+    if (longint'(value) > done_cycle - released) begin
+      fail($sformatf("BIST_CYCLES %0d above the %0d cycles from the egress release to BIST_DONE", value,
                      done_cycle - released));
     end
     check_bist_result('0);
