@@ -111,26 +111,85 @@ clean-run:
 ci:
 	scripts/ci.sh
 
-# Hand-off views of a level in build/handoff/LEVEL: GDS, LEF, Liberty of
-# each corner, netlist, SPEF, a flat SDC of each mode, pin order and port budgets
+# Hand-off views of every level in build/handoff/LEVEL, taken from the
+# database that make signoff signs off. Nothing here runs the flow, so a
+# missing database stops the target.
 RESULTS = $(RUN_HOME)/results/asap7/$(LEVEL)/base
 HANDOFF = $(PROJECT_HOME)/build/handoff/$(LEVEL)
-VIEW_SESSION = HPF_DB=$(RESULTS)/6_final.odb HPF_LEVEL=$(LEVEL) HPF_OUT=$(HANDOFF) \
+HANDOFF_WORK = $(PROJECT_HOME)/build/handoff/work/$(LEVEL)
+HANDOFF_LEVELS = hpf_lane hpf_filter hpf_top
+HANDOFF_MODES = func mbist shift capture
+# The top's signoff reads the partitions' typical views for power, and the top
+# itself has no typical corner in the flow.
+HANDOFF_CORNERS = $(if $(filter hpf_top,$(LEVEL)),slow fast,slow fast typ)
+HANDOFF_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_HOME)/flow/$(LEVEL)/config.mk \
+	WORK_HOME=$(HANDOFF_WORK) NUM_CORES=1 HPF_MODE=func
+VIEW_SESSION = FLOW_HOME=$(FLOW_HOME) HPF_RESULTS=$(RESULTS) HPF_LEVEL=$(LEVEL) HPF_OUT=$(HANDOFF) \
+	HPF_LANE_VIEWS=$(PROJECT_HOME)/build/flow/hpf_lane/$(RUN)/results/asap7/hpf_lane/base \
+	HPF_FILTER_VIEWS=$(PROJECT_HOME)/build/flow/hpf_filter/$(RUN)/results/asap7/hpf_filter/base \
 	openroad -no_init -no_splash -exit -threads 1 $(PROJECT_HOME)/scripts/handoff_views.tcl
-.PHONY: handoff gds lef liberty netlist-final spef sdc pins
-gds netlist-final spef: finish
-	mkdir -p $(HANDOFF)
+.PHONY: handoff handoff-level handoff-database handoff-maps handoff-lef gds lef liberty netlist-final spef sdc pins
+handoff-database:
+	@for file in 6_final.odb 6_final.gds 6_final.v 6_final.spef; do \
+	  test -f $(RESULTS)/$$file || { echo "handoff: no $(RESULTS)/$$file, so $(LEVEL) has no routed database to hand off"; exit 1; }; \
+	done
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)/results/asap7/$(LEVEL)/base
+	ln -sf $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds $(HANDOFF_WORK)/results/asap7/$(LEVEL)/base/
+gds: handoff-database
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/$(LEVEL).gds
+netlist-final: handoff-database
 	cp $(RESULTS)/6_final.v $(HANDOFF)/$(LEVEL).v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/$(LEVEL).spef
-lef liberty: finish
-	$(MAKE) --no-print-directory abstract LEVEL=$(LEVEL) RUN=$(RUN) NUM_CORES=$(NUM_CORES)
-	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/$(LEVEL).lef $(RESULTS)/$(LEVEL)_slow.lib $(RESULTS)/$(LEVEL)_fast.lib $(RESULTS)/$(LEVEL)_typ.lib $(HANDOFF)/
-sdc pins: finish
-	mkdir -p $(HANDOFF)
-	for mode in func mbist shift capture; do HPF_MODE=$$mode $(VIEW_SESSION) || exit 1; done
-handoff: gds lef sdc
+# ASAP7 has one extraction rule set, so the routed level's SPEF is written
+# under each corner's name.
+spef: handoff-database
+	for corner in $(HANDOFF_CORNERS); do cp $(RESULTS)/6_final.spef $(HANDOFF)/$(LEVEL)_$$corner.spef || exit 1; done
+# one session a corner, each from an SDC without the clock ports' driving cell
+liberty: lef
+lef: handoff-database
+	for corner in $(HANDOFF_CORNERS); do \
+	  rm -f $(HANDOFF_WORK)/results/asap7/$(LEVEL)/base/$(LEVEL)_$$corner.lib; \
+	  $(HANDOFF_ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
+	    ABSTRACT_SOURCE=6_final CORNERS=$$corner HPF_SDC=$(PROJECT_HOME)/scripts/handoff_view.sdc \
+	    > $(HANDOFF_WORK)/abstract_$$corner.out 2>&1 || { tail -20 $(HANDOFF_WORK)/abstract_$$corner.out; exit 1; }; \
+	  grep -q FLW-0932 $(HANDOFF_WORK)/logs/asap7/$(LEVEL)/base/abstract_$$corner.log || exit 1; \
+	  cp $(HANDOFF_WORK)/results/asap7/$(LEVEL)/base/$(LEVEL)_$$corner.lib $(HANDOFF)/ || exit 1; \
+	done
+	cp $(HANDOFF_WORK)/results/asap7/$(LEVEL)/base/$(LEVEL).lef $(HANDOFF)/
+# the SDC of each mode, and the pin places from the functional session
+sdc: handoff-database
+	for mode in $(HANDOFF_MODES); do \
+	  rm -f $(HANDOFF)/$(LEVEL)_$$mode.sdc; \
+	  HPF_MODE=$$mode $(VIEW_SESSION) > $(HANDOFF_WORK)/views_$$mode.log 2>&1; \
+	  test -s $(HANDOFF)/$(LEVEL)_$$mode.sdc || { tail -20 $(HANDOFF_WORK)/views_$$mode.log; exit 1; }; \
+	done
+# the pin order and budget tables
+pins: sdc
+	python3 scripts/handoff_tables.py $(LEVEL) $(HANDOFF) doc/handoff
+handoff-level: gds netlist-final spef lef liberty sdc pins
+# the chain map of the final netlists and the BIST map against the RTL
+handoff-maps:
+	python3 scripts/chain_map.py netlist doc/handoff/chain_map.tsv \
+	  $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/$(RUN)/results/asap7/$(level)/base/6_final.v) \
+	  --reports $(foreach level,$(HANDOFF_LEVELS),build/flow/$(level)/$(RUN)/reports/asap7/$(level)/base/scan_chains.rpt)
+	python3 scripts/bist_map.py write
+	python3 scripts/bist_map.py check
+# The partitions' abstracts are held to the top's layout by the sign-off's
+# macros check, which reads them from the hand-off work folders. The
+# sign-off's lef check has no ASAP7 deck, so nothing holds the top's abstract
+# to its layout, and the target fails on that.
+handoff-lef:
+	signoff run signoff/hpf_top.toml --only macros --out build/so/handoff-lef \
+	  -D run=$(RUN) -D lane_run=../../handoff/work/hpf_lane -D filter_run=../../handoff/work/hpf_filter \
+	  | tee build/handoff/lef_check.log
+	tail -n 1 build/handoff/lef_check.log | grep -q "^SIGNOFF PARTIAL"
+	@echo "handoff: FAIL hpf_top.lef is not checked, because the sign-off's lef check has no ASAP7 deck"
+	@exit 1
+handoff:
+	for level in $(HANDOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory handoff-level LEVEL=$$level RUN=$(RUN) || exit 1; \
+	done
+	$(MAKE) --no-print-directory handoff-maps handoff-lef RUN=$(RUN)
 
 # Every level from the sources to GDS, then the sign-off command at every
 # level and the own checks. The partitions are built side by side.

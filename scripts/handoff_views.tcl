@@ -1,91 +1,57 @@
-# Hand-off SDC, pin order and port budgets
+# Hand-off SDC and pin places
 
 set level $::env(HPF_LEVEL)
 set mode $::env(HPF_MODE)
 set out $::env(HPF_OUT)
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set lib_dir $flow_home/platforms/asap7/lib/NLDM
-puts "handoff: $level, mode $mode"
+set results $::env(HPF_RESULTS)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+puts "handoff: $level, mode $mode, from $results"
 
-# Read the slow corner, the macros and the routed database
-foreach lib [glob $lib_dir/*SS*.lib* $lib_dir/fakeram7_*.lib] {
+# read the slow corner, the macros and the routed database
+foreach lib [glob $lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{LVT,RVT,SLVT}_SS_*.lib* $lib_dir/fakeram7_*.lib] {
   read_liberty $lib
 }
+# The top reads the partitions' views of the runs that it was built with.
 if {$level eq "hpf_top"} {
-  foreach part {hpf_lane hpf_filter} {
-    set run [expr {[info exists ::env(HPF_PART_RUN)] ? $::env(HPF_PART_RUN) : "main"}]
-    read_liberty build/flow/$part/$run/results/asap7/$part/base/${part}_slow.lib
+  foreach part {hpf_lane hpf_filter} variable {HPF_LANE_VIEWS HPF_FILTER_VIEWS} {
+    read_liberty $::env($variable)/${part}_slow.lib
   }
 }
-read_db $::env(HPF_DB)
+read_db $results/6_final.odb
 
-# Read the mode's constraints as the flow and sign-off do, tree built
+# read the parasitics first, since the mode's SDC picks its mean-arrival registers by timing
+read_spef $results/6_final.spef
+
+# read the mode's constraints as the flow and sign-off do, tree built
 set ::clock_tree_built 1
 source constraints/$level/$mode.sdc
 write_sdc -no_timestamp $out/${level}_$mode.sdc
 puts "handoff: wrote $out/${level}_$mode.sdc"
 
-# Pin order and budgets, once, in func mode
+# Write each signal pin's shape once, from the functional session.
 if {$mode ne "func"} {
   exit 0
 }
 set block [ord::get_db_block]
 set micron [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set die [$block getDieArea]
-set rows {}
+set file [open $out/${level}_ports.tsv w]
+puts $file "database\t[file normalize $results/6_final.odb]"
+puts $file [format "die\t%.3f\t%.3f\t%.3f\t%.3f" [expr {[$die xMin] / $micron}] [expr {[$die yMin] / $micron}] \
+  [expr {[$die xMax] / $micron}] [expr {[$die yMax] / $micron}]]
+set count 0
 foreach bterm [$block getBTerms] {
-  set sigtype [$bterm getSigType]
-  if {$sigtype in {POWER GROUND}} {
+  if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-  set layer [[$box getTechLayer] getName]
-
-  # edge of the pin, and its place along that edge (within 1 um of the edge)
-  if {$x <= [$die xMin] + $micron} {
-    set edge west
-    set along $y
-  } elseif {$x >= [$die xMax] - $micron} {
-    set edge east
-    set along $y
-  } elseif {$y <= [$die yMin] + $micron} {
-    set edge south
-    set along $x
-  } else {
-    set edge north
-    set along $x
-  }
-
-  # budget of the port, in ps
-  set port [get_ports [$bterm getName]]
-  set direction [get_property $port direction]
-  set budget ""
-  if {[$bterm getName] ni {core_clk pclk}} {
-    if {$direction eq "input"} {
-      set paths [find_timing_paths -from $port -path_delay max]
-    } else {
-      set paths [find_timing_paths -to $port -path_delay max]
-    }
-    if {[llength $paths] > 0} {
-      set budget [format %.1f [get_property [lindex $paths 0] slack]]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $file [format "pin\t%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" [$bterm getName] [string tolower [$bterm getIoType]] \
+        [[$box getTechLayer] getName] [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] \
+        [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
     }
   }
-  lappend rows [list $edge $along [$bterm getName] $direction $layer [format %.3f [expr {$x / $micron}]] [format %.3f [expr {$y / $micron}]] $budget]
-}
-
-# Write the table in order along each edge
-set file [open $out/${level}_pins.csv w]
-puts $file "# Pin order and port slack of $level, written by scripts/handoff_views.tcl from the routed database"
-puts $file "edge,order,pin,direction,layer,x_um,y_um,slack_ps_func_slow"
-foreach edge {west north east south} {
-  set order 0
-  foreach row [lsort -real -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
-    lassign $row edge along name direction layer x y slack
-    puts $file "$edge,$order,$name,$direction,$layer,$x,$y,$slack"
-    incr order
-  }
+  incr count
 }
 close $file
-puts "handoff: wrote $out/${level}_pins.csv ([llength $rows] pins)"
+puts "handoff: wrote $out/${level}_ports.tsv ($count signal ports)"
