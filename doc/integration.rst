@@ -2,148 +2,352 @@ Arauca-HPF integration notes
 ============================
 
 The chip carries eight Arauca-HPF slices, one for each 400GbE port. Each
-slice is delivered as the top level ``hpf_top`` with its two hardened
-partitions, ``hpf_lane`` (placed four times) and ``hpf_filter``, already
-inside. You connect it between the port's MAC and the capture engine, to
-the neighbouring slice's statistics bus, and to the APB and test networks.
-The behaviour at every port is given in the Arauca-HPF interface document,
-and this note covers what you need at chip level.
+slice is delivered as the hardened top level ``hpf_top``, which already
+holds its four parser lanes (``hpf_lane``), its filter (``hpf_filter``) and
+the four macros of its packet buffer. You place it between the port's MAC
+and the capture engine, chain its statistics bus to the neighbouring slice,
+and connect it to the APB, test and power networks. Behaviour at every port
+is given in the interface document, and this note covers what you need to
+place, time and power the slice.
 
-Ports
------
+Unless a figure names another run, it comes from the main runs
+hpf_lane-r9, hpf_filter-r16 and hpf_top-r22, and from the views that
+``make handoff`` built from them.
 
-All core-side timing is relative to ``core_clk`` (941 ps). The budgets are
-the input and output delays that the slice's constraints assume, with every
-input driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 10 fF.
+Outline and pins
+----------------
 
-=================  =================================================  ======  ========================
-interface          ports                                              edge    budget in and out
-=================  =================================================  ======  ========================
-ingress            ``ing_tvalid``, ``ing_tready``, ``ing_tdata``,     west    425 ps
-                   ``ing_tkeep``, ``ing_tlast``
-egress             ``egr_tvalid``, ``egr_tready``, ``egr_tdata``,     east    470 ps
-                   ``egr_tkeep``, ``egr_tlast``, ``egr_verdict``,
-                   ``egr_tag``
-statistics in      ``stat_in[263:0]``                                 south   380 ps
-statistics out     ``stat_out[263:0]``                                north   380 ps
-APB                ``apb_*``                                          north   5 ns of ``pclk``
-clocks, resets     ``core_clk``, ``core_rst_n``, ``pclk``,            north   resets asynchronous
-                   ``presetn``
-test               ``test_mode``, ``scan_en``,                        north   5 ns in shift and capture
-                   ``scan_in[111:0]``, ``scan_out[111:0]``
-=================  =================================================  ======  ========================
+The slice is a rectangle of 668.304 x 334.26 um, with the partitions and the
+packet buffer placed inside it as follows.
 
-Ingress
--------
+===================  ====================  ======================  ===========
+instance             cell                  lower left corner (um)  orientation
+===================  ====================  ======================  ===========
+``u_lane0``          ``hpf_lane``          (18.384, 67.776)        N
+``u_lane1``          ``hpf_lane``          (204.144, 67.776)       N
+``u_lane2``          ``hpf_lane``          (18.384, 172.56)        FS
+``u_lane3``          ``hpf_lane``          (204.144, 172.56)       FS
+``u_filter``         ``hpf_filter``        (389.904, 65.088)       N
+``u_buffer.u_ram0``  ``fakeram7_256x256``  (567.0, 82.896)         FN
+``u_buffer.u_ram1``  ``fakeram7_256x256``  (567.0, 167.136)        FN
+``u_buffer.u_ram2``  ``fakeram7_256x256``  (631.8, 82.896)         N
+``u_buffer.u_ram3``  ``fakeram7_256x256``  (631.8, 167.136)        N
+===================  ====================  ======================  ===========
 
-The ingress bus carries at most one 64-byte beat a cycle, or 1.0625 billion
-beats a second. At 400GbE, frames of 65 to 74 bytes take two beats each and
-arrive faster than that. For 65-byte frames this is 588 Mpps, or 1.18
-billion beats a second. The slice then holds ``ing_tready`` low, so the MAC
-must buffer such a run of frames. ``ing_tready`` also falls for minimum-size
-frames with more than six header steps, when a stalled egress has filled
-the slice, and during a BIST. The full list of conditions is in the
-interface document, section Ingress.
+The lane is 174.96 x 93.96 um and the filter 166.32 x 204.12 um. Signals of
+the partitions use M1 to M5, and those of the top M1 to M7. M8 and M9 carry
+only the power grid. The abstract blocks every layer from M1 to M9 over the
+whole slice, so the chip's own wires must go round it.
 
-Egress
+Every signal pin of the slice lies on its outline:
+
+======  =====  ==============================================  ====================
+side    layer  ports                                           span along the side
+======  =====  ==============================================  ====================
+west    M6     ingress (``ing_*``), 579 pins                   y = 4.0 to 330.3 um
+east    M6     egress (``egr_*``), 597 pins                    y = 4.0 to 330.3 um
+south   M7     ``stat_in[263:0]``                              x = 565.4 to 664.3 um
+north   M7     ``stat_out[263:0]``, APB, clocks, resets,       x = 20.2 to 664.3 um
+               ``test_mode``, ``scan_en``, ``scan_in``,
+               ``scan_out``
+======  =====  ==============================================  ====================
+
+The place and order of every pin are in ``doc/handoff/hpf_top_pins.csv``,
+with those of the partitions in ``hpf_lane_pins.csv`` and
+``hpf_filter_pins.csv``. The statistics pins on the south and north edges
+line up, so that the eight slices can be stacked with the bus passing
+straight from one slice's ``stat_out`` to the next one's ``stat_in``.
+
+Clocks
 ------
 
-Every packet leaves, dropped ones included, and the capture engine acts on
-``egr_verdict`` and ``egr_tag``, which are valid from the first beat. The
-slice normalizes ``egr_tkeep``. Non-last beats have every bit set, and the
-last beat has ``n`` low bits set, where ``n`` is one more than the highest
-``ing_tkeep`` bit set on the packet's last ingress beat. A last beat that
-arrived with no ``tkeep`` bit set leaves with none set.
+``core_clk`` (941 ps) and ``pclk`` (10 ns) enter on the north edge, on M7
+at x = 20.2 um and x = 23.6 um. The two clocks are asynchronous. The top's
+tree drives its own registers, the packet buffer and the clock pins of the
+five partitions, and each partition builds its own tree from its pin.
 
-A core reset cuts the packet that is on egress at the time. That packet
-ends without ``egr_tlast``, and the capture engine must discard it. A packet
-cut on ingress is discarded inside the slice.
+The slice's timing views include its insertion delay. The figures below are
+for planning the chip's tree.
 
-Statistics bus
---------------
+=================================  ==============  ==============  =========================
+clock insertion of ``core_clk``    SS              FF              run
+=================================  ==============  ==============  =========================
+``hpf_top``, mean at its           852.0 ps        575.2 ps        hpf_top-r22
+registers from the pin
+``hpf_lane``, mean at its port     178.4 to        124.0 to        hpf_lane-r9 in hpf_top-r22
+registers from its pin             209.4 ps        140.2 ps
+``hpf_filter``, mean at its port   282.2 ps        202.9 ps        hpf_filter-r16 in
+registers from its pin                                             hpf_top-r22
+=================================  ==============  ==============  =========================
 
-The neighbouring slice's bus crosses this slice from south to north on
-``core_clk`` through two register stages, so ``stat_out`` follows
-``stat_in`` by exactly 2 cycles. The stages have no reset, so the bus keeps
-flowing through either reset of this slice. After power-up ``stat_out`` is
-unknown for two cycles.
+The partition figures come from ``scripts/port_clock.sh``, which times each
+instance in place, so they spread with the slew at each lane's pin. In its
+own sign-off run, the mean insertion over all registers is 232 ps for the
+lane and 316 ps for the filter at SS.
 
 Resets
 ------
 
-Both resets are active low and can be asserted at any phase. The slice
-synchronizes each on assertion and on release.
+Both resets are active low, can be asserted at any phase of either clock,
+and are synchronized on both edges inside the slice. Each must stay low for
+its minimum length with both clocks running.
 
 =================  ===============================================
-reset              minimum low time, both clocks running
+reset              minimum low time
 =================  ===============================================
 ``core_rst_n``     48 ``core_clk`` cycles and 4 ``pclk`` cycles
 ``presetn``        4 ``pclk`` cycles and 8 ``core_clk`` cycles
 =================  ===============================================
 
-A core reset loses every packet in the slice and returns the tables to
-their reset values, so software must reload them. The effect of each reset
+A core reset loses every packet in the slice and clears the tables held in
+flops, so software must reload them. A packet that is on egress when the
+core reset arrives ends without ``egr_tlast``, and the capture engine must
+discard it. A packet cut on ingress is discarded inside the slice. The
+statistics bus keeps flowing through either reset. The effect of each reset
 alone is given in the interface document, section Resets.
 
-APB
----
+Modes and test pins
+-------------------
 
-Every register is in the core domain, so ``core_clk`` must run for an
-access to complete. With the core idle, ``apb_pready`` rises 4 to 8
-``pclk`` cycles after the access phase starts. A table write waits for the
-table's port and completes within 16 ``pclk`` cycles under full traffic.
-During a core reset, and for up to 3 ``pclk`` cycles after it, an access
-completes with ``apb_pslverr`` and has no effect.
+===========  =============  ===========  ========================================
+mode         ``test_mode``  ``scan_en``  clocks and use
+===========  =============  ===========  ========================================
+``func``     0              0            ``core_clk`` 941 ps, ``pclk`` 10 ns
+``mbist``    0              0            as ``func``, with the BIST collars
+                                         selected by their own registers
+``shift``    1              1            both clocks at 10 ns
+``capture``  1              0            both clocks at 10 ns
+===========  =============  ===========  ========================================
 
-Memory BIST
------------
+``test_mode`` selects the raw reset pins in place of the synchronizers, so in
+the scan modes the reset pins act directly on the flops. You must hold
+``test_mode`` and ``scan_en`` at 0 in functional and MBIST operation. The
+MBIST mode needs no pin, because software starts it over APB.
 
-The BIST runs March C- on all 26 macros at the core clock. Run it from
-software as follows:
+Port budgets
+------------
 
-1. Write ``CONTROL`` with ``BIST_START`` set. Ingress closes after the
-   packet in progress, and the slice drains every packet to egress, so
-   egress must keep taking beats.
-2. Poll ``STATUS`` until ``BIST_DONE`` is set. ``IDLE`` shows when the drain
-   has finished.
-3. Read ``BIST_FAIL``. A set bit marks a failing macro, as mapped in the
-   interface document, section Memory BIST. ``BIST_CYCLES`` gives the length
-   of the run.
-4. Reload the lane and filter tables, because the BIST leaves the macros
-   undefined and clears the transition and rule valid bits.
-5. Write ``CONTROL`` with ``ING_ENABLE`` set.
+Every budget counts from the mean arrival of the port's clock at the slice's
+registers, because the slice's SDC refers its input and output delays to a
+register at that mean. ``core_clk`` reaches that mean 852.0 ps after the
+pin at SS, so the chip's registers that face the slice should be clocked
+about that late. Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every
+output is loaded with 10 fF.
+
+=======================  ============================  ==================  ===================
+ports                    clock                         func and mbist      shift and capture
+=======================  ============================  ==================  ===================
+ingress (``ing_*``)      ``core_clk``                  425 ps              5 ns
+egress (``egr_*``)       ``core_clk``                  470 ps              5 ns
+``stat_in``,             ``core_clk``                  380 ps              5 ns
+``stat_out``
+APB (``apb_*``)          ``pclk``                      5 ns                5 ns
+``scan_in``,             ``core_clk``, and ``pclk``    94 ps, and 5 ns on  5 ns
+``scan_out``             on chain 86                   chain 86
+``core_rst_n``,          ``core_clk`` and ``pclk``     one period from     one period from
+``presetn``              (ideal)                       the pin, no hold    the pin, no hold
+                                                       check               check
+=======================  ============================  ==================  ===================
+
+The budget of every port in every mode, with the bound that sign-off holds
+it to, is in ``doc/handoff/hpf_top_budgets.csv``. The partitions' budgets
+(``hpf_lane_budgets.csv``, ``hpf_filter_budgets.csv``) are internal to the
+slice and are given for a flat analysis of it.
+
+Ingress and egress
+------------------
+
+The ingress bus carries at most one 64-byte beat a cycle, or 1.0625 billion
+beats a second. At 400GbE, frames of 65 to 74 bytes take two beats each and
+arrive faster than that (for 65-byte frames, 588 Mpps or 1.18 billion beats
+a second). The slice then holds ``ing_tready`` low, so the MAC must buffer
+such a run of frames.
+
+Every packet leaves on egress, dropped ones too, and the capture engine acts
+on ``egr_verdict`` and ``egr_tag``, which are valid from the first beat.
+
+Statistics bus
+--------------
+
+The neighbouring slice's 264-bit bus crosses this slice from south to north
+on ``core_clk`` through two register stages, so ``stat_out`` follows
+``stat_in`` by exactly 2 cycles. The stages have no reset, and
+``stat_out`` is unknown for two cycles after power-up. Both stations stand
+in the release strip at the east end of the slice.
+
+================  ============================  ==========================
+station           place (um)                    run
+================  ============================  ==========================
+``u_stat_south``  x = 565 to 664, y = 3 to 17   hpf_top-r22
+``u_stat_north``  x = 565 to 664, y = 314 to    hpf_top-r22
+                  331
+================  ============================  ==========================
+
+The wires between the two stations cross the full height of the slice in
+one cycle. Both stations are on the top's scan chains.
 
 Scan
 ----
 
-The slice has 112 chains of at most 450 flops. Drive ``test_mode`` to 1 in
-the ``shift`` and ``capture`` modes, with ``scan_en`` at 1 for shift, and
-run both clocks at 10 ns. In those modes the reset pins act directly on the
-flops. ``test_mode`` and ``scan_en`` must be 0 in functional and MBIST
-operation.
+The slice has 112 chains, each between ``scan_in[k]`` and ``scan_out[k]``,
+stitched at the top as follows.
 
-Bits 15:0, 31:16, 47:32 and 63:48 of ``scan_in`` and ``scan_out`` serve
-lanes 0 to 3, bits 79:64 the filter and bits 111:80 the top's own flops. The
-chain map generated by the flow is kept in ``runs/`` and lists every chain
-with its ports, its length and its flops in shift order.
+===========  ====================================  ===========  ===================
+bits         chains                                length       clock
+===========  ====================================  ===========  ===================
+15:0         lane 0 (``u_lane0``)                  379 or 380   ``core_clk``
+31:16        lane 1, same order as lane 0          379 or 380   ``core_clk``
+47:32        lane 2, same order                    379 or 380   ``core_clk``
+63:48        lane 3, same order                    379 or 380   ``core_clk``
+79:64        filter (``u_filter``)                 395 or 396   ``core_clk``
+111:80       top's own flops (all but chain 86)    443 or 444   ``core_clk``
+86           top's APB bridge                      90           ``pclk``
+===========  ====================================  ===========  ===================
 
-Hand-off views
---------------
+These are 44,451 scan flops, and no chain is longer than 444 of the 450
+allowed. The chain map ``doc/handoff/chain_map.tsv`` lists every chain with
+its ports, length and inversion, and every flop in shift order from
+``scan_in``. It is traced from the final netlists of hpf_lane-r9,
+hpf_filter-r16 and hpf_top-r22. Every scan flop is an ``SDFH`` cell that
+shifts its inverted output, so a chain inverts the pattern when the
+``inversion`` column is 1. Drive both clocks at 10 ns in ``shift`` and
+``capture``. The shift simulation (``scripts/scan_shift.sh``) passes
+through all 112 chains of these netlists.
 
-The Makefile builds these views for ``hpf_lane``, ``hpf_filter`` and
-``hpf_top`` from a clean checkout:
+Memory BIST status
+------------------
 
-=============  =========================================================
-view           contents
-=============  =========================================================
-GDS            final layout
-LEF            abstract with pins, blockages and supply pins
-Liberty        timing model at the slow and at the fast corner
-netlist        final gate-level Verilog
-SPEF           extracted parasitics at each corner
-SDC            constraints for each mode (func, mbist, shift, capture)
-=============  =========================================================
+The BIST runs March C- on all 26 macros at the core clock. Software starts
+it by writing ``BIST_START`` (bit 1 of ``CONTROL``, 0x0004), polls
+``BIST_DONE`` (bit 2 of ``STATUS``, 0x0008), and then reads ``BIST_FAIL`` at
+APB byte address 0x000C, which holds one sticky fail bit for each macro.
+Starting the BIST closes ingress and drains the slice, so egress must keep
+taking beats. Software must reload the tables and set ``ING_ENABLE`` again
+afterwards.
 
-The top's views contain the partitions as placed instances, and the
-partitions' own views are needed to read the top's netlist and parasitics
-flat.
+=======  ============================================  ====================
+bits     macros                                        engine
+=======  ============================================  ====================
+3:0      packet buffer, ``u_buffer.u_ram0`` to 3       ``u_buffer.u_march``
+6:4      lane 0: even header bank, odd header bank,    ``u_lane0.u_march``,
+         extract actions                               passes 0 to 2
+9:7      lane 1, same order                            ``u_lane1.u_march``
+12:10    lane 2, same order                            ``u_lane2.u_march``
+15:13    lane 3, same order                            ``u_lane3.u_march``
+23:16    filter rule ways 0 to 7                       ``u_filter.u_way_march``
+25:24    filter action macros 0 and 1                  ``u_filter.u_action_march``
+=======  ============================================  ====================
+
+The macro map ``doc/handoff/bist_map.csv`` gives each macro's instance, its
+collar engine, its fail bit and the register address. It is generated from
+the RTL by ``scripts/bist_map.py``, which also checks it against the
+elaborated design. March C- on every macro takes 2,567 cycles (bench run
+``mbist``).
+
+Power
+-----
+
+The slice's supply pins are the top grid's M9 straps, one pair of VDD and
+VSS straps every 25 um across the width of the slice. Each strap is 1.6 um
+wide and runs north to south from y = 2.151 to 332.109 um. The chip's bumps
+must land on these straps. The specification models the chip's supply as
+bumps under 16 um pads, with each rail's bumps 50 um apart. Below M9 the top
+grid has an M8 mesh at the same pitch, M6 and M7 straps, and M1 and M2 rails.
+It reaches the partitions' M5 straps (0.12 um wide, 5.4 um pitch for each
+rail) from M6, and the packet buffer's M4 pins from M5.
+
+The static drop limit of 2% on each rail is shared between the levels,
+because their drops add.
+
+==============  ==========  =======================  ==============
+level           share       measured                 run
+==============  ==========  =======================  ==============
+``hpf_lane``    0.6%        0.38%                    hpf_lane-r9
+``hpf_filter``  0.6%        0.44%                    hpf_filter-r16
+``hpf_top``     1.4%        2.66% (VSS, missed)      hpf_top-r22
+==============  ==========  =======================  ==============
+
+The top's worst drop lies at the filter's outline, so the drop summed over
+both levels reaches 3.07% at the filter and 1.14 to 1.44% at the lanes
+(``scripts/ir_split.py`` on the same runs). Sign-off fed each rail along
+the whole length of its M9 pin shapes as ideal supplies, so the top's drop
+with bumps 50 um apart can only be larger. The slice takes
+282.8 mW on the bench's sustained workload at TT (hpf_top-r22), of which
+each lane counts 29.36 mW and the filter 74.41 mW from their own runs.
+
+Estimates
+---------
+
+The fakeram7 macros have only typical timing and power views. Sign-off times
+them with a 10% derate at every corner and adds the power that the
+specification gives for each macro (3.0 mW for a 64x256, 6.0 mW for a
+256x256, 1.0 mW for a 256x32 and 0.5 mW for a 64x28). Every slack on a path
+that starts or ends at a macro, every power figure and the IR drop are
+therefore estimates, and so are the slice's timing views.
+
+Status
+------
+
+The design is not signed off. Every level is SIGNOFF OPEN, and each miss is
+listed in ``signoff/pending`` and under Open items in the README.
+
+==============  =======  ==================================================  ==============
+level           verdict  misses                                              run
+==============  =======  ==================================================  ==============
+``hpf_lane``    OPEN     setup -10.7 ps on three field-vector outputs and    hpf_lane-r9
+                         -9.8 ps inside, 102 data pins over the slew limit
+``hpf_filter``  OPEN     44 pins over the slew limit                         hpf_filter-r16
+``hpf_top``     OPEN     setup -51.0 ps (48 endpoints), hold -65.1 ps at     hpf_top-r22
+                         FF (945 endpoints), port registers up to 104.7 ps
+                         from their mean clock, 295 slew and one
+                         capacitance miss, IR 2.66% against 1.4%
+==============  =======  ==================================================  ==============
+
+The top is also OPEN on ``levels`` because both partitions are. Flat timing
+across the levels (``scripts/flat_timing.sh``) fails with the same setup and
+hold misses, and the lanes' clock insertion is 56.7 ps from the top's mean
+at FF against 47 ps allowed (``scripts/port_clock.sh``).
+
+Building the views
+------------------
+
+``make handoff`` writes the views of every level from the routed databases
+that ``make signoff`` signs off (``build/flow/LEVEL/main``). It runs no
+place-and-route step, and it stops with a message if a level has no routed
+database.
+``RUN`` selects other run folders. ``make handoff-level LEVEL=...`` builds
+one level, and each view has its own target (``gds``, ``lef``, ``liberty``,
+``netlist-final``, ``spef``, ``sdc`` and ``pins``).
+
+The views land in ``build/handoff/LEVEL``:
+
+=========================  ===================================================
+file                       contents
+=========================  ===================================================
+``LEVEL.gds``              final layout, the top with the partitions merged
+``LEVEL.lef``              abstract with pins, obstructions and supply pins
+``LEVEL_slow.lib``,        timing model at SS and FF (and TT for the
+``LEVEL_fast.lib``         partitions), each written in a session of one
+                           corner from an SDC without a driving cell on the
+                           clock ports
+``LEVEL.v``                final netlist
+``LEVEL_slow.spef``,       extracted parasitics. ASAP7 has one extraction
+``LEVEL_fast.spef``        rule set, so the routed level's SPEF is written
+                           under each corner's name
+``LEVEL_MODE.sdc``         constraints of each mode, read with the SS views
+                           and the SPEF, and written out flat
+=========================  ===================================================
+
+The same target writes the generated tables in ``doc/handoff``: the pin
+order and budgets of each level (``scripts/handoff_tables.py``), the chain
+map (``scripts/chain_map.py netlist``) and the BIST macro map
+(``scripts/bist_map.py``). Each table stops ``make handoff`` when it cannot
+be read or checked, for example a port without a budget, a chain longer than
+450 flops or a macro without its fail bit.
+
+Last, ``make handoff`` holds the partitions' LEF to the top's layout with
+the sign-off's ``macros`` check (``build/so/handoff-lef``), which passed on
+the views of hpf_lane-r9 and hpf_filter-r16. The sign-off's ``lef`` check,
+which holds an abstract to its own layout, has no ASAP7 deck and refuses to
+run, so nothing has checked the top's LEF against its GDS. ``make handoff``
+therefore ends with a failure after every view and table is written.
