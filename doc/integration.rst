@@ -66,8 +66,10 @@ at x = 20.2 um and x = 23.6 um. The two clocks are asynchronous. The top's
 tree drives its own registers, the packet buffer and the clock pins of the
 five partitions, and each partition builds its own tree from its pin.
 
-The slice's timing views include its insertion delay. The figures below are
-for planning the chip's tree.
+The slice's timing views include its insertion delay, so their arcs run
+from the ``core_clk`` pin. For example, ``core_clk`` to ``egr_tvalid`` at
+5.76 fF takes 1,153 ps in ``hpf_top_slow.lib`` and 771 ps in
+``hpf_top_fast.lib``. The figures below are for planning the chip's tree.
 
 =================================  ==============  ==============  =========================
 clock insertion of ``core_clk``    SS              FF              run
