@@ -44,7 +44,9 @@ for name in files:
         manifest[name] = {"sha": sha, "mtime": os.stat(name).st_mtime}
 
 os.makedirs(os.path.dirname(manifest_path) or ".", exist_ok=True)
-with open(manifest_path + ".tmp", "w") as handle:
+# a file of this process's own, since make -j runs several at once
+temporary = f"{manifest_path}.{os.getpid()}.tmp"
+with open(temporary, "w") as handle:
     json.dump(manifest, handle)
-os.replace(manifest_path + ".tmp", manifest_path)
+os.replace(temporary, manifest_path)
 print(f"restore_mtimes: {len(files)} files, {restored} dates restored, {changed} changed since the last build")
