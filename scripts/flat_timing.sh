@@ -62,7 +62,7 @@ session() {
   local reports=$out/$mode/$corner
   local libraries=${corner}_libraries
   mkdir -p "$reports"
-  rm -f "$reports/flat_timing.rpt" "$reports/annotation.rpt" "$reports/worst_path.rpt" "$reports/result"
+  rm -f "$reports"/*.rpt "$reports/result" "$reports/verdict"
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$reports \
     FLAT_LIBERTY="${!libraries:-}" FLAT_TOP=$top FLAT_LANE=$lane FLAT_FILTER=$filter \
     FLAT_SDC=$constraints/$mode.sdc FLAT_SPEF="$spef" \
@@ -72,12 +72,15 @@ session() {
   local line
   line=$(grep -E "^flat_timing: (PASS|FAIL) $mode $corner " "$reports/flat_timing.log" | tail -n 1)
   if [ -z "$line" ]; then
-    echo "flat_timing: FAIL $mode $corner wns n/a: no verdict (exit $status), see $reports/flat_timing.log"
+    line="flat_timing: FAIL $mode $corner no verdict (exit $status), see $reports/flat_timing.log"
+    echo "$line"
   elif [[ $line == "flat_timing: PASS "* && $status -ne 0 ]]; then
-    echo "flat_timing: FAIL $mode $corner wns n/a: exit $status after a PASS line, see $reports/flat_timing.log"
+    line="flat_timing: FAIL $mode $corner exit $status after a PASS line, see $reports/flat_timing.log"
+    echo "$line"
   elif [[ $line == "flat_timing: PASS "* ]]; then
     echo PASS >"$reports/result"
   fi
+  echo "$line" >"$reports/verdict"
 }
 
 # Run the sessions, at most the given number at once
@@ -93,9 +96,10 @@ for mode in "${modes[@]}"; do
 done
 wait
 
-# Count the verdicts
+# Count the verdicts and gather them in one summary
 passed=0
 failed=0
+: >"$out/summary.rpt"
 for mode in "${modes[@]}"; do
   for corner in "${corners[@]}"; do
     if [ "$(cat "$out/$mode/$corner/result" 2>/dev/null)" = PASS ]; then
@@ -103,7 +107,9 @@ for mode in "${modes[@]}"; do
     else
       failed=$((failed + 1))
     fi
+    cat "$out/$mode/$corner/verdict" >>"$out/summary.rpt" 2>/dev/null ||
+      echo "flat_timing: FAIL $mode $corner no verdict" >>"$out/summary.rpt"
   done
 done
-echo "flat_timing: $passed passed, $failed failed"
+echo "flat_timing: $passed passed, $failed failed (summary in $out/summary.rpt)"
 [ "$failed" -eq 0 ]

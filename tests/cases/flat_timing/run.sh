@@ -12,6 +12,12 @@ for file in "$out"/mock/*/*.spef.in; do
   mv "$file" "${file%.in}"
 done
 cp $cases/lane_without_net.spef.in "$out/lane_without_net.spef"
+
+# Drop the top's D_NET of header2, which feeds u_lane2 across the boundary
+mkdir -p "$out/top_without_net"
+cp $cases/mock/hpf_top/6_final.v "$out/top_without_net/"
+awk '/^\*D_NET header2 /{skip = 1} !skip{print} /^\*END/{skip = 0}' \
+  $cases/mock/hpf_top/6_final.spef.in >"$out/top_without_net/6_final.spef"
 mock=(--top $out/mock/hpf_top --lane $out/mock/hpf_lane --filter $out/mock/hpf_filter --constraints $cases/mock/constraints)
 passed=0
 failed=0
@@ -46,11 +52,14 @@ expect missing_lane_spef FAIL 'missing .*no_such.spef' -m func -c slow --spef u_
 # one lane copy annotated from a SPEF that lacks a net
 expect unannotated_lane_net FAIL 'unannotated [1-9]' -m func -c slow --spef u_lane2=$out/lane_without_net.spef
 
+# the top annotated from a SPEF that lacks a boundary net
+expect unannotated_boundary_net FAIL 'unannotated [1-9]' -m func -c fast --top $out/top_without_net
+
 # a filter result folder without a netlist
 expect missing_filter_netlist FAIL 'missing .*6_final.v' -m func -c fast --filter $cases/no_such_run
 
 # a period that no register path meets
-expect negative_slack FAIL 'wns -[0-9]' -m tight -c slow
+expect negative_slack FAIL 'setup -[0-9]' -m tight -c slow
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

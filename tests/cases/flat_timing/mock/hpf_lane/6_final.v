@@ -11,12 +11,15 @@ module hpf_lane (core_clk,
  wire shift_q;
  wire vector_d;
  wire vector_q;
+ wire spare;
 
  BUFx2_ASAP7_75t_R clock_buffer (.A(core_clk),
     .Y(clock_leaf));
  DFFHQNx1_ASAP7_75t_R header_reg (.CLK(clock_leaf),
     .D(hdr_data),
     .QN(header_q));
+ BUFx2_ASAP7_75t_R spare_buffer (.A(header_q),
+    .Y(spare));
  INVx1_ASAP7_75t_R shift_inv (.A(header_q),
     .Y(shift_d));
  DFFHQNx1_ASAP7_75t_R shift_reg (.CLK(clock_leaf),

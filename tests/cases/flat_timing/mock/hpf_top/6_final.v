@@ -1,8 +1,10 @@
 module hpf_top (core_clk,
     ing_data,
+    ing_spare,
     egr_data);
  input core_clk;
  input ing_data;
+ input ing_spare;
  output egr_data;
 
  wire clock_root;
@@ -23,6 +25,7 @@ module hpf_top (core_clk,
     .Y(clock_root));
  BUFx2_ASAP7_75t_R clock_leaf_buffer (.A(clock_root),
     .Y(clock_leaf));
+ INVx2_ASAP7_75t_R clock_load (.A(clock_leaf));
  DFFHQNx1_ASAP7_75t_R ingress_reg (.CLK(clock_leaf),
     .D(ing_data),
     .QN(ingress_q));
