@@ -1,5 +1,11 @@
 # After the clock tree
 
+# Balance the clock groups where the level asks for it, before the SRAM
+# clock pins are hung on the tree, so that they keep their lead
+if {[info exists ::env(HPF_CLOCK_BALANCE_PASSES)]} {
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  hpf_balance_clocks placement $::env(HPF_CLOCK_BALANCE_PASSES)
+}
 source $::env(FLOW_DIR)/sram_clock.tcl
 
 # Read the mode's SDC again with the tree built, since port budgets follow the

@@ -34,3 +34,21 @@ if {[info exists ::env(HPF_GRT_SETUP_ONLY)] && $::env(HPF_GRT_SETUP_ONLY)} {
     }
   }
 }
+
+# With HPF_GRT_CLOCK_BALANCE_PASSES set, the clock groups are balanced again
+# on the global route's parasitics before the repair, since the placement
+# estimate of long clock wires was up to 90 ps off at the top (hpf_top-r22).
+if {[info exists ::env(HPF_GRT_CLOCK_BALANCE_PASSES)] && $::env(HPF_GRT_CLOCK_BALANCE_PASSES) > 0} {
+  if {[info procs ::hpf_repair_design_helper] eq ""} {
+    rename ::repair_design_helper ::hpf_repair_design_helper
+    proc ::repair_design_helper {args} {
+      source $::env(FLOW_DIR)/clock_balance.tcl
+      global_route -start_incremental
+      hpf_balance_clocks global_routing $::env(HPF_GRT_CLOCK_BALANCE_PASSES)
+      detailed_placement
+      global_route -end_incremental
+      estimate_parasitics -global_routing
+      uplevel 1 [list ::hpf_repair_design_helper {*}$args]
+    }
+  }
+}

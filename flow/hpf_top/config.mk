@@ -57,6 +57,17 @@ export IO_PLACER_V = M7
 export SCAN_ASYNC_INPUTS = core_rst_n presetn
 
 # clock tree and routing
+# The scan enable tree is built again after the clock tree, as in the
+# partitions, and every clock group is brought to one arrival
+# (flow/clock_balance.tcl), after the tree and again at global route.
+export POST_CTS_TCL = $(FLOW_DIR)/hpf_top/post_cts.tcl
+export HPF_SCAN_ENABLE_FANOUT = 16
+export HPF_CLOCK_BALANCE_PASSES = 3
+export HPF_GRT_CLOCK_BALANCE_PASSES = 2
+# Repair slew and capacitance with a margin. Repaired at global route to the
+# limits alone, 295 pins were over 320 ps once routed (hpf_top-r22).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 15
 # Hold repair after the tree needs more buffers than the resizer's stock cap
 # (12,939 at the cap in hpf_top-r7, hold WNS still -183 ps on scan inputs).
 export HPF_HOLD_BUFFER_PERCENT = 60

@@ -149,3 +149,12 @@ if {$box ne {}} {
 } else {
   utl::info FLW 937 "east_header_station: placed freely"
 }
+
+# The packet buffer's March engine stands south of the macros, at the end of
+# the release strip. In hpf_top-r22 the placer put it north of them, and its
+# select ran 200 um south to the write-data muxes beside the payload
+# station and back up to write_first: setup -51.0 ps at sign-off.
+set strip_west [expr {$west_x + $ram_width + 2.0}]
+set strip_east [expr {$east_x - 2.0}]
+hold_in_region buffer_march {u_buffer.u_march.*} [list \
+  [list $strip_west [expr {$ram_y - 24.0}] $strip_east [expr {$ram_y - 2.0}]]]

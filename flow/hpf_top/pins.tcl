@@ -27,7 +27,11 @@ place_edge_pins [port_bits stat_in] south M7 $release_from [expr {$width - $marg
 place_edge_pins [port_bits stat_out] north M7 $release_from [expr {$width - $margin}]
 
 # APB, clocks, resets and test on the north edge over the lane array
-set control [concat core_clk core_rst_n pclk presetn test_mode scan_en [port_bits apb_psel] [port_bits apb_penable] \
+# The clock enters at the middle of the run. At its west end (hpf_top-r22)
+# six repeaters carried it 230 ps to the tree's root.
+set control [concat core_rst_n pclk presetn test_mode scan_en [port_bits apb_psel] [port_bits apb_penable] \
   [port_bits apb_pwrite] [port_bits apb_paddr] [port_bits apb_pwdata] [port_bits apb_prdata] [port_bits apb_pready] \
   [port_bits apb_pslverr] [port_bits scan_in] [port_bits scan_out]]
+set middle [expr {[llength $control] / 2}]
+set control [linsert $control $middle core_clk]
 place_edge_pins $control north M7 [expr {$margin + $::env(INGRESS_STRIP)}] [expr {$release_from - 20.0}]

@@ -1,0 +1,384 @@
+# Clock arrival balancing
+
+# The tree builder balances the partitions' clock pins, the clock gates and
+# the register tree coarsely: in hpf_top-r22 the port registers were clocked
+# up to 105 ps from their mean at SS, the gated egress and packet-buffer
+# branches 50 to 140 ps ahead of the register tree, and three u_config
+# registers sat at the end of a long unbuffered wire (172 ps of slew at TT).
+# This step brings every clock group to one target arrival at the slow
+# corner. A group is a leaf net with its registers, a clock gate's branch, or
+# a partition clock pin, counted at its pin arrival plus the partition's own
+# mean insertion from its slow timing view. The target is the latest group,
+# and each branch gets a chain of delay buffers ahead of its highest node by
+# what its own latest group lacks. Hanging late leaves higher made them later
+# still on the long wires of the corners. SRAM clock pins move with their
+# leaf and are not counted.
+#
+# hpf_balance_clocks PARASITICS PASSES
+#   PARASITICS is placement or global_routing, the estimate to read arrivals
+#   from. With global_routing, each pass routes its new nets incrementally.
+
+namespace eval hpf_balance {
+  variable tolerance 8.0
+  variable delay_master BUFx4f_ASAP7_75t_SL
+  variable repeater_master BUFx12_ASAP7_75t_SL
+  variable slew_limit 55.0
+  variable offset {}
+  variable target 0.0
+  variable inserted 0
+  variable repeaters 0
+}
+
+# mean of the clock tree paths in a partition's slow view, rise values
+proc hpf_balance::partition_insertion {master} {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    if {[file tail $lib] ne "${master}_slow.lib"} {
+      continue
+    }
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set values {}
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      if {![regexp "timing_type : $type;.*?values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+        utl::error FLW 970 "clock balance: no $type in $lib"
+      }
+      lappend values $value
+    }
+    return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  }
+  utl::error FLW 971 "clock balance: no slow view of $master in SLOW_LIB_FILES"
+}
+
+# the output pin of a net's driving instance, or "" for a port
+proc hpf_balance::driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the input pin through which a buffer or clock gate takes its clock
+proc hpf_balance::clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    return [$inst findITerm CLK]
+  }
+  return [$inst findITerm A]
+}
+
+proc hpf_balance::is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+proc hpf_balance::pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc hpf_balance::arrival {iterm} {
+  set value [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+  if {![string is double -strict $value]} {
+    return ""
+  }
+  return $value
+}
+
+proc hpf_balance::slew {iterm} {
+  set value [get_property [get_pins [pin_name $iterm]] slew_max_rise]
+  if {![string is double -strict $value]} {
+    return 0.0
+  }
+  return $value
+}
+
+# Sort a clock net's loads into sinks and the nets of the buffers and clock
+# gates that it drives. Each sink is {iterm effective_arrival kind}.
+proc hpf_balance::loads {net} {
+  variable offset
+  set sinks {}
+  set children {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      if {[string match fakeram7_* $name]} {
+        continue
+      }
+      if {![dict exists $offset $name]} {
+        dict set offset $name [partition_insertion $name]
+      }
+      set time [arrival $iterm]
+      if {$time ne ""} {
+        lappend sinks [list $iterm [expr {$time + [dict get $offset $name]}] partition]
+      }
+    } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend children [[$inst findITerm GCLK] getNet]
+    } elseif {[is_buffer $inst]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend children $out
+      }
+    } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      set time [arrival $iterm]
+      if {$time ne ""} {
+        lappend sinks [list $iterm $time register]
+      }
+    }
+  }
+  return [list $sinks $children]
+}
+
+# every group below a net: {net sinks}, where sinks on a net that also
+# drives buffers form groups of one
+proc hpf_balance::groups {net} {
+  lassign [loads $net] sinks children
+  set result {}
+  if {[llength $children] == 0} {
+    if {[llength $sinks] > 0} {
+      lappend result [list $net $sinks]
+    }
+  } else {
+    foreach sink $sinks {
+      lappend result [list "" [list $sink]]
+    }
+    foreach child $children {
+      lappend result {*}[groups $child]
+    }
+  }
+  return $result
+}
+
+proc hpf_balance::mean {sinks} {
+  set sum 0.0
+  foreach sink $sinks {
+    set sum [expr {$sum + [lindex $sink 1]}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+# Insert a chain of delay buffers ahead of a pin, placed at its instance.
+proc hpf_balance::delay_before {iterm count} {
+  variable delay_master
+  variable inserted
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $delay_master]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set source [$iterm getNet]
+  $iterm disconnect
+  for {set index 0} {$index < $count} {incr index} {
+    set name "clock_delay_[incr inserted]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set source $net
+  }
+  $iterm connect $source
+}
+
+# Drive the sinks of a leaf net whose far registers see too much slew from
+# a repeater at their centre.
+proc hpf_balance::repeat_leaf {net sinks} {
+  variable repeater_master
+  variable repeaters
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $repeater_master]
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [[[lindex $sink 0] getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set count [llength $sinks]
+  set name "clock_repeater_[incr repeaters]"
+  set buffer [odb::dbInst_create $block $master $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  $inner setSigType CLOCK
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+}
+
+# Plan a net's branch against the target. The whole branch is delayed by
+# what its latest group can take, and what is left goes down to the groups
+# below. SHIFT is the delay already planned above the net.
+proc hpf_balance::plan {net unit shift} {
+  variable target
+  variable tolerance
+  set groups [groups $net]
+  if {[llength $groups] == 0} {
+    return
+  }
+  # groups already past the target do not hold the branch back
+  set means {}
+  foreach group $groups {
+    set value [expr {[mean [lindex $group 1]] + $shift}]
+    if {$value <= $target + $tolerance} {
+      lappend means $value
+    }
+  }
+  if {[llength $means] == 0} {
+    return
+  }
+  set high [tcl::mathfunc::max {*}$means]
+  set driver [driver $net]
+
+  # A clock gate takes the delay of most of its branch ahead of it, so that
+  # its enable keeps the time it had. Delayed only to its latest leaf, the
+  # egress gates were clocked 360 ps ahead of the registers that drive their
+  # enables.
+  if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    set sorted [lsort -real $means]
+    set high [lindex $sorted [expr {[llength $sorted] / 2}]]
+  }
+  set need [expr {$target - $high}]
+  set count [expr {int(floor($need / $unit))}]
+  if {$driver ne "" && $need > $tolerance && $count > 0} {
+    delay_before [clock_input [$driver getInst]] $count
+    set shift [expr {$shift + $count * $unit}]
+  }
+  lassign [loads $net] sinks children
+  if {[llength $children] == 0} {
+    return
+  }
+  foreach sink $sinks {
+    set need [expr {$target - [lindex $sink 1] - $shift}]
+    set count [expr {int(floor($need / $unit))}]
+    if {$need > $tolerance && $count > 0} {
+      delay_before [lindex $sink 0] $count
+    }
+  }
+  foreach child $children {
+    plan $child $unit $shift
+  }
+}
+
+# mean delay of the delay buffers inserted so far, rising, at SS
+proc hpf_balance::unit_delay {default} {
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clock_delay_* [$inst getName]]} {
+      continue
+    }
+    set in [get_property [get_pins [$inst getName]/A] arrival_max_rise]
+    set out [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    if {[string is double -strict $in] && [string is double -strict $out]} {
+      set total [expr {$total + $out - $in}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return $default
+  }
+  return [expr {$total / $count}]
+}
+
+# With global routing parasitics, route the new nets first, and open the
+# next incremental round.
+proc hpf_balance::estimate {parasitics} {
+  if {$parasitics eq "global_routing"} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+proc hpf_balance::report {tag roots} {
+  set means {}
+  set registers {}
+  foreach root $roots {
+    foreach group [groups $root] {
+      lappend means [mean [lindex $group 1]]
+      foreach sink [lindex $group 1] {
+        lappend registers [lindex $sink 1]
+      }
+    }
+  }
+  set count [llength $registers]
+  set average [expr {[tcl::mathop::+ {*}$registers] / $count}]
+  utl::info FLW 972 [format "clock balance %s: %d groups, %d sinks, mean %.1f, min %.1f, max %.1f ps at SS" \
+    $tag [llength $means] $count $average [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
+  return $means
+}
+
+proc hpf_balance_clocks {parasitics passes} {
+  set block [ord::get_db_block]
+  set roots {}
+  foreach clock {core_clk} {
+    set port [$block findBTerm $clock]
+    if {$port ne "NULL"} {
+      lappend roots [$port getNet]
+    }
+  }
+  set_propagated_clock [all_clocks]
+  hpf_balance::estimate $parasitics
+
+  # repeat the far registers of leaves with too much slew
+  set slow_leaves 0
+  foreach root $roots {
+    foreach group [hpf_balance::groups $root] {
+      lassign $group net sinks
+      if {$net eq "" || [llength $sinks] < 2} {
+        continue
+      }
+      set worst [tcl::mathfunc::max {*}[lmap sink $sinks { hpf_balance::slew [lindex $sink 0] }]]
+      if {$worst > $hpf_balance::slew_limit} {
+        hpf_balance::repeat_leaf $net $sinks
+        incr slow_leaves
+      }
+    }
+  }
+  if {$slow_leaves > 0} {
+    utl::info FLW 973 "clock balance: $slow_leaves leaves repeated for slew"
+    hpf_balance::estimate $parasitics
+  }
+
+  # Aim at the latest group, leaving out groups more than 40 ps past the
+  # 99th percentile, which stay late.
+  set means [lsort -real [hpf_balance::report before $roots]]
+  set bound [expr {[lindex $means [expr {int(0.99 * ([llength $means] - 1))}]] + 40.0}]
+  set kept [lmap value $means { expr {$value <= $bound ? $value : [continue]} }]
+  set hpf_balance::target [lindex $kept end]
+  utl::info FLW 974 [format "clock balance: target %.1f ps at SS, %d groups later" \
+    $hpf_balance::target [expr {[llength $means] - [llength $kept]}]]
+
+  # Each pass sizes its chains with the delay that the last pass measured
+  # for one delay buffer.
+  set unit 20.0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set before $hpf_balance::inserted
+    set unit [hpf_balance::unit_delay $unit]
+    foreach root $roots {
+      hpf_balance::plan $root $unit 0.0
+    }
+    utl::info FLW 975 [format "clock balance pass %d: %d delay buffers of %.1f ps" $pass \
+      [expr {$hpf_balance::inserted - $before}] $unit]
+    hpf_balance::estimate $parasitics
+    hpf_balance::report "pass $pass" $roots
+    if {$hpf_balance::inserted == $before} {
+      break
+    }
+  }
+}
