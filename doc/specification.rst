@@ -262,29 +262,39 @@ macro pin. Every read data bus goes straight into its first functional
 register, and the BIST compares the output of that register. In the lane
 the two banks share the aligned-header register, so the BIST forces the
 alignment to zero and tests one bank at a time through it. The extract-action
-macro has its own capture register and is tested in parallel with the
-banks.
+macro has its own capture register, but it shares the lane's one engine and
+is tested in a third pass after the two banks.
 
 Test time
 ~~~~~~~~~
 
 March C- makes ten operations on each word: w0 ascending, r0 w1 ascending,
 r1 w0 ascending, r0 w1 descending, r1 w0 descending and r0 in either order.
-One operation is made per cycle, and all engines start together.
+An engine makes one operation per cycle, so a pass over ``N`` words takes
+``10N`` cycles. Each engine spends one cycle leaving idle, and each pass
+ends with three cycles in which the last reads reach the compare. A
+partition registers ``bist_run`` on its way in and ``bist_done`` on its way
+out, which adds two cycles. The table counts from the first cycle in which
+``bist_run`` is high to the first cycle in which ``bist_done`` is high.
 
-================  =========================  =====  ======  ======
-level             macros tested together     words  passes  cycles
-================  =========================  =====  ======  ======
-top               four packet-buffer macros  256    1       2,560
-lane              even bank, then odd bank   64     2       1,280
-lane              extract actions            64     1       640
-filter            eight rule ways            64     1       640
-filter            two action macros          256    1       2,560
-================  =========================  =====  ======  ======
+=======  ==========================================  =====  ======  ==========================  ======
+level    macros tested by one engine                 words  passes  arithmetic                  cycles
+=======  ==========================================  =====  ======  ==========================  ======
+top      four packet-buffer macros together          256    1       1 + (2,560 + 3)             2,564
+lane     even bank, then odd bank, then actions      64     3       2 + 1 + 3 x (640 + 3)       1,932
+filter   eight rule ways together                    64     1       2 + 1 + (640 + 3)           646
+filter   two action macros together                  256    1       2 + 1 + (2,560 + 3)         2,566
+=======  ==========================================  =====  ======  ==========================  ======
 
-The engine adds a start cycle, and each pass its read latency. The slowest
-engines set the test time, so a BIST started in an idle slice takes about 2,600 cycles,
-against the specification's limit of 20,000.
+All engines start in the same cycle. The filter raises ``bist_done`` when
+both of its engines have finished, at cycle 2,566. The BIST controller sees
+the last ``bist_done`` one cycle later and counts every cycle in which
+``bist_run`` is high, so ``BIST_CYCLES`` reads exactly 2,567 after every BIST,
+against the specification's limit of 20,000 core cycles. The count does
+not include the drain ahead of the test. The lanes are not on this path, so
+the order of their passes shows only in the lane's own count of 1,932. Had
+the extract actions been tested beside the even bank, the lane would finish
+after 1,289 cycles.
 
 Drain and ingress
 ~~~~~~~~~~~~~~~~~
@@ -300,6 +310,51 @@ drain takes at most the buffer's 512 beats plus the rest of the packet in
 progress on ingress. With egress stalled it lasts until egress resumes, so
 the limit applies to a BIST started in an idle slice. Ingress stays closed
 after the BIST until you have reloaded the tables and set ``ING_ENABLE``.
+
+BIST simulation
+~~~~~~~~~~~~~~~
+
+``tb/hpf_bist_tb.sv`` starts one BIST over APB in an idle slice, polls
+``STATUS`` until ``BIST_DONE`` sets, and reads ``BIST_FAIL`` and
+``BIST_CYCLES``. It checks every macro's bit and requires the exact counts
+of the table above, both in ``BIST_CYCLES`` and at the ``bist_run`` and
+``bist_done`` ports of each partition instance. Those ports exist in the
+RTL and in the netlists, so the same bench runs on both. Every flop and
+memory starts at a random value. ``scripts/bist_sim.sh`` builds it with
+Verilator and runs it twice, once clean and once with a stuck-at-1 bit in
+the extract actions of lane 2 (``+sram_fault=u_lane2.u_actions``, which the
+macro models in ``tb/models`` read). The second run must fail bit 12 of
+``BIST_FAIL`` and no other, and exactly one macro model must report the
+fault.
+
+=================  ======================================================
+command            design
+=================  ======================================================
+``make bist-rtl``  RTL, then the wrong-length cases in ``tests/cases/bist``
+``make bist-sim``  final netlists of the main runs: the top with the lane
+                   and filter netlists inside, and cell models built from
+                   the slow-corner Liberty files
+=================  ======================================================
+
+The cases apply a patch to a copy of the RTL. In ``actions_with_even_bank``
+the lane tests its extract actions beside the even bank, as an earlier
+revision of this section described, and the bench must refuse the four
+lane counts of 1,289 cycles while ``BIST_CYCLES`` still reads 2,567. In
+``count_from_one`` ``BIST_CYCLES`` starts at 1, and the top-level
+testbench's ``mbist`` run must fail on the count of 2,568.
+
+Both views give the same result. The netlist run reads the final netlists
+of hpf_top-r22, hpf_lane-r9 and hpf_filter-r16. Its Verilator build takes
+about 7 minutes and 3.5 GB, and each run about a second.
+
+=========================  ======================  ===========  ======  ======
+run                        ``BIST_FAIL``           BIST_CYCLES  lanes   filter
+=========================  ======================  ===========  ======  ======
+RTL, clean                 0                       2,567        1,932   2,566
+RTL, lane 2 actions        bit 12 alone            2,567        1,932   2,566
+netlists, clean            0                       2,567        1,932   2,566
+netlists, lane 2 actions   bit 12 alone            2,567        1,932   2,566
+=========================  ======================  ===========  ======  ======
 
 Clocks, resets and modes
 ------------------------

@@ -7,8 +7,6 @@ level=${1:?usage: scan_shift.sh LEVEL [NETLIST REPORT]... (hpf_top takes the top
 shift
 run=${HPF_RUN:-main}
 build=${SCAN_BUILD:-$project/build/scan}/$level
-flow_home=${FLOW_HOME:-/opt/orfs/flow}
-nldm=$flow_home/platforms/asap7/lib/NLDM
 
 fail() {
   echo "scan: FAIL $*"
@@ -59,14 +57,7 @@ done
 
 # Build cell models from the slow-corner Liberty files, once
 cells=$build/../asap7_cells.v
-if [ ! -s "$cells" ]; then
-  echo "scan: building cell models from Liberty"
-  libraries=$(ls "$nldm"/asap7sc7p5t_{SIMPLE,AO,OA,INVBUF,SEQ}_{LVT,RVT,SLVT}_SS_*.lib* 2>/dev/null)
-  [ -n "$libraries" ] || fail "no Liberty files under $nldm"
-  yosys -q -p "read_liberty -ignore_miss_func $(echo $libraries); write_verilog -noattr $cells.tmp" \
-    >"$build/../cells.log" 2>&1 || fail "yosys could not read the Liberty files"
-  mv "$cells.tmp" "$cells"
-fi
+"$project/scripts/cell_models.sh" "$cells" || fail "no cell models"
 
 # Expected length and inversion of every chain
 python3 "$project/scripts/chain_map.py" expect "$level" "$build/chains.txt" "${reports[@]}" \
