@@ -202,3 +202,18 @@ signoff:
 	$(MAKE) --no-print-directory -j 2 partition-hpf_lane partition-hpf_filter
 	$(MAKE) --no-print-directory finish LEVEL=hpf_top RUN=main NUM_CORES=$$(( 2 * $(SIGNOFF_CORES) ))
 	scripts/signoff_all.sh
+
+# Scan shift and March C- on the routed netlists of the main runs, the top
+# with its partitions inside. scan-sim ends with a broken chain that must be
+# refused, and bist-sim runs a stuck bit that must fail its macro alone.
+# bist-rtl runs the March C- bench on the RTL, then the wrong-length cases.
+SIM_HOME = $(PROJECT_HOME)/build/sim
+.PHONY: scan-sim bist-sim bist-rtl
+scan-sim:
+	SCAN_BUILD=$(SIM_HOME)/scan scripts/scan_shift.sh hpf_top
+	SCAN_BUILD=$(SIM_HOME)/scan tests/cases/scan/run.sh hpf_top
+bist-sim:
+	BIST_BUILD=$(SIM_HOME)/bist scripts/bist_sim.sh netlist
+bist-rtl:
+	BIST_BUILD=$(SIM_HOME)/bist scripts/bist_sim.sh rtl
+	BIST_BUILD=$(SIM_HOME)/bist_case tests/cases/bist/run.sh

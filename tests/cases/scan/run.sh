@@ -3,9 +3,10 @@
 set -u
 
 project=$(cd "$(dirname "$0")/../../.." && pwd)
-level=${1:?usage: run.sh LEVEL NETLIST REPORT}
-netlist=${2:?usage: run.sh LEVEL NETLIST REPORT}
-report=${3:?usage: run.sh LEVEL NETLIST REPORT}
+level=${1:?usage: run.sh LEVEL [NETLIST REPORT]}
+run=${HPF_RUN:-main}
+netlist=${2:-$project/build/flow/$level/$run/results/asap7/$level/base/6_final.v}
+report=${3:-$project/build/flow/$level/$run/reports/asap7/$level/base/scan_chains.rpt}
 build=${SCAN_BUILD:-$project/build/scan}/case_broken
 mkdir -p "$build"
 
@@ -19,8 +20,11 @@ if [[ $netlist == *.odb ]]; then
 fi
 
 # Tie one flop's SI low. The case passes only if the shift simulation then
-# fails on that chain and on no other.
-broken_bit=$(python3 "$project/tests/cases/scan/break_chain.py" "$netlist" "$report" "$build/broken.v" | tee /dev/stderr | tail -1)
+# fails on that chain and on no other. The script's lines go through a file,
+# because tee to /dev/stderr truncates a log that holds both streams.
+python3 "$project/tests/cases/scan/break_chain.py" "$netlist" "$report" "$build/broken.v" >"$build/break.log" 2>&1
+cat "$build/break.log"
+broken_bit=$(tail -1 "$build/break.log")
 [[ $broken_bit =~ ^[0-9]+$ ]] || { echo "scan case: FAIL could not break a chain"; exit 1; }
 
 # The simulation must refuse exactly that chain
