@@ -7,10 +7,12 @@ its budgets. Rows R1 to R13 are the findings on its first version. Rows S1
 to S5 are the findings of a second review of the revised architecture, and
 their fixes brought in the credit interface, the three-row release queue,
 the reset synchronization on assertion and the ingress enable rule. Every
-fix is part of the Arauca-HPF specification and interface documents. A
-covering test marked as not yet run has not been shown to pass. The bench
-runs named below pass on the RTL in ``signoff run signoff/hpf_top.toml
---only bench``.
+fix is part of the Arauca-HPF specification and interface documents.
+
+A bench run is a run of the top-level testbench. Every bench run named
+below passes on the current RTL in ``signoff run signoff/hpf_top.toml
+--only bench``. Flow runs are named by level and run number, and their
+records are in ``runs/``. A row that no test or run covers says so.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +103,9 @@ runs named below pass on the RTL in ``signoff run signoff/hpf_top.toml
        transition entries and the rule valid bits, and ingress stays closed
        until software sets ``ING_ENABLE``.
      - bench run mbist, with egress stalled at the start and
-       traffic offered right after the BIST
+       traffic offered right after the BIST; ``make bist-sim`` on the final
+       netlists of hpf_top-r22, hpf_lane-r9 and hpf_filter-r16 (all 26
+       macros pass, ``BIST_CYCLES`` 2,567)
    * - R9
      - The field-vector pins (about 1,064 signals) enter the filter's west
        edge behind the west way column, which blocks M1 to M4 over 187 um.
@@ -112,8 +116,9 @@ runs named below pass on the RTL in ``signoff run signoff/hpf_top.toml
        split into two pairs with an 11 um gap where the key crosses. At
        10 um the queues did not fit and the field vectors crossed the column.
      - global route of hpf_filter-r7 to r11: overflow 34,316, then 6,096,
-       448 and 27; hpf_filter-r14 (24 um strip, 15% allowance on M3 to M5):
-       no overflow, setup met after the repair at global route
+       448 and 27; hpf_filter-r16 (24 um strip, the main run): no overflow,
+       routed and signed off with routing, DRC and LVS passing and setup
+       +1.1 ps at SS
    * - R10
      - At 12 ways two columns of six way macros stand 281 um, taller than a
        die of about 248 um. Ten ways fail in the same way.
@@ -121,8 +126,11 @@ runs named below pass on the RTL in ``signoff run signoff/hpf_top.toml
      - Above eight ways the filter uses four columns of three macros around
        two logic columns. The outline follows the way count chosen after
        trial synthesis.
-     - floorplan check script with ``RULE_WAYS`` set to 12 (not yet run;
-       ``RULE_WAYS`` is 8)
+     - Not covered. ``RULE_WAYS`` is settled at 8, so no filter above
+       eight ways was built, and ``flow/hpf_filter/macros.tcl`` places two
+       columns only. Six ways would move the slice's cell total by about 1%
+       (221,678 against 223,829 cells at the first synthesis) and drop it
+       to 24 macros and 384 rules, so the way count was not changed.
    * - R11
      - A lane of 10,500 um2 in a die about 232 um tall is about 95 um wide.
        The facing header-stack macros are then 29 um apart (14 um with the
@@ -133,8 +141,9 @@ runs named below pass on the RTL in ``signoff run signoff/hpf_top.toml
        of at least 45 um and the 64x28 outside it.
      - global route of hpf_lane-r6: no overflow once the header pins stood
        clear of the west stack and the odd stack moved beside the extract
-       actions (gap 89 um; overflow 19,927 in hpf_lane-r5); detailed route
-       not yet completed
+       actions (gap 89 um; overflow 19,927 in hpf_lane-r5); hpf_lane-r9 (the
+       main run): detailed route ended with 0 violations, and routing, DRC
+       and LVS pass at sign-off
    * - R12
      - The four 6 mW packet-buffer macros give about 1.7 W/mm2 over their
        column, about what the top's 1.4% share allows with 16 um pads 50 um
@@ -143,8 +152,12 @@ runs named below pass on the RTL in ``signoff run signoff/hpf_top.toml
      - low
      - The top grid is analysed at the packet buffer first, and every
        outline is derived from the areas measured at the first synthesis.
-     - first synthesis area report (runs/first-synthesis.rst); top IR run
-       not yet run
+     - first synthesis area report (runs/first-synthesis.rst); ``ir``
+       check of hpf_top-r22: 0.68 to 0.71% on both rails at the four
+       packet-buffer macros, an estimate because SRAM power rests on the
+       fakeram Liberty. The top's worst drop (2.56% on VDD, 2.66% on VSS,
+       at the filter's outline) still misses its 1.4% share and is listed
+       as open.
    * - R13
      - At 400GbE, 65-byte frames arrive at 588 Mpps as two beats each, or
        1.18 billion beats a second against 1.0625 billion on the ingress
