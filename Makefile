@@ -176,15 +176,21 @@ handoff-maps:
 	python3 scripts/bist_map.py check
 # The partitions' abstracts are held to the top's layout by the sign-off's
 # macros check, which reads them from the hand-off work folders. The
-# sign-off's lef check has no ASAP7 deck, so nothing holds the top's abstract
-# to its layout, and the target fails on that.
+# sign-off's lef check has no ASAP7 deck, so scripts/lef_abstract_check.py
+# stands in for the top and holds its abstract to the routed database. Both
+# run, and the target fails if either fails.
+HANDOFF_LEF_OUT ?= build/so/handoff-lef
 handoff-lef:
-	signoff run signoff/hpf_top.toml --only macros --out build/so/handoff-lef \
+	macros=pass; top=pass; \
+	signoff run signoff/hpf_top.toml --only macros --out $(HANDOFF_LEF_OUT) \
 	  -D run=$(RUN) -D lane_run=../../handoff/work/hpf_lane -D filter_run=../../handoff/work/hpf_filter \
-	  | tee build/handoff/lef_check.log
-	tail -n 1 build/handoff/lef_check.log | grep -q "^SIGNOFF PARTIAL"
-	@echo "handoff: FAIL hpf_top.lef is not checked, because the sign-off's lef check has no ASAP7 deck"
-	@exit 1
+	  | tee build/handoff/lef_check.log; \
+	tail -n 1 build/handoff/lef_check.log | grep -q "^SIGNOFF PARTIAL" || macros=FAIL; \
+	python3 scripts/lef_abstract_check.py build/handoff/hpf_top/hpf_top.lef \
+	  build/flow/hpf_top/$(RUN)/results/asap7/hpf_top/base/6_final.odb > build/handoff/lef_check_top.log 2>&1 || top=FAIL; \
+	cat build/handoff/lef_check_top.log; \
+	echo "handoff: partitions' abstracts $$macros, hpf_top.lef $$top"; \
+	test $$macros$$top = passpass
 handoff:
 	for level in $(HANDOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory handoff-level LEVEL=$$level RUN=$(RUN) || exit 1; \

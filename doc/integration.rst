@@ -351,5 +351,12 @@ Last, ``make handoff`` holds the partitions' LEF to the top's layout with
 the sign-off's ``macros`` check (``build/so/handoff-lef``), which passed on
 the views of hpf_lane-r9 and hpf_filter-r16. The sign-off's ``lef`` check,
 which holds an abstract to its own layout, has no ASAP7 deck and refuses to
-run, so nothing has checked the top's LEF against its GDS. ``make handoff``
-therefore ends with a failure after every view and table is written.
+run. ``scripts/lef_abstract_check.py`` stands in for it on the top. It reads
+the routed database with OpenROAD and requires the macro's size to equal the
+die, class ``BLOCK``, every port as a pin of the same direction, use, layers
+and rectangles, no other pin, and obstructions over the wiring of every
+routing layer in use. It passed on the top's LEF of hpf_top-r22 (2,019
+signal pins, ``VDD`` and ``VSS`` on M9, obstructions on M1 to M9), and also
+on the partitions' LEF of hpf_lane-r9 and hpf_filter-r16. Note that it
+compares the abstract with the database, not with the GDS. The target
+``handoff-lef`` runs both checks and fails if either fails.

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Hand-off tables and chain map against inputs that must be refused
+# Hand-off tables, chain map and abstract against inputs that must be refused
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
 
@@ -63,6 +63,28 @@ expect fail chains_lane_cut python3 scripts/chain_map.py netlist "$case_root/cha
   "$case_root/lane_cut.v" "${netlists[1]}" "${netlists[2]}"
 expect fail chains_top_cut python3 scripts/chain_map.py netlist "$case_root/chain_map_top_cut.tsv" \
   "${netlists[0]}" "${netlists[1]}" "$case_root/top_cut.v"
+
+# lane abstract against the lane's routed database, and copies with one fault each
+lane_lef=build/handoff/hpf_lane/hpf_lane.lef
+lane_db=build/flow/hpf_lane/main/results/asap7/hpf_lane/base/6_final.odb
+filter_db=build/flow/hpf_filter/main/results/asap7/hpf_filter/base/6_final.odb
+expect pass lef_good python3 scripts/lef_abstract_check.py "$lane_lef" "$lane_db"
+
+# derive a faulty abstract from the lane's
+lef_case() {
+  local name=$1 edit=$2
+  sed "$edit" "$lane_lef" > "$case_root/$name.lef"
+  expect fail "$name" python3 scripts/lef_abstract_check.py "$case_root/$name.lef" "$lane_db"
+}
+
+lef_case lef_pin_moved '/^  PIN fv_valid$/,/^  END fv_valid$/s/^\( *RECT  [0-9.]*\) [0-9.]* \([0-9.]*\) [0-9.]* ;/\1 40.008 \2 40.032 ;/'
+lef_case lef_pin_missing '/^  PIN fv_valid$/,/^  END fv_valid$/d'
+lef_case lef_pin_direction '/^  PIN fv_valid$/,/^  END fv_valid$/s/DIRECTION OUTPUT/DIRECTION INPUT/'
+lef_case lef_no_vdd '/^  PIN VDD$/,/^  END VDD$/d'
+lef_case lef_obs_without_m5 '/^  OBS$/,/^  END$/{/LAYER M5 ;/,+1d}'
+lef_case lef_unread_line '/^  PIN fv_valid$/a\    ANTENNAMODEL OXIDE1 ;'
+expect fail lef_missing_file python3 scripts/lef_abstract_check.py "$case_root/absent.lef" "$lane_db"
+expect fail lef_other_database python3 scripts/lef_abstract_check.py "$lane_lef" "$filter_db"
 
 echo "handoff cases: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
