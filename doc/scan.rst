@@ -122,6 +122,13 @@ when a file, a tool or the build is missing.
 the middle of a chain and passes only if the simulation then fails on that
 chain and on no other.
 
+``make scan-sim`` runs the top's shift simulation on the final netlists of
+the main runs, with the partitions' netlists inside, and then this broken
+chain case on the top. ``make bist-sim`` runs the March C- bench on the same
+netlists, clean and with one stuck bit, as the Arauca-HPF specification
+describes in section BIST simulation. Both build in ``build/sim``, and
+``make signoff`` runs both among its own checks.
+
 Chain map
 ---------
 

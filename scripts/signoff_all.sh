@@ -48,17 +48,27 @@ for level in hpf_lane hpf_filter hpf_top; do
   results=build/flow/$level/main/results/asap7/$level/base
   own "slvt-$level" python3 scripts/slvt_share.py "$results/6_final.v"
   own "floorplan-$level" make --no-print-directory check-floorplan LEVEL=$level RUN=main
+done
+for level in hpf_lane hpf_filter; do
   own "scan-$level" scripts/scan_shift.sh $level
 done
 own xcheck scripts/xcheck.sh
 own bist-map python3 scripts/bist_map.py check
-own chain-map python3 scripts/chain_map.py map build/own/chain_map.csv \
-  build/flow/hpf_lane/main/reports/asap7/hpf_lane/base/scan_chains.rpt \
-  build/flow/hpf_filter/main/reports/asap7/hpf_filter/base/scan_chains.rpt \
-  build/flow/hpf_top/main/reports/asap7/hpf_top/base/scan_chains.rpt
 own ir-split python3 scripts/ir_split.py
 own flat-timing scripts/flat_timing.sh -j "$jobs"
 own port-clock scripts/port_clock.sh
+
+# scan and BIST simulations, the top's chains with both partitions inside
+own scan-sim make --no-print-directory scan-sim
+own bist-sim make --no-print-directory bist-sim
+
+# hand-off views, maps and abstracts
+for level in hpf_lane hpf_filter hpf_top; do
+  own "handoff-$level" make --no-print-directory handoff-level LEVEL=$level RUN=main
+done
+own handoff-maps make --no-print-directory handoff-maps RUN=main
+own handoff-lef make --no-print-directory handoff-lef RUN=main
+own case-handoff bash tests/cases/handoff/run.sh
 
 # summary
 if [ "$failed" -gt 0 ]; then
