@@ -66,7 +66,7 @@ session() {
   FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_REPORTS=$reports \
     FLAT_LIBERTY="${!libraries:-}" FLAT_TOP=$top FLAT_LANE=$lane FLAT_FILTER=$filter \
     FLAT_SDC=$constraints/$mode.sdc FLAT_SPEF="$spef" \
-    timeout "${FLAT_TIMEOUT:-3600}" "${tool[@]}" scripts/flat_timing.tcl 2>&1 |
+    timeout "${FLAT_TIMEOUT:-3600}" "${tool[@]}" "$out/flat_timing.tcl" 2>&1 |
     tee "$reports/flat_timing.log" | grep --line-buffered '^flat_timing'
   local status=${PIPESTATUS[0]}
   local line
@@ -82,6 +82,11 @@ session() {
   fi
   echo "$line" >"$reports/verdict"
 }
+
+# Run the sessions from a copy of the script. sta reads a script as it goes,
+# so an edit to the original during a run would break the later sessions.
+mkdir -p "$out"
+cp scripts/flat_timing.tcl "$out/flat_timing.tcl"
 
 # Run the sessions, at most the given number at once
 echo "flat_timing: modes ${modes[*]}, corners ${corners[*]}, $jobs at a time, reports in $out"

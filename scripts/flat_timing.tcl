@@ -84,13 +84,18 @@ proc check_figures {path_delay} {
     violations [sta::endpoint_violation_count $path_delay]]
 }
 
-# Worst slack of the paths through a partition port
-proc boundary_slack {path_delay ports} {
+# Worst slack of the paths through a partition port, and where that path runs
+proc boundary_slack {path_delay check ports} {
   set ends [find_timing_paths -path_delay $path_delay -through $ports -group_path_count 1 -endpoint_path_count 1]
   if {![llength $ends]} {
+    note "no $check path crosses a partition port"
     return n/a
   }
-  return [format %.1f [sta::time_sta_ui [[lindex $ends 0] slack]]]
+  set end [lindex $ends 0]
+  set path [$end path]
+  set slack [format %.1f [sta::time_sta_ui [$end slack]]]
+  note "worst $check path across a partition port: $slack ps, [get_full_name [[$path start_path] pin]] -> [get_full_name [$path pin]]"
+  return $slack
 }
 
 # List the ten worst paths of a check
@@ -225,8 +230,8 @@ if {[catch {
     }
   }
   note "checks measured, tracing [llength $ports] partition ports"
-  set boundary_setup [boundary_slack max $ports]
-  set boundary_hold [boundary_slack min $ports]
+  set boundary_setup [boundary_slack max setup $ports]
+  set boundary_hold [boundary_slack min hold $ports]
 }  message]} {
   verdict FAIL "error: $message"
 }
