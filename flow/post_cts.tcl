@@ -14,6 +14,15 @@ set ::clock_tree_built 1
 source $::env(HPF_SDC)
 estimate_parasitics -placement
 report_clock_skew
+
+# Repair slew and capacitance with the level's margins
+if {[info exists ::env(HPF_REPAIR_SLEW_MARGIN)]} {
+  set ::env(SLEW_MARGIN) $::env(HPF_REPAIR_SLEW_MARGIN)
+  set ::env(CAP_MARGIN) $::env(HPF_REPAIR_CAP_MARGIN)
+  repair_design_helper
+  estimate_parasitics -placement
+}
+
 # HPF_CTS_HOLD_REPAIR = 0 leaves hold to a later ECO. HPF_HOLD_BUFFER_PERCENT
 # raises the resizer's cap on inserted buffers (20% of the instances), which
 # the top's hold repair reached in hpf_top-r7.

@@ -52,3 +52,9 @@ if {[info exists ::env(HPF_GRT_CLOCK_BALANCE_PASSES)] && $::env(HPF_GRT_CLOCK_BA
     }
   }
 }
+
+# Repair slew and capacitance at global route with the level's margins
+if {[info exists ::env(HPF_REPAIR_SLEW_MARGIN)]} {
+  set ::env(SLEW_MARGIN) $::env(HPF_REPAIR_SLEW_MARGIN)
+  set ::env(CAP_MARGIN) $::env(HPF_REPAIR_CAP_MARGIN)
+}

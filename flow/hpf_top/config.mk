@@ -64,10 +64,13 @@ export POST_CTS_TCL = $(FLOW_DIR)/hpf_top/post_cts.tcl
 export HPF_SCAN_ENABLE_FANOUT = 16
 export HPF_CLOCK_BALANCE_PASSES = 3
 export HPF_GRT_CLOCK_BALANCE_PASSES = 2
-# Repair slew and capacitance with a margin. Repaired at global route to the
-# limits alone, 295 pins were over 320 ps once routed (hpf_top-r22).
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 15
+# Repair slew and capacitance after the tree and at global route with a
+# margin. Repaired at global route to the limits alone, 295 pins were over
+# 320 ps once routed (hpf_top-r22). Placement keeps the stock repair: with
+# the margins there, global placement of hpf_top-r23 put part of the release
+# logic in the channel west of the filter, 230 um from the egress registers.
+export HPF_REPAIR_SLEW_MARGIN = 20
+export HPF_REPAIR_CAP_MARGIN = 15
 # Hold repair after the tree needs more buffers than the resizer's stock cap
 # (12,939 at the cap in hpf_top-r7, hold WNS still -183 ps on scan inputs).
 export HPF_HOLD_BUFFER_PERCENT = 60
