@@ -44,8 +44,10 @@ synth: netlist
 floorplan place cts: synth
 	$(ORFS) $@
 
-# Detailed routing, then the timing ECO on the routed database, then fill,
-# final reports and GDS
+# Detailed routing, then the ECOs on the routed database: threshold-voltage
+# swaps, the level's routing ECO, and sizing and buffering with the touched
+# nets routed again. The last stage runs again when its script changes, and
+# then marks the earlier stages as applied to the database that it wrote.
 route: synth
 	$(ORFS) $(RESULTS)/5_2_route.odb
 	if [ ! $(RESULTS)/5_2_eco.done -nt $(RESULTS)/5_2_route.odb ]; then \
@@ -58,6 +60,14 @@ route: synth
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco_reroute.tcl RUN_LOG_NAME_STEM=5_2_reroute \
 	    HPF_REROUTE=$(PROJECT_HOME)/flow/$(LEVEL)/reroute.tcl && \
 	  grep -q "FLW-0965" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_reroute.log; \
+	fi
+	if [ ! $(RESULTS)/5_2_eco_route.done -nt $(RESULTS)/5_2_route.odb ] || \
+	   [ $(PROJECT_HOME)/flow/eco_route.tcl -nt $(RESULTS)/5_2_eco_route.done ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route && \
+	  grep -q "FLW-0991" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_route.log && \
+	  for stamp in 5_2_eco.done 5_2_reroute.done; do \
+	    if [ -f $(RESULTS)/$$stamp ]; then touch $(RESULTS)/$$stamp; fi; \
+	  done; \
 	fi
 finish: route
 	$(ORFS) finish
