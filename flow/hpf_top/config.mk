@@ -66,9 +66,7 @@ export HPF_CLOCK_BALANCE_PASSES = 3
 export HPF_GRT_CLOCK_BALANCE_PASSES = 2
 # Repair slew and capacitance after the tree and at global route with a
 # margin. Repaired at global route to the limits alone, 295 pins were over
-# 320 ps once routed (hpf_top-r22). Placement keeps the stock repair: with
-# the margins there, global placement of hpf_top-r23 put part of the release
-# logic in the channel west of the filter, 230 um from the egress registers.
+# 320 ps once routed (hpf_top-r22). Placement keeps the stock repair.
 export HPF_REPAIR_SLEW_MARGIN = 20
 export HPF_REPAIR_CAP_MARGIN = 15
 # Hold repair after the tree needs more buffers than the resizer's stock cap
