@@ -158,3 +158,12 @@ set strip_west [expr {$west_x + $ram_width + 2.0}]
 set strip_east [expr {$east_x - 2.0}]
 hold_in_region buffer_march {u_buffer.u_march.*} [list \
   [list $strip_west [expr {$ram_y - 24.0}] $strip_east [expr {$ram_y - 2.0}]]]
+
+# The release registers stand east of the filter, in the release strip and
+# the channel beside the packet buffer. Placed freely on the floorplan of
+# hpf_top-r23, the egress keep logic went to the channel west of the filter,
+# 230 um from the egress registers it feeds: setup at placement -221 ps,
+# against +119 ps on hpf_top-r22, where the placer had kept it east.
+set release_west [expr {$filter_x + $filter_width + 0.5}]
+hold_in_region release {u_release.*} [list \
+  [list $release_west $core_ly $core_ux $core_uy]]
