@@ -14,9 +14,10 @@
 # still on the long wires of the corners. SRAM clock pins move with their
 # leaf and are not counted.
 #
-# hpf_balance_clocks PARASITICS PASSES
+# hpf_balance_clocks PARASITICS PASSES ?SHARE?
 #   PARASITICS is placement or global_routing, the estimate to read arrivals
 #   from. With global_routing, each pass routes its new nets incrementally.
+#   The target is the group mean at SHARE of the sorted groups (default 1).
 
 namespace eval hpf_balance {
   variable tolerance 8.0
@@ -26,6 +27,7 @@ namespace eval hpf_balance {
   variable offset {}
   variable target 0.0
   variable inserted 0
+  variable added 0
   variable repeaters 0
 }
 
@@ -52,6 +54,9 @@ proc hpf_balance::partition_insertion {master} {
 
 # the output pin of a net's driving instance, or "" for a port
 proc hpf_balance::driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return $iterm
@@ -99,6 +104,9 @@ proc hpf_balance::loads {net} {
   variable offset
   set sinks {}
   set children {}
+  if {$net eq "NULL"} {
+    return [list $sinks $children]
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       continue
@@ -118,7 +126,10 @@ proc hpf_balance::loads {net} {
         lappend sinks [list $iterm [expr {$time + [dict get $offset $name]}] partition]
       }
     } elseif {[string match ICG* $name] && [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend children [[$inst findITerm GCLK] getNet]
+      set out [[$inst findITerm GCLK] getNet]
+      if {$out ne "NULL"} {
+        lappend children $out
+      }
     } elseif {[is_buffer $inst]} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
@@ -162,10 +173,24 @@ proc hpf_balance::mean {sinks} {
   return [expr {$sum / [llength $sinks]}]
 }
 
+# A name for a new instance and its net that no earlier session has used,
+# since this step runs after the tree and again at global route.
+proc hpf_balance::fresh_name {prefix counter} {
+  upvar $counter count
+  set block [ord::get_db_block]
+  while {1} {
+    set name "${prefix}_[incr count]"
+    if {[$block findInst $name] eq "NULL" && [$block findNet "${name}_net"] eq "NULL"} {
+      return $name
+    }
+  }
+}
+
 # Insert a chain of delay buffers ahead of a pin, placed at its instance.
 proc hpf_balance::delay_before {iterm count} {
   variable delay_master
   variable inserted
+  variable added
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $delay_master]
   set inst [$iterm getInst]
@@ -173,7 +198,7 @@ proc hpf_balance::delay_before {iterm count} {
   set source [$iterm getNet]
   $iterm disconnect
   for {set index 0} {$index < $count} {incr index} {
-    set name "clock_delay_[incr inserted]"
+    set name [fresh_name clock_delay inserted]
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
@@ -183,6 +208,7 @@ proc hpf_balance::delay_before {iterm count} {
     $buffer setPlacementStatus PLACED
     $buffer setSourceType TIMING
     set source $net
+    incr added
   }
   $iterm connect $source
 }
@@ -202,7 +228,7 @@ proc hpf_balance::repeat_leaf {net sinks} {
     incr y $sink_y
   }
   set count [llength $sinks]
-  set name "clock_repeater_[incr repeaters]"
+  set name [fresh_name clock_repeater repeaters]
   set buffer [odb::dbInst_create $block $master $name]
   set inner [odb::dbNet_create $block "${name}_net"]
   $inner setSigType CLOCK
@@ -323,7 +349,7 @@ proc hpf_balance::report {tag roots} {
   return $means
 }
 
-proc hpf_balance_clocks {parasitics passes} {
+proc hpf_balance_clocks {parasitics passes {share 1.0}} {
   set block [ord::get_db_block]
   set roots {}
   foreach clock {core_clk} {
@@ -356,11 +382,13 @@ proc hpf_balance_clocks {parasitics passes} {
   }
 
   # Aim at the latest group, leaving out groups more than 40 ps past the
-  # 99th percentile, which stay late.
+  # 99th percentile, which stay late. A SHARE below 1 aims lower, so that a
+  # second balance lifts only the early groups and leaves the tree's
+  # insertion where the first one put it.
   set means [lsort -real [hpf_balance::report before $roots]]
   set bound [expr {[lindex $means [expr {int(0.99 * ([llength $means] - 1))}]] + 40.0}]
   set kept [lmap value $means { expr {$value <= $bound ? $value : [continue]} }]
-  set hpf_balance::target [lindex $kept end]
+  set hpf_balance::target [lindex $kept [expr {int(round($share * ([llength $kept] - 1)))}]]
   utl::info FLW 974 [format "clock balance: target %.1f ps at SS, %d groups later" \
     $hpf_balance::target [expr {[llength $means] - [llength $kept]}]]
 
@@ -368,16 +396,16 @@ proc hpf_balance_clocks {parasitics passes} {
   # for one delay buffer.
   set unit 20.0
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set before $hpf_balance::inserted
+    set before $hpf_balance::added
     set unit [hpf_balance::unit_delay $unit]
     foreach root $roots {
       hpf_balance::plan $root $unit 0.0
     }
     utl::info FLW 975 [format "clock balance pass %d: %d delay buffers of %.1f ps" $pass \
-      [expr {$hpf_balance::inserted - $before}] $unit]
+      [expr {$hpf_balance::added - $before}] $unit]
     hpf_balance::estimate $parasitics
     hpf_balance::report "pass $pass" $roots
-    if {$hpf_balance::inserted == $before} {
+    if {$hpf_balance::added == $before} {
       break
     }
   }

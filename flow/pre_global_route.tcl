@@ -44,7 +44,7 @@ if {[info exists ::env(HPF_GRT_CLOCK_BALANCE_PASSES)] && $::env(HPF_GRT_CLOCK_BA
     proc ::repair_design_helper {args} {
       source $::env(FLOW_DIR)/clock_balance.tcl
       global_route -start_incremental
-      hpf_balance_clocks global_routing $::env(HPF_GRT_CLOCK_BALANCE_PASSES)
+      hpf_balance_clocks global_routing $::env(HPF_GRT_CLOCK_BALANCE_PASSES) 0.9
       detailed_placement
       global_route -end_incremental
       estimate_parasitics -global_routing
