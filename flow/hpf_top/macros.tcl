@@ -150,20 +150,11 @@ if {$box ne {}} {
   utl::info FLW 937 "east_header_station: placed freely"
 }
 
-# The packet buffer's March engine stands south of the macros, at the end of
-# the release strip. In hpf_top-r22 the placer put it north of them, and its
-# select ran 200 um south to the write-data muxes beside the payload
-# station and back up to write_first: setup -51.0 ps at sign-off.
-set strip_west [expr {$west_x + $ram_width + 2.0}]
-set strip_east [expr {$east_x - 2.0}]
-hold_in_region buffer_march {u_buffer.u_march.*} [list \
-  [list $strip_west [expr {$ram_y - 24.0}] $strip_east [expr {$ram_y - 2.0}]]]
-
-# The release registers stand east of the filter, in the release strip and
-# the channel beside the packet buffer. Placed freely on the floorplan of
-# hpf_top-r23, the egress keep logic went to the channel west of the filter,
-# 230 um from the egress registers it feeds: setup at placement -221 ps,
-# against +119 ps on hpf_top-r22, where the placer had kept it east.
-set release_west [expr {$filter_x + $filter_width + 0.5}]
-hold_in_region release {u_release.*} [list \
-  [list $release_west $core_ly $core_ux $core_uy]]
+# The packet buffer's March engine and the release logic are placed freely.
+# Held south of the macros (hpf_top-r23), the March engine was the main
+# change from hpf_top-r22 that global placement sees (the north pins moved by
+# one place too), and the placer then put
+# the egress keep logic in the channel west of the filter, 230 um from its
+# registers (setup -221 ps at placement, +119 ps in r22). Holding the release
+# registers east as well (hpf_top-r25) overlapped the two regions, and
+# detailed placement could not place a March register (DPL-0017).
