@@ -27,13 +27,6 @@ proc swap {name master} {
 }
 set applied 0
 source $::env(RESULTS_DIR)/eco_swaps.tcl
-# swaps that a level names for misses found at sign-off
-set fixed $::env(FLOW_DIR)/$::env(DESIGN_NAME)/eco_fixed_swaps.tcl
-if {[file exists $fixed]} {
-  set before $applied
-  source $fixed
-  utl::info FLW 948 "eco: [expr {$applied - $before}] swaps from $fixed"
-}
 
 write_db $routed
 close [open $stamp w]

@@ -287,7 +287,7 @@ foreach net [$block getNets] {
 utl::info FLW 985 "eco route: $wired of [llength [$block getNets]] nets keep their wires"
 
 # Take the route lock when HPF_ROUTE_LOCK names one, so that the detailed
-# routes of several runs on one machine, each up to 18 GB, go one at a time.
+# routes of several runs on one machine, each near 20 GB, go one at a time.
 # A lock whose process has ended is taken over.
 if {[info exists ::env(HPF_ROUTE_LOCK)] && $::env(HPF_ROUTE_LOCK) ne ""} {
   set lock $::env(HPF_ROUTE_LOCK)
