@@ -51,6 +51,30 @@ fakeram="$nldm/fakeram7_256x256.lib $nldm/fakeram7_64x256.lib $nldm/fakeram7_64x
 slow_libraries="$(print_list WC_NLDM_LIB_FILES) $fakeram"
 fast_libraries="$(print_list BC_NLDM_LIB_FILES) $fakeram"
 
+# Read the clock gates without the when condition on the GCLK fall arc of an
+# enabled gate, as the sign-off command does. With it, OpenSTA times the gated
+# register clocks apart from sign-off in shift and mbist (shift hold at SS
+# -24.1 ps against -45.8 ps on hpf_top-r22).
+mkdir -p "$out/liberty"
+without_gate_condition() {
+  local library copy
+  for library in "$@"; do
+    if [[ $(basename "$library") != *_SEQ_* ]]; then
+      echo "$library"
+      continue
+    fi
+    copy=$out/liberty/$(basename "${library%.gz}")
+    zcat -f "$library" | awk '
+      index($0, "when : \"(ENA) + (!ENA * SE)\";") && previous ~ /timing_type : combinational_fall;/ { previous = $0; stripped++; next }
+      { print; previous = $0 }
+      END { if (!stripped) exit 1 }' >"$copy" || return 1
+    echo "$copy"
+  done
+}
+slow_libraries=$(without_gate_condition $slow_libraries) &&
+  fast_libraries=$(without_gate_condition $fast_libraries) ||
+  { echo "flat_timing: FAIL no clock gate arc with a when condition in the SEQ libraries"; exit 1; }
+
 # OpenROAD would need every LEF and flattens the hierarchy at link, so the
 # sessions run in OpenSTA, which links the partitions' netlists from Liberty alone.
 tool=(sta -no_init -no_splash -threads 1 -exit)
