@@ -695,7 +695,13 @@ top        M1 to M7         M1 and M2 rails, M6 and M7 straps, M8 and M9 mesh
 =========  ===============  ====================================================
 
 Supply enters from the chip's bump array, which is modelled as sources under
-16 um pads with each rail's bumps 50 um apart.
+16 um pads. In die coordinates the VDD bumps are centred at x = 33.16 + 50i um
+and y = 8.16 + 50j um, and the VSS bumps at x = 8.16 + 50i um and
+y = 33.16 + 50j um, for any integers i and j. Each rail's bumps are thus 50 um
+apart, the two arrays form a checkerboard, and every bump sits on a crossing
+of an M8 and an M9 strap pair. A pad that crosses the die edge is cut there.
+Each pad feeds its own rail at the points of that rail's M9 straps under it,
+at most 2 um apart.
 
 IR drop
 ~~~~~~~
