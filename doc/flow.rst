@@ -86,8 +86,8 @@ swaps to ``eco_swaps.tcl`` and logs the worst slacks before and after
 (``5_2_eco.log``). ``flow/eco_apply.tcl`` then applies them to the routed
 database as detailed routing left it, kept as ``5_2_route_pre_eco.odb``,
 because extraction reorders the wires of the database it reads and eight M2
-shapes were lost from a GDS written after it. The ECO neither sizes nor
-buffers, so hold misses after routing are not mended.
+shapes were lost from a GDS written after it. The swaps mend no slew or
+hold miss, which the sizing ECO below takes on.
 
 The routing ECO follows it where detailed routing left a violation that its
 last iterations did not mend. ``flow/eco_reroute.tcl`` reads the routed
@@ -100,6 +100,49 @@ hpf_filter-r16's M4 short at the west way column, with an M5 keep-out along
 that memory's pin edge. The stage fails when a named net or layer is missing
 (seen on the first attempt, which looked the net up without the escaped bus
 brackets that the database keeps) or when a net is left unrouted.
+
+The sizing ECO (``flow/eco_route.tcl``) comes last and routes what it
+changes. It extracts the routed database in a session of its own and reads
+the SPEF at both corners before the SDC, because the port delays refer to the
+register nearest the mean clock arrival, and the SDC picks that register when
+it is read. Read after the SDC, the SPEF left the port paths of
+hpf_filter-r16 up to 25 ps away from sign-off's slacks. Read before it,
+every endpoint came within 0.8 ps (run record of hpf_filter-r17). The stage
+then repairs slew and capacitance with scan_en free, setup, and hold, each
+with the margin in the table below. Where setup repair leaves an output
+under its margin, a buffer is put halfway along the longest wire in front
+of it and setup is repaired again. New nets are timed on their global routes, all others on the
+SPEF. The changed cells are legalized with every other cell locked, the wires
+of every net whose pins changed or whose cells moved are destroyed, and those
+nets are routed again. A pin without access (DRT-1231) has its net's wires
+destroyed as well before routing runs again, at most three times. The stage
+fails on any violation or unrouted net left by detailed routing, logs the
+slacks and the slew and capacitance violations before and after
+(``5_2_eco_route.log``), and keeps its input as
+``5_2_route_pre_eco_route.odb``. With ``HPF_ROUTE_LOCK`` naming a file, the
+detailed routes of several runs wait for each other, since each took 19 to
+21 GB on the partitions.
+
+=========================  =======  ==================================
+margin (variable)          default  reason
+=========================  =======  ==================================
+``HPF_ECO_SETUP_MARGIN``   10 ps    0.8 ps of correlation, and the new
+                                    nets' routes against their
+                                    global-route estimate
+``HPF_ECO_HOLD_MARGIN``    3 ps     0.5 ps of correlation
+``HPF_ECO_SLEW_MARGIN``    15%      the 320 ps limit after rerouting
+``HPF_ECO_CAP_MARGIN``     15%      the Liberty limits after rerouting
+=========================  =======  ==================================
+
+The setup margin held on hpf_filter-r17, whose routes took none of it. On
+hpf_lane-r10 the repaired ``read_walk`` to ``key_q`` paths came out up to
+25 ps slower after routing than the repair had timed them, so the lane's
+setup stays open there (its run record gives the paths).
+
+The threshold-voltage swaps still run first, because they need no new
+routes and leave the sizing ECO fewer paths to change. They read the SDC
+ahead of the SPEF, so they can swap a port path that needs no swap, but
+nothing that they leave failing escapes the sizing ECO.
 
 Every level repairs after global routing on the global route's parasitics.
 The top repairs setup only there (``HPF_GRT_SETUP_ONLY``) and hold after the
