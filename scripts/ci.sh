@@ -8,8 +8,10 @@ rm -rf "$out"
 mkdir -p "$out"
 
 # Every step names the threads that it keeps busy, and steps start only while
-# their sum stays within CI_THREADS.
-threads_total=${CI_THREADS:-6}
+# their sum stays within CI_THREADS. The steps take about 7,500 CPU seconds,
+# so six threads need 25.6 minutes (commit ba3c27f); the default of 10 leaves
+# five of the machine's 15 cores free.
+threads_total=${CI_THREADS:-10}
 [[ $threads_total =~ ^[1-9][0-9]*$ ]] || { echo "ci: CI_THREADS must be a positive number"; exit 2; }
 lane_db=build/flow/hpf_lane/ci/results/asap7/hpf_lane/base/3_place.odb
 lane_chains=build/flow/hpf_lane/ci/reports/asap7/hpf_lane/base/scan_chains.rpt
