@@ -157,6 +157,9 @@ is then timed on its extracted routes, so the gap that this round met
 would apply to far fewer paths. A larger setup margin for the lane is the
 alternative.
 
-Not run on r10: flat timing, and a top built on r10's views. The
+r10 ran the stage before two later edits that change only its last log
+line and a comment, and its stamps were renewed so that make does not run
+the stage again. Not run on r10: flat timing, and a top built on r10's
+views. The
 ``DRT-1231`` retry of the stage was not exercised, since neither run met
 that error.
