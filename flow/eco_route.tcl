@@ -209,12 +209,19 @@ foreach port [all_outputs] {
   incr split
   set name eco_split_$split
   insert_buffer -net [$net getName] -buffer_cell $repeater -buffer_name $name -net_name ${name}_net
-  # insert_buffer may number the name that it is given
-  set buffer [get_cells -quiet ${name}*]
+  # Find the buffer among the cells that this stage added, because
+  # insert_buffer may number the name that it is given and an earlier
+  # round can have left a cell of the same name.
+  set buffer {}
+  foreach cell [get_cells -quiet ${name}*] {
+    if {![dict exists $masters [get_full_name $cell]]} {
+      lappend buffer $cell
+    }
+  }
   if {[llength $buffer] != 1} {
     utl::error FLW 993 "eco route: no single new cell named ${name}* after insert_buffer"
   }
-  [sta::sta_to_db_inst $buffer] setLocation [expr {round($x)}] [expr {round($y)}]
+  [sta::sta_to_db_inst [lindex $buffer 0]] setLocation [expr {round($x)}] [expr {round($y)}]
   utl::info FLW 992 [format "eco route: %s split at (%.1f, %.1f) um, %.1f um of wire in front of %s (setup %.1f ps)" \
     [$net getName] [expr {$x / [$block getDbUnitsPerMicron]}] [expr {$y / [$block getDbUnitsPerMicron]}] \
     [expr {$span / [$block getDbUnitsPerMicron]}] [get_name $port] $slack]
