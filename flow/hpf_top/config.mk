@@ -58,12 +58,16 @@ export SCAN_ASYNC_INPUTS = core_rst_n presetn
 
 # clock tree and routing
 # The scan enable tree is built again after the clock tree, as in the
-# partitions, and every clock group is brought to one arrival
-# (flow/clock_balance.tcl), after the tree and again at global route.
+# partitions, and every clock group is brought to one arrival after the
+# tree (flow/clock_balance.tcl).
 export POST_CTS_TCL = $(FLOW_DIR)/hpf_top/post_cts.tcl
 export HPF_SCAN_ENABLE_FANOUT = 16
 export HPF_CLOCK_BALANCE_PASSES = 3
-export HPF_GRT_CLOCK_BALANCE_PASSES = 2
+# The balance at global route (flow/pre_global_route.tcl) is off: on
+# hpf_top-r26 the repair after it stopped with EST-0104 (inconsistent
+# parasitics state) after two passes had lifted the earliest groups from
+# 874 to 959 ps.
+export HPF_GRT_CLOCK_BALANCE_PASSES = 0
 # Repair slew and capacitance after the tree and at global route with a
 # margin. Repaired at global route to the limits alone, 295 pins were over
 # 320 ps once routed (hpf_top-r22). Placement keeps the stock repair.
