@@ -348,10 +348,15 @@ for {set attempt 1} {1} {incr attempt} {
     utl::error FLW 987 "eco route: detailed routing stopped: $message"
   }
   set count 0
+  # The log gives the name as the database keeps it, with the bus brackets
+  # of a flattened name escaped (hpf_lane-r10b).
   foreach {match pin} $pins {
-    set pin [string map {"\\" ""} $pin]
     set inst [$block findInst [file dirname $pin]]
     if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} [file dirname $pin]]]
+    }
+    if {$inst eq "NULL"} {
+      utl::warn FLW 994 "eco route: no instance for the pin $pin"
       continue
     }
     set net [[$inst findITerm [file tail $pin]] getNet]
