@@ -164,6 +164,23 @@ of the column drove 1,750 of the strip's 2,415 clock pins over nets of 85 to
 ``flow/hpf_filter/post_cts.tcl`` stops the flow when a clock pin in the strip
 is driven from east of it.
 
+The top's clock enters at the middle of the north pins, and after the tree
+``flow/clock_balance.tcl`` brings every clock group to one arrival at SS
+(``HPF_CLOCK_BALANCE_PASSES``). A group is a leaf net with its registers, a
+clock gate's branch, or a partition's ``core_clk`` pin, counted at its pin
+arrival plus the mean of the clock tree paths in the partition's slow view.
+The target is the latest group, and each branch gets a chain of BUFx4f delay
+buffers ahead of its highest node by what its own latest group lacks. A
+clock gate takes the delay of the median of its branch, so that its enable
+keeps its time. Leaves whose registers see more than 55 ps of clock slew get
+a repeater at their registers' centre first. The tree builder alone clocked
+the port registers of hpf_top-r22 from -91 to +111 ps about their mean, and
+balanced, r26's ran from -29 to +60 ps at SS after the tree
+(``runs/hpf_top-r26.rst``). The balance is set to run again at global route
+(``HPF_GRT_CLOCK_BALANCE_PASSES``) but is off, because the repair after it
+stopped with EST-0104 on r26. It balances one corner only, and r26's lanes 0
+and 2 arrived about 80 ps late at FF.
+
 Constraints
 -----------
 
@@ -336,6 +353,10 @@ after 13 minutes. The groups are released ahead
 of the clock tree (``flow/pre_cts.tcl``), because the tree's buffers could
 not be legalized around a region that covers a channel from the south edge
 of the core to the north edge.
+Holding the packet buffer's March engine south of its macros (hpf_top-r23)
+moved the egress keep logic into the channel west of the filter, 230 um from
+its registers (setup -221 ps at placement), and holding the release
+registers east as well (r25) failed as r15 did, so both stay free.
 
 Power grid
 ----------
