@@ -158,11 +158,13 @@ repeated the same repair exactly and routed alone. Its last log line
 failed (``invalid command name``) because the script's final line was
 edited while the session still read it. The database and the stage's
 stamp had been written before that line, and fill, the final report, GDS
-and the views were then run by hand with the same ORFS targets. The two
-edits made after r17's run change only that log line and a comment, and
-the stamps of r17 were renewed so that make does not run the stage again.
+and the views were then run by hand with the same ORFS targets. The edits
+made to the script after r17's run change only that log line, a comment,
+and two lookups that r17 did not reach (a split buffer's name and the
+DRT-1231 retry), and the stamps of r17 were renewed so that make does not
+run the stage again.
 
 The bad-input test of ``flow/eco_apply.tcl`` (FLW-0946 on a missing
-instance) was not run, since the level's swap list is gone. The stage's
-``DRT-1231`` retry was not exercised. Flat timing and a top built on r17's
-views were not run.
+instance) was not run, since the level's swap list is gone. Detailed
+routing met no DRT-1231 on r17. Flat timing and a top built on r17's views
+were not run.

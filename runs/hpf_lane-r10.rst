@@ -147,19 +147,50 @@ after the top's registers, against 47 ps. The cause is on the top's side
 (those two pins see 420 to 430 ps of slew), and the lane's views moved it
 by under 1 ps.
 
+Second round (r10b)
+-------------------
+
+The next attempt was a second round of the same stage on r10's routed
+database, in ``build/flow/hpf_lane/r10b`` (a copy of r10 without the
+stage's stamp, 6 threads). Every net but the few that the round changes is
+then timed on its extracted routes:
+
+.. code-block:: text
+
+   [INFO FLW-0982] eco route before: setup WNS -15.2 TNS -115.2 ps, hold WNS 12.1 TNS 0.0 ps (slow)
+   [INFO RSZ-0059] Removed 4 buffers.
+   [INFO RSZ-0051] Resized 12 instances: 6 up, 0 up match, 0 down, 6 VT
+   [INFO FLW-0982] eco route after setup repair: setup WNS 1.2 TNS 0.0 ps, hold WNS 12.1 TNS 0.0 ps (slow)
+   [INFO FLW-0992] eco route: net10239 split at (127.0, 52.0) um, 94.0 um of wire in front of fv_data[117] (setup 1.2 ps)
+   [INFO FLW-0982] eco route after hold repair: setup WNS 10.1 TNS 0.0 ps, hold WNS 12.1 TNS 0.0 ps (slow)
+   [INFO FLW-0984] eco route: 10 cells new or resized, 11 masters changed in all
+
+Its first start stopped at the split with FLW-0993, because r10's own
+``eco_split_1`` matched the new buffer's name; the lookup now takes only
+cells that the stage added. The second start reached detailed routing of
+96 nets and stopped in its first iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_table.g_entry\[2\].entry_mask\[29\]$_DFF_P_/SE does not have access point
+   [INFO FLW-0988] eco route: DRT-1231 on attempt 1, wires of 0 more nets destroyed
+
+The stage's retry looked the instance up without the escaped brackets that
+the log and the database keep, found nothing and destroyed no wire (the pin
+is on ``scan_enable_0_220_net``). The lookup now takes the name as logged,
+which a test session on r10b's database confirmed finds the instance. The
+run was stopped there, since a new start would not have ended before this
+record was due, and the retry itself is still untested.
+
 Open
 ----
 
-Setup is open at -15.2 ps on 15 endpoints, worse than r9's -9.8 ps, and
-only one ECO attempt was run. The next one is a second round of the same
-stage on r10's routed database. Every net but the few that round changes
-is then timed on its extracted routes, so the gap that this round met
-would apply to far fewer paths. A larger setup margin for the lane is the
-alternative.
+Setup is open at -15.2 ps on 15 endpoints (r10, signed off), worse than
+r9's -9.8 ps. The second round, which estimated +10.1 ps before routing,
+is the next run to finish. A larger setup margin for the lane is the
+alternative if routing again takes more than the margin.
 
-r10 ran the stage before two later edits that change only its last log
-line and a comment, and its stamps were renewed so that make does not run
-the stage again. Not run on r10: flat timing, and a top built on r10's
-views. The
-``DRT-1231`` retry of the stage was not exercised, since neither run met
-that error.
+r10 ran the stage before later edits that change only its last log line,
+a comment and the two lookups above, which it did not reach, and its
+stamps were renewed so that make does not run the stage again. Not run on
+r10: flat timing, and a top built on r10's views.

@@ -47,3 +47,4 @@ hpf_top-r21,hpf_top,global route (east header station in the row channel west pa
 hpf_top-r22,hpf_top,GDS and sign-off (east header station placed freely; global route converged after 23 extra iterations; OPEN with listed misses),-51.0,-737.2,-65.1,0,0,10654,68206
 hpf_lane-r10,hpf_lane,GDS and sign-off (sizing ECO after routing: slew closed and field-vector outputs met; internal setup worse after routing; FAIL only on the stale electrical row beside open slack),-15.2,-115.2,4.3,0,0,6425,46727
 hpf_filter-r17,hpf_filter,GDS and sign-off (sizing ECO after routing; no sign-off swaps; every check passes but the stale electrical row in pending),14.0,0.0,1.6,0,0,5315,36675
+hpf_lane-r10b,hpf_lane,detailed route of a second sizing ECO round on r10 (setup +10.1 ps estimated before routing; stopped on DRT-1231 at an SE pin whose instance the retry did not find; stopped),,,,,,,
