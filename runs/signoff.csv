@@ -2,33 +2,33 @@ name,figure,value
 hpf_filter,bench_mbist_cycles,2567
 hpf_filter,bench_packets_per_kcycle,666
 hpf_filter,bench_verdict_latency_cycles,39
-hpf_filter,cell_area_um2,5292.82
+hpf_filter,cell_area_um2,5315.28
 hpf_filter,core_area_um2,33550.3
 hpf_filter,die_area_um2,33949.2
 hpf_filter,excepted_endpoints,0
 hpf_filter,exceptions,2
-hpf_filter,hold_slack_ns,0.000553
+hpf_filter,hold_slack_ns,0.001594
 hpf_filter,period_ns,0.941
-hpf_filter,power_mw,74.4107
-hpf_filter,setup_slack_ns,0.001096
+hpf_filter,power_mw,74.4117
+hpf_filter,setup_slack_ns,0.01402
 hpf_filter,synth_cells,30494
 hpf_filter,timed_endpoints,59707
-hpf_filter,wire_length_um,543439
+hpf_filter,wire_length_um,543100
 hpf_lane,bench_mbist_cycles,2567
 hpf_lane,bench_packets_per_kcycle,666
 hpf_lane,bench_verdict_latency_cycles,39
-hpf_lane,cell_area_um2,6410.78
+hpf_lane,cell_area_um2,6424.91
 hpf_lane,core_area_um2,16150
 hpf_lane,die_area_um2,16439.2
 hpf_lane,excepted_endpoints,0
 hpf_lane,exceptions,3
-hpf_lane,hold_slack_ns,0.001857
+hpf_lane,hold_slack_ns,0.004282
 hpf_lane,period_ns,0.941
-hpf_lane,power_mw,29.3592
-hpf_lane,setup_slack_ns,-0.010745
+hpf_lane,power_mw,29.3559
+hpf_lane,setup_slack_ns,-0.015228
 hpf_lane,synth_cells,39841
 hpf_lane,timed_endpoints,52623
-hpf_lane,wire_length_um,378750
+hpf_lane,wire_length_um,378516
 hpf_top,bench_mbist_cycles,2567
 hpf_top,bench_packets_per_kcycle,666
 hpf_top,bench_verdict_latency_cycles,39

@@ -20,21 +20,21 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| routed setup at SS, signoff | 0 ps | lane -10.7 ps (12 endpoints), filter +1.1 ps, top -51.0 ps (48 endpoints, March controller into the packet buffer's write registers) | hpf_lane-r9, hpf_filter-r16, hpf_top-r22 (signoff runs) |
-| routed hold, signoff | 0 ps | lane +1.9 ps, filter +0.6 ps, top -65.1 ps at FF (945 endpoints; ingress port registers -38.2 ps) | same |
+| routed setup at SS, signoff | 0 ps | lane -15.2 ps (15 endpoints), filter +14.0 ps, top -51.0 ps (48 endpoints, March controller into the packet buffer's write registers) | hpf_lane-r10, hpf_filter-r17, hpf_top-r22 (signoff runs) |
+| routed hold, signoff | 0 ps | lane +4.3 ps, filter +1.6 ps, top -65.1 ps at FF (945 endpoints; ingress port registers -38.2 ps) | same |
 | placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -21.7 ps (`make report`, SS, ideal clocks) | hpf_lane-r6, hpf_filter-r8, hpf_top-r12 |
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
 | minimum-size packets, six steps | at least 560 per 1,000 cycles | 571 | bench run six_step |
 | verdict latency | at most 40 cycles | 39 (193- and 256-byte eight-step packets) | bench run latency |
-| March C- on every macro | at most 20,000 cycles | 2,567 | bench run mbist |
-| SLVT share | at most 28% at each level | lane 19.3%, filter 7.0%, top 8.2% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r9, hpf_filter-r16, hpf_top-r22 |
-| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%, top 2.66% (missed); at the packet buffer 0.68 to 0.71%; summed at the filter 3.07% (missed), at the lanes 1.14 to 1.44% | signoff runs of hpf_lane-r9, hpf_filter-r16, hpf_top-r22; `scripts/ir_split.py` on the same runs |
+| March C- on every macro | at most 20,000 cycles | 2,567 (RTL); on the routed netlists, `BIST_DONE` reads 2,675 cycles after the APB start | bench run mbist; `make bist-sim` on hpf_top-r22 with hpf_lane-r9 and hpf_filter-r16 |
+| SLVT share | at most 28% at each level | lane 19.3%, filter 6.9%, top 8.2% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r10, hpf_filter-r17, hpf_top-r22 |
+| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%; top 3.08% VDD and 3.33% VSS fed at the bump array (missed; 2.56% and 2.66% strap-fed); summed at the filter 3.07% strap-fed (missed), at the lanes 1.14 to 1.44% | signoff runs of hpf_lane-r10, hpf_filter-r17; `signoff run --only ir` on hpf_top-r22 (`build/so/h7-ir`); `scripts/ir_split.py` on hpf_top-r22 and hpf_filter-r16 |
 | DRC, LVS | clean | clean at every level (`drc`, `lvs` pass) | same |
-| utilization | lane 54%, filter 52% at the start | lane 59.8%, filter 55.3% routed (sign-off `utilisation_pct`) | hpf_lane-r9, hpf_filter-r16 |
+| utilization | lane 54%, filter 52% at the start | lane 59.9%, filter 55.3% routed (sign-off `utilisation_pct`) | hpf_lane-r10, hpf_filter-r17 |
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
 | scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 444; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r9, hpf_filter-r16, hpf_top-r22 (`scripts/scan_shift.sh`) |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 | sign-off runs of hpf_lane-r9, hpf_filter-r16 and hpf_top-r22 |
-| RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r9, hpf_filter-r16 and hpf_top-r22, and `--only coverage` in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 | sign-off runs of hpf_lane-r10, hpf_filter-r17 and hpf_top-r22 |
+| RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r10, hpf_filter-r17 and hpf_top-r22, and `--only coverage` in CI |
 
 Every bench figure comes from `signoff run signoff/hpf_top.toml --only bench`
 on the RTL, with the macros' behavioural models. SRAM timing in every figure
@@ -49,67 +49,77 @@ listed in `signoff/pending` with its figure.
 
 | level | verdict | misses | run |
 |---|---|---|---|
-| `hpf_lane` | OPEN: 25 checks pass, every miss is listed (`slack`, `electrical`) | setup -10.7 ps on three field-vector outputs and -9.8 ps inside, 102 data pins over the slew limit | hpf_lane-r9 |
-| `hpf_filter` | OPEN: 26 checks pass, every miss is listed (`electrical`) | 44 pins over the slew limit (worst 405 ps); setup +1.1 ps, hold +0.6 ps, IR 0.44%, routing, DRC and LVS pass | hpf_filter-r16 |
-| `hpf_top` | OPEN: 23 checks pass, every miss is listed (`ir`, `slack`, `clocks`, `electrical`); `levels` is open because both partitions are OPEN | setup -51.0 ps (48 endpoints), hold -65.1 ps at FF (945 endpoints), port skew 104.7 ps, 295 slew and 1 capacitance misses, IR 2.66%; 42,976 cells pass against 92,000; DRC, LVS, `equiv`, `rtl`, `gatesim` and `power` pass | hpf_top-r22 |
+| `hpf_lane` | OPEN: 26 checks pass, the one miss is listed (`slack`) | setup -15.2 ps on 15 endpoints (`read_walk` to `key_q` and `length_q`); slew now passes (102 pins over the limit in r9, 0 after the sizing ECO) | hpf_lane-r10 |
+| `hpf_filter` | **SIGNOFF PASS**: 27 checks pass | none: setup +14.0 ps, hold +1.6 ps, no pin over the slew limit, IR 0.44% | hpf_filter-r17 |
+| `hpf_top` | OPEN: 23 checks pass, every miss is listed (`ir`, `slack`, `clocks`, `electrical`); `levels` is open because the lane is OPEN (the filter passes) | setup -51.0 ps (48 endpoints), hold -65.1 ps at FF (945 endpoints), port skew 104.7 ps, 295 slew and 1 capacitance misses, IR 3.08% VDD and 3.33% VSS fed at the bump array; 42,976 cells pass against 92,000; DRC, LVS, `equiv`, `rtl`, `gatesim` and `power` pass | hpf_top-r22 |
 
-The `main` runs are hpf_lane-r9, hpf_filter-r16 and hpf_top-r22, all on the
-current RTL, and the top is built on the partitions' views and signed off
-with them (`lane_run` and `filter_run` in `signoff/hpf_top.toml`).
+The `main` runs are hpf_lane-r10, hpf_filter-r17 and hpf_top-r22, all on the
+current RTL. The top's figures are from its sign-off with the views of
+hpf_lane-r9 and hpf_filter-r16, taken before the partitions' sizing ECO; the
+ECO changed no clock net, and moved the partitions' mean clock insertion by
+0.3 to 2.5 ps (`runs/hpf_lane-r10.rst`, `runs/hpf_filter-r17.rst`). The
+top's next run, hpf_top-r26, is built with the balanced clock tree and the
+new grid and is in global routing (`runs/hpf_top-r26.rst`).
 
 ## Open items
 
-* Setup at the top (hpf_top-r22): -51.0 ps on 48 endpoints, from the
-  packet buffer's March controller into its write registers, through a NOR2
-  and an AOI21 that drive long wires and are SLVT already; egress outputs
-  miss by 2.8 ps. The header bus, which missed by 408 ps in hpf_top-r18,
-  now meets into every lane (+179 to +390 ps) with a station for each lane
-  column, placed freely (`runs/hpf_top-r21.rst`).
-* Hold at the top: -65.1 ps at FF on 945 endpoints in hpf_top-r22, most of
-  them scan paths between `u_buffer` and `u_release` and the ingress port
-  registers (-38.2 ps). The repair after the tree stopped with RSZ-0064
-  after 248 buffers. The port registers are clocked up to 104.7 ps from
-  their mean (196 ps in r18), and three `u_config` clock pins see 172.6 ps
-  of slew at TT. Partition clock insertion against the top's tree
-  (`scripts/port_clock.sh`) is within 47 ps at SS and at the filter, but
-  off by 56.7 ps at lane 0 at the fast corner.
-* The ECO (`flow/eco.tcl`) only swaps cells to SLVT. A hold ECO
-  (`flow/eco_hold.tcl`, not in the flow) buffered 5,905 endpoints of the
-  routed filter and its detailed route stopped with DRT-1231 in the third
-  iteration (`runs/hpf_filter-r11.rst`), so hold misses after routing are not
-  mended.
-* The filter's slew misses (hpf_filter-r16): 44 pins over 320 ps at SS,
-  on data nets that the filter repairs only at global route and on one
-  scan-enable branch. The ECO after routing swaps threshold voltage only.
-  Its setup (+1.1 ps) and hold (+0.6 ps) pass with almost no margin, and
-  the flow's own extraction read the worst setup path 14 ps better than
-  sign-off did, so two swaps taken from the sign-off report
-  (`flow/hpf_filter/eco_fixed_swaps.tcl`) close it.
-* Static IR drop: the top drops 2.66% against 1.4% (hpf_top-r22), worst at
-  the filter's outline, and the filter's drop with the top's at its pins is
-  3.07% against 2% (`scripts/ir_split.py`). At the packet buffer (R12) the
-  drop is 0.68 to 0.71%.
-* Flat timing (`scripts/flat_timing.sh`, hpf_top-r22 with hpf_lane-r9 and
-  hpf_filter-r16, all eight sessions) fails: setup -51.0 ps (100 endpoints
-  in func at SS), the same worst path as the top's own sign-off, and hold
-  -65.1 ps at FF (2,335 endpoints in func), among them paths across the
-  lane boundary such as `u_vector_station1` into `u_lane1` (-32.0 ps in
-  mbist). It counts 3,195 drivers without full parasitics, the clock
-  tree's dummy loads among them.
-* The top's electrical misses (hpf_top-r22: 295 slew, 1 capacitance) are
-  on the station and packet-buffer buses that the top repairs only at
-  global route, and its scan-enable tree is still buffered only at
-  placement.
+* Top clock and hold. hpf_top-r22's tree clocked the port registers up to
+  104.7 ps from their mean and left hold at -65.1 ps on 945 endpoints, after
+  a repair that stopped with RSZ-0064 at 248 buffers. hpf_top-r26 enters
+  the clock at the middle of the north pins and balances every clock group
+  after the tree (`flow/clock_balance.tcl`): after the tree, its port
+  registers spread -29 to +60 ps at SS, and the hold repair stopped at
+  -5.8 ps after 1,346 buffers (placement estimate). The balance is one
+  corner only, and r26's lanes 0 and 2 reached their pins about 80 ps late
+  at FF. The balance at global route is off, because the repair after it
+  stopped with EST-0104. `scripts/port_clock.sh` on hpf_top-r22 still fails
+  at FF (lanes 0 and 2 at +57.5 and +56.7 ps, behind about 420 ps of clock
+  slew at their pins).
+* Setup at the top (hpf_top-r22): -51.0 ps from the packet buffer's March
+  controller into `write_first`, and -2.8 ps on three egress outputs.
+  Holding the March engine beside the macros (hpf_top-r23) moved the egress
+  keep logic west of the filter and cost 350 ps at placement, so the engine
+  is placed freely, and r26 meets setup after the tree (+0.3 ps). The
+  sizing ECO after routing (`flow/eco_route.tcl`) has not run on the top.
+* Lane setup (hpf_lane-r10): -15.2 ps on 15 endpoints from `read_walk` to
+  `key_q` and `length_q`. The ECO's repair estimated +9.8 ps, and the
+  routed paths came out at least 25 ps slower; a second round (r10b)
+  stopped on DRT-1231 and is not finished.
+* Static IR drop at the top, now fed at the specification's bump array
+  (`signoff/hpf_top.bumps.toml`, written by `scripts/bump_sources.py`):
+  hpf_top-r22 drops 3.08% on VDD and 3.33% on VSS against 1.4% (strap-fed,
+  2.56% and 2.66%). The top grid of `flow/hpf_top/pdn.tcl` takes the
+  filter's current straight up where the analysis draws it, and on r22's
+  placement it predicts 1.72% and 1.83% with the bumps (an estimate from an
+  own analysis that reproduced sign-off's figure); the worst point is then
+  in the release strip, where the tree's delay buffers stand. The filter's
+  summed drop (`scripts/ir_split.py`) is 3.07% on r22.
+* The top's electrical misses (hpf_top-r22: 295 slew, 1 capacitance).
+  r26 repairs slew and capacitance after the tree and at global route with
+  20% and 15% margins and rebuilds the scan enable tree after the tree.
+* Flat timing (`scripts/flat_timing.sh`) now annotates every loaded net
+  of both levels and all four lane copies; on hpf_top-r22 with hpf_lane-r9
+  and hpf_filter-r16 it fails setup (-51.0 ps) and hold (-65.1 ps) as the
+  top does, and across the lane boundary hold -32.0 ps (`u_vector_station1`
+  into `u_lane1`) and setup -12.5 ps (`u_lane0/idle` into
+  `u_bist_control`). The last reads +25.1 ps through the lane's view, and
+  the cause of that gap is not found. The 3,195 drivers it counted before
+  drive no load (the tree's dummy loads, five dangling placement buffers
+  and two unread APB address bits).
+* `signoff`'s `lef` check refuses ASAP7, so the top's abstract is checked
+  by `scripts/lef_abstract_check.py` against its routed database (a
+  `tool:` row in `signoff/pending`).
+* `flow/eco.tcl` reads the SDC before the SPEF, which moved port paths by
+  up to 25 ps against sign-off on hpf_filter-r16; the sizing ECO reads
+  them the other way round and agrees with sign-off within 0.8 ps.
 * The timing ECO swaps clock gates to SLVT along with other cells; the scan
   shift simulation needed models of the LVT and SLVT clock gates for
   hpf_top-r22 (`tb/cells/ICGx1_ASAP7_75t_L_SL.sv`).
-* The specification says the lane tests its extract actions together with the
-  header banks; the RTL tests them in a third pass (2,567 cycles, within the
-  limit). No test tells them apart.
-* `RULE_WAYS` is 8, and that is settled. Six ways would move the cell
-  total by about 1% and drop the slice to 24 macros and 384 rules.
 * The packet throughput sits exactly on its limit (666.7 packets per 1,000
   cycles, printed as 666).
+
+`RULE_WAYS` is 8, and that question is closed: six ways would move the cell
+total by about 1% and drop the slice to 24 macros and 384 rules.
 
 ## RTL freeze
 
@@ -139,7 +149,9 @@ The test command, which CI runs (`.ci/run`), is:
 
     make ci
 
-It takes about 30 minutes on this machine, most of it in the mutant runs.
+It takes about 20 minutes on this machine at its default of ten threads
+(`CI_THREADS`; 1,186 s on a clean clone of commit 121a2aa with other runs
+beside it), most of it in the mutant runs.
 It runs the sign-off groups `lock`, `design`, `bench`, `mutants` and
 `coverage` at every level, the lane through global placement with the landing
 checks, the floorplan check and its failing cases, `signoff run --early` at
@@ -153,12 +165,13 @@ Other entry points:
 |---|---|
 | `make finish LEVEL=hpf_lane RUN=main NUM_CORES=5` | a level to GDS (see the flow document for every stage target) |
 | `make signoff` | every level from the sources to GDS, then `signoff run` at every level and the own checks (`scripts/signoff_all.sh`) |
-| `make handoff LEVEL=...` | GDS, LEF, Liberty of each corner, netlist, SPEF, SDC of each mode, pin order and port slack in `build/handoff/LEVEL` |
+| `make handoff` | for every level in `build/handoff/LEVEL`: GDS, LEF, Liberty of SS and FF, netlist, SPEF, SDC of each mode; the pin and budget tables, the chain map and the BIST map in `doc/handoff` (see the integration notes) |
+| `make scan-sim`, `make bist-sim` | scan shift through all chains and March C- on all 26 macros, on the routed netlists of the main runs, each with a case that must fail |
 | `make report LEVEL=... RUN=...` | setup and hold after placement with the sign-off derates |
 | `signoff run signoff/hpf_top.toml --only bench --out build/so/bench` | the testbench on the RTL |
 | `scripts/xcheck.sh` | the four-state reset simulation in Icarus |
 | `scripts/scan_shift.sh LEVEL` | scan shift through every chain of a stitched netlist |
-| `python3 scripts/bist_map.py check` | the BIST macro map (`doc/bist_map.csv`) against the RTL |
+| `python3 scripts/bist_map.py check` | the BIST macro map (`doc/handoff/bist_map.csv`) against the RTL |
 | `scripts/flat_timing.sh`, `scripts/port_clock.sh` | flat timing across the levels, and partition clock insertion against the top's tree |
 
 The reference model is the SystemVerilog package `tb/hpf_model_pkg.sv`. The
