@@ -10,9 +10,12 @@ and connect it to the APB, test and power networks. Behaviour at every port
 is given in the interface document, and this note covers what you need to
 place, time and power the slice.
 
-Unless a figure names another run, it comes from the main runs
-hpf_lane-r9, hpf_filter-r16 and hpf_top-r22, and from the views that
-``make handoff`` built from them.
+Unless a figure names another run, it comes from hpf_lane-r9,
+hpf_filter-r16 and hpf_top-r22, and from the views that ``make handoff``
+built from them. The partitions' main runs are now hpf_lane-r10 and
+hpf_filter-r17, the same layouts after a sizing ECO that changed no clock
+net and moved their mean clock insertion by 0.3 to 2.5 ps; the views have
+not been built again from them.
 
 Outline and pins
 ----------------
@@ -259,23 +262,29 @@ It reaches the partitions' M5 straps (0.12 um wide, 5.4 um pitch for each
 rail) from M6, and the packet buffer's M4 pins from M5.
 
 The static drop limit of 2% on each rail is shared between the levels,
-because their drops add.
+because their drops add. The top is judged fed at the bump array of the
+specification (``signoff/hpf_top.bumps.toml``, written from the routed
+database by ``scripts/bump_sources.py``): VDD bumps centred at x = 33.16 +
+50i, y = 8.16 + 50j um and VSS bumps 25 um off in both directions, each pad
+feeding its rail's M9 strap points under it.
 
-==============  ==========  =======================  ==============
-level           share       measured                 run
-==============  ==========  =======================  ==============
-``hpf_lane``    0.6%        0.38%                    hpf_lane-r9
-``hpf_filter``  0.6%        0.44%                    hpf_filter-r16
-``hpf_top``     1.4%        2.66% (VSS, missed)      hpf_top-r22
-==============  ==========  =======================  ==============
+==============  ==========  ======================================  ==============
+level           share       measured                                run
+==============  ==========  ======================================  ==============
+``hpf_lane``    0.6%        0.38%                                   hpf_lane-r10
+``hpf_filter``  0.6%        0.44%                                   hpf_filter-r17
+``hpf_top``     1.4%        3.08% VDD, 3.33% VSS (missed)           hpf_top-r22
+==============  ==========  ======================================  ==============
 
-The top's worst drop lies at the filter's outline, so the drop summed over
-both levels reaches 3.07% at the filter and 1.14 to 1.44% at the lanes
-(``scripts/ir_split.py`` on the same runs). Sign-off fed each rail along
-the whole length of its M9 pin shapes as ideal supplies, so the top's drop
-with bumps 50 um apart can only be larger. The slice takes
-282.8 mW on the bench's sustained workload at TT (hpf_top-r22), of which
-each lane counts 29.36 mW and the filter 74.41 mW from their own runs.
+The top's worst drop on hpf_top-r22 lies at the filter, whose current the
+analysis draws at three rows of its M5 pins, and the drop summed over both
+levels reached 3.07% there with the straps as ideal supplies
+(``scripts/ir_split.py``). The top grid has since been changed to take that
+current straight up; on r22's placement an own analysis of the new grid
+with the bumps predicts 1.72% on VDD and 1.83% on VSS, still over the
+share, with the worst point in the release strip. The slice takes 282.8 mW
+on the bench's sustained workload at TT (hpf_top-r22), of which each lane
+counts 29.36 mW and the filter 74.41 mW from their own runs.
 
 Estimates
 ---------
@@ -290,73 +299,22 @@ therefore estimates, and so are the slice's timing views.
 Status
 ------
 
-The design is not signed off. Every level is SIGNOFF OPEN, and each miss is
-listed in ``signoff/pending`` and under Open items in the README.
+The design is not signed off. The filter passes sign-off, and the lane and
+the top are SIGNOFF OPEN with each miss listed in ``signoff/pending`` and
+under Open items in the README.
 
 ==============  =======  ==================================================  ==============
 level           verdict  misses                                              run
 ==============  =======  ==================================================  ==============
-``hpf_lane``    OPEN     setup -10.7 ps on three field-vector outputs and    hpf_lane-r9
-                         -9.8 ps inside, 102 data pins over the slew limit
-``hpf_filter``  OPEN     44 pins over the slew limit                         hpf_filter-r16
+``hpf_lane``    OPEN     setup -15.2 ps on 15 endpoints inside the lane      hpf_lane-r10
+``hpf_filter``  PASS     none                                                hpf_filter-r17
 ``hpf_top``     OPEN     setup -51.0 ps (48 endpoints), hold -65.1 ps at     hpf_top-r22
                          FF (945 endpoints), port registers up to 104.7 ps
                          from their mean clock, 295 slew and one
-                         capacitance miss, IR 2.66% against 1.4%
+                         capacitance miss, IR 3.33% against 1.4%
 ==============  =======  ==================================================  ==============
 
-The top is also OPEN on ``levels`` because both partitions are. Flat timing
-across the levels (``scripts/flat_timing.sh``) fails with the same setup and
-hold misses, and the lanes' clock insertion is 56.7 ps from the top's mean
+The top is also OPEN on ``levels`` because the lane is. Flat timing across
+the levels (``scripts/flat_timing.sh``) fails with the top's setup and hold
+misses, and the lanes' clock insertion is up to 57.5 ps from the top's mean
 at FF against 47 ps allowed (``scripts/port_clock.sh``).
-
-Building the views
-------------------
-
-``make handoff`` writes the views of every level from the routed databases
-that ``make signoff`` signs off (``build/flow/LEVEL/main``). It runs no
-place-and-route step, and it stops with a message if a level has no routed
-database.
-``RUN`` selects other run folders. ``make handoff-level LEVEL=...`` builds
-one level, and each view has its own target (``gds``, ``lef``, ``liberty``,
-``netlist-final``, ``spef``, ``sdc`` and ``pins``).
-
-The views land in ``build/handoff/LEVEL``:
-
-=========================  ===================================================
-file                       contents
-=========================  ===================================================
-``LEVEL.gds``              final layout, the top with the partitions merged
-``LEVEL.lef``              abstract with pins, obstructions and supply pins
-``LEVEL_slow.lib``,        timing model at SS and FF (and TT for the
-``LEVEL_fast.lib``         partitions), each written in a session of one
-                           corner from an SDC without a driving cell on the
-                           clock ports
-``LEVEL.v``                final netlist
-``LEVEL_slow.spef``,       extracted parasitics. ASAP7 has one extraction
-``LEVEL_fast.spef``        rule set, so the routed level's SPEF is written
-                           under each corner's name
-``LEVEL_MODE.sdc``         constraints of each mode, read with the SS views
-                           and the SPEF, and written out flat
-=========================  ===================================================
-
-The same target writes the generated tables in ``doc/handoff``: the pin
-order and budgets of each level (``scripts/handoff_tables.py``), the chain
-map (``scripts/chain_map.py netlist``) and the BIST macro map
-(``scripts/bist_map.py``). Each table stops ``make handoff`` when it cannot
-be read or checked, for example a port without a budget, a chain longer than
-450 flops or a macro without its fail bit.
-
-Last, ``make handoff`` holds the partitions' LEF to the top's layout with
-the sign-off's ``macros`` check (``build/so/handoff-lef``), which passed on
-the views of hpf_lane-r9 and hpf_filter-r16. The sign-off's ``lef`` check,
-which holds an abstract to its own layout, has no ASAP7 deck and refuses to
-run. ``scripts/lef_abstract_check.py`` stands in for it on the top. It reads
-the routed database with OpenROAD and requires the macro's size to equal the
-die, class ``BLOCK``, every port as a pin of the same direction, use, layers
-and rectangles, no other pin, and obstructions over the wiring of every
-routing layer in use. It passed on the top's LEF of hpf_top-r22 (2,019
-signal pins, ``VDD`` and ``VSS`` on M9, obstructions on M1 to M9), and also
-on the partitions' LEF of hpf_lane-r9 and hpf_filter-r16. Note that it
-compares the abstract with the database, not with the GDS. The target
-``handoff-lef`` runs both checks and fails if either fails.
