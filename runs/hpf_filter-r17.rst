@@ -168,3 +168,6 @@ The bad-input test of ``flow/eco_apply.tcl`` (FLW-0946 on a missing
 instance) was not run, since the level's swap list is gone. Detailed
 routing met no DRT-1231 on r17. Flat timing and a top built on r17's views
 were not run.
+
+Picture: ``doc/images/hpf_filter_routed.png`` (``scripts/layout_picture.py`` on this
+run's ``6_final.def``).

@@ -194,3 +194,6 @@ r10 ran the stage before later edits that change only its last log line,
 a comment and the two lookups above, which it did not reach, and its
 stamps were renewed so that make does not run the stage again. Not run on
 r10: flat timing, and a top built on r10's views.
+
+Picture: ``doc/images/hpf_lane_routed.png`` (``scripts/layout_picture.py`` on this
+run's ``6_final.def``).
