@@ -51,4 +51,4 @@ hpf_lane-r10b,hpf_lane,detailed route of a second sizing ECO round on r10 (setup
 hpf_top-r23,hpf_top,clock tree (March engine held south of the packet buffer; egress keep logic placed west of the filter; global route stopped twice on the balance at global route; replaced by r26),-311.9,-13841.8,-112.6,,,,
 hpf_top-r24,hpf_top,placement (r23 without the repair margins at placement; the same egress keep placement; stopped),-244.1,,,,,,
 hpf_top-r25,hpf_top,placement (release registers held east as well; -970 ps after repair; DPL-0017 on overlapping regions),-970.3,,,,,,
-hpf_top-r26,hpf_top,global route (clock balanced after the tree; clock entry mid-north; new grid; March engine and release logic placed freely),0.3,,-5.8,,,,
+hpf_top-r26,hpf_top,clock tree with figures after it; global and detailed route under way (clock balanced after the tree; clock entry mid-north; new grid; March engine and release logic placed freely),0.3,,-5.8,,,,
