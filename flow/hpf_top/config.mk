@@ -87,6 +87,10 @@ export HPF_GRT_SETUP_ONLY = 1
 # the filter). A few are left to detailed routing.
 export HPF_GRT_UPPER_ADJUSTMENT = M6-M7 0.05
 export HPF_GRT_ALLOW_CONGESTION = 1
+# The kit has no antenna rules. The antenna step at the end of global route
+# left hpf_top-r26 without global routes after an incremental route that
+# ended congested, and the stage stopped with EST-0005.
+export SKIP_ANTENNA_REPAIR = 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hpf_top/pre_final_report.tcl
