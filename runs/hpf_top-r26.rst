@@ -123,3 +123,51 @@ The lanes are balanced at SS and not at FF: the delay chains ahead of lanes
 do, so those lanes arrive 77 and 81 ps late at FF. Balancing at both
 corners needs delay cells whose SS to FF ratio matches the tree's, or a
 balance of both corners at once, and is not done.
+
+Global route
+------------
+
+Global routing of r26 converged in 28 extra iterations (34 minutes at 4
+threads), the same as r22 (23), with the new grid in place. Total overflow
+in the congestion reports of the extra iterations:
+
+==========  ====  ====
+iterations  r22   r26
+==========  ====  ====
+5           613   741
+10          279   342
+15          42    91
+20          5     21
+25          ..    5
+final       0     0
+==========  ====  ====
+
+The stage has not finished yet. Two attempts stopped after global routing:
+
+* With the balance at global route, two passes lifted the earliest groups
+  from 874 to 959 ps (target 994.9 ps, the 90th percentile group; the
+  groups spread from 874 to 1,111 ps on the global route's parasitics,
+  against 908 to 1,006 ps on the placement estimate). The repair after it
+  then stopped::
+
+    repair_design -verbose -cap_margin 15 -slew_margin 20
+    [ERROR EST-0104] inconsistent parasitics state
+
+  The balance at global route is off since.
+* Without it, repair_design (20% slew and 15% capacitance margins) fixed
+  814 slew violations with 636 buffers and 263 resized cells, and the
+  incremental route after it ended congested (GRT-0115). Setup repair
+  brought the worst setup from -150.3 ps on 1,338 endpoints to -14.2 ps on
+  4 (``u_buffer.u_second_gate.u_cell/ENA``), against -41.0 ps in r22 at the
+  same point. The antenna step at the end then left no global routes, and
+  the stage stopped::
+
+    estimate_parasitics -global_routing
+    [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+  The kit has no antenna rules, and the top now skips that step
+  (``SKIP_ANTENNA_REPAIR``). The third attempt was under way at the end of
+  this record.
+
+Not run yet on r26: detailed routing, the ECOs after routing, sign-off, the
+own checks, and the balance at both corners.
