@@ -59,7 +59,8 @@ hpf_lane-r9 and hpf_filter-r16, taken before the partitions' sizing ECO; the
 ECO changed no clock net, and moved the partitions' mean clock insertion by
 0.3 to 2.5 ps (`runs/hpf_lane-r10.rst`, `runs/hpf_filter-r17.rst`). The
 top's next run, hpf_top-r26, is built with the balanced clock tree and the
-new grid and is in global routing (`runs/hpf_top-r26.rst`).
+new grid; its global routing converged, and the stage is being run again
+after it stopped at its antenna step (`runs/hpf_top-r26.rst`).
 
 ## Open items
 
@@ -79,7 +80,8 @@ new grid and is in global routing (`runs/hpf_top-r26.rst`).
   controller into `write_first`, and -2.8 ps on three egress outputs.
   Holding the March engine beside the macros (hpf_top-r23) moved the egress
   keep logic west of the filter and cost 350 ps at placement, so the engine
-  is placed freely, and r26 meets setup after the tree (+0.3 ps). The
+  is placed freely, and r26 meets setup after the tree (+0.3 ps) and reads
+  -14.2 ps on four endpoints after the repair at global route. The
   sizing ECO after routing (`flow/eco_route.tcl`) has not run on the top.
 * Lane setup (hpf_lane-r10): -15.2 ps on 15 endpoints from `read_walk` to
   `key_q` and `length_q`. The ECO's repair estimated +9.8 ps, and the
