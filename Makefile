@@ -219,6 +219,14 @@ signoff:
 	$(MAKE) --no-print-directory finish LEVEL=hpf_top RUN=main NUM_CORES=$$(( 2 * $(SIGNOFF_CORES) ))
 	scripts/signoff_all.sh
 
+# The top's bump sources (signoff/hpf_top.bumps.toml, committed) from the
+# M9 straps of a routed top; scripts/signoff_all.sh fails when the committed
+# file is not the one that the signed-off database gives.
+.PHONY: bumps
+bumps:
+	python3 scripts/bump_sources.py build/flow/hpf_top/$(RUN)/results/asap7/hpf_top/base/6_final.odb \
+	  --out signoff/hpf_top.bumps.toml
+
 # Scan shift and March C- on the routed netlists of the main runs, the top
 # with its partitions inside. scan-sim ends with a broken chain that must be
 # refused, and bist-sim runs a stuck bit that must fail its macro alone.

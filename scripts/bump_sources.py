@@ -196,6 +196,8 @@ def main():
     parser.add_argument("--pitch", type=float, default=50.0)
     parser.add_argument("--pad", type=float, default=16.0)
     parser.add_argument("--step", type=float, default=2.0)
+    parser.add_argument("--check", metavar="FILE",
+                        help="write to --out, then fail unless FILE has the same sources and header")
     arguments = parser.parse_args()
     try:
         say("reading %s" % arguments.database)
@@ -216,7 +218,33 @@ def main():
         say("FAIL, stopped on %s: %s" % (type(error).__name__, error))
         return 1
     say("wrote %s" % arguments.out)
+    if arguments.check:
+        return compare(arguments.check, arguments.out)
     return 0
+
+
+def compare(committed, written):
+    """Hold a committed file to the one just written, all but the line that names the command."""
+    def body(path):
+        with open(path) as handle:
+            return [line.rstrip("\n") for line in handle if not line.startswith("# python3 ")]
+    try:
+        old = body(committed)
+    except OSError as error:
+        say("FAIL, cannot read %s: %s" % (committed, error.strerror))
+        return 1
+    new = body(written)
+    if old == new:
+        say("PASS, %s equals the sources of this database (%d lines)" % (committed, len(new)))
+        return 0
+    differ = [index for index in range(max(len(old), len(new)))
+              if index >= len(old) or index >= len(new) or old[index] != new[index]]
+    first = differ[0]
+    say("FAIL, %s differs from the sources of this database in %d lines, first at line %d:"
+        % (committed, len(differ), first + 1))
+    say("  committed: %s" % (old[first] if first < len(old) else "(end of file)"))
+    say("  written:   %s" % (new[first] if first < len(new) else "(end of file)"))
+    return 1
 
 
 if __name__ == "__main__":

@@ -52,6 +52,9 @@ done
 for level in hpf_lane hpf_filter; do
   own "scan-$level" scripts/scan_shift.sh $level
 done
+# the bump sources that the top's sign-off reads, held to its final grid
+own bump-sources python3 scripts/bump_sources.py build/flow/hpf_top/main/results/asap7/hpf_top/base/6_final.odb \
+  --out build/own/hpf_top.bumps.toml --check signoff/hpf_top.bumps.toml
 own xcheck scripts/xcheck.sh
 own bist-map python3 scripts/bist_map.py check
 own ir-split python3 scripts/ir_split.py

@@ -60,6 +60,32 @@ expect fail no_m9
 expect fail vdd_only
 expect fail wide
 
+# --check holds a committed file to the database: the same file passes, one
+# with a point moved fails
+check() {
+  local outcome=$1 name=$2 file=$3
+  echo "bump_sources case $name: must $outcome"
+  if python3 scripts/bump_sources.py "$case_root/pairs.odb" --out "$case_root/$name.written.toml" \
+      --check "$file" > "$case_root/$name.log" 2>&1; then
+    result=pass
+  else
+    result=fail
+  fi
+  sed 's/^/  /' "$case_root/$name.log" | grep 'bump sources'
+  if [ "$result" = "$outcome" ]; then
+    passed=$((passed + 1))
+  else
+    echo "  ended in $result"
+    failed=$((failed + 1))
+  fi
+}
+if [ -f "$case_root/pairs.toml" ]; then
+  check pass check_same "$case_root/pairs.toml"
+  sed '0,/\["M9", /s/\["M9", \([0-9.]*\), /["M9", 1\1, /' "$case_root/pairs.toml" > "$case_root/moved.toml"
+  check fail check_moved "$case_root/moved.toml"
+  check fail check_missing "$case_root/absent.toml"
+fi
+
 # hold the sign-off configuration to the generated sources
 if [ -f "$case_root/pairs.toml" ]; then
   sed 's#^include = .*#include = ["signoff/hpf_top.limits.toml", "'"$case_root"'/pairs.toml"]#' \
