@@ -14,6 +14,14 @@
 # still on the long wires of the corners. SRAM clock pins move with their
 # leaf and are not counted.
 #
+# Each partition clock pin is first driven by a buffer of its own beside the
+# pin. In hpf_top-r26 the tree reached u_lane0 and u_lane2 from one repeater
+# at the west edge, placed at the mean of the two blocks' origins, and u_lane1
+# and u_filter from buffers 95 and 130 um away: the pins saw about 420 ps of
+# slew, and that wire, whose delay does not scale with the corner, left the
+# two lanes 57 ps late at FF once balanced at SS. New cells are placed at the
+# pin that they drive, not at the origin of its instance.
+#
 # hpf_balance_clocks PARASITICS PASSES ?SHARE?
 #   PARASITICS is placement or global_routing, the estimate to read arrivals
 #   from. With global_routing, each pass routes its new nets incrementally.
@@ -29,6 +37,31 @@ namespace eval hpf_balance {
   variable inserted 0
   variable added 0
   variable repeaters 0
+  variable pin_buffers 0
+  # distance from a block's edge to the buffer beside its clock pin, in DBU
+  variable pin_offset 2000
+}
+
+# Where a new cell that drives ITERM goes: the pin itself for a block, which
+# is outside the block by pin_offset on the pin's side, else the instance.
+proc hpf_balance::place_xy {iterm} {
+  variable pin_offset
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    return [$inst getLocation]
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    utl::error FLW 976 "clock balance: [pin_name $iterm] has no shape"
+  }
+  set box [$inst getBBox]
+  set sides [list \
+    [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $pin_offset}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $pin_offset}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $pin_offset}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $pin_offset}]]]
+  lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+  return [list $x $y]
 }
 
 # mean of the clock tree paths in a partition's slow view, rise values
@@ -193,8 +226,7 @@ proc hpf_balance::delay_before {iterm count} {
   variable added
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $delay_master]
-  set inst [$iterm getInst]
-  lassign [$inst getLocation] x y
+  lassign [place_xy $iterm] x y
   set source [$iterm getNet]
   $iterm disconnect
   for {set index 0} {$index < $count} {incr index} {
@@ -223,7 +255,7 @@ proc hpf_balance::repeat_leaf {net sinks} {
   set x 0
   set y 0
   foreach sink $sinks {
-    lassign [[[lindex $sink 0] getInst] getLocation] sink_x sink_y
+    lassign [place_xy [lindex $sink 0]] sink_x sink_y
     incr x $sink_x
     incr y $sink_y
   }
@@ -242,6 +274,43 @@ proc hpf_balance::repeat_leaf {net sinks} {
   $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
   $buffer setPlacementStatus PLACED
   $buffer setSourceType TIMING
+}
+
+# Drive every partition clock pin below NET from a buffer of its own at the
+# pin, unless a buffer there drives it alone already.
+proc hpf_balance::buffer_partition_pins {net} {
+  variable repeater_master
+  variable pin_buffers
+  lassign [loads $net] sinks children
+  set sink_count [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+  foreach sink $sinks {
+    lassign $sink iterm time kind
+    if {$kind ne "partition"} {
+      continue
+    }
+    set driver [driver $net]
+    if {$sink_count == 1 && $driver ne "" && [string match clock_pin_buffer_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set block [ord::get_db_block]
+    set name [fresh_name clock_pin_buffer pin_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_master] $name]
+    set inner [odb::dbNet_create $block "${name}_net"]
+    $inner setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    lassign [place_xy $iterm] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    utl::info FLW 977 [format "clock balance: %s drives %s from (%.1f, %.1f) um" $name \
+      [pin_name $iterm] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  foreach child $children {
+    buffer_partition_pins $child
+  }
 }
 
 # Plan a net's branch against the target. The whole branch is delayed by
@@ -359,6 +428,9 @@ proc hpf_balance_clocks {parasitics passes {share 1.0}} {
     }
   }
   set_propagated_clock [all_clocks]
+  foreach root $roots {
+    hpf_balance::buffer_partition_pins $root
+  }
   hpf_balance::estimate $parasitics
 
   # repeat the far registers of leaves with too much slew

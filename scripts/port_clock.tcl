@@ -97,8 +97,9 @@ if {[catch {
     note "reading $::env(PORT_SPEF)"
     read_spef $::env(PORT_SPEF)
   } else {
-    note "estimating parasitics from placement"
+    note "estimating parasitics from placement, clock wires on M5 as the flow estimates them"
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
   }
 
