@@ -30,9 +30,11 @@ target                          result
 ``make cts``                    clock tree and the repair after it
 ``make route``                  global and detailed routing, then the timing
                                 ECO on the routed database
-                                (``flow/eco.tcl``) and, where the level has
+                                (``flow/eco.tcl``), where the level has
                                 a ``flow/LEVEL/reroute.tcl``, the routing
-                                ECO (``flow/eco_reroute.tcl``)
+                                ECO (``flow/eco_reroute.tcl``), and last
+                                the sizing and hold ECO with incremental
+                                detailed routing (``flow/eco_route.tcl``)
 ``make finish``                 fill, final database, GDS, netlist and SPEF
 ``make report``                 setup and hold after placement with the
                                 sign-off derates, and the worst paths

@@ -367,6 +367,54 @@ proc hpf_balance::plan {net unit shift} {
   }
 }
 
+# the input loads of a net
+proc hpf_balance::input_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Take out delay buffers that a group past the target has on its own path,
+# where every net from the buffer down to the group drives one input only.
+# Returns the number removed.
+proc hpf_balance::trim_group {net count} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {$removed < $count} {
+    set driver [driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {![is_buffer $inst]} {
+      break
+    }
+    set above [[$inst findITerm A] getNet]
+    if {$above eq "NULL" || [input_count $above] != 1} {
+      break
+    }
+    if {[string match clock_delay_* [$inst getName]]} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $above
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set net $above
+    } else {
+      set net $above
+    }
+  }
+  return $removed
+}
+
 # mean delay of the delay buffers inserted so far, rising, at SS
 proc hpf_balance::unit_delay {default} {
   set total 0.0
@@ -480,5 +528,36 @@ proc hpf_balance_clocks {parasitics passes {share 1.0}} {
     if {$hpf_balance::added == $before} {
       break
     }
+  }
+
+  # Groups that the passes pushed past the target lose the delay buffers on
+  # their own path. In hpf_top-r27 the passes left groups up to 79 ps past
+  # the target at SS (the ingress and dispatcher leaves, u_stat_south), and
+  # the ingress port registers then missed hold by 19.6 ps at FF.
+  set unit [hpf_balance::unit_delay $unit]
+  set trimmed 0
+  set groups_trimmed 0
+  foreach root $roots {
+    foreach group [hpf_balance::groups $root] {
+      lassign $group net sinks
+      if {$net eq ""} {
+        continue
+      }
+      set excess [expr {[hpf_balance::mean $sinks] - $hpf_balance::target}]
+      set count [expr {int(round($excess / $unit))}]
+      if {$excess > $hpf_balance::tolerance && $count > 0} {
+        set removed [hpf_balance::trim_group $net $count]
+        if {$removed > 0} {
+          incr trimmed $removed
+          incr groups_trimmed
+        }
+      }
+    }
+  }
+  utl::info FLW 978 [format "clock balance: %d delay buffers taken out of %d groups past the target" \
+    $trimmed $groups_trimmed]
+  if {$trimmed > 0} {
+    hpf_balance::estimate $parasitics
+    hpf_balance::report trimmed $roots
   }
 }
