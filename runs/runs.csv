@@ -52,3 +52,4 @@ hpf_top-r23,hpf_top,clock tree (March engine held south of the packet buffer; eg
 hpf_top-r24,hpf_top,placement (r23 without the repair margins at placement; the same egress keep placement; stopped),-244.1,,,,,,
 hpf_top-r25,hpf_top,placement (release registers held east as well; -970 ps after repair; DPL-0017 on overlapping regions),-970.3,,,,,,
 hpf_top-r26,hpf_top,clock tree with figures after it; global and detailed route under way (clock balanced after the tree; clock entry mid-north; new grid; March engine and release logic placed freely),0.3,,-5.8,,,,
+hpf_top-r27,hpf_top,clock tree (a buffer at each partition clock pin; port_clock passes at both corners; hold repair stopped at -16.6 ps on ingress port registers left 62 ps late at FF; global route stopped for r28),-6.4,,-16.6,,,,
