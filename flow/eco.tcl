@@ -18,12 +18,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $kept
 set block [ord::get_db_block]
 
-# read the constraints with the tree built
-set ::clock_tree_built 1
-read_sdc $::env(HPF_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-
 # annotate extracted parasitics at both corners
 proc annotate {tag} {
   set spef $::env(RESULTS_DIR)/eco_$tag.spef
@@ -32,6 +26,20 @@ proc annotate {tag} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+}
+
+# Read the parasitics ahead of the constraints, as flow/eco_route.tcl does.
+# The port delays refer to the register nearest the mean clock arrival,
+# chosen when the SDC is read, and read without wires that choice moved port
+# paths by up to 25 ps against sign-off on hpf_filter-r16. The SPEF is read
+# again after the SDC's loads.
+annotate before
+set ::clock_tree_built 1
+read_sdc $::env(HPF_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
 }
 
 proc summary {tag} {
@@ -43,7 +51,6 @@ proc summary {tag} {
     $tag $setup $setup_tns $hold $hold_tns]
 }
 
-annotate before
 summary before
 
 # Mend setup by threshold-voltage swaps alone. The three flavours of a cell
