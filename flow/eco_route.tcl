@@ -293,6 +293,20 @@ foreach net [$block getNets] {
 }
 utl::info FLW 985 "eco route: $wired of [llength [$block getNets]] nets keep their wires"
 
+# HPF_ECO_ROUTE_ALL = 1 routes every signal net again along its guides. On
+# hpf_lane-r10b the incremental route of the touched nets stopped at 1,135
+# violations after 64 iterations, in the band where the wires of a scan
+# enable net were destroyed for DRT-1231.
+if {[info exists ::env(HPF_ECO_ROUTE_ALL)] && $::env(HPF_ECO_ROUTE_ALL)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      incr destroyed [destroy_wire $net]
+    }
+  }
+  utl::info FLW 995 "eco route: wires of $destroyed more signal nets destroyed, every net routed again along its guides"
+}
+
 # Take the route lock when HPF_ROUTE_LOCK names one, so that the detailed
 # routes of several runs on one machine, each near 20 GB, go one at a time.
 # A lock whose process has ended is taken over.

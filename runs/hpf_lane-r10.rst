@@ -177,10 +177,35 @@ cells that the stage added. The second start reached detailed routing of
 
 The stage's retry looked the instance up without the escaped brackets that
 the log and the database keep, found nothing and destroyed no wire (the pin
-is on ``scan_enable_0_220_net``). The lookup now takes the name as logged,
-which a test session on r10b's database confirmed finds the instance. The
-run was stopped there, since a new start would not have ended before this
-record was due, and the retry itself is still untested.
+is on ``scan_enable_0_220_net``). The lookup now takes the name as logged.
+
+A third start (6 threads) found the instance, destroyed that net's wires
+and routed again, but detailed routing stalled:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_table.g_entry\[2\].entry_mask\[29\]$_DFF_P_/SE does not have access point
+   [INFO FLW-0988] eco route: DRT-1231 on attempt 1, wires of 1 more nets destroyed
+   [INFO DRT-0199]   Number of violations = 2601.
+   [INFO DRT-0199]   Number of violations = 1787.
+   [INFO DRT-0199]   Number of violations = 1156.
+   [INFO DRT-0199]   Number of violations = 1135.
+   ...                                          (64 iterations, 40 minutes)
+   [ERROR FLW-0989] eco route: detailed routing left 1135 violations
+
+The violations (551 metal spacing, 260 shorts, 251 end-of-line keep-outs)
+lie in a band from y = 30 to 90 um across the whole width, 275 of them
+against VDD and VSS; whether the band follows the scan enable net was not
+looked at. The stage stopped
+before writing its database, so r10b's routed database is still r10's.
+
+Full reroute (r10c)
+-------------------
+
+``HPF_ECO_ROUTE_ALL = 1`` makes the stage destroy the wires of every signal
+net after its edits and route them all again along their guides.
+hpf_lane-r10c is a copy of r10 that runs the second round this way
+(5 threads).
 
 Open
 ----
