@@ -205,15 +205,47 @@ Full reroute (r10c)
 ``HPF_ECO_ROUTE_ALL = 1`` makes the stage destroy the wires of every signal
 net after its edits and route them all again along their guides.
 hpf_lane-r10c is a copy of r10 that runs the second round this way
-(5 threads).
+(5 threads). The edits were r10b's (10 cells, setup +10.1 ps estimated),
+and detailed routing of all 47,426 nets ended clean after 1 hour 35
+minutes (23,186 violations in the first iteration, 0 at the end), but
+setup came back to where it was:
+
+.. code-block:: text
+
+   [INFO FLW-0982] eco route after: setup WNS -14.5 TNS -76.0 ps, hold WNS 12.8 TNS 0.0 ps (slow)
+   [INFO FLW-0982] eco route after: setup WNS 48.0 TNS 0.0 ps, hold WNS 2.9 TNS 0.0 ps (fast)
+   [INFO FLW-0983] eco route after: 0 slew and 0 capacitance violations, worst slew slack 39.5 ps
+
+The worst path after it, from a session on r10c's routed database with the
+stage's own extraction (SS):
+
+.. code-block:: text
+
+   Startpoint: read_walk[53]$_DFF_P_          clock network delay 249.0
+   Endpoint: key_q[16]$_SDFF_PP0_             clock network delay 208.0
+   ... 19 cells, among them
+     7   15.2   75.8   57.8 1025.2 v _58935_/Y (AO221x2_ASAP7_75t_SL)
+                86.5   15.5 1040.7 v _59556_/C (OA211x2_ASAP7_75t_SL)
+     1    9.6   57.4   76.9 1117.6 v _59556_/Y (OA211x2_ASAP7_75t_SL)
+                65.6   11.9 1129.5 v key_q[16]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_SL)
+                             -14.5   slack (VIOLATED)
+
+Cause, as far as these runs show it: the path has 19 cells, all but two
+SLVT, three nets of 10 to 16 fF that each add 12 to 21 ps of wire, and
+``key_q`` is clocked 41 ps before ``read_walk``. Repairs after routing
+gain about 25 ps on global-route estimates, and detailed routing, whether
+of the touched nets alone (r10) or of every net (r10c), takes that back.
+What is left to try needs the lane's tree or placement again: clocking the
+``key_q`` and ``length_q`` leaves later (useful skew, after the tree) or
+holding the key path's cells together. r10c is not signed off and r10
+stays the lane's run; r10c's hold at FF is 2.9 ps, against r10's 4.3.
 
 Open
 ----
 
-Setup is open at -15.2 ps on 15 endpoints (r10, signed off), worse than
-r9's -9.8 ps. The second round, which estimated +10.1 ps before routing,
-is the next run to finish. A larger setup margin for the lane is the
-alternative if routing again takes more than the margin.
+Setup is open at -15.2 ps on 15 endpoints (r10, signed off; r10c -14.5 ps
+on its own reading). Three rounds after routing (r10, r10b, r10c) have not
+closed it.
 
 r10 ran the stage before later edits that change only its last log line,
 a comment and the two lookups above, which it did not reach, and its

@@ -47,9 +47,10 @@ hpf_top-r21,hpf_top,global route (east header station in the row channel west pa
 hpf_top-r22,hpf_top,GDS and sign-off (east header station placed freely; global route converged after 23 extra iterations; OPEN with listed misses),-51.0,-737.2,-65.1,0,0,10654,68206
 hpf_lane-r10,hpf_lane,GDS and sign-off (sizing ECO after routing: slew closed and field-vector outputs met; internal setup worse after routing; FAIL only on the stale electrical row beside open slack),-15.2,-115.2,4.3,0,0,6425,46727
 hpf_filter-r17,hpf_filter,GDS and sign-off (sizing ECO after routing; no sign-off swaps; every check passes but the stale electrical row in pending),14.0,0.0,1.6,0,0,5315,36675
-hpf_lane-r10b,hpf_lane,detailed route of a second sizing ECO round on r10 (setup +10.1 ps estimated before routing; stopped on DRT-1231 at an SE pin whose instance the retry did not find; stopped),,,,,,,
+hpf_lane-r10b,hpf_lane,detailed route of a second sizing ECO round on r10 (setup +10.1 ps estimated before routing; DRT-1231 retry destroyed the net of the inaccessible pin; incremental route stalled at 1135 violations),,,,,1135,,
 hpf_top-r23,hpf_top,clock tree (March engine held south of the packet buffer; egress keep logic placed west of the filter; global route stopped twice on the balance at global route; replaced by r26),-311.9,-13841.8,-112.6,,,,
 hpf_top-r24,hpf_top,placement (r23 without the repair margins at placement; the same egress keep placement; stopped),-244.1,,,,,,
 hpf_top-r25,hpf_top,placement (release registers held east as well; -970 ps after repair; DPL-0017 on overlapping regions),-970.3,,,,,,
 hpf_top-r26,hpf_top,clock tree with figures after it; global and detailed route under way (clock balanced after the tree; clock entry mid-north; new grid; March engine and release logic placed freely),0.3,,-5.8,,,,
 hpf_top-r27,hpf_top,clock tree (a buffer at each partition clock pin; port_clock passes at both corners; hold repair stopped at -16.6 ps on ingress port registers left 62 ps late at FF; global route stopped for r28),-6.4,,-16.6,,,,
+hpf_lane-r10c,hpf_lane,second sizing ECO round on r10 with every signal net routed again (routed clean; setup back to -14.5 ps; not signed off),-14.5,-76.0,2.9,,0,,
