@@ -168,20 +168,25 @@ is driven from east of it.
 
 The top's clock enters at the middle of the north pins, and after the tree
 ``flow/clock_balance.tcl`` brings every clock group to one arrival at SS
-(``HPF_CLOCK_BALANCE_PASSES``). A group is a leaf net with its registers, a
+(``HPF_CLOCK_BALANCE_PASSES``). First, every partition ``core_clk`` pin gets
+a BUFx12 of its own 2 um outside the block at the pin: in hpf_top-r26 the
+tree had reached lanes 0 and 2 from one repeater at the west edge, and their
+pins saw about 400 ps of slew. A group is a leaf net with its registers, a
 clock gate's branch, or a partition's ``core_clk`` pin, counted at its pin
 arrival plus the mean of the clock tree paths in the partition's slow view.
 The target is the latest group, and each branch gets a chain of BUFx4f delay
-buffers ahead of its highest node by what its own latest group lacks. A
-clock gate takes the delay of the median of its branch, so that its enable
-keeps its time. Leaves whose registers see more than 55 ps of clock slew get
-a repeater at their registers' centre first. The tree builder alone clocked
-the port registers of hpf_top-r22 from -91 to +111 ps about their mean, and
-balanced, r26's ran from -29 to +60 ps at SS after the tree
-(``runs/hpf_top-r26.rst``). The balance is set to run again at global route
-(``HPF_GRT_CLOCK_BALANCE_PASSES``) but is off, because the repair after it
-stopped with EST-0104 on r26. It balances one corner only, and r26's lanes 0
-and 2 arrived about 80 ps late at FF.
+buffers ahead of its highest node by what its own latest group lacks,
+placed at the pin that it drives. A clock gate takes the delay of the median
+of its branch, so that its enable keeps its time. Leaves whose registers see
+more than 55 ps of clock slew get a repeater at their registers' centre
+first. After the passes, a group left more than 8 ps past the target loses
+the delay buffers on its own path. The tree builder alone clocked the port
+registers of hpf_top-r22 from -91 to +111 ps about their mean; hpf_top-r28's
+registers ran from -17.5 to +48.5 ps at SS and -19.3 to +51.0 ps at FF after
+the tree (placement estimate), and ``scripts/port_clock.sh`` passes there at
+both corners (``runs/hpf_top-r28.rst``). The balance is set to run again at
+global route (``HPF_GRT_CLOCK_BALANCE_PASSES``) but is off, because the
+repair after it stopped with EST-0104 on r26.
 
 Constraints
 -----------
