@@ -82,3 +82,69 @@ every run before. Setup after the repair is -6.4 ps on
 
 r26's global route was stopped for r27, and r27's for r28 before either
 finished; r28 goes on to global and detailed routing.
+
+Global route (r28)
+------------------
+
+6 threads, 1 hour 37 minutes, peak 4.1 GB. Global routing ran all 30 extra
+iterations and ended with one overflow on M6 at (190, 120) um, east of
+``u_lane0`` (``GRT-0115``, which the top allows and leaves to detailed
+routing); after the repairs six congested spots were left. Repair:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 857 slew violations.
+   [INFO RSZ-0038] Inserted 615 buffers in 626 nets.
+   [INFO RSZ-0094] Found 1118 endpoints with setup violations.
+       final |      97 |     382 |       66 |      1 |    27 |    +0.0% |  -38.048 |   -10446.8 |     -128.4 |      6 | u_buffer.u_first_gate.u_cell/ENA
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+A session on ``5_1_grt.odb`` with global-route parasitics gave the worst
+paths:
+
+* Setup at SS: -40.7 ps into ``u_buffer.u_first_gate.u_cell/ENA`` and
+  -38.6 ps into ``u_second_gate``, from ``u_buffer.u_march.phase[0]``
+  through four long wires (an AND2x4 at 109 ps and an AO21x2 at 113 ps,
+  each driving about 20 fF); -40.4 ps into ``write_first[319]``; -20 ps on
+  ``u_stat_south.stat_out``. These are the March controller paths of
+  hpf_top-r22.
+* Hold at FF: 1,160 endpoints. -77.5 ps into ``u_config.lanes_done[2]``,
+  whose clock pin sees 260 ps of slew: the register sits in the channel
+  between lanes 0 and 2 at (154.3, 169.0) um, 62 um from its leaf buffer,
+  and the wire adds 86.5 ps at FF. -48 ps on the ingress port registers:
+  their leaf (``clknet_leaf_263``) is clocked at 716 ps at FF, against
+  575 ps at the register that the SDC takes as the mean arrival
+  (``u_bist_control.bist_fail[0]``).
+
+The clock arrivals on global routes are not those of the placement
+estimate that the balance worked from (clock wires on M5; the clock routes
+on M4 to M7).
+
+Detailed route and the ECOs (r28)
+---------------------------------
+
+Detailed routing: 10 threads, 55 minutes, peak 21.4 GB, 0 violations.
+
+The threshold-voltage ECO (``flow/eco.tcl``, now reading the SPEF ahead of
+the SDC):
+
+.. code-block:: text
+
+   [INFO FLW-0940] eco before: setup WNS -63.7 TNS -8915.9 ps (slow), hold WNS -88.2 TNS -15327.7 ps (fast)
+   [INFO FLW-0941] eco: 891 cells swapped to SLVT
+   [INFO FLW-0940] eco after: setup WNS -15.4 TNS -47.8 ps (slow), hold WNS -88.2 TNS -17351.9 ps (fast)
+
+The sizing and hold ECO (``flow/eco_route.tcl``, 12 threads):
+
+.. code-block:: text
+
+   [INFO RSZ-0038] Inserted 176 buffers in 314 nets.
+   [INFO FLW-0983] eco route after repair_design: 7 slew and 0 capacitance violations, worst slew slack -106.4 ps
+   [INFO FLW-0982] eco route after setup repair: setup WNS 10.1 TNS 0.0 ps, hold WNS -77.7 TNS -5057.5 ps (slow)
+   [INFO RSZ-0046] Found 1506 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO FLW-0982] eco route after hold repair: setup WNS 162.0 TNS 0.0 ps, hold WNS -29.7 TNS -928.1 ps (fast)
+   [INFO FLW-0984] eco route: 1536 cells new or resized, 114 masters changed in all
+   [INFO FLW-0985] eco route: 69930 of 73337 nets keep their wires
+
+The hold repair stopped on ``u_ingress.port_data[449]`` at -29.7 ps.
