@@ -148,3 +148,55 @@ The sizing and hold ECO (``flow/eco_route.tcl``, 12 threads):
    [INFO FLW-0985] eco route: 69930 of 73337 nets keep their wires
 
 The hold repair stopped on ``u_ingress.port_data[449]`` at -29.7 ps.
+
+Detailed routing of the ECO then stopped twice on a scan enable pin that
+the new cells left without access, and its third start was stopped so that
+sign-off could run on a finished database:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_release.g_row\[0\].data\[237\]$_DFF_P_/SE does not have access point
+   [INFO FLW-0988] eco route: DRT-1231 on attempt 1, wires of 1 more nets destroyed
+   [INFO DRT-0199]   Number of violations = 24521.
+   [INFO DRT-0199]   Number of violations = 12430.
+   [ERROR DRT-1231] Pin u_buffer.write_first\[116\]$_DFF_P_/SE does not have access point
+   [INFO FLW-0988] eco route: DRT-1231 on attempt 2, wires of 1 more nets destroyed
+   [INFO DRT-0199]   Number of violations = 24964.
+
+Each start takes about 20 minutes before its first iteration ends, and the
+same stop on a scan enable pin ended hpf_lane-r10b. Both pins belong to
+flops beside which the ECO placed new cells; why the pin then has no access
+point was not looked into.
+
+hpf_top-r28a
+------------
+
+r28a is r28's routed database after the threshold-voltage ECO alone
+(``5_2_route_pre_eco_route.odb``, 0 routing violations), taken to fill, the
+final report and GDS (3 threads, 12 minutes), so that the top has a
+finished database on the new tree. It carries the setup of -15.4 ps and
+the hold of -88.2 ps at FF that ``flow/eco.tcl`` read, and none of the
+sizing ECO's 1,536 cells.
+
+``scripts/port_clock.sh`` on r28a with its extracted parasitics fails at
+both corners:
+
+.. code-block:: text
+
+   port_clock hpf_lane/slow: u_lane0        722.3     181.4     167.8     202.9      35.0       839.3       +64.4  over
+   port_clock hpf_lane/slow: u_lane1        625.6     180.4     166.8     201.8      35.0       839.3       -33.4  ok
+   port_clock hpf_lane/slow: u_lane2        722.7     181.5     167.9     202.9      35.0       839.3       +64.8  over
+   port_clock hpf_filter/slow: u_filter       627.9     265.5     242.6     294.1      51.4       839.3       +54.0  over
+   port_clock hpf_lane/fast: u_lane2        492.6     125.6     113.9     144.3      30.4       561.3       +57.0  over
+   port_clock hpf_filter/fast: u_filter       424.5     193.0     169.5     211.0      41.6       561.3       +56.2  over
+
+The pins keep their low slew (14 to 32 ps), but the routed tree moved the
+arrivals: after the tree, on the placement estimate, the four lane pins lay
+within 13 ps of each other at SS (702.6 to 715.8 ps) and the top's mean was
+882.8 ps; routed, the lane pins spread over 97 ps (625.6 to 722.7 ps) and
+the mean is 839.3 ps. The balance works on the placement estimate, with
+clock wires taken on M5, while the clock routes on M4 to M7; on global
+routes the ingress leaf and a ``u_config`` register had already moved by
+50 to 90 ps at FF (above). Balancing on routed or global-route parasitics
+is what this run points to; the balance at global route stopped with
+EST-0104 on r26 and is off.
