@@ -54,3 +54,5 @@ hpf_top-r25,hpf_top,placement (release registers held east as well; -970 ps afte
 hpf_top-r26,hpf_top,clock tree with figures after it; global and detailed route under way (clock balanced after the tree; clock entry mid-north; new grid; March engine and release logic placed freely),0.3,,-5.8,,,,
 hpf_top-r27,hpf_top,clock tree (a buffer at each partition clock pin; port_clock passes at both corners; hold repair stopped at -16.6 ps on ingress port registers left 62 ps late at FF; global route stopped for r28),-6.4,,-16.6,,,,
 hpf_lane-r10c,hpf_lane,second sizing ECO round on r10 with every signal net routed again (routed clean; setup back to -14.5 ps; not signed off),-14.5,-76.0,2.9,,0,,
+hpf_top-r28,hpf_top,routed (partition pin buffers and the trimmed balance; 0 routing violations); the sizing and hold ECO's detailed route stopped twice on DRT-1231 and was stopped,-15.4,-47.8,-88.2,1,0,,
+hpf_top-r28a,hpf_top,signed off OPEN (r28 after the threshold-voltage ECO alone: fill and GDS),-15.4,,-88.2,,0,,69666
