@@ -200,3 +200,46 @@ routes the ingress leaf and a ``u_config`` register had already moved by
 50 to 90 ps at FF (above). Balancing on routed or global-route parasitics
 is what this run points to; the balance at global route stopped with
 EST-0104 on r26 and is off.
+
+Sign-off of r28a
+----------------
+
+``signoff run signoff/hpf_top.toml -D run=r28a -j 8 --record --out
+build/so/hpf_top-r28a``, with hpf_lane-r10 and hpf_filter-r17 as the
+partitions' runs. The bump sources that ``scripts/bump_sources.py`` writes
+from r28a's M9 straps equal the committed ones but for the line that names
+the database.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.015364 ns (at least 0), u_buffer.u_march.phase[0]$_SDFFE_PP0P_/QN to u_buffer.write_first[319]$_DFF_P_/D; 5 of 32211 endpoints miss
+   fail hold/func/FF: -0.088234 ns (at least 0), u_lane2/cfg_done to u_config.lanes_done[2]$_SDFF_PP0_/D; 1309 of 32204 endpoints miss
+   fail setup/mbist/SS: -0.001968 ns (at least 0), stat_in[194] to u_stat_south.stat_out[194]$_DFF_P_/D; 12 of 27380 endpoints miss
+   fail slew/func/SS: 123 pins over; worst u_east_header_station.data_out[287]$_DFF_P_/SE 0.7923 ns (at most 0.32)
+   fail drop/VDD: 1.6524 % (at most 1.4), 11.6 mV at clkbuf_6_21__f_core_clk_regs (10.098, 181.17)
+   fail drop/VSS: 1.8944 % (at most 1.4), 13.3 mV at wire26213 (602.64, 158.22)
+
+===============================  ======================  ======================
+figure (sign-off)                hpf_top-r22             hpf_top-r28a
+===============================  ======================  ======================
+setup at SS, func                -51.0 ps (48)           -15.4 ps (5)
+hold at FF, func                 -65.1 ps (945)          -88.2 ps (1,309)
+slew over 320 ps at SS           295 pins                123 pins
+static drop VDD / VSS (bumps)    3.08% / 3.33%           1.65% / 1.89%
+SLVT share                       8.2%                    8.9%
+===============================  ======================  ======================
+
+Passed in this run, as printed: lock, size, structure, placement, design,
+equiv, grid, bench, crossings, coverage, macros, parasitics, corners,
+power, gatesim, lvs, rtl.
+
+Flat timing (``scripts/flat_timing.sh -j 2`` with ``HPF_RUN`` naming r28a
+and the partitions' r10 and r17) fails in all eight sessions:
+
+.. code-block:: text
+
+   flat_timing: FAIL func slow setup -25.7 tns -2296.9 (216 endpoints) hold -82.3 tns -6823.2 (227 endpoints) boundary setup -4.5 hold -82.3 unannotated 0
+   flat_timing: FAIL func fast setup 157.5 tns 0.0 (0 endpoints) hold -90.7 tns -17530.4 (1623 endpoints) boundary setup 295.9 hold -90.7 unannotated 0
+
+Picture: ``doc/images/hpf_top_routed.png`` (``scripts/layout_picture.py`` on
+r28a's ``6_final.def``).
