@@ -229,9 +229,18 @@ static drop VDD / VSS (bumps)    3.08% / 3.33%           1.65% / 1.89%
 SLVT share                       8.2%                    8.9%
 ===============================  ======================  ======================
 
-Passed in this run, as printed: lock, size, structure, placement, design,
-equiv, grid, bench, crossings, coverage, macros, parasitics, corners,
-power, gatesim, lvs, rtl.
+Verdict, after 4,444 s (drc the longest):
+
+.. code-block:: text
+
+   SIGNOFF OPEN hpf_top (not signed off): 24 passed; open: ir, slack, clocks, electrical, levels
+
+Passed: lock, size, structure, placement, design, equiv, grid, bench,
+crossings, coverage, macros, parasitics, corners, power, gatesim, lvs, rtl,
+mutants, routing, exceptions, constrained, sdc, drc, goals. ``clocks``:
+port skew 80.7 ps at SS (810 of 2,326 port registers over 47 ps), and four
+clock pins over 60 ps of slew at TT, worst ``u_config.lanes_done[2]`` at
+316.6 ps. ``levels`` is open because hpf_lane-r10 is OPEN.
 
 Flat timing (``scripts/flat_timing.sh -j 2`` with ``HPF_RUN`` naming r28a
 and the partitions' r10 and r17) fails in all eight sessions:
