@@ -60,7 +60,7 @@ ECO only: the sizing and hold ECO after routing (`flow/eco_route.tcl`) ran
 its repairs on r28 (hold from -88.2 to -29.7 ps by its own reading), but its
 detailed route stopped twice on DRT-1231 at scan enable pins and was not
 finished (`runs/hpf_top-r28.rst`). The figures of this README come from
-commit HEAD_COMMIT and the runs named in each row.
+commit e1cd9bc and the runs named in each row.
 
 ## Open items
 
