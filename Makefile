@@ -45,9 +45,10 @@ floorplan place cts: synth
 	$(ORFS) $@
 
 # Detailed routing, then the ECOs on the routed database: threshold-voltage
-# swaps, the level's routing ECO, and sizing and buffering with the touched
-# nets routed again. The last stage runs again when its script changes, and
-# then marks the earlier stages as applied to the database that it wrote.
+# swaps, the level's routing ECO, and the clock, sizing and buffering ECO
+# with the touched nets routed again. The last stage runs again when its
+# script changes, and then marks the earlier stages as applied to the
+# database that it wrote.
 route: synth
 	$(ORFS) $(RESULTS)/5_2_route.odb
 	if [ ! $(RESULTS)/5_2_eco.done -nt $(RESULTS)/5_2_route.odb ]; then \

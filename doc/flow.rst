@@ -33,8 +33,9 @@ target                          result
                                 (``flow/eco.tcl``), where the level has
                                 a ``flow/LEVEL/reroute.tcl``, the routing
                                 ECO (``flow/eco_reroute.tcl``), and last
-                                the sizing and hold ECO with incremental
-                                detailed routing (``flow/eco_route.tcl``)
+                                the clock, sizing and hold ECO with the
+                                touched nets routed again
+                                (``flow/eco_route.tcl``)
 ``make finish``                 fill, final database, GDS, netlist and SPEF
 ``make report``                 setup and hold after placement with the
                                 sign-off derates, and the worst paths
@@ -109,15 +110,61 @@ the SPEF at both corners before the SDC, because the port delays refer to the
 register nearest the mean clock arrival, and the SDC picks that register when
 it is read. Read after the SDC, the SPEF left the port paths of
 hpf_filter-r16 up to 25 ps away from sign-off's slacks. Read before it,
-every endpoint came within 0.8 ps (run record of hpf_filter-r17). The stage
-then repairs slew and capacitance with scan_en free, setup, and hold, each
-with the margin in the table below. Where setup repair leaves an output
+every endpoint came within 0.8 ps (run record of hpf_filter-r17).
+
+The clock changes come first, where the level's ``config.mk`` asks for them:
+
+* ``HPF_ECO_CLOCK = 1`` (the top) balances the clock again on the extracted
+  arrivals (``hpf_balance_routed`` in ``flow/clock_balance.tcl``). Registers
+  whose clock pin sees more than 55 ps of slew at SS first get a BUFx12
+  halfway between their leaf's driver and their centre. The target stands
+  ``HPF_ECO_CLOCK_TARGET`` (-20 ps) from the register mean at SS. Walking the
+  tree from the root, a branch whose groups are all ahead of the target by
+  more than 8 ps gets BUFx4f delay buffers ahead of its driver, and a branch
+  whose groups are all past it loses delay buffers from the chain above it
+  that serves it alone, through buffers and clock gates, down to the last
+  buffer below a branching net. Only the chains that the balance after the
+  tree placed come out, each at the pin that it drives; the tree builder's
+  own delay buffers stand along the wire. A leaf takes the rest, both ways.
+  The log gives the planned spread and the groups at either end of it
+  (``FLW-0954``, ``FLW-0955``). On hpf_top-r28b a first plan, which took the
+  tree builder's buffers as well and kept a chain's last buffer wherever the
+  net above it branched, left groups up to 111.7 ps past the target; the
+  plan as it stands left them from -9.0 to +34.7 ps (extracted arrivals and
+  18.0 ps a buffer).
+* ``HPF_ECO_SKEW = 1`` (the lane) gives the capturing registers of the
+  endpoints under the setup margin a later clock (``flow/useful_skew.tcl``):
+  a BUFx2 on their leaf, at their centre, drives their clock pins. A
+  register on a port path keeps its clock, since the top is balanced and
+  repaired against the lane's timing views, and so does one whose hold slack
+  is under the hold margin plus 20 ps. Once the repair has timed the new
+  clock nets, the cells on the paths that the moved registers start are
+  swapped to SLVT where the later clock leaves them under the setup margin,
+  which keeps their wires.
+
+The new cells go in and out through the resizer (``insert_buffer`` and
+``remove_buffers``), and the repair times the changed clock nets on their
+incremental global routes, as it does the nets that it changes itself. After
+the same changes made by odb edits, the repair stopped with EST-0104
+(inconsistent parasitics state) on the first attempts at hpf_top-r28b and
+hpf_lane-r10d, and on a small test on hpf_lane-r10 where one buffer put in
+by odb did the same and one put in by ``insert_buffer`` did not. The stage
+then repairs slew and capacitance
+with scan_en free, setup, and hold, each with the margin in the table below. Where setup repair leaves an output
 under its margin, a buffer is put halfway along the longest wire in front
-of it and setup is repaired again. New nets are timed on their global routes, all others on the
-SPEF. The changed cells are legalized with every other cell locked, the wires
+of it and setup is repaired again. New nets are timed on their global
+routes, all others on the SPEF. The changed cells are legalized with every other cell locked, the wires
 of every net whose pins changed or whose cells moved are destroyed, and those
-nets are routed again. A pin without access (DRT-1231) has its net's wires
-destroyed as well before routing runs again, at most three times. The stage
+nets are routed again. New cells are legalized with a site free on either
+side (``HPF_ECO_PADDING``), because the detailed route of hpf_top-r28's
+sizing ECO stopped twice on scan enable pins without an access point
+(DRT-1231) once 1,536 new cells stood against the registers. A pin without
+access still has its net's wires destroyed before routing runs again, up to
+``HPF_ECO_ROUTE_ATTEMPTS`` (4) attempts in all. The top routes every signal
+net again along its guides (``HPF_ECO_ROUTE_ALL``): routed incrementally, the
+443 nets of hpf_top-r28b's first clock ECO, many of them upper tree nets,
+stopped at 1,146 violations after 64 iterations. With no net changed, the
+routing is left as it was. The stage
 fails on any violation or unrouted net left by detailed routing, logs the
 slacks and the slew and capacitance violations before and after
 (``5_2_eco_route.log``), and keeps its input as

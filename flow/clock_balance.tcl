@@ -40,6 +40,32 @@ namespace eval hpf_balance {
   variable pin_buffers 0
   # distance from a block's edge to the buffer beside its clock pin, in DBU
   variable pin_offset 2000
+  # How new cells go in: odb edits after the tree, or the resizer's
+  # insert_buffer and remove_buffers on the routed database, whose repair
+  # estimate stopped with EST-0104 after odb edits (hpf_top-r28b).
+  variable edits odb
+  # delay buffers to take out at the end of a routed plan, where trimming is
+  # on
+  variable doomed {}
+  variable trim 1
+  # arrivals read on the routed database, by pin
+  variable arrivals {}
+}
+
+# Insert a buffer of MASTER ahead of the pins ITERMS with the resizer, at
+# X Y, and return it. Its output net is a clock net.
+proc hpf_balance::rsz_insert {master prefix iterms x y} {
+  set pins [lmap iterm $iterms { get_pins [pin_name $iterm] }]
+  insert_buffer -load_pins $pins -buffer_cell $master -buffer_name $prefix -net_name ${prefix}_net
+  set net [[lindex $iterms 0] getNet]
+  set buffer [[driver $net] getInst]
+  if {![string match ${prefix}* [$buffer getName]]} {
+    utl::error FLW 948 "clock balance: no new buffer ${prefix}* ahead of [pin_name [lindex $iterms 0]]"
+  }
+  $net setSigType CLOCK
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
 # Where a new cell that drives ITERM goes: the pin itself for a block, which
@@ -115,10 +141,22 @@ proc hpf_balance::pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# On the routed database the plan reads each pin's arrival once, before any
+# change: read again below a branch that had just been delayed, the arrival
+# already held the new buffers, which the plan's shift then counted twice.
 proc hpf_balance::arrival {iterm} {
-  set value [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+  variable edits
+  variable arrivals
+  set name [pin_name $iterm]
+  if {$edits eq "rsz" && [dict exists $arrivals $name]} {
+    return [dict get $arrivals $name]
+  }
+  set value [get_property [get_pins $name] arrival_max_rise]
   if {![string is double -strict $value]} {
-    return ""
+    set value ""
+  }
+  if {$edits eq "rsz"} {
+    dict set arrivals $name $value
   }
   return $value
 }
@@ -224,6 +262,15 @@ proc hpf_balance::delay_before {iterm count} {
   variable delay_master
   variable inserted
   variable added
+  variable edits
+  if {$edits eq "rsz"} {
+    lassign [place_xy $iterm] x y
+    for {set index 0} {$index < $count} {incr index} {
+      rsz_insert $delay_master clock_delay_eco $iterm $x $y
+      incr added
+    }
+    return
+  }
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $delay_master]
   lassign [place_xy $iterm] x y
@@ -245,13 +292,33 @@ proc hpf_balance::delay_before {iterm count} {
   $iterm connect $source
 }
 
+# Drive ITERMS from a new buffer NAME of MASTER on NET, placed at X Y.
+proc hpf_balance::drive_from {master name net iterms x y} {
+  variable edits
+  if {$edits eq "rsz"} {
+    rsz_insert $master $name $iterms $x $y
+    return
+  }
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set inner [odb::dbNet_create $block "${name}_net"]
+  $inner setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $inner
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+}
+
 # Drive the sinks of a leaf net whose far registers see too much slew from
 # a repeater at their centre.
 proc hpf_balance::repeat_leaf {net sinks} {
   variable repeater_master
   variable repeaters
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $repeater_master]
   set x 0
   set y 0
   foreach sink $sinks {
@@ -260,20 +327,8 @@ proc hpf_balance::repeat_leaf {net sinks} {
     incr y $sink_y
   }
   set count [llength $sinks]
-  set name [fresh_name clock_repeater repeaters]
-  set buffer [odb::dbInst_create $block $master $name]
-  set inner [odb::dbNet_create $block "${name}_net"]
-  $inner setSigType CLOCK
-  foreach sink $sinks {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $inner
-  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
-  $buffer setPlacementStatus PLACED
-  $buffer setSourceType TIMING
+  drive_from $repeater_master [fresh_name clock_repeater repeaters] $net \
+    [lmap sink $sinks { lindex $sink 0 }] [expr {$x / $count}] [expr {$y / $count}]
 }
 
 # Drive every partition clock pin below NET from a buffer of its own at the
@@ -292,19 +347,9 @@ proc hpf_balance::buffer_partition_pins {net} {
     if {$sink_count == 1 && $driver ne "" && [string match clock_pin_buffer_* [[$driver getInst] getName]]} {
       continue
     }
-    set block [ord::get_db_block]
     set name [fresh_name clock_pin_buffer pin_buffers]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_master] $name]
-    set inner [odb::dbNet_create $block "${name}_net"]
-    $inner setSigType CLOCK
-    $iterm disconnect
-    $iterm connect $inner
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
     lassign [place_xy $iterm] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    $buffer setSourceType TIMING
+    drive_from $repeater_master $name $net [list $iterm] $x $y
     utl::info FLW 977 [format "clock balance: %s drives %s from (%.1f, %.1f) um" $name \
       [pin_name $iterm] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
@@ -559,5 +604,278 @@ proc hpf_balance_clocks {parasitics passes {share 1.0}} {
   if {$trimmed > 0} {
     hpf_balance::estimate $parasitics
     hpf_balance::report trimmed $roots
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Balance on the routed database
+#
+# On hpf_top-r28a the balance above, timed on the placement estimate, left
+# the routed arrivals from 80 ps ahead of the register mean (the packet
+# buffer's write registers) to 126 ps after it (the east header station) at
+# SS: the port registers were clocked up to 80.7 ps from the mean, and hold
+# missed by 88.2 ps at FF. This pass runs in flow/eco_route.tcl on the
+# extracted arrivals. It brings each group toward one target both ways: an
+# early branch gets delay buffers ahead of its driver, and a late one loses
+# delay buffers from the chain that it has to itself, above its driver or
+# above a clock gate. Far registers that see too much slew get a repeater
+# halfway along their wire first.
+
+namespace eval hpf_balance {
+  variable removed 0
+  # planned group arrivals, from the extracted arrival and the planned change
+  variable planned {}
+}
+
+# Only the chains that this step placed, each at the pin that it drives, come
+# out. The tree builder's own delay buffers stand along the wire, and taking
+# them out lengthens it.
+proc hpf_balance::is_delay {inst} {
+  return [expr {[is_buffer $inst] && [string match clock_delay_* [$inst getName]]}]
+}
+
+# inputs on a net, leaving out the tree builder's dummy loads, whose outputs
+# drive nothing
+proc hpf_balance::branch_inputs {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set dummy 1
+    foreach other [[$iterm getInst] getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+        set dummy 0
+      }
+    }
+    incr count [expr {!$dummy}]
+  }
+  return $count
+}
+
+# Mark up to COUNT delay buffers in the chain above NET that serves NET alone
+# to come out, through buffers and clock gates: the walk goes up while the net
+# above drives nothing else, and a delay buffer that drives NET's branch alone
+# comes out even where the net above it branches. The resizer takes them out
+# at the end of the plan. Returns the number marked.
+proc hpf_balance::trim_above {net count} {
+  variable removed
+  variable trim
+  set removed_here 0
+  if {!$trim} {
+    return 0
+  }
+  while {$removed_here < $count} {
+    set driver [driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_buffer $inst]} {
+      set above [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set above [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+    if {$above eq "NULL"} {
+      break
+    }
+    set shared [expr {[branch_inputs $above] > 1}]
+    # A buffer that a walk from a branch above has marked already is passed.
+    if {[is_delay $inst] && [$inst getName] ni $hpf_balance::doomed} {
+      lappend hpf_balance::doomed [$inst getName]
+      incr removed_here
+      incr removed
+    }
+    if {$shared} {
+      break
+    }
+    set net $above
+  }
+  return $removed_here
+}
+
+proc hpf_balance::group_means {groups shift} {
+  return [lmap group $groups { expr {[mean [lindex $group 1]] + $shift} }]
+}
+
+# Plan a branch both ways against the target, SHIFT being the change already
+# made above NET.
+proc hpf_balance::route_plan {net unit shift} {
+  variable target
+  variable tolerance
+  lassign [loads $net] sinks children
+  set driver [driver $net]
+  if {[llength $children] == 0} {
+    if {[llength $sinks] == 0 || $driver eq ""} {
+      return
+    }
+    set value [expr {[mean $sinks] + $shift}]
+    set count [expr {int(round(($target - $value) / $unit))}]
+    if {$count > 0} {
+      delay_before [clock_input [$driver getInst]] $count
+    } elseif {$count < 0} {
+      set count [expr {-[trim_above $net [expr {-$count}]]}]
+    }
+    lappend hpf_balance::planned [list [expr {$value + $count * $unit}] [$net getName]]
+    return
+  }
+  set groups [groups $net]
+  set values [group_means $groups $shift]
+  set low [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  if {$driver ne "" && $high < $target - $tolerance} {
+    set count [expr {int(floor(($target + $tolerance - $high) / $unit))}]
+    set middle [expr {int(round(($target - ($low + $high) / 2.0) / $unit))}]
+    set count [expr {min($count, $middle)}]
+    if {$count > 0} {
+      delay_before [clock_input [$driver getInst]] $count
+      set shift [expr {$shift + $count * $unit}]
+    }
+  } elseif {$driver ne "" && $low > $target + $tolerance} {
+    set count [expr {int(floor(($low - ($target - $tolerance)) / $unit))}]
+    set shift [expr {$shift - [trim_above $net $count] * $unit}]
+  }
+  foreach sink $sinks {
+    set need [expr {$target - [lindex $sink 1] - $shift}]
+    set count [expr {int(round($need / $unit))}]
+    if {$need > $tolerance && $count > 0} {
+      delay_before [lindex $sink 0] $count
+    } else {
+      set count 0
+    }
+    lappend hpf_balance::planned [list [expr {[lindex $sink 1] + $shift + $count * $unit}] [pin_name [lindex $sink 0]]]
+  }
+  foreach child $children {
+    route_plan $child $unit $shift
+  }
+}
+
+# Drive the registers of a leaf whose clock slew is over the limit from a
+# repeater halfway between the leaf's driver and their centre.
+proc hpf_balance::repeat_far {net sinks} {
+  variable repeater_master
+  variable repeaters
+  set driver [driver $net]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [[lindex $sink 0] getAvgXY] found sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set count [llength $sinks]
+  set x [expr {($driver_x + $x / $count) / 2}]
+  set y [expr {($driver_y + $y / $count) / 2}]
+  set name [fresh_name clock_repeater repeaters]
+  drive_from $repeater_master $name $net [lmap sink $sinks { lindex $sink 0 }] $x $y
+  utl::info FLW 952 [format "clock balance: %s drives %d registers of %s from (%.1f, %.1f) um" \
+    $name $count [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# mean arrival of the registers below the roots, at SS
+proc hpf_balance::register_mean {roots} {
+  set sum 0.0
+  set count 0
+  foreach root $roots {
+    foreach group [groups $root] {
+      foreach sink [lindex $group 1] {
+        if {[lindex $sink 2] eq "register"} {
+          set sum [expr {$sum + [lindex $sink 1]}]
+          incr count
+        }
+      }
+    }
+  }
+  return [expr {$sum / $count}]
+}
+
+# Report the spread of the groups about the register mean.
+proc hpf_balance::report_routed {tag roots} {
+  set mean [register_mean $roots]
+  set offsets {}
+  foreach root $roots {
+    foreach group [groups $root] {
+      lappend offsets [expr {[mean [lindex $group 1]] - $mean}]
+    }
+  }
+  utl::info FLW 953 [format "clock balance %s: register mean %.1f ps at SS, %d groups from %.1f to %.1f ps about it" \
+    $tag $mean [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  return $mean
+}
+
+# One pass on the routed arrivals. OFFSET places the target against the
+# register mean, in ps. With TRIM at 0 no delay buffer comes out: on
+# hpf_top-r28b remove_buffers stopped with GRT-0013 (a clock net of the
+# partitions' tree not present in the incremental global route) on the
+# first chain that it took out.
+proc hpf_balance_routed {offset {trim 1}} {
+  set block [ord::get_db_block]
+  set hpf_balance::edits rsz
+  set hpf_balance::trim $trim
+  set roots {}
+  foreach clock {core_clk} {
+    set port [$block findBTerm $clock]
+    if {$port ne "NULL"} {
+      lappend roots [$port getNet]
+    }
+  }
+  if {![llength $roots]} {
+    utl::error FLW 950 "clock balance: no core_clk port"
+  }
+  set mean [hpf_balance::report_routed before $roots]
+  set hpf_balance::planned {}
+
+  # repeaters for the far registers first
+  set far 0
+  foreach root $roots {
+    foreach group [hpf_balance::groups $root] {
+      lassign $group net sinks
+      if {$net eq ""} {
+        continue
+      }
+      set slow [lmap sink $sinks {
+        expr {[lindex $sink 2] eq "register" && [hpf_balance::slew [lindex $sink 0]] > $hpf_balance::slew_limit ? $sink : [continue]}
+      }]
+      if {[llength $slow]} {
+        hpf_balance::repeat_far $net $slow
+        incr far
+      }
+    }
+  }
+
+  set unit [hpf_balance::unit_delay 20.0]
+  set hpf_balance::target [expr {$mean + $offset}]
+  set hpf_balance::doomed {}
+  set hpf_balance::arrivals {}
+  foreach root $roots {
+    hpf_balance::groups $root
+  }
+  set added $hpf_balance::added
+  set removed $hpf_balance::removed
+  foreach root $roots {
+    hpf_balance::route_plan $root $unit 0.0
+  }
+  # one name at a time: given a cell twice, remove_buffers crashed
+  # (hpf_top-r28b)
+  foreach name [lsort -unique $hpf_balance::doomed] {
+    remove_buffers $name
+    if {[llength [get_cells -quiet $name]]} {
+      utl::error FLW 949 "clock balance: remove_buffers left $name in place"
+    }
+  }
+  utl::info FLW 951 [format "clock balance: target %.1f ps at SS, %d delay buffers of %.1f ps added, %d taken out, %d repeaters for slew" \
+    $hpf_balance::target [expr {$hpf_balance::added - $added}] $unit [expr {$hpf_balance::removed - $removed}] $far]
+  set hpf_balance::edits odb
+  set hpf_balance::arrivals {}
+  set planned [lsort -real -index 0 $hpf_balance::planned]
+  utl::info FLW 954 [format "clock balance planned: %d groups from %.1f to %.1f ps about the target" [llength $planned] \
+    [expr {[lindex $planned 0 0] - $hpf_balance::target}] [expr {[lindex $planned end 0] - $hpf_balance::target}]]
+  foreach entry [concat [lrange $planned 0 4] [lrange $planned end-9 end]] {
+    utl::info FLW 955 [format "clock balance planned: %s at %.1f ps about the target" [lindex $entry 1] \
+      [expr {[lindex $entry 0] - $hpf_balance::target}]]
   }
 }

@@ -17,6 +17,8 @@ file copy -force $routed $kept
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $kept
 set block [ord::get_db_block]
+# shared procedures; this stage's own annotate and summary below replace theirs
+source $::env(FLOW_DIR)/eco_common.tcl
 
 # annotate extracted parasitics at both corners
 proc annotate {tag} {
@@ -57,7 +59,6 @@ summary before
 # share its outline and pins, so the routing and the extracted parasitics
 # stand as they are. Sizing or buffering would need the touched nets routed
 # again. Each pass swaps every cell on a failing path to its SLVT flavour.
-set db [ord::get_db]
 set swapped 0
 set swaps {}
 for {set pass 1} {$pass <= 20} {incr pass} {
@@ -66,27 +67,9 @@ for {set pass 1} {$pass <= 20} {incr pass} {
   if {[llength $paths] == 0} {
     break
   }
-  set count 0
-  foreach path $paths {
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
-        continue
-      }
-      set inst [sta::sta_to_db_inst $cell]
-      set master [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} {
-        continue
-      }
-      set target [$db findMaster $faster]
-      if {$target eq "NULL"} {
-        continue
-      }
-      $inst swapMaster $target
-      lappend swaps [list [$inst getName] $faster]
-      incr count
-    }
-  }
+  set done [swap_to_slvt $paths]
+  set count [llength $done]
+  lappend swaps {*}$done
   utl::info FLW 945 "eco pass $pass: [llength $paths] failing endpoints, $count cells swapped"
   incr swapped $count
   if {$count == 0} {

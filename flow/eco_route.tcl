@@ -23,115 +23,19 @@ source $::env(FLOW_DIR)/net_names.tcl
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
 
+source $::env(FLOW_DIR)/eco_common.tcl
+
 # margins, in ps and percent of the limits
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
 set setup_margin [setting HPF_ECO_SETUP_MARGIN 10]
 set hold_margin [setting HPF_ECO_HOLD_MARGIN 3]
 set slew_margin [setting HPF_ECO_SLEW_MARGIN 15]
 set cap_margin [setting HPF_ECO_CAP_MARGIN 15]
 
-# Extract each database in a session of its own and read only its SPEF here,
-# because extraction reorders the wires of the database it reads and a
-# database written after it lost M2 shapes.
-proc annotate {odb tag} {
-  set spef $::env(RESULTS_DIR)/eco_route_$tag.spef
-  set commands [join [list \
-    [list read_db $odb] \
-    [list source $::env(FLOW_DIR)/net_names.tcl] \
-    [list extract_parasitics -ext_model_file $::env(RCX_RULES)] \
-    [list write_spef $spef]] "\n"]
-  utl::info FLW 981 "eco route: extracting $odb"
-  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) << $commands >@ stdout 2>@ stderr
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc summary {tag} {
-  foreach corner $::env(CORNERS) {
-    utl::info FLW 982 [format "eco route %s: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps (%s)" \
-      $tag [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner] $corner]
-  }
-  utl::info FLW 983 [format "eco route %s: %d slew and %d capacitance violations, worst slew slack %.1f ps" \
-    $tag [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_slew_check_slack]]
-}
-
-# Read the parasitics ahead of the constraints. The port delays refer to the
-# register nearest the mean clock arrival, chosen when the SDC is read, and
-# without wires that choice moved port paths by up to 25 ps against sign-off
-# on hpf_filter-r16. The SPEF is read again after the SDC's loads.
-annotate $kept before
-set ::clock_tree_built 1
-read_sdc $::env(HPF_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_route_before.spef
-}
+# Read the parasitics ahead of the constraints and again after them.
+read_constraints $kept before
 summary before
 
-# note each cell's master and place, and each net's pins
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
-set pins_before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-
-# Collect the new, moved and resized cells. A cell swapped to another
-# threshold voltage keeps its outline and pins, so its wires stand.
-proc changed_cells {} {
-  set changed [dict create]
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::masters $name]} {
-      dict set changed $inst new
-      continue
-    }
-    lassign [dict get $::masters $name] master location orient
-    set now [$inst getMaster]
-    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
-      dict set changed $inst moved
-    } elseif {[$now getName] ne $master && [$now getWidth] != [[[ord::get_db] findMaster $master] getWidth]} {
-      dict set changed $inst resized
-    }
-  }
-  return $changed
-}
-
-# Legalize the changed cells alone, with every other cell locked. This also
-# readies the placer that insert_buffer calls on its new cell.
-proc legalize {} {
-  set changed [changed_cells]
-  set locked {}
-  foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  log_cmd detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-}
+record_design
 
 # Time new nets on their global routes and every other net on its SPEF.
 # estimate_parasitics replaces the annotation of every net, so the SPEF is
@@ -142,6 +46,33 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_route_before.spef
 }
 summary annotated
+
+# Clock changes come first, where the level's config.mk asks for them:
+#   HPF_ECO_CLOCK = 1  balance the clock groups again on the extracted
+#                      arrivals (flow/clock_balance.tcl, hpf_balance_routed)
+#   HPF_ECO_SKEW = 1   give the capturing registers of the endpoints under the
+#                      setup margin a later clock (flow/useful_skew.tcl)
+# The new cells go in and out through the resizer (insert_buffer and
+# remove_buffers), and the repair that follows times the changed clock nets
+# on their incremental global routes, as it does the nets that it changes
+# itself. After the same changes made by odb edits, the repair stopped with
+# EST-0104 (inconsistent parasitics state) on the first attempts at
+# hpf_top-r28b and hpf_lane-r10d, and on a small test on hpf_lane-r10 whose
+# one odb buffer insertion did the same where insert_buffer did not.
+set balance [setting HPF_ECO_CLOCK 0]
+set skew [setting HPF_ECO_SKEW 0]
+if {$balance || $skew} {
+  # readies the placer that insert_buffer calls on each new cell
+  legalize
+}
+if {$balance} {
+  source $::env(FLOW_DIR)/clock_balance.tcl
+  hpf_balance_routed [setting HPF_ECO_CLOCK_TARGET -20] [setting HPF_ECO_CLOCK_TRIM 1]
+}
+if {$skew} {
+  source $::env(FLOW_DIR)/useful_skew.tcl
+  hpf_useful_skew $setup_margin $hold_margin [setting HPF_ECO_SKEW_BUFFER BUFx2_ASAP7_75t_SL]
+}
 
 # Repair slew, capacitance and fanout with scan_en free, as at global route,
 # since the case analysis on it hides the scan enable tree from the repair.
@@ -154,6 +85,20 @@ if {[llength $scan_enable]} {
   set_case_analysis [expr {$::env(HPF_MODE) eq "shift" ? 1 : 0}] $scan_enable
 }
 summary "after repair_design"
+if {$balance} {
+  hpf_balance::report_routed "after the repair's estimate" [list [[$block findBTerm core_clk] getNet]]
+}
+
+# The registers with a later clock start paths that it can leave under the
+# margin: swap their cells to SLVT first, which keeps their wires.
+if {$skew} {
+  set moved [hpf_skew::moved_registers]
+  if {[llength $moved]} {
+    set swapped [hpf_skew::swap_from $moved $setup_margin]
+    utl::info FLW 959 "useful skew: $swapped cells swapped to SLVT on the paths from [llength $moved] registers with a later clock"
+    summary "after the swaps"
+  }
+}
 
 log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
 summary "after setup repair"
@@ -250,32 +195,7 @@ global_connect
 # Destroy the wires of every net whose pins changed or whose cells moved or
 # grew, since detailed routing keeps any wire that a net still has.
 set changed [changed_cells]
-set nets [dict create]
-foreach inst [dict keys $changed] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
-    dict set nets $name $net
-  }
-}
-proc destroy_wire {net} {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    return 1
-  }
-  return 0
-}
+set nets [touched_nets]
 set destroyed 0
 dict for {name net} $nets {
   incr destroyed [destroy_wire $net]
@@ -307,104 +227,12 @@ if {[info exists ::env(HPF_ECO_ROUTE_ALL)] && $::env(HPF_ECO_ROUTE_ALL)} {
   utl::info FLW 995 "eco route: wires of $destroyed more signal nets destroyed, every net routed again along its guides"
 }
 
-# Take the route lock when HPF_ROUTE_LOCK names one, so that the detailed
-# routes of several runs on one machine, each near 20 GB, go one at a time.
-# A lock whose process has ended is taken over.
-if {[info exists ::env(HPF_ROUTE_LOCK)] && $::env(HPF_ROUTE_LOCK) ne ""} {
-  set lock $::env(HPF_ROUTE_LOCK)
-  while {[catch {open $lock {WRONLY CREAT EXCL}} handle]} {
-    set holder ""
-    catch {
-      set file [open $lock]
-      set holder [string trim [read $file]]
-      close $file
-    }
-    if {$holder ne "" && ![file exists /proc/$holder]} {
-      file delete -force $lock
-      continue
-    }
-    utl::info FLW 986 "eco route: waiting for the route lock $lock (held by $holder)"
-    after 60000
-  }
-  puts $handle [pid]
-  close $handle
+# With no net changed (threshold-voltage swaps alone), the routing stands.
+if {[dict size $nets] > 0 || [setting HPF_ECO_ROUTE_ALL 0]} {
+  route_detailed 5_2_eco_route
+} else {
+  utl::info FLW 997 "eco route: no net changed, detailed routing left as it was"
 }
-
-# Route the touched nets. A pin that detailed routing finds without access
-# (DRT-1231) sits among wires that the ECO did not touch, so the wires of
-# its net are destroyed as well and routing runs again.
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc_report $::env(REPORTS_DIR)/5_2_eco_route_drc.rpt
-set log $::env(LOG_DIR)/5_2_eco_route.log
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {
-    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco_route.log \
-      {*}$route_args -verbose 1
-  } message]
-  if {!$failed} {
-    break
-  }
-  set pins {}
-  if {[file exists $log]} {
-    set file [open $log]
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
-    close $file
-  }
-  if {$attempt >= 3 || [string first DRT-1231 $message] < 0 || [llength $pins] == 0} {
-    if {[info exists lock]} {
-      file delete -force $lock
-    }
-    utl::error FLW 987 "eco route: detailed routing stopped: $message"
-  }
-  set count 0
-  # The log gives the name as the database keeps it, with the bus brackets
-  # of a flattened name escaped (hpf_lane-r10b).
-  foreach {match pin} $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {"\\" ""} [file dirname $pin]]]
-    }
-    if {$inst eq "NULL"} {
-      utl::warn FLW 994 "eco route: no instance for the pin $pin"
-      continue
-    }
-    set net [[$inst findITerm [file tail $pin]] getNet]
-    if {$net ne "NULL" && [destroy_wire $net]} {
-      incr count
-    }
-  }
-  utl::info FLW 988 "eco route: DRT-1231 on attempt $attempt, wires of $count more nets destroyed"
-}
-
-# Add diodes where the new routes break an antenna rule, and route again.
-if {[repair_antennas]} {
-  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco_route.log \
-    {*}$route_args -verbose 1
-}
-if {[info exists lock]} {
-  file delete -force $lock
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
-
-# Detailed routing must end clean: no unrouted net and an empty report.
-set violations 0
-if {[file exists $drc_report]} {
-  set file [open $drc_report]
-  set violations [regexp -all {violation type:} [read $file]]
-  close $file
-}
-if {![design_is_routed]} {
-  utl::error FLW 989 "eco route: nets are left unrouted"
-}
-if {$violations > 0} {
-  utl::error FLW 989 "eco route: detailed routing left $violations violations ($drc_report)"
-}
-utl::info FLW 990 "eco route: detailed routing ended with no violation"
 
 write_db $routed
 close [open $stamp w]

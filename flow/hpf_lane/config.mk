@@ -32,3 +32,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/hpf_lane/post_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
+
+# The ECO after routing gives the capturing registers of the endpoints under
+# the setup margin a later clock (flow/useful_skew.tcl). On hpf_lane-r10 the
+# read_walk to key_q paths missed by up to 15.2 ps with key_q clocked about
+# 40 ps before read_walk, and three rounds of sizing after routing lost their
+# gain to detailed routing.
+export HPF_ECO_SKEW ?= 1

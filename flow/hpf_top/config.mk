@@ -91,6 +91,23 @@ export HPF_GRT_ALLOW_CONGESTION = 1
 # left hpf_top-r26 without global routes after an incremental route that
 # ended congested, and the stage stopped with EST-0005.
 export SKIP_ANTENNA_REPAIR = 1
+# The ECO after routing balances the clock again on the extracted arrivals
+# (flow/clock_balance.tcl, hpf_balance_routed) before it repairs the data
+# paths. Routed, hpf_top-r28a had its groups from 80 ps ahead of the register
+# mean to 126 ps after it at SS. No delay buffer comes out
+# (HPF_ECO_CLOCK_TRIM = 0), since remove_buffers stopped with GRT-0013 on
+# hpf_top-r28b, so the target stands 60 ps over the mean: on a model of the
+# plan over r28a's arrivals (buffers added only, 18 ps each), that put the
+# port registers within -12 and +19 ps of their new mean for 458 delay
+# buffers, against -29 and +63 ps with the target at the mean.
+export HPF_ECO_CLOCK ?= 1
+export HPF_ECO_CLOCK_TARGET ?= 60
+export HPF_ECO_CLOCK_TRIM ?= 0
+# The ECO routes every signal net again along its guides. Routed
+# incrementally, the nets of hpf_top-r28b's clock changes (443, many of them
+# upper tree nets) stopped at 1,146 violations after 64 iterations, and the
+# sizing ECO of hpf_top-r28 stopped twice on DRT-1231.
+export HPF_ECO_ROUTE_ALL ?= 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hpf_top/pre_final_report.tcl

@@ -1,0 +1,296 @@
+# Procedures shared by the ECO stages on the routed database
+#
+# flow/eco_route.tcl sources this file after it has read the database. The
+# procedures keep their state in global variables: ::block, ::masters (each
+# cell's master, place and orientation when the stage began) and
+# ::pins_before (each signal net's pins then).
+
+# a setting from the environment, or its default
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Extract a database in a session of its own and read only its SPEF here,
+# because extraction reorders the wires of the database it reads and a
+# database written after it lost M2 shapes.
+proc annotate {odb tag} {
+  set spef $::env(RESULTS_DIR)/eco_route_$tag.spef
+  set commands [join [list \
+    [list read_db $odb] \
+    [list source $::env(FLOW_DIR)/net_names.tcl] \
+    [list extract_parasitics -ext_model_file $::env(RCX_RULES)] \
+    [list write_spef $spef]] "\n"]
+  utl::info FLW 981 "eco route: extracting $odb"
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) << $commands >@ stdout 2>@ stderr
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Read the extracted parasitics ahead of the constraints and again after
+# them. The port delays refer to the register nearest the mean clock arrival,
+# chosen when the SDC is read, and without wires that choice moved port paths
+# by up to 25 ps against sign-off on hpf_filter-r16. The SPEF is read again
+# after the SDC's loads.
+proc read_constraints {odb tag} {
+  annotate $odb $tag
+  set ::clock_tree_built 1
+  read_sdc $::env(HPF_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_route_$tag.spef
+  }
+}
+
+# Swap every cell on PATHS to its SLVT flavour, which keeps its outline, pins
+# and wires. Returns the swaps, each {instance master}.
+proc swap_to_slvt {paths} {
+  set db [ord::get_db]
+  set swaps {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} {
+        continue
+      }
+      set target [$db findMaster $faster]
+      if {$target eq "NULL"} {
+        continue
+      }
+      $inst swapMaster $target
+      lappend swaps [list [$inst getName] $faster]
+    }
+  }
+  return $swaps
+}
+
+proc summary {tag} {
+  foreach corner $::env(CORNERS) {
+    utl::info FLW 982 [format "eco route %s: setup WNS %.1f TNS %.1f ps, hold WNS %.1f TNS %.1f ps (%s)" \
+      $tag [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner] $corner]
+  }
+  utl::info FLW 983 [format "eco route %s: %d slew and %d capacitance violations, worst slew slack %.1f ps" \
+    $tag [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_slew_check_slack]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+
+# note each cell's master and place, and each net's pins
+proc record_design {} {
+  set ::masters [dict create]
+  foreach inst [$::block getInsts] {
+    dict set ::masters [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  set ::pins_before [dict create]
+  foreach net [$::block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::pins_before [$net getName] [net_pins $net]
+    }
+  }
+}
+
+# Collect the new, moved and resized cells. A cell swapped to another
+# threshold voltage keeps its outline and pins, so its wires stand.
+proc changed_cells {} {
+  set changed [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::masters $name]} {
+      dict set changed $inst new
+      continue
+    }
+    lassign [dict get $::masters $name] master location orient
+    set now [$inst getMaster]
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      dict set changed $inst moved
+    } elseif {[$now getName] ne $master && [$now getWidth] != [[[ord::get_db] findMaster $master] getWidth]} {
+      dict set changed $inst resized
+    }
+  }
+  return $changed
+}
+
+# Legalize the changed cells alone, with every other cell locked. This also
+# readies the placer that insert_buffer calls on its new cell. New cells keep
+# a site free on either side: on hpf_top-r28 detailed routing stopped twice
+# on scan enable pins without an access point (DRT-1231) once 1,536 new cells
+# had been legalized against the registers.
+proc legalize {} {
+  set changed [changed_cells]
+  set locked {}
+  set new {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {[dict exists $changed $inst] && [dict get $changed $inst] eq "new"} {
+      lappend new [$inst getName]
+    }
+  }
+  set padding [setting HPF_ECO_PADDING 1]
+  if {$padding > 0 && [llength $new]} {
+    set_placement_padding -instances [get_cells $new] -left $padding -right $padding
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# nets whose pins changed since record_design, or whose cells are new, moved
+# or resized, by name
+proc touched_nets {} {
+  set nets [dict create]
+  foreach inst [dict keys [changed_cells]] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::pins_before $name] || [dict get $::pins_before $name] ne [net_pins $net]} {
+      dict set nets $name $net
+    }
+  }
+  return $nets
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    return 1
+  }
+  return 0
+}
+
+# Take the route lock when HPF_ROUTE_LOCK names one, so that the detailed
+# routes of several runs on one machine, each near 20 GB, go one at a time.
+# A lock whose process has ended is taken over.
+proc take_route_lock {} {
+  if {![info exists ::env(HPF_ROUTE_LOCK)] || $::env(HPF_ROUTE_LOCK) eq ""} {
+    return
+  }
+  set lock $::env(HPF_ROUTE_LOCK)
+  while {[catch {open $lock {WRONLY CREAT EXCL}} handle]} {
+    set holder ""
+    catch {
+      set file [open $lock]
+      set holder [string trim [read $file]]
+      close $file
+    }
+    if {$holder ne "" && ![file exists /proc/$holder]} {
+      file delete -force $lock
+      continue
+    }
+    utl::info FLW 986 "eco route: waiting for the route lock $lock (held by $holder)"
+    after 60000
+  }
+  puts $handle [pid]
+  close $handle
+  set ::route_lock $lock
+}
+
+proc release_route_lock {} {
+  if {[info exists ::route_lock]} {
+    file delete -force $::route_lock
+    unset ::route_lock
+  }
+}
+
+# Route the nets without wires. A pin that detailed routing finds without
+# access (DRT-1231) sits among wires that the ECO did not touch, so the wires
+# of its net are destroyed as well and routing runs again.
+proc route_detailed {stem} {
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set drc_report $::env(REPORTS_DIR)/${stem}_drc.rpt
+  set maze $::env(RESULTS_DIR)/maze_${stem}.log
+  set log $::env(LOG_DIR)/${stem}.log
+  set attempts [setting HPF_ECO_ROUTE_ATTEMPTS 4]
+  take_route_lock
+  for {set attempt 1} {1} {incr attempt} {
+    set failed [catch {
+      detailed_route -output_drc $drc_report -output_maze $maze {*}$route_args -verbose 1
+    } message]
+    if {!$failed} {
+      break
+    }
+    set pins {}
+    if {[file exists $log]} {
+      set file [open $log]
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $file]]
+      close $file
+    }
+    if {$attempt >= $attempts || [string first DRT-1231 $message] < 0 || [llength $pins] == 0} {
+      release_route_lock
+      utl::error FLW 987 "eco route: detailed routing stopped: $message"
+    }
+    set count 0
+    # The log gives the name as the database keeps it, with the bus brackets
+    # of a flattened name escaped (hpf_lane-r10b).
+    foreach {match pin} $pins {
+      set inst [$::block findInst [file dirname $pin]]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {"\\" ""} [file dirname $pin]]]
+      }
+      if {$inst eq "NULL"} {
+        utl::warn FLW 994 "eco route: no instance for the pin $pin"
+        continue
+      }
+      set net [[$inst findITerm [file tail $pin]] getNet]
+      if {$net ne "NULL" && [destroy_wire $net]} {
+        incr count
+      }
+    }
+    utl::info FLW 988 "eco route: DRT-1231 on attempt $attempt, wires of $count more nets destroyed"
+  }
+
+  # Add diodes where the new routes break an antenna rule, and route again.
+  if {[repair_antennas]} {
+    detailed_route -output_drc $drc_report -output_maze $maze {*}$route_args -verbose 1
+  }
+  release_route_lock
+  check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+
+  # Detailed routing must end clean: no unrouted net and an empty report.
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all {violation type:} [read $file]]
+    close $file
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 989 "eco route: nets are left unrouted"
+  }
+  if {$violations > 0} {
+    utl::error FLW 989 "eco route: detailed routing left $violations violations ($drc_report)"
+  }
+  utl::info FLW 990 "eco route: detailed routing ended with no violation"
+}
