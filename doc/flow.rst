@@ -118,20 +118,27 @@ The clock changes come first, where the level's ``config.mk`` asks for them:
   arrivals (``hpf_balance_routed`` in ``flow/clock_balance.tcl``). Registers
   whose clock pin sees more than 55 ps of slew at SS first get a BUFx12
   halfway between their leaf's driver and their centre. The target stands
-  ``HPF_ECO_CLOCK_TARGET`` (-20 ps) from the register mean at SS. Walking the
-  tree from the root, a branch whose groups are all ahead of the target by
-  more than 8 ps gets BUFx4f delay buffers ahead of its driver, and a branch
-  whose groups are all past it loses delay buffers from the chain above it
-  that serves it alone, through buffers and clock gates, down to the last
-  buffer below a branching net. Only the chains that the balance after the
-  tree placed come out, each at the pin that it drives; the tree builder's
-  own delay buffers stand along the wire. A leaf takes the rest, both ways.
-  The log gives the planned spread and the groups at either end of it
-  (``FLW-0954``, ``FLW-0955``). On hpf_top-r28b a first plan, which took the
-  tree builder's buffers as well and kept a chain's last buffer wherever the
-  net above it branched, left groups up to 111.7 ps past the target; the
-  plan as it stands left them from -9.0 to +34.7 ps (extracted arrivals and
-  18.0 ps a buffer).
+  ``HPF_ECO_CLOCK_TARGET`` from the register mean at SS. Walking the tree
+  from the root, with each arrival read once before any change, a branch
+  whose groups are all ahead of the target by more than 8 ps gets BUFx4f
+  delay buffers ahead of its driver, and a leaf takes the rest. With
+  ``HPF_ECO_CLOCK_TRIM = 1`` a branch whose groups are all past the target
+  also loses delay buffers from the chain above it that serves it alone,
+  through buffers and clock gates, down to the last buffer below a branching
+  net; only the chains that the balance after the tree placed come out,
+  since the tree builder's own delay buffers stand along the wire. The log
+  gives the planned spread and the groups at either end of it
+  (``FLW-0954``, ``FLW-0955``).
+
+  The top keeps trimming off and aims 60 ps over the mean. On hpf_top-r28b,
+  ``remove_buffers`` stopped with GRT-0013 (a net of the partitions' clock
+  tree not present in the incremental global route) on the first chain that
+  it took out. Without trimming, the east header station's leaves, up to
+  131 ps after the register mean, stay late; the plan put the other groups
+  within -9.0 and +71.0 ps of the target with 445 delay buffers, and the
+  repair's estimate after it read the groups from -22.2 to +73.4 ps about the
+  new mean at SS. Two earlier plans counted a delay twice, once in the shift
+  handed down and once in the arrivals read after it was put in.
 * ``HPF_ECO_SKEW = 1`` (the lane) gives the capturing registers of the
   endpoints under the setup margin a later clock (``flow/useful_skew.tcl``):
   a BUFx2 on their leaf, at their centre, drives their clock pins. A
