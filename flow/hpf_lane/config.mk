@@ -39,3 +39,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # 40 ps before read_walk, and three rounds of sizing after routing lost their
 # gain to detailed routing.
 export HPF_ECO_SKEW ?= 1
+# The ECO routes every signal net again along its guides. Routed
+# incrementally, hpf_lane-r10b stalled at 1,135 violations and hpf_lane-r10d
+# stood at 3,337 after two iterations, each after the wires of a scan enable
+# net had been destroyed for DRT-1231; routed whole, hpf_lane-r10c ended clean.
+export HPF_ECO_ROUTE_ALL ?= 1

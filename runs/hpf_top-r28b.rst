@@ -1,0 +1,113 @@
+hpf_top-r28b: the clock balanced again on the routed database
+==============================================================
+
+r28b is a copy of hpf_top-r28a from its routed database (``5_2_route.odb``,
+after the threshold-voltage swaps), with the clock, sizing and hold ECO of
+``flow/eco_route.tcl`` run on it at 10 threads, every signal net routed
+again, then fill, the final report and GDS. It is built on the views of
+hpf_lane-r10 and hpf_filter-r17, as r28a is.
+
+Cause
+-----
+
+The balance after the tree (``flow/clock_balance.tcl``) times the clock on
+the placement estimate with clock wires on M5; the tree routes on M4 to M7.
+On r28a's extracted arrivals the groups ran from 82.5 ps ahead of the
+register mean to 131.0 ps after it at SS (the flow's late arrivals, mean
+892.6 ps). From a session on r28a's final database and SPEF (one corner a
+session, the mean of early and late arrivals), by group of port registers
+against the mean of all 13,739 standard-cell registers:
+
+===================================  =========  ===============  ===============
+group                                registers  SS (ps)          FF (ps)
+===================================  =========  ===============  ===============
+``u_release.g_egress[*].data``       1,024      -48 on average   -34 on average
+``u_ingress.port_data``, ``keep``    576        +48 on average,  +36 on average,
+                                                up to +64        up to +61
+``u_config.lane_cfg_addr``           2          +81              +56
+``u_reset.u_core_sync``              2          +63              +63
+===================================  =========  ===============  ===============
+
+The internal groups spread further: the packet buffer's write registers on
+the gated ``first_clock`` and ``second_clock`` leaves at -70 to -78 ps, and
+the east header station's leaves at +84 to +126 ps, behind chains of eight
+or nine delay buffers that the balance had placed. Sign-off read r28a's port
+skew as 80.7 ps at SS, and hold at FF as -88.2 ps.
+
+Fix
+---
+
+``hpf_balance_routed`` (``flow/clock_balance.tcl``) plans the tree again on
+the extracted arrivals, in the sizing ECO's session, ahead of its repair.
+Far registers over 55 ps of clock slew get a repeater halfway along their
+wire first (three leaves, among them ``u_config.lanes_done[2]``). Then each
+branch whose groups are all ahead of the target gets BUFx4f delay buffers
+ahead of its driver, and each leaf takes the rest. Buffers go in through
+``insert_buffer``, so that the repair times the changed clock nets on their
+incremental global routes.
+
+Four attempts stopped or were stopped before this one:
+
+* odb edits, then the incremental global route closed and opened again to
+  time them: the repair stopped with EST-0104 (inconsistent parasitics
+  state). A test on hpf_lane-r10 showed one buffer put in by odb enough to
+  cause it, and one put in by ``insert_buffer`` not.
+* a plan that also took out the tree builder's delay buffers and stopped its
+  walk below a chain's last buffer wherever the net above branched: groups
+  planned up to 111.7 ps past the target.
+* a separate stage with its own incremental detailed route: 1,146
+  violations left after 64 iterations, nearly all on the upper clock nets
+  whose pins had changed, after a first attempt stopped on DRT-1231 at
+  ``u_release.g_row[0].data[237]/SE`` (the same pin as on r28).
+* chains taken out by ``remove_buffers``: GRT-0013, a net of the partitions'
+  clock tree (``clknet_1_0_1_core_clk``) not present in the incremental
+  global route. Trimming is now off at the top, and the target stands 60 ps
+  over the mean instead of 20 ps under it.
+
+A fifth attempt counted each delay twice, in the shift handed down a branch
+and again in the arrivals read below it after the buffers went in (plan at
+97 buffers, repair's estimate -46.5 to +87.1 ps); the plan now reads every
+arrival once, before any change.
+
+.. code-block:: text
+
+   [INFO FLW-0953] clock balance before: register mean 892.6 ps at SS, 1145 groups from -82.5 to 131.0 ps about it
+   [INFO FLW-0951] clock balance: target 952.6 ps at SS, 445 delay buffers of 18.0 ps added, 0 taken out, 3 repeaters for slew
+   [INFO FLW-0954] clock balance planned: 1147 groups from -9.0 to 71.0 ps about the target
+   [INFO FLW-0955] clock balance planned: clknet_leaf_133_core_clk_regs at 71.0 ps about the target
+   [INFO FLW-0953] clock balance after the repair's estimate: register mean 948.2 ps at SS, 1147 groups from -22.2 to 73.4 ps about it
+
+The late end is the east header station's leaves, which only trimming could
+bring in.
+
+The repair that follows (the stage's own lines):
+
+.. code-block:: text
+
+   eco route before:                setup WNS -15.4 ps (slow), hold WNS -88.2 TNS -16206.5 ps (fast), 127 slew violations
+   eco route after repair_design:   setup WNS -15.9 ps,        hold WNS -64.9 TNS -1890.2 ps,  6 slew violations
+   eco route after setup repair:    setup WNS +10.1 ps,        hold WNS -64.9 TNS -2097.4 ps
+   eco route after hold repair:     setup WNS +10.1 ps,        hold WNS -7.4 TNS -129.1 ps (RSZ-0064: not all repaired)
+   eco route: 1160 cells new or resized, 135 masters changed in all
+
+Every signal net was then routed again along its guides
+(``HPF_ECO_ROUTE_ALL``).
+
+Detailed routing of every signal net (10 threads) took 56 minutes, peak
+24.5 GB, and ended clean; there was no DRT-1231 this time:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 22832.
+   [INFO DRT-0199]   Number of violations = 2561.
+   [INFO DRT-0199]   Number of violations = 1874.
+   [INFO DRT-0199]   Number of violations = 102.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO FLW-0982] eco route after: setup WNS -9.5 TNS -319.4 ps, hold WNS -20.4 TNS -109.6 ps (slow)
+   [INFO FLW-0982] eco route after: setup WNS 148.8 TNS 0.0 ps, hold WNS -29.0 TNS -562.2 ps (fast)
+   [INFO FLW-0983] eco route after: 9 slew and 0 capacitance violations, worst slew slack -57.4 ps
+
+Routed, setup came out 19.6 ps under the repair's estimate and hold 21.6 ps
+under it at FF: the repair timed its new nets and the changed clock nets on
+global routes, and every net was routed again.

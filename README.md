@@ -9,7 +9,7 @@ built in ASAP7 at 1.0625 GHz as a top level (`hpf_top`) with two hardened
 partitions: the parser lane (`hpf_lane`, placed four times) and the filter
 (`hpf_filter`).
 
-![Routed top level, run hpf_top-r28a: the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_routed.png)
+![Routed top level, run hpf_top-r28b: the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_routed.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -20,15 +20,15 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| routed setup at SS, signoff | 0 ps | lane -15.2 ps (15 endpoints), filter +14.0 ps, top -15.4 ps (5 endpoints, March controller into the packet buffer's write registers) | hpf_lane-r10, hpf_filter-r17, hpf_top-r28a (signoff runs) |
-| routed hold, signoff | 0 ps | lane +4.3 ps, filter +1.6 ps, top -88.2 ps at FF (1,309 endpoints; no hold ECO after routing on this run) | same |
+| routed setup at SS, signoff | 0 ps | lane -15.2 ps (15 endpoints), filter +14.0 ps, top -4.5 ps (23 input paths into `u_stat_south`) and -5.1 ps at 6 outputs | hpf_lane-r10, hpf_filter-r17, hpf_top-r28b (signoff runs) |
+| routed hold, signoff | 0 ps | lane +4.3 ps, filter +1.6 ps, top -34.6 ps at FF (101 endpoints, the ingress port registers; r28a: -88.2 ps on 1,309) | same |
 | placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -21.7 ps (`make report`, SS, ideal clocks) | hpf_lane-r6, hpf_filter-r8, hpf_top-r12 |
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
 | minimum-size packets, six steps | at least 560 per 1,000 cycles | 571 | bench run six_step |
 | verdict latency | at most 40 cycles | 39 (193- and 256-byte eight-step packets) | bench run latency |
 | March C- on every macro | at most 20,000 cycles | 2,567 (RTL); on the routed netlists, `BIST_DONE` reads 2,675 cycles after the APB start | bench run mbist; `make bist-sim` on hpf_top-r28a with hpf_lane-r10 and hpf_filter-r17 |
-| SLVT share | at most 28% at each level | lane 19.3%, filter 6.9%, top 8.9% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r10, hpf_filter-r17, hpf_top-r28a |
-| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%; top 1.65% VDD and 1.89% VSS fed at the bump array (missed; hpf_top-r22 on the old grid: 3.08% and 3.33%); summed at the filter 3.07% strap-fed on hpf_top-r22 (missed, not rerun), at the lanes 1.14 to 1.44% | signoff runs of hpf_lane-r10, hpf_filter-r17 and hpf_top-r28a; `scripts/ir_split.py` on hpf_top-r22 and hpf_filter-r16 |
+| SLVT share | at most 28% at each level | lane 19.3%, filter 6.9%, top 9.4% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r10, hpf_filter-r17, hpf_top-r28b |
+| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%; top 1.65% VDD and 1.90% VSS fed at the bump array, both in the release strip (missed; hpf_top-r22 on the old grid: 3.08% and 3.33%); summed at the filter 3.07% strap-fed on hpf_top-r22 (missed, not rerun), at the lanes 1.14 to 1.44% | signoff runs of hpf_lane-r10, hpf_filter-r17 and hpf_top-r28b; `scripts/ir_split.py` on hpf_top-r22 and hpf_filter-r16 |
 | DRC, LVS | clean | clean at every level (`drc`, `lvs` pass) | same |
 | utilization | lane 54%, filter 52% at the start | lane 59.9%, filter 55.3% routed (sign-off `utilisation_pct`) | hpf_lane-r10, hpf_filter-r17 |
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
@@ -51,67 +51,62 @@ listed in `signoff/pending` with its figure.
 |---|---|---|---|
 | `hpf_lane` | OPEN: 26 checks pass, the one miss is listed (`slack`) | setup -15.2 ps on 15 endpoints (`read_walk` to `key_q` and `length_q`) | hpf_lane-r10 |
 | `hpf_filter` | **SIGNOFF PASS**: 27 checks pass | none: setup +14.0 ps, hold +1.6 ps, no pin over the slew limit, IR 0.44% | hpf_filter-r17 |
-| `hpf_top` | OPEN: 24 checks pass, every miss is listed (`ir`, `slack`, `clocks`, `electrical`); `levels` is open because the lane is OPEN | setup -15.4 ps (5 endpoints), hold -88.2 ps at FF (1,309 endpoints), 123 pins over the slew limit, IR 1.65% VDD and 1.89% VSS at the bump array, port skew 80.7 ps, four clock pins over the TT slew limit (worst 316.6 ps); DRC, LVS, routing, `equiv`, `rtl`, `gatesim`, `power` and `mutants` pass | hpf_top-r28a |
+| `hpf_top` | not yet judged whole: a first `signoff run` was stopped by the machine's out-of-memory killer after 25 minutes, and a second is under way. Of the checks that the first finished, `ir`, `slack` and `electrical` failed on listed items, the rest passed | setup -4.5 ps (23 endpoints) and -5.1 ps at 6 outputs, hold -34.6 ps at FF (101 endpoints), 9 pins over the slew limit, IR 1.65% VDD and 1.90% VSS at the bump array | hpf_top-r28b (first sign-off attempt) |
 
-The `main` runs are hpf_lane-r10, hpf_filter-r17 and hpf_top-r28a, all on
+The `main` runs are hpf_lane-r10, hpf_filter-r17 and hpf_top-r28b, all on
 the current RTL, and the top is built on the views of the other two.
-hpf_top-r28a is hpf_top-r28's routed database after the threshold-voltage
-ECO only: the sizing and hold ECO after routing (`flow/eco_route.tcl`) ran
-its repairs on r28 (hold from -88.2 to -29.7 ps by its own reading), but its
-detailed route stopped twice on DRT-1231 at scan enable pins and was not
-finished (`runs/hpf_top-r28.rst`). The figures of this README come from
-commit e1cd9bc and the runs named in each row.
+hpf_top-r28b is r28a's routed database with the clock balanced again on its
+extracted arrivals and the sizing and hold ECO after it, every net routed
+again (`runs/hpf_top-r28b.rst`). hpf_lane-r10d, r10 with a later clock on
+the failing `key_q` and `length_q` registers, met the key path but missed
+by 6.6 ps on a field-vector bit after routing; it was not signed off, and
+the top is not yet built on it (`runs/hpf_lane-r10d.rst`). The figures of
+this README come from the runs named in each row.
 
 ## Open items
 
-* Top clock tree once routed. `flow/clock_balance.tcl` now gives every
-  partition clock pin a buffer of its own (hpf_top-r26 reached lanes 0 and
-  2 through 390 to 400 ps of slew from one repeater at the west edge) and
-  takes back delay buffers from groups that the passes pushed past the
-  target. After the tree, on the placement estimate, hpf_top-r28's
-  registers lay within -17.5/+48.5 ps of the mean at SS and
-  `scripts/port_clock.sh` passed at both corners. Routed, the arrivals
-  moved: port clock fails on r28a (lanes 0 and 2 at +64.8 ps, the filter at
-  +56.2 ps, against 47), the ingress port registers are clocked about
-  140 ps after the register that the SDC takes as the mean at FF, and one
-  `u_config` register in the channel between lanes 0 and 2 sees 260 ps of
-  clock slew. The balance must work on global-route or routed parasitics;
-  the balance at global route is off since EST-0104 on hpf_top-r26.
-* Top hold (hpf_top-r28a): -88.2 ps at FF on 1,309 endpoints. The hold ECO
-  after routing repaired to -29.7 ps on r28 by its own reading, and was
-  stopped at its detailed route (DRT-1231 twice on scan enable pins beside
-  new cells, as on hpf_lane-r10b).
-* Top setup (hpf_top-r28a): -15.4 ps on 5 endpoints from the packet
-  buffer's March controller into `write_first` and its clock-gate enables,
-  through long wires (hpf_top-r22: -51.0 ps on 48 endpoints).
-* Lane setup (hpf_lane-r10): -15.2 ps on 15 endpoints from `read_walk` to
-  `key_q` and `length_q`. Three rounds after routing (r10, r10b, r10c)
-  gained about 25 ps on global-route estimates that detailed routing took
-  back, whether it routed the touched nets alone or every net (r10c: -14.5
-  ps, not signed off). Useful skew on the `key_q` leaves or holding the key
-  path together needs the lane's tree or placement again.
-* Static IR drop at the top: 1.65% on VDD and 1.89% on VSS on hpf_top-r28a
-  (the new grid of `flow/hpf_top/pdn.tcl`) against 1.4%, at a clock buffer
-  at the west edge and in the release strip. The bump sources
+* Top hold (hpf_top-r28b): -34.6 ps at FF on 101 endpoints, the ingress
+  port registers from `ing_tdata`, and -20.4 ps at SS on nine scan shift
+  paths into `u_release.g_row`. The clock balance on routed arrivals
+  (`hpf_balance_routed`) brought the port registers within -24.3 and
+  +46.6 ps of the register mean at SS by the project's own reading, and the
+  hold repair after it read -7.4 ps before every net was routed again.
+* Top setup (hpf_top-r28b): -4.5 ps on 23 input paths from `stat_in` into
+  `u_stat_south`, and -5.1 ps at 6 outputs from `u_release.read_pointer`;
+  the March controller's paths into `write_first` now meet.
+* Top clock slew: the packet buffer's SRAM clock pins see up to 89 ps at SS,
+  on leaves that the routed balance does not repeat. The east header
+  station's leaves stay up to 66 ps after the register mean, because taking
+  delay buffers out on the routed database stopped with GRT-0013, so the
+  balance only adds delay.
+* Lane setup: hpf_lane-r10 (signed off) misses by 15.2 ps on `read_walk` to
+  `key_q` and `length_q`. hpf_lane-r10d met those paths with useful skew and
+  missed by 6.6 ps at `fv_data[130]`, a port register, after routing every
+  net again; it needs one more round and a sign-off, and the top then needs
+  its views.
+* Static IR drop at the top: 1.65% on VDD and 1.90% on VSS on hpf_top-r28b,
+  both in the release strip at the east, against 1.4%; the grid there has
+  not changed since hpf_top-r26. The bump sources
   (`signoff/hpf_top.bumps.toml`) are generated by `scripts/bump_sources.py`
-  and now checked against the top's final grid by the own checks. The
-  filter's summed drop (`scripts/ir_split.py`) is 3.07% on hpf_top-r22 and
-  was not measured again.
-* The top's electrical misses (hpf_top-r28a: 123 pins over the slew limit
-  at SS, worst 792 ps on scan enable pins in `u_east_header_station`),
-  which the sizing ECO's repair would have taken on.
-* Flat timing (`scripts/flat_timing.sh`) on hpf_top-r28a with hpf_lane-r10
-  and hpf_filter-r17 fails in all eight sessions: setup -25.7 ps, hold
-  -90.7 ps, across the lane boundary hold -90.7 ps and setup -4.5 ps.
-* `signoff`'s `lef` check refuses ASAP7 (tried again with version 1.6d), so
-  the top's abstract is checked by `scripts/lef_abstract_check.py` against
-  its routed database (a `tool:` row in `signoff/pending`).
-* The hand-off views and the chain map were made from hpf_top-r22 with
-  hpf_lane-r9 and hpf_filter-r16, and are not yet made again from the main
-  runs. The scan and BIST simulations pass on the main runs' netlists
-  (`make scan-sim`: 112 of 112 chains, the broken chain refused;
-  `make bist-sim`: all 26 macros, the stuck bit flags `u_lane2.u_actions`
-  alone).
+  and checked against the top's final grid by the own checks. The filter's
+  summed drop (`scripts/ir_split.py`) is 3.07% on hpf_top-r22 and was not
+  measured again.
+* The top's electrical misses (hpf_top-r28b): 9 pins over the slew limit at
+  SS, worst 377 ps at `u_payload_station.data_out[371]`, on nets that routing
+  lengthened after the repair (r28a: 123 pins).
+* Flat timing (`scripts/flat_timing.sh`) was last run on hpf_top-r28a, where
+  it failed in all eight sessions; it was not run on r28b.
+* `signoff`'s `lef` check refuses ASAP7 (tried again with version 1.6d: "asap7
+  has no deck for drawn layouts"), so the top's abstract is checked by
+  `scripts/lef_abstract_check.py` against its routed database (a `tool:` row
+  in `signoff/pending`).
+* The hand-off views of the lane and the top and the chain map were made
+  from hpf_top-r22 with hpf_lane-r9, and are not yet made again from the main
+  runs; the filter's were made again from hpf_filter-r17. The scan and BIST
+  simulations pass on hpf_top-r28a's netlists with r10 and r17 (`make
+  scan-sim`: 112 of 112 chains, the broken chain refused; `make bist-sim`:
+  all 26 macros, the stuck bit flags `u_lane2.u_actions` alone) and were not
+  run on r28b.
 * The timing ECO swaps clock gates to SLVT along with other cells; the scan
   shift simulation needed models of the LVT and SLVT clock gates for
   hpf_top-r22 (`tb/cells/ICGx1_ASAP7_75t_L_SL.sv`).
