@@ -240,7 +240,12 @@ registers ran from -17.5 to +48.5 ps at SS and -19.3 to +51.0 ps at FF after
 the tree (placement estimate), and ``scripts/port_clock.sh`` passes there at
 both corners (``runs/hpf_top-r28.rst``). The balance is set to run again at
 global route (``HPF_GRT_CLOCK_BALANCE_PASSES``) but is off, because the
-repair after it stopped with EST-0104 on r26.
+repair after it stopped with EST-0104 on r26. Routed, r28's arrivals moved
+away from that balance (port clock up to +64.8 ps on r28a), so the sizing
+ECO balances the top's clock again on the extracted arrivals
+(``HPF_ECO_CLOCK``, above); on hpf_top-r28b ``scripts/port_clock.sh`` then
+passed at both corners on the routed database (worst +37.8 ps, the filter at
+FF).
 
 Constraints
 -----------

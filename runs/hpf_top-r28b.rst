@@ -111,3 +111,28 @@ Detailed routing of every signal net (10 threads) took 56 minutes, peak
 Routed, setup came out 19.6 ps under the repair's estimate and hold 21.6 ps
 under it at FF: the repair timed its new nets and the changed clock nets on
 global routes, and every net was routed again.
+
+Own checks
+----------
+
+``scripts/port_clock.sh`` (``HPF_RUN=r28b``, with hpf_lane-r10 and
+hpf_filter-r17 behind the pins, extracted parasitics) passes at both
+corners, where it failed on r28a by up to +64.8 ps:
+
+.. code-block:: text
+
+   port_clock: PASS hpf_top slow top mean 885.7 ps over 13735 registers, 5 partition pins
+   port_clock: PASS hpf_lane slow worst difference +14.9 ps at u_lane2, limit 47 ps
+   port_clock hpf_filter/slow: u_filter       645.9     265.5     242.6     294.1      51.4       885.7       +25.8  ok
+   port_clock: PASS hpf_top fast top mean 589.5 ps over 13735 registers, 5 partition pins
+   port_clock: PASS hpf_lane fast worst difference +26.9 ps at u_lane2, limit 47 ps
+   port_clock: PASS hpf_filter fast worst difference +37.8 ps at u_filter, limit 47 ps
+
+From a session on the final database and SPEF (one corner a session), the
+top's 2,327 port registers lie within -24.3 and +46.6 ps of the mean of all
+13,739 standard-cell registers at SS (latest ``u_ingress.port_data[375]``),
+and within -23.3 and +44.0 ps at FF; all registers within -25.6 and
++66.5 ps at SS, the late end being the east header station.
+
+``scripts/slvt_share.py`` on the final netlist: 6,656 of 70,681 cells SLVT,
+9.42% (limit 28%).
