@@ -100,9 +100,10 @@ this README come from the runs named in each row.
   has no deck for drawn layouts"), so the top's abstract is checked by
   `scripts/lef_abstract_check.py` against its routed database (a `tool:` row
   in `signoff/pending`).
-* The hand-off views of the lane and the top and the chain map were made
-  from hpf_top-r22 with hpf_lane-r9, and are not yet made again from the main
-  runs; the filter's were made again from hpf_filter-r17. The scan and BIST
+* The top's hand-off views and the chain map were made from hpf_top-r22
+  with hpf_lane-r9 and hpf_filter-r16, and are not yet made again from the
+  main runs; the partitions' views and pin and budget tables were made again
+  from hpf_lane-r10 and hpf_filter-r17 (`make handoff-level`). The scan and BIST
   simulations pass on hpf_top-r28a's netlists with r10 and r17 (`make
   scan-sim`: 112 of 112 chains, the broken chain refused; `make bist-sim`:
   all 26 macros, the stuck bit flags `u_lane2.u_actions` alone) and were not
