@@ -136,3 +136,67 @@ and within -23.3 and +44.0 ps at FF; all registers within -25.6 and
 
 ``scripts/slvt_share.py`` on the final netlist: 6,656 of 70,681 cells SLVT,
 9.42% (limit 28%).
+
+Sign-off
+--------
+
+A first ``signoff run --record -j 5`` was stopped after 25 minutes by the
+machine's out-of-memory killer (its own process had reached 24 GB while
+hpf_lane-r10d's detailed route held 20 GB). The second ran alone beside
+light work, ``signoff run signoff/hpf_top.toml --record -j 8 -D run=r28b
+-D lane_run=r10 -D filter_run=r17 --out build/so/hpf_top-r28b`` (79
+minutes, DRC the longest at 4,729 s):
+
+.. code-block:: text
+
+   SIGNOFF FAIL hpf_top (not signed off): 24 passed; failed: clocks; open: ir, slack, electrical, levels
+
+``clocks`` failed on one item only, because its row was still in
+``signoff/pending`` while all 32 of its items passed (the row was taken out
+after the run; the run was not repeated):
+
+.. code-block:: text
+
+   fail pending/*: nothing fails under the pending row hpf_top:clocks: remove the row
+   port_skew/func/SS/core_clk pass 0.046596 ns (at most 0.04705), u_ingress.port_data[375]$_DFF_P_/CLK at 0.9323, mean 0.8857; 0 of 2326 port registers over
+   port_skew/func/FF/core_clk pass 0.044017 ns (at most 0.04705), u_ingress.port_data[375]$_DFF_P_/CLK at 0.6336, mean 0.5895; 0 of 2326 port registers over
+   slew/func/TT pass 50.084 ps (at most 60), u_reset.u_apb_sync.first_stage$_DFF_P_/CLK; 0 of 13825 pins over
+
+The open items, each on its row in ``signoff/pending``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.0045 ns (at least 0), stat_in[223] to u_stat_south.stat_out[223]$_DFF_P_/D; 23 of 32211 endpoints miss
+   fail setup/mbist/SS: -0.006256 ns (at least 0), stat_in[223] to u_stat_south.stat_out[223]$_DFF_P_/D; 40 of 27380 endpoints miss
+   fail output_setup/func/SS: -0.005054 ns (at least 0), u_release.read_pointer$_SDFFE_PP0P_/QN to egr_tdata[10]; 6 of 1007 endpoints miss
+   fail hold/func/SS: -0.020398 ns (at least 0), u_stat_south.stat_out[122]$_DFF_P_/QN to u_release.g_row[2].data[32]$_DFF_P_/SI; 9 of 32204 endpoints miss
+   fail hold/func/FF: -0.034565 ns (at least 0), ing_tdata[375] to u_ingress.port_data[375]$_DFF_P_/D; 101 of 32204 endpoints miss
+   fail slew/func/SS: 9 pins over; worst u_payload_station.data_out[371]$_DFF_P_/D 0.3774 ns (at most 0.32)
+   fail drop/VDD: 1.6517 % (at most 1.4), 11.6 mV at delaybuf_10_core_clk (603.18, 158.49)
+   fail drop/VSS: 1.9047 % (at most 1.4), 13.3 mV at wire26213 (602.64, 158.22)
+   levels: hpf_lane fail build/signoff/hpf_lane/report.json says OPEN
+
+==================================  ==================  ==================
+figure (sign-off)                   hpf_top-r28a        hpf_top-r28b
+==================================  ==================  ==================
+setup at SS, worst mode             -15.4 ps (5)        -6.3 ps (40, mbist)
+hold at FF                          -88.2 ps (1,309)    -34.6 ps (101)
+port skew, SS                       80.7 ps             46.6 ps (limit 47.05)
+clock pins over 60 ps at TT         4 (worst 316.6 ps)  0 (worst 50.1 ps)
+slew pins over 320 ps at SS         123                 9
+static drop VDD / VSS               1.65% / 1.89%       1.65% / 1.90%
+power (workload)                    284.7 mW            285.7 mW
+placed cells                        69,666              70,681
+cell area                           10,797.6 um2        10,928.3 um2
+DRC, LVS, routing                   pass                pass
+==================================  ==================  ==================
+
+The ingress port registers are still the latest of the port registers
+(``u_ingress.port_data[375]`` at +44.0 ps at FF), and their inputs, timed
+from the mean, miss hold there by up to 34.6 ps. The repair's 29 hold
+buffers had left -7.4 ps by its own estimate before routing.
+The drop stands where r28a's did, in the release strip; the 445 delay
+buffers left it unchanged.
+
+Picture: ``doc/images/hpf_top_routed.png`` (``scripts/layout_picture.py`` on
+r28b's ``6_final.def``).

@@ -20,7 +20,7 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| routed setup at SS, signoff | 0 ps | lane -15.2 ps (15 endpoints), filter +14.0 ps, top -4.5 ps (23 input paths into `u_stat_south`) and -5.1 ps at 6 outputs | hpf_lane-r10, hpf_filter-r17, hpf_top-r28b (signoff runs) |
+| routed setup at SS, signoff | 0 ps | lane -15.2 ps (15 endpoints), filter +14.0 ps, top -6.3 ps in mbist mode (40 endpoints) and -4.5 ps in func (23), the input paths from `stat_in` into `u_stat_south`; -5.1 ps at 6 outputs | hpf_lane-r10, hpf_filter-r17, hpf_top-r28b (signoff runs) |
 | routed hold, signoff | 0 ps | lane +4.3 ps, filter +1.6 ps, top -34.6 ps at FF (101 endpoints, the ingress port registers; r28a: -88.2 ps on 1,309) | same |
 | placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -21.7 ps (`make report`, SS, ideal clocks) | hpf_lane-r6, hpf_filter-r8, hpf_top-r12 |
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
@@ -51,13 +51,16 @@ listed in `signoff/pending` with its figure.
 |---|---|---|---|
 | `hpf_lane` | OPEN: 26 checks pass, the one miss is listed (`slack`) | setup -15.2 ps on 15 endpoints (`read_walk` to `key_q` and `length_q`) | hpf_lane-r10 |
 | `hpf_filter` | **SIGNOFF PASS**: 27 checks pass | none: setup +14.0 ps, hold +1.6 ps, no pin over the slew limit, IR 0.44% | hpf_filter-r17 |
-| `hpf_top` | not yet judged whole: a first `signoff run` was stopped by the machine's out-of-memory killer after 25 minutes, and a second is under way. Of the checks that the first finished, `ir`, `slack` and `electrical` failed on listed items, the rest passed | setup -4.5 ps (23 endpoints) and -5.1 ps at 6 outputs, hold -34.6 ps at FF (101 endpoints), 9 pins over the slew limit, IR 1.65% VDD and 1.90% VSS at the bump array | hpf_top-r28b (first sign-off attempt) |
+| `hpf_top` | FAIL, by the letter: `clocks` fails only because its row was still in `signoff/pending` while all 32 of its items passed (the row is now gone); open and listed: `ir`, `slack`, `electrical`, and `levels` because the lane is OPEN; 24 checks pass, DRC and LVS among them | setup -6.3 ps (mbist) and -4.5 ps (func) at SS, -5.1 ps at 6 outputs; hold -34.6 ps at FF (101 endpoints); 9 pins over the slew limit; IR 1.65% VDD and 1.90% VSS at the bump array; port skew 46.6 ps (limit 47.05) and clock slew 50.1 ps (limit 60) now pass | hpf_top-r28b |
 
 The `main` runs are hpf_lane-r10, hpf_filter-r17 and hpf_top-r28b, all on
 the current RTL, and the top is built on the views of the other two.
 hpf_top-r28b is r28a's routed database with the clock balanced again on its
 extracted arrivals and the sizing and hold ECO after it, every net routed
-again (`runs/hpf_top-r28b.rst`). hpf_lane-r10d, r10 with a later clock on
+again (`runs/hpf_top-r28b.rst`). Its `signoff run --record` ended FAIL
+rather than OPEN for one reason: the `clocks` row stayed in the pending list
+while every clocks item passed, and `signoff` asks for such a row to go. The
+row was taken out after the run; the run was not repeated. hpf_lane-r10d, r10 with a later clock on
 the failing `key_q` and `length_q` registers, met the key path but missed
 by 6.6 ps on a field-vector bit after routing; it was not signed off, and
 the top is not yet built on it (`runs/hpf_lane-r10d.rst`). The figures of
@@ -74,11 +77,11 @@ this README come from the runs named in each row.
 * Top setup (hpf_top-r28b): -4.5 ps on 23 input paths from `stat_in` into
   `u_stat_south`, and -5.1 ps at 6 outputs from `u_release.read_pointer`;
   the March controller's paths into `write_first` now meet.
-* Top clock slew: the packet buffer's SRAM clock pins see up to 89 ps at SS,
-  on leaves that the routed balance does not repeat. The east header
-  station's leaves stay up to 66 ps after the register mean, because taking
-  delay buffers out on the routed database stopped with GRT-0013, so the
-  balance only adds delay.
+* Top clock: port skew and clock slew pass on hpf_top-r28b, port skew by
+  0.45 ps (46.6 ps at `u_ingress.port_data[375]`, limit 47.05). The east
+  header station's leaves stay up to 66 ps after the register mean, because
+  taking delay buffers out on the routed database stopped with GRT-0013, so
+  the routed balance only adds delay.
 * Lane setup: hpf_lane-r10 (signed off) misses by 15.2 ps on `read_walk` to
   `key_q` and `length_q`. hpf_lane-r10d met those paths with useful skew and
   missed by 6.6 ps at `fv_data[130]`, a port register, after routing every
@@ -96,6 +99,11 @@ this README come from the runs named in each row.
   lengthened after the repair (r28a: 123 pins).
 * Flat timing (`scripts/flat_timing.sh`) was last run on hpf_top-r28a, where
   it failed in all eight sessions; it was not run on r28b.
+* Surviving mutants: the top's draw leaves 3, 9 and 19 (a filter
+  configuration stage, a dispatcher byte-count constant and a filter queue
+  fill bit), and the lane and filter theirs (`runs/bench-mutants.rst`); each
+  still needs a test that catches it. The `mutants` check passes at every
+  level.
 * `signoff`'s `lef` check refuses ASAP7 (tried again with version 1.6d: "asap7
   has no deck for drawn layouts"), so the top's abstract is checked by
   `scripts/lef_abstract_check.py` against its routed database (a `tool:` row
