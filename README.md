@@ -63,8 +63,10 @@ while every clocks item passed, and `signoff` asks for such a row to go. The
 row was taken out after the run; the run was not repeated. hpf_lane-r10d, r10 with a later clock on
 the failing `key_q` and `length_q` registers, met the key path but missed
 by 6.6 ps on a field-vector bit after routing; it was not signed off, and
-the top is not yet built on it (`runs/hpf_lane-r10d.rst`). The figures of
-this README come from the runs named in each row.
+the top is not yet built on it (`runs/hpf_lane-r10d.rst`). hpf_top-r28b's
+ECO ran the flow of commit c6bf334, and hpf_lane-r10d the same flow with the
+lane configuration of commit 12afc83; the figures of this README come from
+the runs named in each row.
 
 ## Open items
 
