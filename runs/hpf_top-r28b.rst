@@ -200,3 +200,10 @@ buffers left it unchanged.
 
 Picture: ``doc/images/hpf_top_routed.png`` (``scripts/layout_picture.py`` on
 r28b's ``6_final.def``).
+
+On the final netlists (``main`` = r28b, with hpf_lane-r10 and
+hpf_filter-r17): ``make scan-sim`` shifts 572 cycles through all 112
+chains and passes, and refuses the broken chain (``scan_in[96]``);
+``make bist-sim`` passes all 26 macros with ``BIST_DONE`` 2,675 cycles
+after the start, and the stuck bit planted in ``u_lane2.u_actions`` fails
+that macro alone.

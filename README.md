@@ -26,13 +26,13 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
 | minimum-size packets, six steps | at least 560 per 1,000 cycles | 571 | bench run six_step |
 | verdict latency | at most 40 cycles | 39 (193- and 256-byte eight-step packets) | bench run latency |
-| March C- on every macro | at most 20,000 cycles | 2,567 (RTL); on the routed netlists, `BIST_DONE` reads 2,675 cycles after the APB start | bench run mbist; `make bist-sim` on hpf_top-r28a with hpf_lane-r10 and hpf_filter-r17 |
+| March C- on every macro | at most 20,000 cycles | 2,567 (RTL); on the routed netlists, `BIST_DONE` reads 2,675 cycles after the APB start | bench run mbist; `make bist-sim` on hpf_top-r28b with hpf_lane-r10 and hpf_filter-r17 |
 | SLVT share | at most 28% at each level | lane 19.3%, filter 6.9%, top 9.4% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r10, hpf_filter-r17, hpf_top-r28b |
 | static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%; top 1.65% VDD and 1.90% VSS fed at the bump array, both in the release strip (missed; hpf_top-r22 on the old grid: 3.08% and 3.33%); summed at the filter 3.07% strap-fed on hpf_top-r22 (missed, not rerun), at the lanes 1.14 to 1.44% | signoff runs of hpf_lane-r10, hpf_filter-r17 and hpf_top-r28b; `scripts/ir_split.py` on hpf_top-r22 and hpf_filter-r16 |
 | DRC, LVS | clean | clean at every level (`drc`, `lvs` pass) | same |
 | utilization | lane 54%, filter 52% at the start | lane 59.9%, filter 55.3% routed (sign-off `utilisation_pct`) | hpf_lane-r10, hpf_filter-r17 |
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
-| scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 444; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r10, hpf_filter-r17, hpf_top-r28a (`make scan-sim`) |
+| scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 444; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r10, hpf_filter-r17, hpf_top-r28b (`make scan-sim`) |
 | mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 (`mutants` passes on hpf_top-r28a) | sign-off runs of hpf_lane-r10, hpf_filter-r17 and hpf_top-r22 |
 | RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r10, hpf_filter-r17 and hpf_top-r22, and `--only coverage` in CI |
 
@@ -113,11 +113,11 @@ the runs named in each row.
 * The top's hand-off views and the chain map were made from hpf_top-r22
   with hpf_lane-r9 and hpf_filter-r16, and are not yet made again from the
   main runs; the partitions' views and pin and budget tables were made again
-  from hpf_lane-r10 and hpf_filter-r17 (`make handoff-level`). The scan and BIST
-  simulations pass on hpf_top-r28a's netlists with r10 and r17 (`make
+  from hpf_lane-r10 and hpf_filter-r17 (`make handoff-level`). The scan and
+  BIST simulations pass on hpf_top-r28b's netlists with r10 and r17 (`make
   scan-sim`: 112 of 112 chains, the broken chain refused; `make bist-sim`:
-  all 26 macros, the stuck bit flags `u_lane2.u_actions` alone) and were not
-  run on r28b.
+  all 26 macros, `BIST_DONE` 2,675 cycles after the start, the stuck bit
+  flags `u_lane2.u_actions` alone).
 * The timing ECO swaps clock gates to SLVT along with other cells; the scan
   shift simulation needed models of the LVT and SLVT clock gates for
   hpf_top-r22 (`tb/cells/ICGx1_ASAP7_75t_L_SL.sv`).
