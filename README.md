@@ -76,8 +76,8 @@ the runs named in each row.
   (`hpf_balance_routed`) brought the port registers within -24.3 and
   +46.6 ps of the register mean at SS by the project's own reading, and the
   hold repair after it read -7.4 ps before every net was routed again.
-* Top setup (hpf_top-r28b): -4.5 ps on 23 input paths from `stat_in` into
-  `u_stat_south`, and -5.1 ps at 6 outputs from `u_release.read_pointer`;
+* Top setup (hpf_top-r28b): -4.5 ps in func and -6.3 ps in mbist on the
+  input paths from `stat_in` into `u_stat_south` (23 and 40 endpoints), and -5.1 ps at 6 outputs from `u_release.read_pointer`;
   the March controller's paths into `write_first` now meet.
 * Top clock: port skew and clock slew pass on hpf_top-r28b, port skew by
   0.45 ps (46.6 ps at `u_ingress.port_data[375]`, limit 47.05). The east
