@@ -33,7 +33,7 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 | utilization | lane 54%, filter 52% at the start | lane 59.9%, filter 55.3% routed (sign-off `utilisation_pct`) | hpf_lane-r10, hpf_filter-r17 |
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
 | scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 444; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r10, hpf_filter-r17, hpf_top-r28b (`make scan-sim`) |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 (`mutants` passes on hpf_top-r28a) | sign-off runs of hpf_lane-r10, hpf_filter-r17 and hpf_top-r22 |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 (`mutants` passes on hpf_top-r28a and r28b) | sign-off runs of hpf_lane-r10, hpf_filter-r17 and hpf_top-r22 |
 | RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r10, hpf_filter-r17 and hpf_top-r22, and `--only coverage` in CI |
 
 Every bench figure comes from `signoff run signoff/hpf_top.toml --only bench`
