@@ -48,7 +48,8 @@ floorplan place cts: synth
 # swaps, the level's routing ECO, and the clock, sizing and buffering ECO
 # with the touched nets routed again. The last stage runs again when its
 # script changes, and then marks the earlier stages as applied to the
-# database that it wrote.
+# database that it wrote. A level whose config.mk sets HPF_ECO_ROUNDS = 2
+# gets a second round of that ECO on the first round's routed database.
 route: synth
 	$(ORFS) $(RESULTS)/5_2_route.odb
 	if [ ! $(RESULTS)/5_2_eco.done -nt $(RESULTS)/5_2_route.odb ]; then \
@@ -67,6 +68,14 @@ route: synth
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route && \
 	  grep -q "FLW-0991" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_route.log && \
 	  for stamp in 5_2_eco.done 5_2_reroute.done; do \
+	    if [ -f $(RESULTS)/$$stamp ]; then touch $(RESULTS)/$$stamp; fi; \
+	  done; \
+	fi
+	if [ $(ECO_ROUNDS) -ge 2 ] && { [ ! $(RESULTS)/5_2_eco_route_r2.done -nt $(RESULTS)/5_2_route.odb ] || \
+	   [ $(PROJECT_HOME)/flow/eco_route.tcl -nt $(RESULTS)/5_2_eco_route_r2.done ]; }; then \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_r2 HPF_ECO_ROUND=2 && \
+	  grep -q "FLW-0991" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_route_r2.log && \
+	  for stamp in 5_2_eco.done 5_2_reroute.done 5_2_eco_route.done; do \
 	    if [ -f $(RESULTS)/$$stamp ]; then touch $(RESULTS)/$$stamp; fi; \
 	  done; \
 	fi
@@ -126,6 +135,8 @@ ci:
 # database that make signoff signs off. Nothing here runs the flow, so a
 # missing database stops the target.
 RESULTS = $(RUN_HOME)/results/asap7/$(LEVEL)/base
+# rounds of the routed ECO that the level's config.mk asks for
+ECO_ROUNDS = $(or $(shell sed -n 's/^export HPF_ECO_ROUNDS *?*= *//p' flow/$(LEVEL)/config.mk),1)
 HANDOFF = $(PROJECT_HOME)/build/handoff/$(LEVEL)
 HANDOFF_WORK = $(PROJECT_HOME)/build/handoff/work/$(LEVEL)
 HANDOFF_LEVELS = hpf_lane hpf_filter hpf_top

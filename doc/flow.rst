@@ -190,6 +190,60 @@ margin (variable)          default  reason
 ``HPF_ECO_CAP_MARGIN``     15%      the Liberty limits after rerouting
 =========================  =======  ==================================
 
+A level whose ``config.mk`` sets ``HPF_ECO_ROUNDS = 2`` runs the stage a
+second time on the first round's routed database (``HPF_ECO_ROUND = 2``,
+log ``5_2_eco_route_r2.log``, input kept as
+``5_2_route_pre_eco_route_r2.odb``). Each setting ``HPF_ECO_NAME`` then
+reads ``HPF_ECO_R2_NAME`` first. The second round makes no clock change, so
+the repair sees every clock on its routed wires, and it repairs to wider
+margins, because routing every net again moved the first round's slacks by
+up to 20 ps at the top and 17 ps in the lane.
+
+=================================  ========  ========  ==========================
+second round                       lane      top       reason
+=================================  ========  ========  ==========================
+``HPF_ECO_R2_SETUP_MARGIN``        25 ps     20 ps     first round's routing loss
+``HPF_ECO_R2_HOLD_MARGIN``         8 ps      10 ps     the same, and 4 to 6 ps
+                                                       of flat timing in the lane
+``HPF_ECO_R2_PORT_HOLD_MARGIN``    none      5 ps      ingress inputs, below
+``HPF_ECO_R2_SLEW_MARGIN``         15%       20%       9 pins over after routing
+=================================  ========  ========  ==========================
+
+``HPF_ECO_PORT_HOLD_MARGIN`` adds to the hold margin at every register that
+the inputs in ``HPF_ECO_PORT_HOLD_INPUTS`` reach through logic alone. An
+input's launch clock is the reference pin's arrival and shares no clock path
+with the capture, so the derate over the whole insertion counts and a route
+change at the capturing leaf moves the slack in full. On hpf_top-r28b the
+ingress inputs went from -7.4 ps at the repair to -29.0 ps after routing at
+FF. The margin goes in as a hold uncertainty on those registers' clock pins,
+and the clock's setup uncertainty is put on the same pins again, because a
+pin's uncertainty replaces the clock's for setup too (seen on hpf_lane-r10d,
+where a pin given only a hold value gained 28 ps of setup slack). The
+margin is small because these paths have little room on either side. On
+hpf_top-r28b, ``u_ingress.port_data[442]`` had 90 ps of setup slack at SS
+and missed hold by 15.3 ps at FF, where a delay cell gives about half of its
+SS delay. With 20 ps more margin the repair found no cell that met both and
+put in 13 buffers in all.
+
+Where the hold repair leaves pins under the margin (RSZ-0064), the stage
+puts delay cells from ``HPF_ECO_HOLD_CELLS`` in front of each of them, up to
+six a pin, the smallest that closes the miss or else the largest that the
+pin's setup slack at SS leaves room for. The list gives each cell's delay at
+FF and SS as a first guess, and each insertion replaces the guess with the
+change that it made at that pin. On hpf_top-r28c the repair put in 7 buffers
+and left the ingress port registers at -15.3 ps at FF, and the delay cells
+then mended 195 of 244 pins (``FLW-0973``; ``FLW-0972`` lists those left).
+A first guess that is too low can take a pin's setup under the margin, as
+on ``u_ingress.port_data[442]`` (6.7 ps left), so the setup margin stays
+wider than the guesses' error.
+
+The top's second round times its new nets on Steiner trees
+(``HPF_ECO_R2_ESTIMATE = placement``) and keeps every buffer in the setup
+repair (``HPF_ECO_R2_SETUP_ARGS = -skip_buffer_removal``). On the first
+round's routed database, the repair stopped on global routes that reached
+only some of a net's pins (RSZ-0074 on ``_10485_``), and with Steiner trees a
+buffer removal then stopped the incremental global route (GRT-0703).
+
 The setup margin held on hpf_filter-r17, whose routes took none of it. On
 hpf_lane-r10 the repaired ``read_walk`` to ``key_q`` paths came out up to
 25 ps slower after routing than the repair had timed them, so the lane's

@@ -1,23 +1,44 @@
 # Procedures shared by the ECO stages on the routed database
 #
-# flow/eco_route.tcl sources this file after it has read the database. The
+# flow/eco_route.tcl sources this file before it reads the database. The
 # procedures keep their state in global variables: ::block, ::masters (each
 # cell's master, place and orientation when the stage began) and
 # ::pins_before (each signal net's pins then).
 
 # a setting from the environment, or its default
+# A second round of the routed ECO (HPF_ECO_ROUND = 2) reads HPF_ECO_R2_NAME
+# ahead of HPF_ECO_NAME, and keeps its databases, parasitics and logs apart
+# from the first round's under the suffix _r2.
 proc setting {name default} {
+  set round [eco_round]
+  if {$round > 1 && [regsub {^HPF_ECO_} $name "HPF_ECO_R${round}_" round_name]} {
+    if {[info exists ::env($round_name)] && $::env($round_name) ne ""} {
+      return $::env($round_name)
+    }
+  }
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
   }
   return $default
 }
 
+proc eco_round {} {
+  if {[info exists ::env(HPF_ECO_ROUND)] && $::env(HPF_ECO_ROUND) ne ""} {
+    return $::env(HPF_ECO_ROUND)
+  }
+  return 1
+}
+
+proc eco_suffix {} {
+  set round [eco_round]
+  return [expr {$round > 1 ? "_r$round" : ""}]
+}
+
 # Extract a database in a session of its own and read only its SPEF here,
 # because extraction reorders the wires of the database it reads and a
 # database written after it lost M2 shapes.
 proc annotate {odb tag} {
-  set spef $::env(RESULTS_DIR)/eco_route_$tag.spef
+  set spef $::env(RESULTS_DIR)/eco_route_$tag[eco_suffix].spef
   set commands [join [list \
     [list read_db $odb] \
     [list source $::env(FLOW_DIR)/net_names.tcl] \
@@ -42,7 +63,7 @@ proc read_constraints {odb tag} {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_propagated_clock [all_clocks]
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/eco_route_$tag.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_route_$tag[eco_suffix].spef
   }
 }
 
@@ -81,6 +102,15 @@ proc summary {tag} {
   }
   utl::info FLW 983 [format "eco route %s: %d slew and %d capacitance violations, worst slew slack %.1f ps" \
     $tag [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_slew_check_slack]]
+}
+
+# setup or hold slack at a pin over the corners, in ps
+proc pin_slack {pin side} {
+  set value [get_property $pin slack_$side]
+  if {![string is double -strict $value]} {
+    return 1e9
+  }
+  return $value
 }
 
 proc net_pins {net} {

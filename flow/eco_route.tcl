@@ -1,9 +1,11 @@
 # Sizing and buffering ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
 set routed $::env(RESULTS_DIR)/5_2_route.odb
-set kept $::env(RESULTS_DIR)/5_2_route_pre_eco_route.odb
-set stamp $::env(RESULTS_DIR)/5_2_eco_route.done
+set kept $::env(RESULTS_DIR)/5_2_route_pre_eco_route[eco_suffix].odb
+set stamp $::env(RESULTS_DIR)/5_2_eco_route[eco_suffix].done
+utl::info FLW 974 "eco route: round [eco_round]"
 
 # Start again from the kept input when the routed database is this stage's
 # own output, so that a changed script never repairs its own result.
@@ -23,8 +25,6 @@ source $::env(FLOW_DIR)/net_names.tcl
 set_thread_count $::env(NUM_CORES)
 set_dont_use $::env(DONT_USE_CELLS)
 
-source $::env(FLOW_DIR)/eco_common.tcl
-
 # margins, in ps and percent of the limits
 set setup_margin [setting HPF_ECO_SETUP_MARGIN 10]
 set hold_margin [setting HPF_ECO_HOLD_MARGIN 3]
@@ -37,13 +37,14 @@ summary before
 
 record_design
 
-# Time new nets on their global routes and every other net on its SPEF.
+# Time new nets on their global routes (HPF_ECO_ESTIMATE = placement: on
+# Steiner trees) and every other net on its SPEF.
 # estimate_parasitics replaces the annotation of every net, so the SPEF is
 # read once more after it.
 log_cmd global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -[setting HPF_ECO_ESTIMATE global_routing]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_route_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/eco_route_before[eco_suffix].spef
 }
 summary annotated
 
@@ -100,7 +101,9 @@ if {$skew} {
   }
 }
 
-log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
+# HPF_ECO_SETUP_ARGS adds options to the setup repair.
+set setup_args [setting HPF_ECO_SETUP_ARGS {}]
+log_cmd repair_timing -setup -setup_margin $setup_margin {*}$setup_args -verbose
 summary "after setup repair"
 
 # Split the long wire in front of each output that setup repair left under
@@ -152,7 +155,7 @@ foreach port [all_outputs] {
     legalize
   }
   incr split
-  set name eco_split_$split
+  set name eco_split[eco_suffix]_${split}_buffer
   insert_buffer -net [$net getName] -buffer_cell $repeater -buffer_name $name -net_name ${name}_net
   # Find the buffer among the cells that this stage added, because
   # insert_buffer may number the name that it is given and an earlier
@@ -172,10 +175,165 @@ foreach port [all_outputs] {
     [expr {$span / [$block getDbUnitsPerMicron]}] [get_name $port] $slack]
 }
 if {$split > 0} {
-  log_cmd repair_timing -setup -setup_margin $setup_margin -verbose
+  log_cmd repair_timing -setup -setup_margin $setup_margin {*}$setup_args -verbose
   summary "after $split wires split"
 }
+# HPF_ECO_PORT_HOLD_MARGIN (ps) adds to the hold margin at the registers that
+# the inputs matching HPF_ECO_PORT_HOLD_INPUTS reach. An input's launch clock
+# is the reference pin's arrival, with no clock path in common with the
+# capture, so the whole insertion's derate counts and a route change to the
+# capturing leaf moves the slack in full: on hpf_top-r28b the ingress inputs
+# went from -7.4 ps at the repair to -29.0 ps after detailed routing (FF).
+# The margin goes in as a hold uncertainty on those registers' clock pins;
+# since a pin's uncertainty replaces the clock's for setup as well, the
+# clock's setup uncertainty is set on them again, as write_sdc gives it.
+# the clock pins of the registers that INPUTS reach through logic alone
+proc reached_registers {inputs} {
+  set found [dict create]
+  set seen [dict create]
+  set nets {}
+  foreach port $inputs {
+    lappend nets [[$::block findBTerm [get_name $port]] getNet]
+  }
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set cell [get_cells -quiet [$inst getName]]
+      set clock_pin [get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+      if {[llength $clock_pin] == 1} {
+        dict set found [get_full_name $clock_pin] $clock_pin
+        continue
+      }
+      if {[llength $clock_pin] == 0} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal]} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+set port_margin [setting HPF_ECO_PORT_HOLD_MARGIN 0]
+set port_pins {}
+if {$port_margin > 0} {
+  set inputs [get_ports -quiet [setting HPF_ECO_PORT_HOLD_INPUTS {}]]
+  if {![llength $inputs]} {
+    utl::error FLW 975 "eco route: HPF_ECO_PORT_HOLD_INPUTS matches no input"
+  }
+  set written $::env(RESULTS_DIR)/eco_route_constraints[eco_suffix].sdc
+  write_sdc -no_timestamp $written
+  set file [open $written]
+  set text [read $file]
+  close $file
+  set clocks {}
+  foreach side {setup hold} {
+    foreach {- value clock} [regexp -all -inline -line "^set_clock_uncertainty -$side (\\S+) (\\S+)\$" $text] {
+      dict set clocks $clock $side $value
+    }
+  }
+  # Read every register's clock before the first uncertainty goes in, since
+  # each change makes the next clock query search the design again.
+  set groups [dict create]
+  foreach clock_pin [reached_registers $inputs] {
+    dict lappend groups [get_name [lindex [get_property $clock_pin clocks] 0]] $clock_pin
+  }
+  dict for {clock pins} $groups {
+    if {![dict exists $clocks $clock setup] || ![dict exists $clocks $clock hold]} {
+      utl::error FLW 976 "eco route: no setup and hold uncertainty of $clock in $written"
+    }
+    set_clock_uncertainty -setup [dict get $clocks $clock setup] $pins
+    set_clock_uncertainty -hold [expr {[dict get $clocks $clock hold] + $port_margin}] $pins
+    lappend port_pins {*}$pins
+  }
+  if {![llength $port_pins]} {
+    utl::error FLW 977 "eco route: the inputs [setting HPF_ECO_PORT_HOLD_INPUTS {}] reach no register"
+  }
+  utl::info FLW 978 "eco route: hold margin [expr {$hold_margin + $port_margin}] ps at [llength $port_pins] registers reached from [llength $inputs] inputs"
+}
 log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+
+# Mend the hold misses that the repair leaves (RSZ-0064) with delay cells in
+# front of the failing pins, where their setup slack leaves room. On
+# hpf_top-r28c the repair put in 7 buffers and left the ingress port
+# registers at -15.3 ps at FF, although their setup slack at SS was 90 ps.
+# Each cell's delay is taken as its measured effect on the last pin that it
+# went in front of, and a first guess before that.
+set hold_cells [setting HPF_ECO_HOLD_CELLS {}]
+if {[llength $hold_cells]} {
+  set guess [dict create]
+  foreach {cell hold_delay setup_delay} $hold_cells {
+    dict set guess $cell [list $hold_delay $setup_delay]
+  }
+  # take the pins first, since a netlist change ends the paths found
+  set names {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max [expr {$hold_margin - 0.05}]] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] eq "input"} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  set mended 0
+  set added 0
+  set left {}
+  foreach name $names {
+    set pin [get_pins $name]
+    for {set step 1} {$step <= 6} {incr step} {
+      set hold [pin_slack $pin min]
+      set setup [pin_slack $pin max]
+      if {$hold >= $hold_margin} {
+        break
+      }
+      # the smallest cell that closes the miss, or else the largest that fits
+      set choice {}
+      dict for {cell delays} $guess {
+        lassign $delays hold_delay setup_delay
+        if {$setup - $setup_delay < $setup_margin} {
+          continue
+        }
+        set choice $cell
+        if {$hold + $hold_delay >= $hold_margin} {
+          break
+        }
+      }
+      if {$choice eq {}} {
+        break
+      }
+      incr added
+      insert_buffer -load_pins $pin -buffer_cell $choice -buffer_name eco_hold[eco_suffix]_$added \
+        -net_name eco_hold[eco_suffix]_${added}_net
+      set hold_delay [expr {[pin_slack $pin min] - $hold}]
+      set setup_delay [expr {$setup - [pin_slack $pin max]}]
+      if {$hold_delay > 0 && $setup_delay > 0} {
+        dict set guess $choice [list $hold_delay $setup_delay]
+      }
+    }
+    if {[pin_slack $pin min] >= $hold_margin} {
+      incr mended
+    } else {
+      lappend left $name
+    }
+  }
+  utl::info FLW 973 "eco route: $added delay cells in front of [llength $names] pins under the hold margin, $mended of them mended"
+  foreach name [lrange $left 0 19] {
+    utl::info FLW 972 [format "eco route: %s left at hold %.1f ps, setup %.1f ps" $name \
+      [pin_slack [get_pins $name] min] [pin_slack [get_pins $name] max]]
+  }
+}
+if {[llength $port_pins]} {
+  unset_clock_uncertainty -setup -hold $port_pins
+}
 summary "after hold repair"
 
 set changed [changed_cells]
@@ -217,7 +375,7 @@ utl::info FLW 985 "eco route: $wired of [llength [$block getNets]] nets keep the
 # hpf_lane-r10b the incremental route of the touched nets stopped at 1,135
 # violations after 64 iterations, in the band where the wires of a scan
 # enable net were destroyed for DRT-1231.
-if {[info exists ::env(HPF_ECO_ROUTE_ALL)] && $::env(HPF_ECO_ROUTE_ALL)} {
+if {[setting HPF_ECO_ROUTE_ALL 0]} {
   set destroyed 0
   foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -229,7 +387,7 @@ if {[info exists ::env(HPF_ECO_ROUTE_ALL)] && $::env(HPF_ECO_ROUTE_ALL)} {
 
 # With no net changed (threshold-voltage swaps alone), the routing stands.
 if {[dict size $nets] > 0 || [setting HPF_ECO_ROUTE_ALL 0]} {
-  route_detailed 5_2_eco_route
+  route_detailed 5_2_eco_route[eco_suffix]
 } else {
   utl::info FLW 997 "eco route: no net changed, detailed routing left as it was"
 }

@@ -44,3 +44,13 @@ export HPF_ECO_SKEW ?= 1
 # stood at 3,337 after two iterations, each after the wires of a scan enable
 # net had been destroyed for DRT-1231; routed whole, hpf_lane-r10c ended clean.
 export HPF_ECO_ROUTE_ALL ?= 1
+# A second round of the ECO on the first round's routed database
+# (HPF_ECO_ROUND = 2, settings HPF_ECO_R2_*), without new clock changes. After
+# the first round with useful skew, hpf_lane-r10d read +10.1 ps at the repair
+# and -6.6 ps after every net was routed again (fv_data[130], through three
+# wires of 46 to 65 ps), so the second round repairs to a wider setup margin
+# on the routed wires.
+export HPF_ECO_ROUNDS ?= 2
+export HPF_ECO_R2_SKEW ?= 0
+export HPF_ECO_R2_SETUP_MARGIN ?= 25
+export HPF_ECO_R2_HOLD_MARGIN ?= 8

@@ -108,6 +108,39 @@ export HPF_ECO_CLOCK_TRIM ?= 0
 # upper tree nets) stopped at 1,146 violations after 64 iterations, and the
 # sizing ECO of hpf_top-r28 stopped twice on DRT-1231.
 export HPF_ECO_ROUTE_ALL ?= 1
+# A second round of the ECO on the first round's routed database
+# (HPF_ECO_ROUND = 2, settings HPF_ECO_R2_*), with the clock left as routed.
+# The first round repaired hpf_top-r28b to setup +10.1 ps and hold -7.4 ps on
+# estimated wires for its 445 new clock buffers; routed, it read setup -9.5
+# ps, hold -29.0 ps at FF on the ingress inputs and -20.4 ps at SS on scan
+# hops into the latest leaf, and 9 slew pins. The second round times every
+# clock on its routed wires and repairs to wider margins. The ingress inputs
+# get 5 ps more hold margin: their launch clock is the reference pin's
+# arrival, with no clock path in common with the capture, so a route change
+# at the capturing leaf moves them in full. With 20 ps more, the hold repair
+# of hpf_top-r28c put in 13 buffers and left them at -15.3 ps at FF, since
+# u_ingress.port_data[442] had 90 ps of setup slack at SS, and a delay cell
+# that gave the 45 ps needed at FF would have taken it under the setup margin.
+export HPF_ECO_ROUNDS ?= 2
+export HPF_ECO_R2_CLOCK ?= 0
+export HPF_ECO_R2_SETUP_MARGIN ?= 20
+export HPF_ECO_R2_HOLD_MARGIN ?= 10
+export HPF_ECO_R2_SLEW_MARGIN ?= 20
+export HPF_ECO_R2_PORT_HOLD_MARGIN ?= 5
+export HPF_ECO_R2_PORT_HOLD_INPUTS ?= ing_tvalid ing_tdata* ing_tkeep* ing_tlast
+# The first round's incremental global route left guides that reach only
+# some of a net's pins, and the second round's repair stopped on one of them
+# (RSZ-0074, hpf_top-r28c), so its new nets are timed on Steiner trees.
+export HPF_ECO_R2_ESTIMATE ?= placement
+# Removing a buffer then stopped the incremental global route (GRT-0703, no
+# segment at a pin), so the second round's setup repair keeps the buffers.
+export HPF_ECO_R2_SETUP_ARGS ?= -skip_buffer_removal
+# The hold repair left the ingress port registers at -15.3 ps at FF with 7
+# buffers put in (RSZ-0064), so delay cells go in front of the pins that it
+# leaves: each cell with a first guess of its delay at FF and SS in ps,
+# smallest first.
+export HPF_ECO_R2_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R 10 25 HB2xp67_ASAP7_75t_R 15 35 \
+	HB3xp67_ASAP7_75t_R 22 50 HB4xp67_ASAP7_75t_R 33 75
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hpf_top/pre_final_report.tcl
