@@ -58,3 +58,4 @@ hpf_top-r28,hpf_top,routed (partition pin buffers and the trimmed balance; 0 rou
 hpf_top-r28a,hpf_top,signed off OPEN (r28 after the threshold-voltage ECO alone: fill and GDS),-15.4,,-88.2,,0,,69666
 hpf_lane-r10d,hpf_lane,useful skew ECO on r10 (23 registers on 11 clock buffers; 145 SLVT swaps) with every net routed again (routed clean; key path met; fv_data[130] -6.6 ps on the ECO's extraction; not signed off),-6.6,-7.3,2.0,,0,,
 hpf_top-r28b,hpf_top,signed off FAIL on a stale clocks row alone (every clocks item passes; open ir slack electrical levels): clock balanced again on routed arrivals (445 delay buffers; 3 repeaters) and the sizing and hold ECO with every net routed again,-6.3,,-34.6,,0,10928,70681
+hpf_lane-r10e,hpf_lane,SIGNOFF PASS: second ECO round on r10d (setup margin 25 ps; 12 output wires split; 33 hold buffers) with every net routed again,4.8,0,7.4,,0,6434,
