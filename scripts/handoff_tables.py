@@ -165,8 +165,9 @@ def signoff_rules(level):
         with open(path, "rb") as source:
             configuration = tomllib.load(source)
         entries = []
-        if "include" in configuration:
-            with open(os.path.join(PROJECT, configuration["include"]), "rb") as source:
+        included = configuration.get("include", [])
+        for name in [included] if isinstance(included, str) else included:
+            with open(os.path.join(PROJECT, name), "rb") as source:
                 entries += tomllib.load(source).get("timing", {}).get("port", [])
         entries += configuration.get("timing", {}).get("port", [])
     except (OSError, tomllib.TOMLDecodeError) as error:
