@@ -493,6 +493,15 @@ its extract-action macro (``flow/hpf_lane/pdn.tcl``), and the filter a pair
 core VDD straps at 22.57 and 130.57 um miss the rows. The V6 and V8 cuts are spaced by ``-cut_pitch`` because
 the default arrays break the cut spacing rules.
 
+``HPF_DENSE_GRID = 1`` builds the top's M8 and M9 from 2.0 um straps every
+12.5 um and adds the row-end M5 pairs beside the packet buffer macros too.
+The main run hpf_top-r28c is built without it. Its first run, hpf_top-r29,
+reached global route with no overflow. There pdngen extends the core's M7
+straps that stop at the filter's edge onto M8 straps that they overlap by
+0.03 to 0.11 um, with doubled vias at 32 places, which DRC has not yet
+judged. Its bump sources must be generated again (``make bumps``), because
+the VDD M9 straps move by 0.4 um.
+
 Scan flops
 ----------
 

@@ -43,6 +43,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # further from a free row than the stock 500 sites and 100 rows.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 export PDN_TCL = $(FLOW_DIR)/hpf_top/pdn.tcl
+# The denser M8 and M9 grid of flow/hpf_top/pdn.tcl, first built in
+# hpf_top-r29 (placed and globally routed, not yet signed off). The main run
+# hpf_top-r28c and the committed bump sources are on the grid without it.
+export HPF_DENSE_GRID ?= 0
 # the SDC again once the chains are stitched
 export PRE_RESIZE_TCL = $(FLOW_DIR)/hpf_top/pre_resize.tcl
 

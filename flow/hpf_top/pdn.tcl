@@ -19,8 +19,20 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 set m6_offset 0.513
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+# HPF_DENSE_GRID = 1 gives M8 and M9 2.0 um straps on a 12.5 um pitch, the
+# M8 offset putting a VDD strap within 0.32 um of each of the filter's three
+# supply rows (below), and row-end M5 pairs beside the packet buffer macros
+# as well. An own drop analysis on hpf_top-r28b's database, with the grid
+# built again in memory, estimated 1.15% on VDD and 1.37% on VSS for it,
+# against 1.65% and 1.90% as built; hpf_top-r29 is its first run.
+set dense [expr {[info exists ::env(HPF_DENSE_GRID)] && $::env(HPF_DENSE_GRID)}]
+if {$dense} {
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 12.5 -offset 1.328 -starts_with POWER
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.4 -pitch 12.5 -offset 5.0
+} else {
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
+}
 
 # Find the filter, and the column of its first VDD pin from its origin.
 set filter {}
@@ -45,20 +57,26 @@ set pin_x [lindex [lsort -real $pin_x] 0]
 # over its full height with a short stub at each end, so its 106 mA enter at
 # the bottom edge, the middle and the top edge, and in hpf_top-r22 most of the
 # 2.56% drop lay in the strap ends between those points and the nearest M6
-# strap. Put an M8 pair over each of these rows, inside the outline.
-foreach row [list [expr {$filter_ly + 0.9}] [expr {($filter_ly + $filter_uy) / 2.0 - 1.0}] [expr {$filter_uy - 2.9}]] {
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 \
-    -offset [expr {$row - $core_ly}] -number_of_straps 1 -starts_with POWER
+# strap. Put an M8 pair over each of these rows, inside the outline, unless
+# the dense grid's M8 already runs there.
+if {!$dense} {
+  foreach row [list [expr {$filter_ly + 0.9}] [expr {($filter_ly + $filter_uy) / 2.0 - 1.0}] [expr {$filter_uy - 2.9}]] {
+    add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 \
+      -offset [expr {$row - $core_ly}] -number_of_straps 1 -starts_with POWER
+  }
 }
 
 # Rows beside a partition end about 2 um from its edge. Where the core's M5
 # pattern leaves such an end over 2 um from a VDD strap, the cells there are
 # fed along the 0.018 um rails (1.58% in the column channel in hpf_top-r22),
-# so add an M5 pair half a micron inside that end.
+# so add an M5 pair half a micron inside that end. The same gap east of
+# u_ram0 and u_ram1 held half of hpf_top-r28b's worst drop, and the dense
+# grid closes it too.
 set core_lx [expr {[[$block getCoreArea] xMin] / double($micron)}]
 set row_ends {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {hpf_lane hpf_filter}} {
+  set master [[$inst getMaster] getName]
+  if {$master ni {hpf_lane hpf_filter} && !($dense && $master eq "fakeram7_256x256")} {
     continue
   }
   set box [$inst getBBox]
