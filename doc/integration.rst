@@ -10,12 +10,9 @@ and connect it to the APB, test and power networks. Behaviour at every port
 is given in the interface document, and this note covers what you need to
 place, time and power the slice.
 
-Unless a figure names another run, it comes from hpf_lane-r9,
-hpf_filter-r16 and hpf_top-r22, and from the views that ``make handoff``
-built from them. The partitions' main runs are now hpf_lane-r10 and
-hpf_filter-r17, the same layouts after a sizing ECO that changed no clock
-net and moved their mean clock insertion by 0.3 to 2.5 ps; the views have
-not been built again from them.
+Unless a figure names another run, it comes from the main runs
+hpf_lane-r10e, hpf_filter-r17 and hpf_top-r28c, and from the views that
+``make handoff`` built from them.
 
 Outline and pins
 ----------------
@@ -71,18 +68,18 @@ five partitions, and each partition builds its own tree from its pin.
 
 The slice's timing views include its insertion delay, so their arcs run
 from the ``core_clk`` pin. For example, ``core_clk`` to ``egr_tvalid`` at
-5.76 fF takes 1,153 ps in ``hpf_top_slow.lib`` and 771 ps in
+5.76 fF rises in 1,191 ps in ``hpf_top_slow.lib`` and in 790 ps in
 ``hpf_top_fast.lib``. The figures below are for planning the chip's tree.
 
 =================================  ==============  ==============  =========================
 clock insertion of ``core_clk``    SS              FF              run
 =================================  ==============  ==============  =========================
-``hpf_top``, mean at its           852.0 ps        575.2 ps        hpf_top-r22
+``hpf_top``, mean at its           885.7 ps        589.6 ps        hpf_top-r28c
 registers from the pin
-``hpf_lane``, mean at its port     178.4 to        124.0 to        hpf_lane-r9 in hpf_top-r22
-registers from its pin             209.4 ps        140.2 ps
-``hpf_filter``, mean at its port   282.2 ps        202.9 ps        hpf_filter-r16 in
-registers from its pin                                             hpf_top-r22
+``hpf_lane``, mean at its port     179.2 to        124.1 to        hpf_lane-r10e in hpf_top-r28c
+registers from its pin             181.2 ps        125.4 ps
+``hpf_filter``, mean at its port   265.5 ps        193.0 ps        hpf_filter-r17 in
+registers from its pin                                             hpf_top-r28c
 =================================  ==============  ==============  =========================
 
 The partition figures come from ``scripts/port_clock.sh``, which times each
@@ -212,8 +209,8 @@ bits         chains                                length       clock
 These are 44,451 scan flops, and no chain is longer than 444 of the 450
 allowed. The chain map ``doc/handoff/chain_map.tsv`` lists every chain with
 its ports, length and inversion, and every flop in shift order from
-``scan_in``. It is traced from the final netlists of hpf_lane-r9,
-hpf_filter-r16 and hpf_top-r22. Every scan flop is an ``SDFH`` cell that
+``scan_in``. It is traced from the final netlists of hpf_lane-r10e,
+hpf_filter-r17 and hpf_top-r28c. Every scan flop is an ``SDFH`` cell that
 shifts its inverted output, so a chain inverts the pattern when the
 ``inversion`` column is 1. Drive both clocks at 10 ns in ``shift`` and
 ``capture``. The shift simulation (``scripts/scan_shift.sh``) passes
@@ -271,20 +268,18 @@ feeding its rail's M9 strap points under it.
 ==============  ==========  ======================================  ==============
 level           share       measured                                run
 ==============  ==========  ======================================  ==============
-``hpf_lane``    0.6%        0.38%                                   hpf_lane-r10
+``hpf_lane``    0.6%        0.38%                                   hpf_lane-r10e
 ``hpf_filter``  0.6%        0.44%                                   hpf_filter-r17
-``hpf_top``     1.4%        3.08% VDD, 3.33% VSS (missed)           hpf_top-r22
+``hpf_top``     1.4%        1.65% VDD, 1.90% VSS (missed)           hpf_top-r28c
 ==============  ==========  ======================================  ==============
 
-The top's worst drop on hpf_top-r22 lies at the filter, whose current the
-analysis draws at three rows of its M5 pins, and the drop summed over both
-levels reached 3.07% there with the straps as ideal supplies
-(``scripts/ir_split.py``). The top grid has since been changed to take that
-current straight up; on r22's placement an own analysis of the new grid
-with the bumps predicts 1.72% on VDD and 1.83% on VSS, still over the
-share, with the worst point in the release strip. The slice takes 282.8 mW
-on the bench's sustained workload at TT (hpf_top-r22), of which each lane
-counts 29.36 mW and the filter 74.41 mW from their own runs.
+The top's worst drop lies in the release strip at the east, at the row
+ends beside the packet buffer macros ``u_ram0`` and ``u_ram1``, and the grid
+there is not yet changed. The filter's own drop and the top's at its pins
+sum to 2.21% on VSS against 2% (``scripts/ir_split.py``), and the lanes'
+sums stay within 1.97%. The slice takes 286.1 mW on the bench's sustained
+workload at TT (hpf_top-r28c), of which each lane counts 29.39 mW and the
+filter 74.41 mW from their own runs.
 
 Estimates
 ---------
@@ -299,22 +294,23 @@ therefore estimates, and so are the slice's timing views.
 Status
 ------
 
-The design is not signed off. The filter passes sign-off, and the lane and
-the top are SIGNOFF OPEN with each miss listed in ``signoff/pending`` and
+The design is not signed off. The lane and the filter pass sign-off, and
+the top is SIGNOFF OPEN with each miss listed in ``signoff/pending`` and
 under Open items in the README.
 
 ==============  =======  ==================================================  ==============
 level           verdict  misses                                              run
 ==============  =======  ==================================================  ==============
-``hpf_lane``    OPEN     setup -15.2 ps on 15 endpoints inside the lane      hpf_lane-r10
+``hpf_lane``    PASS     none                                                hpf_lane-r10e
 ``hpf_filter``  PASS     none                                                hpf_filter-r17
-``hpf_top``     OPEN     setup -51.0 ps (48 endpoints), hold -65.1 ps at     hpf_top-r22
-                         FF (945 endpoints), port registers up to 104.7 ps
-                         from their mean clock, 295 slew and one
-                         capacitance miss, IR 3.33% against 1.4%
+``hpf_top``     OPEN     setup -1.4 ps at SS on one ingress input            hpf_top-r28c
+                         (``ing_tdata[442]``), IR 1.65% VDD and 1.90% VSS
+                         against 1.4%
 ==============  =======  ==================================================  ==============
 
-The top is also OPEN on ``levels`` because the lane is. Flat timing across
-the levels (``scripts/flat_timing.sh``) fails with the top's setup and hold
-misses, and the lanes' clock insertion is up to 57.5 ps from the top's mean
-at FF against 47 ps allowed (``scripts/port_clock.sh``).
+Hold, port skew, clock slew and slew are met at the top, and ``levels``
+passes. Flat timing across the levels (``scripts/flat_timing.sh``) still
+fails: setup -8.0 ps on the same ingress inputs and hold -8.5 ps at FF from
+``u_vector_station1`` into the filter. The partitions' clock insertion is
+within 35.8 ps of the top's mean at both corners against 47 ps allowed
+(``scripts/port_clock.sh``).

@@ -59,3 +59,5 @@ hpf_top-r28a,hpf_top,signed off OPEN (r28 after the threshold-voltage ECO alone:
 hpf_lane-r10d,hpf_lane,useful skew ECO on r10 (23 registers on 11 clock buffers; 145 SLVT swaps) with every net routed again (routed clean; key path met; fv_data[130] -6.6 ps on the ECO's extraction; not signed off),-6.6,-7.3,2.0,,0,,
 hpf_top-r28b,hpf_top,signed off FAIL on a stale clocks row alone (every clocks item passes; open ir slack electrical levels): clock balanced again on routed arrivals (445 delay buffers; 3 repeaters) and the sizing and hold ECO with every net routed again,-6.3,,-34.6,,0,10928,70681
 hpf_lane-r10e,hpf_lane,SIGNOFF PASS: second ECO round on r10d (setup margin 25 ps; 12 output wires split; 33 hold buffers) with every net routed again,4.8,0,7.4,,0,6434,
+hpf_top-r29,hpf_top,global route with HPF_DENSE_GRID (no overflow; setup -64.9 ps on 1060 endpoints after the repair at global route; not routed in detail),-64.9,,,0,,,
+hpf_top-r28c,hpf_top,signed off OPEN (27 pass; open ir slack): second ECO round on r28b with the routed clock (delay cells where hold repair stopped) and every net routed again,-1.4,,0.4,,0,11052,71845

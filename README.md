@@ -9,7 +9,7 @@ built in ASAP7 at 1.0625 GHz as a top level (`hpf_top`) with two hardened
 partitions: the parser lane (`hpf_lane`, placed four times) and the filter
 (`hpf_filter`).
 
-![Routed top level, run hpf_top-r28b: the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_routed.png)
+![Routed top level, run hpf_top-r28c: the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_routed.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -20,21 +20,21 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| routed setup at SS, signoff | 0 ps | lane -15.2 ps (15 endpoints), filter +14.0 ps, top -6.3 ps in mbist mode (40 endpoints) and -4.5 ps in func (23), the input paths from `stat_in` into `u_stat_south`; -5.1 ps at 6 outputs | hpf_lane-r10, hpf_filter-r17, hpf_top-r28b (signoff runs) |
-| routed hold, signoff | 0 ps | lane +4.3 ps, filter +1.6 ps, top -34.6 ps at FF (101 endpoints, the ingress port registers; r28a: -88.2 ps on 1,309) | same |
+| routed setup at SS, signoff | 0 ps | lane +4.8 ps, filter +14.0 ps, top -1.4 ps on one endpoint in func (`ing_tdata[442]` into `u_ingress.port_data[442]`; hpf_top-r28b: -6.3 ps on 40) | hpf_lane-r10e, hpf_filter-r17, hpf_top-r28c (signoff runs) |
+| routed hold, signoff | 0 ps | lane +7.4 ps, filter +1.6 ps, top met in every mode and corner (hpf_top-r28b: -34.6 ps at FF on 101 endpoints) | same |
 | placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -21.7 ps (`make report`, SS, ideal clocks) | hpf_lane-r6, hpf_filter-r8, hpf_top-r12 |
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
 | minimum-size packets, six steps | at least 560 per 1,000 cycles | 571 | bench run six_step |
 | verdict latency | at most 40 cycles | 39 (193- and 256-byte eight-step packets) | bench run latency |
-| March C- on every macro | at most 20,000 cycles | 2,567 (RTL); on the routed netlists, `BIST_DONE` reads 2,675 cycles after the APB start | bench run mbist; `make bist-sim` on hpf_top-r28b with hpf_lane-r10 and hpf_filter-r17 |
-| SLVT share | at most 28% at each level | lane 19.3%, filter 6.9%, top 9.4% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r10, hpf_filter-r17, hpf_top-r28b |
-| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%; top 1.65% VDD and 1.90% VSS fed at the bump array, both in the release strip (missed; hpf_top-r22 on the old grid: 3.08% and 3.33%); summed at the filter 3.07% strap-fed on hpf_top-r22 (missed, not rerun), at the lanes 1.14 to 1.44% | signoff runs of hpf_lane-r10, hpf_filter-r17 and hpf_top-r28b; `scripts/ir_split.py` on hpf_top-r22 and hpf_filter-r16 |
+| March C- on every macro | at most 20,000 cycles | 2,567 (RTL); on the routed netlists, `BIST_DONE` reads 2,675 cycles after the APB start | bench run mbist; `make bist-sim` on hpf_top-r28c with hpf_lane-r10e and hpf_filter-r17 |
+| SLVT share | at most 28% at each level | lane 20.0%, filter 6.9%, top 9.7% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r10e, hpf_filter-r17, hpf_top-r28c |
+| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%; top 1.65% VDD and 1.90% VSS fed at the bump array, both in the release strip (missed; hpf_top-r22 on the old grid: 3.08% and 3.33%); summed at the filter 2.21% on VSS (missed), at the lanes 1.47 to 1.97% | signoff runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r28c; `scripts/ir_split.py` on the same runs |
 | DRC, LVS | clean | clean at every level (`drc`, `lvs` pass) | same |
-| utilization | lane 54%, filter 52% at the start | lane 59.9%, filter 55.3% routed (sign-off `utilisation_pct`) | hpf_lane-r10, hpf_filter-r17 |
+| utilization | lane 54%, filter 52% at the start | lane 60.0%, filter 55.3% routed (sign-off `utilisation_pct`) | hpf_lane-r10e, hpf_filter-r17 |
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
-| scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 444; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r10, hpf_filter-r17, hpf_top-r28b (`make scan-sim`) |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 (`mutants` passes on hpf_top-r28a and r28b) | sign-off runs of hpf_lane-r10, hpf_filter-r17 and hpf_top-r22 |
-| RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r10, hpf_filter-r17 and hpf_top-r22, and `--only coverage` in CI |
+| scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 444; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r10e, hpf_filter-r17, hpf_top-r28c (`make scan-sim`) |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 (`mutants` passes on hpf_top-r28c) | sign-off runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r28c |
+| RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r28c, and `--only coverage` in CI |
 
 Every bench figure comes from `signoff run signoff/hpf_top.toml --only bench`
 on the RTL, with the macros' behavioural models. SRAM timing in every figure
@@ -49,58 +49,57 @@ listed in `signoff/pending` with its figure.
 
 | level | verdict | misses | run |
 |---|---|---|---|
-| `hpf_lane` | OPEN: 26 checks pass, the one miss is listed (`slack`) | setup -15.2 ps on 15 endpoints (`read_walk` to `key_q` and `length_q`) | hpf_lane-r10 |
+| `hpf_lane` | **SIGNOFF PASS**: 27 checks pass | none: setup +4.8 ps, hold +7.4 ps, no pin over the slew limit, IR 0.38% | hpf_lane-r10e |
 | `hpf_filter` | **SIGNOFF PASS**: 27 checks pass | none: setup +14.0 ps, hold +1.6 ps, no pin over the slew limit, IR 0.44% | hpf_filter-r17 |
-| `hpf_top` | FAIL, by the letter: `clocks` fails only because its row was still in `signoff/pending` while all 32 of its items passed (the row is now gone); open and listed: `ir`, `slack`, `electrical`, and `levels` because the lane is OPEN; 24 checks pass, DRC and LVS among them | setup -6.3 ps (mbist) and -4.5 ps (func) at SS, -5.1 ps at 6 outputs; hold -34.6 ps at FF (101 endpoints); 9 pins over the slew limit; IR 1.65% VDD and 1.90% VSS at the bump array; port skew 46.6 ps (limit 47.05) and clock slew 50.1 ps (limit 60) now pass | hpf_top-r28b |
+| `hpf_top` | OPEN: 27 checks pass, `levels`, `clocks`, `electrical`, DRC and LVS among them; open and listed: `slack`, `ir` | setup -1.4 ps at SS on one endpoint in func; IR 1.65% VDD and 1.90% VSS at the bump array; hold (+0.4 ps), port skew (46.0 ps, limit 47.05), clock slew and slew are met | hpf_top-r28c |
 
-The `main` runs are hpf_lane-r10, hpf_filter-r17 and hpf_top-r28b, all on
-the current RTL, and the top is built on the views of the other two.
-hpf_top-r28b is r28a's routed database with the clock balanced again on its
-extracted arrivals and the sizing and hold ECO after it, every net routed
-again (`runs/hpf_top-r28b.rst`). Its `signoff run --record` ended FAIL
-rather than OPEN for one reason: the `clocks` row stayed in the pending list
-while every clocks item passed, and `signoff` asks for such a row to go. The
-row was taken out after the run; the run was not repeated. hpf_lane-r10d, r10 with a later clock on
-the failing `key_q` and `length_q` registers, met the key path but missed
-by 6.6 ps on a field-vector bit after routing; it was not signed off, and
-the top is not yet built on it (`runs/hpf_lane-r10d.rst`). hpf_top-r28b's
-ECO ran the flow of commit c6bf334, and hpf_lane-r10d the same flow with the
-lane configuration of commit 12afc83; the figures of this README come from
-the runs named in each row.
+The `main` runs are hpf_lane-r10e, hpf_filter-r17 and hpf_top-r28c, all on
+the current RTL. hpf_lane-r10e is hpf_lane-r10 after two more rounds of the
+sizing ECO on the routed database, the first with a later clock on the
+failing `key_q` and `length_q` registers (r10d), the second with wider
+margins on the routed wires (`runs/hpf_lane-r10d.rst`,
+`runs/hpf_lane-r10e.rst`). hpf_top-r28c is hpf_top-r28b after a second ECO
+round that times the routed clock, mends the hold misses that the repair
+leaves with delay cells, and routes every net again
+(`runs/hpf_top-r28c.rst`). Its repair read hpf_lane-r10's timing views, and
+its fill, GDS and sign-off take hpf_lane-r10e's, whose pins and outline are
+r10's. The second rounds ran the flow of commit f565c23; the figures of
+this README come from the runs named in each row.
 
 ## Open items
 
-* Top hold (hpf_top-r28b): -34.6 ps at FF on 101 endpoints, the ingress
-  port registers from `ing_tdata`, and -20.4 ps at SS on nine scan shift
-  paths into `u_release.g_row`. The clock balance on routed arrivals
-  (`hpf_balance_routed`) brought the port registers within -24.3 and
-  +46.6 ps of the register mean at SS by the project's own reading, and the
-  hold repair after it read -7.4 ps before every net was routed again.
-* Top setup (hpf_top-r28b): -4.5 ps in func and -6.3 ps in mbist on the
-  input paths from `stat_in` into `u_stat_south` (23 and 40 endpoints), and -5.1 ps at 6 outputs from `u_release.read_pointer`;
-  the March controller's paths into `write_first` now meet.
-* Top clock: port skew and clock slew pass on hpf_top-r28b, port skew by
-  0.45 ps (46.6 ps at `u_ingress.port_data[375]`, limit 47.05). The east
-  header station's leaves stay up to 66 ps after the register mean, because
-  taking delay buffers out on the routed database stopped with GRT-0013, so
-  the routed balance only adds delay.
-* Lane setup: hpf_lane-r10 (signed off) misses by 15.2 ps on `read_walk` to
-  `key_q` and `length_q`. hpf_lane-r10d met those paths with useful skew and
-  missed by 6.6 ps at `fv_data[130]`, a port register, after routing every
-  net again; it needs one more round and a sign-off, and the top then needs
-  its views.
-* Static IR drop at the top: 1.65% on VDD and 1.90% on VSS on hpf_top-r28b,
+* Top setup (hpf_top-r28c): -1.4 ps at SS on `ing_tdata[442]` into
+  `u_ingress.port_data[442]`, one endpoint in func. The ECO's hold mending
+  gave that input a fourth delay cell, and its first guess of the cell's
+  delay at SS was low, so the path kept 6.7 ps of setup by the ECO's
+  reading instead of the 20 ps margin. Hold is met in every mode and corner
+  (hpf_top-r28b: -34.6 ps at FF on 101 endpoints).
+* The ingress port registers are the latest of the top's port registers,
+  and their inputs are timed from the reference register with no clock path
+  in common, so their window between setup at SS and hold at FF is narrow
+  (90 ps of setup against 15 ps of hold missing on `port_data[442]` before
+  the second round). A clock target for the ingress leaves ahead of the
+  register mean would widen it and is not built.
+* Static IR drop at the top: 1.65% on VDD and 1.90% on VSS on hpf_top-r28c,
   both in the release strip at the east, against 1.4%; the grid there has
-  not changed since hpf_top-r26. The bump sources
+  not changed since hpf_top-r26. By an own analysis of r28b's database, half
+  of the drop at the worst point lies in the M1 and M2 rails, whose row ends
+  east of `u_buffer.u_ram0` and `u_ram1` have no M5 strap within 5 um. The
+  bump sources
   (`signoff/hpf_top.bumps.toml`) are generated by `scripts/bump_sources.py`
   and checked against the top's final grid by the own checks. The filter's
-  summed drop (`scripts/ir_split.py`) is 3.07% on hpf_top-r22 and was not
-  measured again.
-* The top's electrical misses (hpf_top-r28b): 9 pins over the slew limit at
-  SS, worst 377 ps at `u_payload_station.data_out[371]`, on nets that routing
-  lengthened after the repair (r28a: 123 pins).
-* Flat timing (`scripts/flat_timing.sh`) was last run on hpf_top-r28a, where
-  it failed in all eight sessions; it was not run on r28b.
+  summed drop (`scripts/ir_split.py`) is 2.21% on VSS on hpf_top-r28c, against
+  2%. The denser grid (`HPF_DENSE_GRID`, `runs/hpf_top-r29.rst`) is estimated
+  at 1.14% on VDD and 1.27% on VSS by the same own analysis; its run reached
+  global route and is not yet routed in detail.
+* Flat timing (`scripts/flat_timing.sh`) on hpf_top-r28c with hpf_lane-r10e
+  and hpf_filter-r17 passes shift and capture at SS and fails the other six
+  sessions: setup -8.0 ps in func and -10.0 ps in mbist at SS on three
+  ingress inputs, and hold -8.5 ps at FF in every mode on 31 endpoints
+  across the boundary, from `u_vector_station1` into the filter's lane 1
+  queue (hpf_top-r28a: setup -25.7 ps, hold -90.7 ps). The filter's own
+  sign-off meets hold by 1.6 ps, and flat timing reads its inside paths
+  worse.
 * Surviving mutants: the top's draw leaves 3, 9 and 19 (a filter
   configuration stage, a dispatcher byte-count constant and a filter queue
   fill bit), and the lane and filter theirs (`runs/bench-mutants.rst`); each
@@ -110,14 +109,13 @@ the runs named in each row.
   has no deck for drawn layouts"), so the top's abstract is checked by
   `scripts/lef_abstract_check.py` against its routed database (a `tool:` row
   in `signoff/pending`).
-* The top's hand-off views and the chain map were made from hpf_top-r22
-  with hpf_lane-r9 and hpf_filter-r16, and are not yet made again from the
-  main runs; the partitions' views and pin and budget tables were made again
-  from hpf_lane-r10 and hpf_filter-r17 (`make handoff-level`). The scan and
-  BIST simulations pass on hpf_top-r28b's netlists with r10 and r17 (`make
-  scan-sim`: 112 of 112 chains, the broken chain refused; `make bist-sim`:
-  all 26 macros, `BIST_DONE` 2,675 cycles after the start, the stuck bit
-  flags `u_lane2.u_actions` alone).
+* The hand-off views of all three levels, their pin and budget tables and
+  the chain map are made from the main runs (`make handoff-level`, `make
+  handoff-maps`, `make handoff-lef`, which passes). The scan and BIST
+  simulations pass on the main runs' netlists (`make scan-sim`: 112 of 112
+  chains, the broken chain refused; `make bist-sim`: all 26 macros,
+  `BIST_DONE` 2,675 cycles after the start, the stuck bit flags
+  `u_lane2.u_actions` alone).
 * The timing ECO swaps clock gates to SLVT along with other cells; the scan
   shift simulation needed models of the LVT and SLVT clock gates for
   hpf_top-r22 (`tb/cells/ICGx1_ASAP7_75t_L_SL.sv`).
