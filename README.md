@@ -154,8 +154,9 @@ The test command, which CI runs (`.ci/run`), is:
     make ci
 
 It takes about 20 minutes on this machine at its default of ten threads
-(`CI_THREADS`; 1,186 s on a clean clone of commit 121a2aa with other runs
-beside it), most of it in the mutant runs.
+(`CI_THREADS`; 1,540 s at six threads on a clean clone of commit 140cff9,
+with an empty HOME and the top's sign-off beside it), most of it in the
+mutant runs.
 It runs the sign-off groups `lock`, `design`, `bench`, `mutants` and
 `coverage` at every level, the lane through global placement with the landing
 checks, the floorplan check and its failing cases, `signoff run --early` at
