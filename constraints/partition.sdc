@@ -35,7 +35,14 @@ foreach port [get_ports *] {
     lappend data_inputs $port
   }
 }
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+# In the view session the data inputs get the driving cell's slew without its
+# delay, which the model would otherwise count on top of the top's own driver
+# (20.6 ps at the filter's fv_data[442] on hpf_top-r28c).
+if {[info exists ::env(HPF_VIEW_SDC)]} {
+  set_input_transition 37 $data_inputs
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
+}
 set_load 10 [all_outputs]
 
 # budgets

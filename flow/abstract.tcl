@@ -34,6 +34,57 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 # write the view of this corner and the abstract
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $view
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# Put the on-chip variation into the input checks. write_timing_model leaves
+# out set_timing_derate, and the top derates only cell and net delays, not a
+# model's checks. On hpf_top-r28c the top read hold at the filter's
+# fv_data[442] 21.5 ps better than flat timing, 11.9 ps of it from the missing
+# derate on the filter's clock insertion and data path. Each input's worst
+# path to a register or macro is timed from an input delay of zero with no
+# uncertainty, with the derate and then without it, which must give the
+# model's own values. The model is written before this, since a session
+# that has timed anything writes derated output arcs.
+set period [get_property [get_clocks core_clk] period]
+set_clock_uncertainty -setup 0 [all_clocks]
+set_clock_uncertainty -hold 0 [all_clocks]
+set inputs {}
+set clock_ports [get_full_name [get_property [get_clocks *] sources]]
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni [concat $clock_ports scan_en]} {
+    lappend inputs $port
+  }
+}
+set_input_delay 0 -clock core_clk $inputs
+proc input_checks {file tag inputs period} {
+  set count 0
+  foreach port $inputs {
+    foreach edge {rise fall} {
+      foreach {side type} {min hold max setup} {
+        foreach path [find_timing_paths -path_delay $side -${edge}_from $port \
+          -group_path_count 20 -endpoint_path_count 1] {
+          if {[get_property [get_property $path endpoint] direction] eq "output" &&
+              [llength [get_ports -quiet [get_full_name [get_property $path endpoint]]]]} {
+            continue
+          }
+          set slack [get_property $path slack]
+          set value [expr {$type eq "hold" ? -$slack : $period - $slack}]
+          puts $file [format "%s\t%s\t%s\t%s\t%.5f" $tag [get_full_name $port] $type $edge $value]
+          incr count
+          break
+        }
+      }
+    }
+  }
+  return $count
+}
+set checks [open $view.checks w]
+set derated [input_checks $checks derated $inputs $period]
+unset_timing_derate
+set plain [input_checks $checks plain $inputs $period]
+close $checks
+utl::info FLW 933 "input checks of [llength $inputs] inputs timed: $plain without the derate, $derated with it"
+exec python3 [file dirname $::env(FLOW_DIR)]/scripts/derate_view.py $view $view.checks >@ stdout 2>@ stderr
 utl::info FLW 932 "wrote $::env(DESIGN_NAME)_$corner.lib from $source_stage"

@@ -47,7 +47,7 @@ step early-hpf_top 1 top-netlist signoff run signoff/hpf_top.toml --early $top_n
 step early-hpf_filter 1 filter-synth signoff run signoff/hpf_filter.toml --early $filter_netlist -j 1 --out $out/early/hpf_filter
 step xcheck 1 - scripts/xcheck.sh
 step case-xcheck 1 - bash tests/cases/xcheck/run.sh
-for case in slvt_share bist_map ir_split flat_timing port_clock bump_sources; do
+for case in slvt_share bist_map ir_split flat_timing port_clock bump_sources derate_view; do
   step case-$case 1 - bash tests/cases/$case/run.sh
 done
 step bist-map 1 - python3 scripts/bist_map.py check

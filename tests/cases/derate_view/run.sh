@@ -1,0 +1,39 @@
+#!/bin/bash
+# Derated view checks that must be refused
+set -uo pipefail
+cd "$(dirname "$0")/../../.."
+
+cases=tests/cases/derate_view
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+passed=0
+failed=0
+
+# confirm that good checks are accepted and land in the view
+echo "derate_view case accepted.checks: must pass"
+cp "$cases/view.lib" "$work/view.lib"
+if python3 scripts/derate_view.py "$work/view.lib" "$cases/accepted.checks" &&
+   grep -q '"160.00000"' "$work/view.lib" && ! grep -q '"148.00000"' "$work/view.lib"; then
+  passed=$((passed + 1))
+else
+  echo "  refused or not applied, but must be accepted"
+  failed=$((failed + 1))
+fi
+
+# run every bad set of checks, and a file that does not exist
+for checks in off_model.checks not_timed.checks unreadable.checks missing.checks; do
+  echo "derate_view case $checks: must fail"
+  cp "$cases/view.lib" "$work/view.lib"
+  if python3 scripts/derate_view.py "$work/view.lib" "$cases/$checks"; then
+    echo "  accepted, but must be refused"
+    failed=$((failed + 1))
+  elif ! cmp -s "$cases/view.lib" "$work/view.lib"; then
+    echo "  refused, but the view was changed"
+    failed=$((failed + 1))
+  else
+    passed=$((passed + 1))
+  fi
+done
+
+echo "derate_view cases: $passed passed, $failed failed"
+test "$failed" -eq 0
