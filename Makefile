@@ -48,8 +48,8 @@ floorplan place cts: synth
 # swaps, the level's routing ECO, and the clock, sizing and buffering ECO
 # with the touched nets routed again. The last stage runs again when its
 # script changes, and then marks the earlier stages as applied to the
-# database that it wrote. A level whose config.mk sets HPF_ECO_ROUNDS = 2
-# gets a second round of that ECO on the first round's routed database.
+# database that it wrote. A level whose config.mk sets HPF_ECO_ROUNDS to N
+# gets rounds 2 to N of that ECO, each on the previous round's database.
 route: synth
 	$(ORFS) $(RESULTS)/5_2_route.odb
 	if [ ! $(RESULTS)/5_2_eco.done -nt $(RESULTS)/5_2_route.odb ]; then \
@@ -71,14 +71,18 @@ route: synth
 	    if [ -f $(RESULTS)/$$stamp ]; then touch $(RESULTS)/$$stamp; fi; \
 	  done; \
 	fi
-	if [ $(ECO_ROUNDS) -ge 2 ] && { [ ! $(RESULTS)/5_2_eco_route_r2.done -nt $(RESULTS)/5_2_route.odb ] || \
-	   [ $(PROJECT_HOME)/flow/eco_route.tcl -nt $(RESULTS)/5_2_eco_route_r2.done ]; }; then \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_r2 HPF_ECO_ROUND=2 && \
-	  grep -q "FLW-0991" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_route_r2.log && \
-	  for stamp in 5_2_eco.done 5_2_reroute.done 5_2_eco_route.done; do \
-	    if [ -f $(RESULTS)/$$stamp ]; then touch $(RESULTS)/$$stamp; fi; \
-	  done; \
-	fi
+	for round in $$(seq 2 $(ECO_ROUNDS)); do \
+	  if [ ! $(RESULTS)/5_2_eco_route_r$$round.done -nt $(RESULTS)/5_2_route.odb ] || \
+	     [ $(PROJECT_HOME)/flow/eco_route.tcl -nt $(RESULTS)/5_2_eco_route_r$$round.done ]; then \
+	    $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route_r$$round \
+	      HPF_ECO_ROUND=$$round && \
+	    grep -q "FLW-0991" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_route_r$$round.log || exit 1; \
+	    for stamp in 5_2_eco.done 5_2_reroute.done 5_2_eco_route.done \
+	      $$(for earlier in $$(seq 2 $$((round - 1))); do echo 5_2_eco_route_r$$earlier.done; done); do \
+	      if [ -f $(RESULTS)/$$stamp ]; then touch $(RESULTS)/$$stamp; fi; \
+	    done; \
+	  fi; \
+	done
 finish: route
 	$(ORFS) finish
 

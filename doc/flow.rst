@@ -80,6 +80,22 @@ takes the slow corner's clock-to-output. The session reads the level's SDC
 afresh with ``HPF_VIEW_SDC`` set, which leaves out the clock port's driving
 cell, because ``write_timing_model`` would add that cell's delay to every arc.
 The stock abstract step reads the SDC that the flow wrote, which still has it.
+In the same session the data inputs get the driving cell's output slew (37
+ps) instead of the cell, whose delay the model would otherwise count on top
+of the top's own driver.
+
+``write_timing_model`` also leaves out ``set_timing_derate``, and the top
+derates only cell and net delays, never a model's checks. So after writing
+the model, the session times each data input's worst path to a register or
+macro from an input delay of zero with no uncertainty, with the derate and
+without it, and ``scripts/derate_view.py`` puts the derated values into the
+view's setup and hold checks. The values without the derate must give back
+the model's own within 0.5 ps, or the view is refused. On hpf_top-r28c the
+top read hold at the filter's ``fv_data[442]`` 21.5 ps better than flat
+timing did: 20.6 ps from the input's driving cell, 11.9 ps from the missing
+derate, and -11.0 ps from the real driver's slew and wire against the
+model's. The filter's fast view moved its input hold checks by 10.7 to 14.9
+ps and its setup checks by 10.6 to 18.8 ps.
 
 The timing ECO runs on the routed database ahead of fill. ``flow/eco.tcl``
 extracts the parasitics and swaps every cell on a failing setup path to its
@@ -190,11 +206,11 @@ margin (variable)          default  reason
 ``HPF_ECO_CAP_MARGIN``     15%      the Liberty limits after rerouting
 =========================  =======  ==================================
 
-A level whose ``config.mk`` sets ``HPF_ECO_ROUNDS = 2`` runs the stage a
-second time on the first round's routed database (``HPF_ECO_ROUND = 2``,
+A level whose ``config.mk`` sets ``HPF_ECO_ROUNDS`` to 2 or more runs the
+stage again on the previous round's routed database (``HPF_ECO_ROUND = 2``,
 log ``5_2_eco_route_r2.log``, input kept as
-``5_2_route_pre_eco_route_r2.odb``). Each setting ``HPF_ECO_NAME`` then
-reads ``HPF_ECO_R2_NAME`` first. The second round makes no clock change, so
+``5_2_route_pre_eco_route_r2.odb``, and so on). Each setting
+``HPF_ECO_NAME`` then reads ``HPF_ECO_R2_NAME`` (or ``_R3_``) first. The second round makes no clock change, so
 the repair sees every clock on its routed wires, and it repairs to wider
 margins, because routing every net again moved the first round's slacks by
 up to 20 ps at the top and 17 ps in the lane.
@@ -236,6 +252,26 @@ then mended 195 of 244 pins (``FLW-0973``; ``FLW-0972`` lists those left).
 A first guess that is too low can take a pin's setup under the margin, as
 on ``u_ingress.port_data[442]`` (6.7 ps left), so the setup margin stays
 wider than the guesses' error.
+
+The top has a third round. It repeats the second round's settings with a
+setup margin of 25 ps, balances setup against hold on the pins still under
+the setup margin, and builds the dense power grid (below) before it routes.
+
+Balancing takes each pin under the setup margin whose worst path runs
+through delay cells that drive that path alone. Each such cell is tried in
+every master of ``HPF_ECO_WINDOW_CELLS`` (HB1 to HB4 in three threshold
+voltages), and the master that gives the largest value of the smaller of
+setup less 12 ps and hold less 5 ps (``HPF_ECO_WINDOW_TARGETS``) is kept
+(``FLW-0971``). The pin is ``u_ingress.port_data[442]``, whose room between
+setup at SS and hold at FF is about 14 ps. The second round's delay cells
+left it at setup 6.7 ps and hold 7.3 ps by the stage's own timing, and
+sign-off read setup -1.4 ps on hpf_top-r28c.
+
+``HPF_ECO_DENSE_GRID`` builds the power grid again with ``HPF_DENSE_GRID``
+set to its value, after every signal wire is destroyed and before detailed
+routing, so that the new straps and via stacks meet no wire. It needs
+``HPF_ECO_ROUTE_ALL = 1``. The top routes no signal above M7, so only the
+row-end M5 pairs take signal tracks.
 
 The top's second round times its new nets on Steiner trees
 (``HPF_ECO_R2_ESTIMATE = placement``) and keeps every buffer in the setup
@@ -493,14 +529,32 @@ its extract-action macro (``flow/hpf_lane/pdn.tcl``), and the filter a pair
 core VDD straps at 22.57 and 130.57 um miss the rows. The V6 and V8 cuts are spaced by ``-cut_pitch`` because
 the default arrays break the cut spacing rules.
 
-``HPF_DENSE_GRID = 1`` builds the top's M8 and M9 from 2.0 um straps every
-12.5 um and adds the row-end M5 pairs beside the packet buffer macros too.
-The main run hpf_top-r28c is built without it. Its first run, hpf_top-r29,
-reached global route with no overflow. There pdngen extends the core's M7
-straps that stop at the filter's edge onto M8 straps that they overlap by
-0.03 to 0.11 um, with doubled vias at 32 places, which DRC has not yet
-judged. Its bump sources must be generated again (``make bumps``), because
-the VDD M9 straps move by 0.4 um.
+``HPF_DENSE_GRID = 1`` builds the top's M8 from 2.0 um straps every
+6.25 um and its M9 from 2.0 um straps every 12.5 um, and it adds the row-end
+M5 pairs beside the packet buffer macros too. The floorplan builds the
+sparse grid, and the top's third ECO round builds the dense grid on the
+routed database. With the dense grid, pdngen extends the core's M7 straps
+that stop at the filter's edge onto M8 straps that they overlap by 28 to 108
+nm, with two via arrays 1 nm apart in each overlap.
+``flow/hpf_top/pdn_post.tcl`` (``POST_PDN_TCL``, and after the rebuild in the
+ECO) removes every M7 to M8 via narrower than 0.2 um (``FLW-0939``, 64 on
+hpf_top-r28c's database). The bump sources (``make bumps``) follow the M9
+straps, which move by 0.4 um.
+
+On hpf_top-r28c's database, the sparse grid drops 1.65% on VDD and 1.90% on
+VSS. Half of the drop at the worst point lies in the M1 and M2 rails of the
+release strip, whose row ends east of ``u_ram0`` and ``u_ram1`` had no M5
+strap within 5 um, and a third lies in M8 and M9. The same analysis with the
+dense grid built in memory (PSM on the sign-off's drop scripts and
+r28c's per-cell power) gives these estimates:
+
+==================================  =======  =======
+grid on hpf_top-r28c's database     VDD      VSS
+==================================  =======  =======
+sparse, as built                    1.65%    1.90%
+dense, M8 every 12.5 um             1.15%    1.37%
+dense, M8 every 6.25 um             0.90%    1.14%
+==================================  =======  =======
 
 Scan flops
 ----------

@@ -336,6 +336,70 @@ if {[llength $port_pins]} {
 }
 summary "after hold repair"
 
+# Balance setup against hold at the pins that are still under the setup
+# margin and whose worst path runs through delay cells. On hpf_top-r28c,
+# u_ingress.port_data[442] read setup 6.7 ps and hold 7.3 ps in the second
+# round and -1.4 ps of setup at sign-off, with four delay cells in front of
+# it, so the room between its setup and hold misses is only about 14 ps.
+# Each delay cell that drives that pin's path alone is tried in every master
+# of HPF_ECO_WINDOW_CELLS, and the one that gives the largest of the smaller
+# of setup less its target and hold less its target (HPF_ECO_WINDOW_TARGETS,
+# in ps) is kept, one cell after another.
+set window_cells [setting HPF_ECO_WINDOW_CELLS {}]
+if {[llength $window_cells]} {
+  lassign [setting HPF_ECO_WINDOW_TARGETS {10 5}] setup_target hold_target
+  proc window_score {pin setup_target hold_target} {
+    return [expr {min([pin_slack $pin max] - $setup_target, [pin_slack $pin min] - $hold_target)}]
+  }
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max [expr {$setup_margin - 0.05}]] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin direction] eq "input"} {
+      lappend names [get_full_name $pin]
+    }
+  }
+  set balanced 0
+  foreach name $names {
+    set pin [get_pins $name]
+    set cells {}
+    foreach point [get_property [find_timing_paths -path_delay max -to $pin] points] {
+      set point_pin [get_property $point pin]
+      if {[get_property $point_pin direction] ne "output" ||
+          [catch {get_cells -of_objects $point_pin} cell] || $cell eq ""} {
+        continue
+      }
+      set loads [get_pins -quiet -of_objects [get_nets -of_objects $point_pin] -filter "direction == input"]
+      if {[lsearch -exact $window_cells [get_property $cell ref_name]] >= 0 && [llength $loads] == 1} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+    if {![llength $cells]} {
+      continue
+    }
+    set setup_before [pin_slack $pin max]
+    set hold_before [pin_slack $pin min]
+    foreach cell $cells {
+      set best [get_property [get_cells $cell] ref_name]
+      set best_score [window_score $pin $setup_target $hold_target]
+      foreach master $window_cells {
+        replace_cell [get_cells $cell] $master
+        set score [window_score $pin $setup_target $hold_target]
+        if {$score > $best_score + 0.05} {
+          set best $master
+          set best_score $score
+        }
+      }
+      replace_cell [get_cells $cell] $best
+    }
+    incr balanced
+    utl::info FLW 971 [format "eco route: %s balanced over %d delay cells, setup %.1f to %.1f ps, hold %.1f to %.1f ps" \
+      $name [llength $cells] $setup_before [pin_slack $pin max] $hold_before [pin_slack $pin min]]
+  }
+  utl::info FLW 970 "eco route: $balanced of [llength $names] pins under the setup margin balanced"
+  summary "after balancing"
+}
+
 set changed [changed_cells]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -385,14 +449,46 @@ if {[setting HPF_ECO_ROUTE_ALL 0]} {
   utl::info FLW 995 "eco route: wires of $destroyed more signal nets destroyed, every net routed again along its guides"
 }
 
-# With no net changed (threshold-voltage swaps alone), the routing stands.
-if {[dict size $nets] > 0 || [setting HPF_ECO_ROUTE_ALL 0]} {
+# HPF_ECO_DENSE_GRID builds the power grid again with HPF_DENSE_GRID set to
+# its value, once every signal wire is gone, so that the new straps and
+# stacks meet no wire and detailed routing goes round them. The top's signals
+# stop at M7, so the denser M8 and M9 cost them nothing; the row-end M5 pairs
+# beside the packet buffer take a few M5 tracks. pdngen stopped with ORD-2008
+# (unknown master term type) in a session that had read the constraints, so
+# the grid is built and the design routed in a session of its own, and this
+# one reads the result's parasitics only.
+set grid [setting HPF_ECO_DENSE_GRID {}]
+if {$grid ne {}} {
+  if {![setting HPF_ECO_ROUTE_ALL 0]} {
+    utl::error FLW 994 "eco route: HPF_ECO_DENSE_GRID needs HPF_ECO_ROUTE_ALL = 1"
+  }
+  set unrouted $::env(RESULTS_DIR)/5_2_route_unrouted[eco_suffix].odb
+  write_db $unrouted
+  set commands [join [list \
+    [list source $::env(SCRIPTS_DIR)/util.tcl] \
+    [list source $::env(FLOW_DIR)/eco_common.tcl] \
+    [list source $::env(SCRIPTS_DIR)/read_liberty.tcl] \
+    [list read_db $unrouted] \
+    [list set ::block [ord::get_db_block]] \
+    [list set ::env(HPF_DENSE_GRID) $grid] \
+    [list source $::env(PDN_TCL)] \
+    [list pdngen -ripup] \
+    [list pdngen] \
+    [list source $::env(POST_PDN_TCL)] \
+    [list utl::info FLW 996 "eco route: power grid built again with HPF_DENSE_GRID = $grid"] \
+    [list route_detailed 5_2_eco_route[eco_suffix]] \
+    [list write_db $routed]] "\n"]
+  utl::info FLW 986 "eco route: building the grid and routing $unrouted in a session of its own"
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) << $commands >@ stdout 2>@ stderr
+  file delete $unrouted
+} elseif {[dict size $nets] > 0 || [setting HPF_ECO_ROUTE_ALL 0]} {
+  # with no net changed (threshold-voltage swaps alone), the routing stands
   route_detailed 5_2_eco_route[eco_suffix]
+  write_db $routed
 } else {
   utl::info FLW 997 "eco route: no net changed, detailed routing left as it was"
+  write_db $routed
 }
-
-write_db $routed
 close [open $stamp w]
 
 annotate $routed after

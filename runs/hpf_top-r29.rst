@@ -74,7 +74,31 @@ global route overflow              1                   0
 =================================  ==================  ==================
 
 The worst setup endpoint is ``u_buffer.write_first[260]``, on the March
-controller's paths that r22 missed by 51 ps. The cause is not yet read, and
-r29 was not routed in detail. Its bump sources were generated on its
-floorplan and are not committed, since the committed file belongs to the
-main run's grid.
+controller's paths that r22 missed by 51 ps. r29 was not routed in detail.
+
+Cause of the setup loss
+-----------------------
+
+The loss comes from the tree. The top routes no signal above M7, and global
+route used each layer within 0.5% of r28's (total
+wirelength 1,545,310 against 1,551,574 um). The repair after the tree
+already ended at -47.4 ps on 509 endpoints (r28: -6.4 ps on 2). The same
+path to ``u_buffer.write_first[116]``, timed on both tree databases with
+placement parasitics at SS, shows the March engine's launch register clocked
+180 ps later in r29 (1,255.7 against 1,075.9 ps). Its branch has five more
+BUFx4f delay buffers (``clock_delay_11`` to ``_15``, 75 ps) and a wire
+repeater of 178 ps (``wire28030``, BUFx12f LVT) where r28 had 61 ps:
+
+.. code-block:: text
+
+   r28  wire28016/Y (BUFx12f_ASAP7_75t_SL)   61.1   962.7
+        u_buffer.u_march.phase[0]$_SDFFE_PP0P_/CLK  1075.9
+   r29  wire28030/Y (BUFx12f_ASAP7_75t_L)   177.8  1151.1
+        u_buffer.u_march.phase[1]$_SDFFE_PP0P_/CLK  1255.7
+
+The capture side, the packet buffer's tree, has the same arrival in both.
+Why the tree builder gave this branch more delay in r29 was not read. The
+dense grid is now built by a third ECO round on the routed hpf_top-r28c
+database (hpf_top-r30), which keeps r28c's tree and placement.
+
+r29's bump sources were generated on its floorplan and are not committed.

@@ -43,6 +43,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # further from a free row than the stock 500 sites and 100 rows.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 export PDN_TCL = $(FLOW_DIR)/hpf_top/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/hpf_top/pdn_post.tcl
 # The denser M8 and M9 grid of flow/hpf_top/pdn.tcl, first built in
 # hpf_top-r29 (placed and globally routed, not yet signed off). The main run
 # hpf_top-r28c and the committed bump sources are on the grid without it.
@@ -125,7 +126,6 @@ export HPF_ECO_ROUTE_ALL ?= 1
 # of hpf_top-r28c put in 13 buffers and left them at -15.3 ps at FF, since
 # u_ingress.port_data[442] had 90 ps of setup slack at SS, and a delay cell
 # that gave the 45 ps needed at FF would have taken it under the setup margin.
-export HPF_ECO_ROUNDS ?= 2
 export HPF_ECO_R2_CLOCK ?= 0
 export HPF_ECO_R2_SETUP_MARGIN ?= 20
 export HPF_ECO_R2_HOLD_MARGIN ?= 10
@@ -145,6 +145,30 @@ export HPF_ECO_R2_SETUP_ARGS ?= -skip_buffer_removal
 # smallest first.
 export HPF_ECO_R2_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R 10 25 HB2xp67_ASAP7_75t_R 15 35 \
 	HB3xp67_ASAP7_75t_R 22 50 HB4xp67_ASAP7_75t_R 33 75
+# A third round builds the denser power grid (HPF_DENSE_GRID = 1) on the
+# routed database and routes every signal again around it. hpf_top-r28c
+# missed the drop limit at 1.65% on VDD and 1.90% on VSS with the grid
+# built at the floorplan; an own drop analysis of its database with each
+# grid built again in memory read 1.15% and 1.37% for M8 at 12.5 um, and
+# 0.90% and 1.14% for M8 at 6.25 um. The round also balances setup against
+# hold at the pins left under the setup margin through their delay cells,
+# for the ingress input that r28c missed by 1.4 ps.
+export HPF_ECO_ROUNDS ?= 3
+export HPF_ECO_R3_CLOCK ?= 0
+export HPF_ECO_R3_SETUP_MARGIN ?= 25
+export HPF_ECO_R3_HOLD_MARGIN ?= 10
+export HPF_ECO_R3_SLEW_MARGIN ?= 20
+export HPF_ECO_R3_PORT_HOLD_MARGIN ?= 5
+export HPF_ECO_R3_PORT_HOLD_INPUTS ?= $(HPF_ECO_R2_PORT_HOLD_INPUTS)
+export HPF_ECO_R3_ESTIMATE ?= placement
+export HPF_ECO_R3_SETUP_ARGS ?= -skip_buffer_removal
+export HPF_ECO_R3_HOLD_CELLS ?= $(HPF_ECO_R2_HOLD_CELLS)
+export HPF_ECO_R3_WINDOW_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R \
+	HB4xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
+	HB4xp67_ASAP7_75t_L HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL HB3xp67_ASAP7_75t_SL \
+	HB4xp67_ASAP7_75t_SL
+export HPF_ECO_R3_WINDOW_TARGETS ?= 12 5
+export HPF_ECO_R3_DENSE_GRID ?= 1
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hpf_top/pre_final_report.tcl

@@ -19,15 +19,16 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 set m6_offset 0.513
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-# HPF_DENSE_GRID = 1 gives M8 and M9 2.0 um straps on a 12.5 um pitch, the
-# M8 offset putting a VDD strap within 0.32 um of each of the filter's three
-# supply rows (below), and row-end M5 pairs beside the packet buffer macros
-# as well. An own drop analysis on hpf_top-r28b's database, with the grid
-# built again in memory, estimated 1.15% on VDD and 1.37% on VSS for it,
-# against 1.65% and 1.90% as built; hpf_top-r29 is its first run.
+# HPF_DENSE_GRID = 1 gives M8 2.0 um straps on a 6.25 um pitch and M9 2.0
+# um straps on a 12.5 um pitch, the M8 offset putting a VDD strap within 0.32
+# um of each of the filter's three supply rows (below), and row-end M5 pairs
+# beside the packet buffer macros as well. The top routes no signal above
+# M7. An own drop analysis on hpf_top-r28c's database, with the grid built
+# again in memory, estimated 0.90% on VDD and 1.14% on VSS for it, against
+# 1.65% and 1.90% as built.
 set dense [expr {[info exists ::env(HPF_DENSE_GRID)] && $::env(HPF_DENSE_GRID)}]
 if {$dense} {
-  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 12.5 -offset 1.328 -starts_with POWER
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 0.4 -pitch 6.25 -offset 1.328 -starts_with POWER
   add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 0.4 -pitch 12.5 -offset 5.0
 } else {
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 5.0
