@@ -155,9 +155,10 @@ records are in ``runs/``. A row that no test or run covers says so.
      - first synthesis area report (runs/first-synthesis.rst); ``ir``
        check of hpf_top-r22: 0.68 to 0.71% on both rails at the four
        packet-buffer macros, an estimate because SRAM power rests on the
-       fakeram Liberty. The top's worst drop (2.56% on VDD, 2.66% on VSS,
-       at the filter's outline) still misses its 1.4% share and is listed
-       as open.
+       fakeram Liberty. The top's worst drop then (2.56% on VDD, 2.66% on
+       VSS, at the filter's outline) missed its 1.4% share. ``ir`` check of
+       hpf_top-r30, on the denser M8 and M9 grid: 0.90% on VDD and 1.14% on
+       VSS, which meets it.
    * - R13
      - At 400GbE, 65-byte frames arrive at 588 Mpps as two beats each, or
        1.18 billion beats a second against 1.0625 billion on the ingress

@@ -11,7 +11,7 @@ is given in the interface document, and this note covers what you need to
 place, time and power the slice.
 
 Unless a figure names another run, it comes from the main runs
-hpf_lane-r10e, hpf_filter-r17 and hpf_top-r28c, and from the views that
+hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30, and from the views that
 ``make handoff`` built from them.
 
 Outline and pins
@@ -74,12 +74,12 @@ from the ``core_clk`` pin. For example, ``core_clk`` to ``egr_tvalid`` at
 =================================  ==============  ==============  =========================
 clock insertion of ``core_clk``    SS              FF              run
 =================================  ==============  ==============  =========================
-``hpf_top``, mean at its           885.7 ps        589.6 ps        hpf_top-r28c
+``hpf_top``, mean at its           892.2 ps        593.4 ps        hpf_top-r30
 registers from the pin
-``hpf_lane``, mean at its port     179.2 to        124.1 to        hpf_lane-r10e in hpf_top-r28c
+``hpf_lane``, mean at its port     179.2 to        124.1 to        hpf_lane-r10e in hpf_top-r30
 registers from its pin             181.2 ps        125.4 ps
 ``hpf_filter``, mean at its port   265.5 ps        193.0 ps        hpf_filter-r17 in
-registers from its pin                                             hpf_top-r28c
+registers from its pin                                             hpf_top-r30
 =================================  ==============  ==============  =========================
 
 The partition figures come from ``scripts/port_clock.sh``, which times each
@@ -210,7 +210,7 @@ These are 44,451 scan flops, and no chain is longer than 444 of the 450
 allowed. The chain map ``doc/handoff/chain_map.tsv`` lists every chain with
 its ports, length and inversion, and every flop in shift order from
 ``scan_in``. It is traced from the final netlists of hpf_lane-r10e,
-hpf_filter-r17 and hpf_top-r28c. Every scan flop is an ``SDFH`` cell that
+hpf_filter-r17 and hpf_top-r30. Every scan flop is an ``SDFH`` cell that
 shifts its inverted output, so a chain inverts the pattern when the
 ``inversion`` column is 1. Drive both clocks at 10 ns in ``shift`` and
 ``capture``. The shift simulation (``scripts/scan_shift.sh``) passes
@@ -270,15 +270,16 @@ level           share       measured                                run
 ==============  ==========  ======================================  ==============
 ``hpf_lane``    0.6%        0.38%                                   hpf_lane-r10e
 ``hpf_filter``  0.6%        0.44%                                   hpf_filter-r17
-``hpf_top``     1.4%        1.65% VDD, 1.90% VSS (missed)           hpf_top-r28c
+``hpf_top``     1.4%        0.90% VDD, 1.14% VSS                    hpf_top-r30
 ==============  ==========  ======================================  ==============
 
-The top's worst drop lies in the release strip at the east, at the row
-ends beside the packet buffer macros ``u_ram0`` and ``u_ram1``, and the grid
-there is not yet changed. The filter's own drop and the top's at its pins
-sum to 2.21% on VSS against 2% (``scripts/ir_split.py``), and the lanes'
-sums stay within 1.97%. The slice takes 286.1 mW on the bench's sustained
-workload at TT (hpf_top-r28c), of which each lane counts 29.39 mW and the
+The top's grid has M8 straps every 6.25 um and M9 straps every 12.5 um,
+both 2.0 um wide, and M5 pairs at the row ends beside the packet buffer
+macros (hpf_top-r28c, on the sparser grid, dropped 1.65% and 1.90%). Each
+partition's own drop and the top's at its pins sum to at most 1.29%, the
+filter's on VSS (``scripts/ir_split.py``). The grid's connection points for
+the chip are the M9 straps, which are the slice's supply pins. The slice takes 286.3 mW on the bench's sustained
+workload at TT (hpf_top-r30), of which each lane counts 29.39 mW and the
 filter 74.41 mW from their own runs.
 
 Estimates
@@ -294,23 +295,25 @@ therefore estimates, and so are the slice's timing views.
 Status
 ------
 
-The design is not signed off. The lane and the filter pass sign-off, and
-the top is SIGNOFF OPEN with each miss listed in ``signoff/pending`` and
-under Open items in the README.
+The design is not signed off. Every level passes sign-off, but flat timing
+across the levels still fails, and the one ``make signoff`` from a clean
+checkout that signs the design off has not been run. Each open item is
+listed in ``signoff/pending`` and under Open items in the README.
 
 ==============  =======  ==================================================  ==============
 level           verdict  misses                                              run
 ==============  =======  ==================================================  ==============
 ``hpf_lane``    PASS     none                                                hpf_lane-r10e
 ``hpf_filter``  PASS     none                                                hpf_filter-r17
-``hpf_top``     OPEN     setup -1.4 ps at SS on one ingress input            hpf_top-r28c
-                         (``ing_tdata[442]``), IR 1.65% VDD and 1.90% VSS
-                         against 1.4%
+``hpf_top``     PASS     none                                                hpf_top-r30
 ==============  =======  ==================================================  ==============
 
-Hold, port skew, clock slew and slew are met at the top, and ``levels``
-passes. Flat timing across the levels (``scripts/flat_timing.sh``) still
-fails: setup -8.0 ps on the same ingress inputs and hold -8.5 ps at FF from
-``u_vector_station1`` into the filter. The partitions' clock insertion is
-within 35.8 ps of the top's mean at both corners against 47 ps allowed
-(``scripts/port_clock.sh``).
+At the top, setup is met by 6.3 ps and hold by 4.3 ps, the port skew is
+46.1 ps against 47.05 ps, and ``levels`` passes. The top times the
+partitions through their views, whose input checks now carry the 5% derate
+(``scripts/derate_view.py``). Flat timing (``scripts/flat_timing.sh``)
+passes every mode at SS and fails hold at FF by 2.0 ps on 26 endpoints, from
+``u_vector_station0`` into the filter's lane 0 queue, which the top reads at
++5.9 ps through the filter's view. Keep this in mind if you time the slice
+through its views. The partitions' clock insertion is within 38.7 ps of the
+top's mean at both corners against 47 ps allowed (``scripts/port_clock.sh``).

@@ -105,6 +105,19 @@ Survivors
   which the top uses only together with ``ids_empty``. A field vector in a
   filter queue belongs to a packet that holds its ID until its last beat has
   left egress, so neither ``STATUS.IDLE`` nor the BIST drain can see it.
+* A copy of the RTL in which each of top 3, 9 and 19 is switched on by a
+  plusarg, with a monitor that hashes every top output each cycle, ran the
+  twelve bench runs (``build/so/h-mut3-evidence``, not committed). With 9
+  or 19 on, every output matched the design's cycle for cycle in all twelve.
+  Lane 2's queue held only its second entry in 3,426 cycles, in 41 of them
+  every other filter idle term was true as well, and ``ids_empty`` masked
+  all 41. With 3
+  on, only ``random seed=2`` differed: one write sequence ended about one
+  ``pclk`` cycle early and moved the random schedule, and every check
+  passed (slot wait at most 7 cycles, no token met by the next write).
+  Mutant 3 would be caught only by an exact-cycle rule for ``apb_pready``,
+  which the interface does not give, or by a check on the filter's
+  ``cfg_done`` inside the design, which the top bench does not make.
 * Filter 21 lets a config write in one cycle early, which the specification
   allows, and 98 starves config writes only under lookups on every cycle,
   which the lanes' credits never give. Filter 23 is equivalent under the

@@ -32,16 +32,16 @@ hpf_lane,wire_length_um,377612
 hpf_top,bench_mbist_cycles,2567
 hpf_top,bench_packets_per_kcycle,666
 hpf_top,bench_verdict_latency_cycles,39
-hpf_top,cell_area_um2,11051.6
+hpf_top,cell_area_um2,11073.5
 hpf_top,core_area_um2,219075
 hpf_top,die_area_um2,223387
 hpf_top,excepted_endpoints,832
 hpf_top,exceptions,11
-hpf_top,hold_slack_ns,0.000356
+hpf_top,hold_slack_ns,0.004315
 hpf_top,max_delays_ns,10.941
 hpf_top,period_ns,0.941
-hpf_top,power_mw,286.064
-hpf_top,setup_slack_ns,-0.001355
+hpf_top,power_mw,286.323
+hpf_top,setup_slack_ns,0.006321
 hpf_top,synth_cells,46026
 hpf_top,timed_endpoints,128037
-hpf_top,wire_length_um,1.38442e+06
+hpf_top,wire_length_um,1.38453e+06

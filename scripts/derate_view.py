@@ -14,10 +14,10 @@ def read_checks(path):
     with open(path) as file:
         for number, line in enumerate(file, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 5 or fields[0] not in checks:
+            if len(fields) != 6 or fields[0] not in checks:
                 sys.exit(f"derate_view: FAIL {path}:{number}: cannot read '{line.rstrip()}'")
-            tag, port, kind, edge, value = fields
-            checks[tag][(port, kind, edge)] = float(value)
+            tag, clock, port, kind, edge, value = fields
+            checks[tag][(port, clock, kind, edge)] = float(value)
     return checks
 
 
@@ -32,7 +32,7 @@ def main():
         lines = file.readlines()
 
     # walk the pins' timing groups and replace each scalar check value
-    pin = kind = edge = None
+    pin = clock = kind = edge = None
     replaced = 0
     mismatches = []
     missing = []
@@ -41,6 +41,10 @@ def main():
         match = re.match(r'\s*pin\("?([^")]+)"?\)\s*{', line)
         if match:
             pin, kind = match.group(1), None
+            continue
+        match = re.match(r'\s*related_pin\s*:\s*"?([^";]+)"?\s*;', line)
+        if match:
+            clock = match.group(1)
             continue
         match = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
         if match:
@@ -55,7 +59,7 @@ def main():
             continue
         match = re.match(r'(\s*values\(")([-0-9.eE+]+)("\);.*)', line, re.S)
         if match and kind and edge:
-            key = (pin, kind, edge)
+            key = (pin, clock, kind, edge)
             model = float(match.group(2))
             if key not in checks["plain"] or key not in checks["derated"]:
                 missing.append(key)
@@ -70,9 +74,9 @@ def main():
 
     # Refuse a view whose own values the undereated timing does not give back.
     for key, model, plain in mismatches[:10]:
-        print(f"derate_view: {key[0]} {key[1]} {key[2]}: model {model:.3f} ps, timed {plain:.3f} ps")
+        print(f"derate_view: {' '.join(key)}: model {model:.3f} ps, timed {plain:.3f} ps")
     for key in missing[:10]:
-        print(f"derate_view: {key[0]} {key[1]} {key[2]}: no timed path")
+        print(f"derate_view: {' '.join(key)}: no timed path")
     if mismatches or missing or replaced == 0:
         sys.exit(f"derate_view: FAIL {args.view}: {replaced} values, "
                  f"{len(mismatches)} off the model by over {TOLERANCE_PS} ps, {len(missing)} not timed")
