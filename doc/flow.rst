@@ -95,7 +95,10 @@ top read hold at the filter's ``fv_data[442]`` 21.5 ps better than flat
 timing did: 20.6 ps from the input's driving cell, 11.9 ps from the missing
 derate, and -11.0 ps from the real driver's slew and wire against the
 model's. The filter's fast view moved its input hold checks by 10.7 to 14.9
-ps and its setup checks by 10.6 to 18.8 ps.
+ps and its setup checks by 10.6 to 18.8 ps. The top's own views are written
+with ``HPF_VIEW_DERATE = 0`` and keep the model's values, because the top's
+input delays refer to a reference pin and OpenSTA stops on a second
+``set_input_delay`` on such a port.
 
 The timing ECO runs on the routed database ahead of fill. ``flow/eco.tcl``
 extracts the parasitics and swaps every cell on a failing setup path to its

@@ -68,8 +68,15 @@ five partitions, and each partition builds its own tree from its pin.
 
 The slice's timing views include its insertion delay, so their arcs run
 from the ``core_clk`` pin. For example, ``core_clk`` to ``egr_tvalid`` at
-5.76 fF rises in 1,191 ps in ``hpf_top_slow.lib`` and in 790 ps in
-``hpf_top_fast.lib``. The figures below are for planning the chip's tree.
+5.76 fF rises in 1,195 ps in ``hpf_top_slow.lib`` and in 792 ps in
+``hpf_top_fast.lib``. The partitions' views carry the 5% derate in their
+input checks, but the slice's own views do not: the slice's input delays
+refer to a reference pin, which OpenSTA can neither replace nor unset, so
+``flow/abstract.tcl`` cannot time them from zero (``HPF_VIEW_DERATE = 0``).
+Their input setup and hold checks are therefore about 5% of the slice's
+clock insertion optimistic, and the chip should time the slice's inputs
+with that margin or flat. The figures below are for planning the chip's
+tree.
 
 =================================  ==============  ==============  =========================
 clock insertion of ``core_clk``    SS              FF              run

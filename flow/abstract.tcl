@@ -47,55 +47,59 @@ write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME
 # uncertainty, with the derate and then without it, which must give the
 # model's own values. The model is written before this, since a session
 # that has timed anything writes derated output arcs.
-set_clock_uncertainty -setup 0 [all_clocks]
-set_clock_uncertainty -hold 0 [all_clocks]
-set inputs {}
-set clock_ports {}
-foreach clock [all_clocks] {
-  lappend clock_ports {*}[get_full_name [get_property $clock sources]]
-}
-foreach port [all_inputs] {
-  if {[get_full_name $port] ni [concat $clock_ports scan_en]} {
-    lappend inputs $port
-  }
-}
-# each input's worst path to a register of each clock, launched by that clock
-proc input_checks {file tag inputs} {
-  set count 0
+if {[info exists ::env(HPF_VIEW_DERATE)] && !$::env(HPF_VIEW_DERATE)} {
+  utl::warn FLW 934 "input checks of $view left without the derate (HPF_VIEW_DERATE = 0)"
+} else {
+  set_clock_uncertainty -setup 0 [all_clocks]
+  set_clock_uncertainty -hold 0 [all_clocks]
+  set inputs {}
+  set clock_ports {}
   foreach clock [all_clocks] {
-    if {![llength [get_property $clock sources]]} {
-      continue
+    lappend clock_ports {*}[get_full_name [get_property $clock sources]]
+  }
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni [concat $clock_ports scan_en]} {
+      lappend inputs $port
     }
-    set name [get_name $clock]
-    set period [get_property $clock period]
-    set_input_delay 0 -clock $clock $inputs
-    foreach port $inputs {
-      foreach edge {rise fall} {
-        foreach {side type} {min hold max setup} {
-          foreach path [find_timing_paths -path_delay $side -${edge}_from $port \
-            -group_path_count 20 -endpoint_path_count 1] {
-            set endpoint [get_property $path endpoint]
-            if {[llength [get_ports -quiet [get_full_name $endpoint]]] ||
-                [get_name [get_property $path endpoint_clock]] ne $name} {
-              continue
+  }
+  # each input's worst path to a register of each clock, launched by that clock
+  proc input_checks {file tag inputs} {
+    set count 0
+    foreach clock [all_clocks] {
+      if {![llength [get_property $clock sources]]} {
+        continue
+      }
+      set name [get_name $clock]
+      set period [get_property $clock period]
+      set_input_delay 0 -clock $clock $inputs
+      foreach port $inputs {
+        foreach edge {rise fall} {
+          foreach {side type} {min hold max setup} {
+            foreach path [find_timing_paths -path_delay $side -${edge}_from $port \
+              -group_path_count 20 -endpoint_path_count 1] {
+              set endpoint [get_property $path endpoint]
+              if {[llength [get_ports -quiet [get_full_name $endpoint]]] ||
+                  [get_name [get_property $path endpoint_clock]] ne $name} {
+                continue
+              }
+              set slack [get_property $path slack]
+              set value [expr {$type eq "hold" ? -$slack : $period - $slack}]
+              puts $file [format "%s\t%s\t%s\t%s\t%s\t%.5f" $tag $name [get_full_name $port] $type $edge $value]
+              incr count
+              break
             }
-            set slack [get_property $path slack]
-            set value [expr {$type eq "hold" ? -$slack : $period - $slack}]
-            puts $file [format "%s\t%s\t%s\t%s\t%s\t%.5f" $tag $name [get_full_name $port] $type $edge $value]
-            incr count
-            break
           }
         }
       }
     }
+    return $count
   }
-  return $count
+  set checks [open $view.checks w]
+  set derated [input_checks $checks derated $inputs]
+  unset_timing_derate
+  set plain [input_checks $checks plain $inputs]
+  close $checks
+  utl::info FLW 933 "input checks of [llength $inputs] inputs timed: $plain without the derate, $derated with it"
+  exec python3 [file dirname $::env(FLOW_DIR)]/scripts/derate_view.py $view $view.checks >@ stdout 2>@ stderr
 }
-set checks [open $view.checks w]
-set derated [input_checks $checks derated $inputs]
-unset_timing_derate
-set plain [input_checks $checks plain $inputs]
-close $checks
-utl::info FLW 933 "input checks of [llength $inputs] inputs timed: $plain without the derate, $derated with it"
-exec python3 [file dirname $::env(FLOW_DIR)]/scripts/derate_view.py $view $view.checks >@ stdout 2>@ stderr
 utl::info FLW 932 "wrote $::env(DESIGN_NAME)_$corner.lib from $source_stage"

@@ -170,5 +170,10 @@ export HPF_ECO_R3_WINDOW_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp6
 export HPF_ECO_R3_WINDOW_TARGETS ?= 12 5
 export HPF_ECO_R3_DENSE_GRID ?= 1
 
+# The top's own timing views keep their input checks without the derate
+# (flow/abstract.tcl), because its input delays refer to a reference pin,
+# which OpenSTA can neither replace nor unset to time them from zero.
+export HPF_VIEW_DERATE = 0
+
 # final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/hpf_top/pre_final_report.tcl

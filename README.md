@@ -9,7 +9,7 @@ built in ASAP7 at 1.0625 GHz as a top level (`hpf_top`) with two hardened
 partitions: the parser lane (`hpf_lane`, placed four times) and the filter
 (`hpf_filter`).
 
-![Routed top level, run hpf_top-r28c: the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_routed.png)
+![Routed top level, run hpf_top-r30: the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_routed.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -20,21 +20,21 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| routed setup at SS, signoff | 0 ps | lane +4.8 ps, filter +14.0 ps, top -1.4 ps on one endpoint in func (`ing_tdata[442]` into `u_ingress.port_data[442]`; hpf_top-r28b: -6.3 ps on 40) | hpf_lane-r10e, hpf_filter-r17, hpf_top-r28c (signoff runs) |
-| routed hold, signoff | 0 ps | lane +7.4 ps, filter +1.6 ps, top met in every mode and corner (hpf_top-r28b: -34.6 ps at FF on 101 endpoints) | same |
+| routed setup at SS, signoff | 0 ps | lane +4.8 ps, filter +14.0 ps, top +6.3 ps (hpf_top-r28c: -1.4 ps on one endpoint) | hpf_lane-r10e, hpf_filter-r17, hpf_top-r30 (signoff runs) |
+| routed hold, signoff | 0 ps | lane +7.4 ps, filter +1.6 ps, top +4.3 ps, timed through partition views whose input checks carry the derate | same |
 | placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -21.7 ps (`make report`, SS, ideal clocks) | hpf_lane-r6, hpf_filter-r8, hpf_top-r12 |
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
 | minimum-size packets, six steps | at least 560 per 1,000 cycles | 571 | bench run six_step |
 | verdict latency | at most 40 cycles | 39 (193- and 256-byte eight-step packets) | bench run latency |
-| March C- on every macro | at most 20,000 cycles | 2,567 (RTL); on the routed netlists, `BIST_DONE` reads 2,675 cycles after the APB start | bench run mbist; `make bist-sim` on hpf_top-r28c with hpf_lane-r10e and hpf_filter-r17 |
-| SLVT share | at most 28% at each level | lane 20.0%, filter 6.9%, top 9.7% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r10e, hpf_filter-r17, hpf_top-r28c |
-| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%; top 1.65% VDD and 1.90% VSS fed at the bump array, both in the release strip (missed; hpf_top-r22 on the old grid: 3.08% and 3.33%); summed at the filter 2.21% on VSS (missed), at the lanes 1.47 to 1.97% | signoff runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r28c; `scripts/ir_split.py` on the same runs |
+| March C- on every macro | at most 20,000 cycles | 2,567 (RTL); on the routed netlists, `BIST_DONE` reads 2,675 cycles after the APB start | bench run mbist; `make bist-sim` on hpf_top-r30 with hpf_lane-r10e and hpf_filter-r17 |
+| SLVT share | at most 28% at each level | lane 20.0%, filter 6.9%, top 9.7% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r10e, hpf_filter-r17, hpf_top-r30 |
+| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%; top 0.90% VDD and 1.14% VSS fed at the bump array (hpf_top-r28c on the sparser grid: 1.65% and 1.90%); summed at each partition at most 1.29% (the filter, VSS) | signoff runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30; `scripts/ir_split.py` on the same runs |
 | DRC, LVS | clean | clean at every level (`drc`, `lvs` pass) | same |
 | utilization | lane 54%, filter 52% at the start | lane 60.0%, filter 55.3% routed (sign-off `utilisation_pct`) | hpf_lane-r10e, hpf_filter-r17 |
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
-| scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 444; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r10e, hpf_filter-r17, hpf_top-r28c (`make scan-sim`) |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 (`mutants` passes on hpf_top-r28c) | sign-off runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r28c |
-| RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r28c, and `--only coverage` in CI |
+| scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 444; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r10e, hpf_filter-r17, hpf_top-r30 (`make scan-sim`) |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 (`mutants` passes on hpf_top-r30) | sign-off runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30 |
+| RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30, and `--only coverage` in CI |
 
 Every bench figure comes from `signoff run signoff/hpf_top.toml --only bench`
 on the RTL, with the macros' behavioural models. SRAM timing in every figure
@@ -43,84 +43,85 @@ slacks are estimates.
 
 ## Sign-off status
 
-**The design is not signed off.** Each level has a GDS and a full
-`signoff run` (`--record`, figures in `runs/signoff.csv`); every miss is
-listed in `signoff/pending` with its figure.
+**The design is not signed off.** All three levels pass `signoff run`
+(`--record`, figures in `runs/signoff.csv`), but flat timing, one of the
+project's own checks, still fails, and the sign-off's `lef` check cannot run
+on ASAP7. Both are listed in `signoff/pending` with their figures. The
+design counts as signed off only when one `make signoff` from a clean
+checkout passes every level and every own check, and that run has not been
+made.
 
 | level | verdict | misses | run |
 |---|---|---|---|
 | `hpf_lane` | **SIGNOFF PASS**: 27 checks pass | none: setup +4.8 ps, hold +7.4 ps, no pin over the slew limit, IR 0.38% | hpf_lane-r10e |
 | `hpf_filter` | **SIGNOFF PASS**: 27 checks pass | none: setup +14.0 ps, hold +1.6 ps, no pin over the slew limit, IR 0.44% | hpf_filter-r17 |
-| `hpf_top` | OPEN: 27 checks pass, `levels`, `clocks`, `electrical`, DRC and LVS among them; open and listed: `slack`, `ir` | setup -1.4 ps at SS on one endpoint in func; IR 1.65% VDD and 1.90% VSS at the bump array; hold (+0.4 ps), port skew (46.0 ps, limit 47.05), clock slew and slew are met | hpf_top-r28c |
+| `hpf_top` | **SIGNOFF PASS**: 29 checks pass, `levels`, `clocks`, `electrical`, DRC and LVS among them | none: setup +6.3 ps, hold +4.3 ps, IR 0.90% VDD and 1.14% VSS at the bump array | hpf_top-r30 |
 
-The `main` runs are hpf_lane-r10e, hpf_filter-r17 and hpf_top-r28c, all on
+| own check | result | run |
+|---|---|---|
+| flat timing (`scripts/flat_timing.sh`) | fails hold at FF by 2.0 ps on 26 endpoints in every mode, from `u_vector_station0` into the filter's lane 0 queue; passes setup and hold at SS in all four modes | hpf_top-r30 with hpf_lane-r10e and hpf_filter-r17 |
+| the top's abstract (`scripts/lef_abstract_check.py`, standing in for the sign-off's `lef` check) | passes against the routed database; the `lef` check itself refuses ASAP7 | `make handoff-lef` on hpf_top-r30 |
+| IR split (`scripts/ir_split.py`) | passes, at most 1.29% | the same runs |
+| port clock (`scripts/port_clock.sh`) | passes, worst +38.7 ps (filter, FF) against 47 ps | the same runs |
+| scan shift, BIST (`make scan-sim`, `make bist-sim`) | 112 of 112 chains, the broken chain refused; all 26 macros, the stuck bit flags `u_lane2.u_actions` alone | the same runs |
+| SLVT share, bump sources | pass | the same runs |
+
+The `main` runs are hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30, all on
 the current RTL. hpf_lane-r10e is hpf_lane-r10 after two more rounds of the
-sizing ECO on the routed database, the first with a later clock on the
-failing `key_q` and `length_q` registers (r10d), the second with wider
-margins on the routed wires (`runs/hpf_lane-r10d.rst`,
-`runs/hpf_lane-r10e.rst`). hpf_top-r28c is hpf_top-r28b after a second ECO
-round that times the routed clock, mends the hold misses that the repair
-leaves with delay cells, and routes every net again
-(`runs/hpf_top-r28c.rst`). Its repair read hpf_lane-r10's timing views, and
-its fill, GDS and sign-off take hpf_lane-r10e's, whose pins and outline are
-r10's. The second rounds ran the flow of commit f565c23; the figures of
-this README come from the runs named in each row.
+sizing ECO on the routed database (`runs/hpf_lane-r10d.rst`,
+`runs/hpf_lane-r10e.rst`). hpf_top-r30 is hpf_top-r28c after a third ECO
+round that builds the denser power grid on the routed database, balances
+setup against hold through the delay cells of the ingress inputs, and
+routes every net again (`runs/hpf_top-r30.rst`). Its repair and sign-off
+read the partitions' views written again with derated input checks. The
+third round ran the flow of commit `c182016`; the figures of this README come
+from the runs named in each row.
 
 ## Open items
 
-* Top setup (hpf_top-r28c): -1.4 ps at SS on `ing_tdata[442]` into
-  `u_ingress.port_data[442]`, one endpoint in func. The ECO's hold mending
-  gave that input a fourth delay cell, and its first guess of the cell's
-  delay at SS was low, so the path kept 6.7 ps of setup by the ECO's
-  reading instead of the 20 ps margin. Hold is met in every mode and corner
-  (hpf_top-r28b: -34.6 ps at FF on 101 endpoints).
+* Flat hold at FF (hpf_top-r30): -2.0 ps on 26 endpoints across the
+  boundary from `u_vector_station0` into the filter's lane 0 queue. The
+  top's sign-off reads the same inputs at +5.9 ps through the filter's
+  derated view, 7.9 ps above flat timing; at r28c's `fv_data[442]` the two
+  agreed within 2 ps once the views were derated. A hold margin of about
+  8 ps at the filter's vector inputs in the top's ECO is the next step.
+* The partition views were optimistic for hold at their inputs until this
+  run: the model counted the input's driving cell (20.6 ps at the filter's
+  `fv_data[442]`) and left out the 5% derate (11.9 ps), so the top had read
+  +13.0 ps where flat timing read -8.5 ps (hpf_top-r28c). The views now
+  take the driving cell's slew without its delay, and
+  `scripts/derate_view.py` puts the derated input checks into them. The
+  top's own hand-off views still leave the derate out of their input
+  checks, because its input delays refer to a reference pin that OpenSTA
+  cannot replace (`HPF_VIEW_DERATE = 0`, see the integration notes).
 * The ingress port registers are the latest of the top's port registers,
   and their inputs are timed from the reference register with no clock path
   in common, so their window between setup at SS and hold at FF is narrow
-  (90 ps of setup against 15 ps of hold missing on `port_data[442]` before
-  the second round). A clock target for the ingress leaves ahead of the
-  register mean would widen it and is not built.
-* Static IR drop at the top: 1.65% on VDD and 1.90% on VSS on hpf_top-r28c,
-  both in the release strip at the east, against 1.4%; the grid there has
-  not changed since hpf_top-r26. By an own analysis of r28b's database, half
-  of the drop at the worst point lies in the M1 and M2 rails, whose row ends
-  east of `u_buffer.u_ram0` and `u_ram1` have no M5 strap within 5 um. The
-  bump sources
-  (`signoff/hpf_top.bumps.toml`) are generated by `scripts/bump_sources.py`
-  and checked against the top's final grid by the own checks. The filter's
-  summed drop (`scripts/ir_split.py`) is 2.21% on VSS on hpf_top-r28c, against
-  2%. The denser grid (`HPF_DENSE_GRID`, `runs/hpf_top-r29.rst`) is estimated
-  at 1.14% on VDD and 1.27% on VSS by the same own analysis; its run reached
-  global route and is not yet routed in detail.
-* Flat timing (`scripts/flat_timing.sh`) on hpf_top-r28c with hpf_lane-r10e
-  and hpf_filter-r17 passes shift and capture at SS and fails the other six
-  sessions: setup -8.0 ps in func and -10.0 ps in mbist at SS on three
-  ingress inputs, and hold -8.5 ps at FF in every mode on 31 endpoints
-  across the boundary, from `u_vector_station1` into the filter's lane 1
-  queue (hpf_top-r28a: setup -25.7 ps, hold -90.7 ps). The filter's own
-  sign-off meets hold by 1.6 ps, and flat timing reads its inside paths
-  worse.
+  (about 14 ps at `port_data[442]` on hpf_top-r28c). The third ECO round
+  balances the two through the inputs' delay cells.
 * Surviving mutants: the top's draw leaves 3, 9 and 19 (a filter
   configuration stage, a dispatcher byte-count constant and a filter queue
-  fill bit), and the lane and filter theirs (`runs/bench-mutants.rst`); each
-  still needs a test that catches it. The `mutants` check passes at every
+  fill bit), and the lane and filter theirs (`runs/bench-mutants.rst`). A
+  cycle-by-cycle comparison of every top output found 9 and 19 equivalent
+  at the ports in all twelve bench runs, and 3 visible only as a write
+  acknowledged about one `pclk` cycle early, which the interface allows. No
+  test from the ports catches them; the `mutants` check passes at every
   level.
 * `signoff`'s `lef` check refuses ASAP7 (tried again with version 1.6d: "asap7
   has no deck for drawn layouts"), so the top's abstract is checked by
   `scripts/lef_abstract_check.py` against its routed database (a `tool:` row
   in `signoff/pending`).
-* The hand-off views of all three levels, their pin and budget tables and
-  the chain map are made from the main runs (`make handoff-level`, `make
-  handoff-maps`, `make handoff-lef`, which passes). The scan and BIST
-  simulations pass on the main runs' netlists (`make scan-sim`: 112 of 112
-  chains, the broken chain refused; `make bist-sim`: all 26 macros,
-  `BIST_DONE` 2,675 cycles after the start, the stuck bit flags
-  `u_lane2.u_actions` alone).
+* The hand-off views, their pin and budget tables and the chain map are
+  made from the main runs (`make handoff-level`, `make handoff-maps`, `make
+  handoff-lef`). The partitions' views were built again from hpf_lane-r10e
+  and hpf_filter-r17 with the derated input checks, and the top's from
+  hpf_top-r30.
 * The timing ECO swaps clock gates to SLVT along with other cells; the scan
   shift simulation needed models of the LVT and SLVT clock gates for
   hpf_top-r22 (`tb/cells/ICGx1_ASAP7_75t_L_SL.sv`).
 * The packet throughput sits exactly on its limit (666.7 packets per 1,000
   cycles, printed as 666).
+* Release 1.0 is not made, because flat timing still fails.
 
 `RULE_WAYS` is 8, and that question is closed: six ways would move the cell
 total by about 1% and drop the slice to 24 macros and 384 rules.
@@ -154,14 +155,14 @@ The test command, which CI runs (`.ci/run`), is:
     make ci
 
 It takes about 20 minutes on this machine at its default of ten threads
-(`CI_THREADS`; 1,540 s at six threads on a clean clone of commit 140cff9,
-with an empty HOME and the top's sign-off beside it), most of it in the
-mutant runs.
+(`CI_THREADS`; 1,337 s at six threads on a clean clone of commit a990b6b,
+with an empty HOME and the top's hand-off views being built beside it),
+most of it in the mutant runs.
 It runs the sign-off groups `lock`, `design`, `bench`, `mutants` and
 `coverage` at every level, the lane through global placement with the landing
 checks, the floorplan check and its failing cases, `signoff run --early` at
 every level, the four-state reset simulation, the own checks' failing cases
-(SLVT share, BIST map, IR split, flat timing, port clock, bump sources) and the BIST map
+(SLVT share, BIST map, IR split, flat timing, port clock, bump sources, derated views) and the BIST map
 against the RTL. It ends with a line `ci: N passed, M failed`.
 
 Other entry points:
