@@ -72,7 +72,7 @@ def main():
                 replaced += 1
             edge = None
 
-    # Refuse a view whose own values the undereated timing does not give back.
+    # Refuse a view whose own values the underated timing does not give back.
     for key, model, plain in mismatches[:10]:
         print(f"derate_view: {' '.join(key)}: model {model:.3f} ps, timed {plain:.3f} ps")
     for key in missing[:10]:
