@@ -171,3 +171,16 @@ were not run.
 
 Picture: ``doc/images/hpf_filter_routed.png`` (``scripts/layout_picture.py`` on this
 run's ``6_final.def``).
+
+Views written again
+-------------------
+
+r17's three timing views were written again with ``flow/abstract.tcl`` of
+commit f7215d0, which gives the data inputs the driving cell's slew without
+its delay and puts the 5% derate into the input checks
+(``scripts/derate_view.py``). All 4,512 input checks of each view were
+timed without the derate to the model's own values within 0.5 ps. The hold
+checks rose by 10.7 to 14.9 ps at FF and 15.9 to 23.1 ps at SS, and the
+setup checks by 10.6 to 18.8 ps at FF and 15.7 to 27.2 ps at SS.
+hpf_top-r30 was repaired and signed off against these views. The LEF did
+not change.

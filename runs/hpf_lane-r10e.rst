@@ -92,3 +92,13 @@ DRC, LVS, routing                   pass               pass
 hpf_lane-r10e is now the lane's ``main`` run. The top's run hpf_top-r28c
 was repaired against hpf_lane-r10's timing views and takes r10e's GDS and
 views from its fill stage on; r10e's pins and outline are r10's.
+
+Views written again
+-------------------
+
+r10e's three timing views were written again with ``flow/abstract.tcl`` of
+commit f7215d0 (driving cell's slew without its delay, derated input
+checks). All 2,360 input checks of each view were timed without the derate
+to the model's own values within 0.5 ps. The hold checks rose by 7.3 to
+11.6 ps at FF and 11.2 to 16.7 ps at SS. hpf_top-r30 was repaired and
+signed off against these views. The LEF did not change.
