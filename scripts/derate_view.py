@@ -1,5 +1,13 @@
 #!/usr/bin/env python3
 """Derated input checks for a partition's timing view."""
+# write_timing_model gives each input check as one scalar, timed at the
+# view session's input transition and without the derate. This script puts in
+# the values that flow/abstract.tcl timed with the derate. Checks tagged
+# 'derated@S' were timed at an input transition of S ps; with them, each
+# check becomes a table over the constrained pin's transition, so that the
+# top reads it at the slew that its own driver gives. Checks tagged
+# 'derated' alone stay scalars. A view whose own values the underated timing
+# ('plain') does not give back is refused and left unchanged.
 
 import argparse
 import re
@@ -7,18 +15,37 @@ import sys
 
 TOLERANCE_PS = 0.5
 TYPES = {"setup_rising": "setup", "hold_rising": "hold"}
+TEMPLATE = "hpf_input_transition"
 
 
 def read_checks(path):
     checks = {"plain": {}, "derated": {}}
+    slews = {}
     with open(path) as file:
         for number, line in enumerate(file, 1):
             fields = line.rstrip("\n").split("\t")
-            if len(fields) != 6 or fields[0] not in checks:
+            match = re.fullmatch(r"derated@([0-9.]+)", fields[0]) if fields else None
+            if len(fields) != 6 or (fields[0] not in checks and not match):
                 sys.exit(f"derate_view: FAIL {path}:{number}: cannot read '{line.rstrip()}'")
             tag, clock, port, kind, edge, value = fields
-            checks[tag][(port, clock, kind, edge)] = float(value)
-    return checks
+            try:
+                number_value = float(value)
+            except ValueError:
+                sys.exit(f"derate_view: FAIL {path}:{number}: cannot read '{line.rstrip()}'")
+            key = (port, clock, kind, edge)
+            if match:
+                slews.setdefault(float(match.group(1)), {})[key] = number_value
+            else:
+                checks[tag][key] = number_value
+    if slews and checks["derated"]:
+        sys.exit(f"derate_view: FAIL {path}: both scalar and table checks")
+    if len(slews) == 1:
+        sys.exit(f"derate_view: FAIL {path}: a table needs two transitions or more")
+    return checks, dict(sorted(slews.items()))
+
+
+def numbers(values):
+    return ", ".join(f"{value:.5f}" for value in values)
 
 
 def main():
@@ -27,12 +54,13 @@ def main():
     parser.add_argument("checks", help="input checks timed with and without the derate")
     args = parser.parse_args()
 
-    checks = read_checks(args.checks)
+    checks, slews = read_checks(args.checks)
     with open(args.view) as file:
         lines = file.readlines()
 
     # walk the pins' timing groups and replace each scalar check value
     pin = clock = kind = edge = None
+    header = None
     replaced = 0
     mismatches = []
     missing = []
@@ -55,20 +83,28 @@ def main():
             continue
         match = re.match(r"\s*(rise|fall)_constraint\(scalar\)", line)
         if match:
-            edge = match.group(1)
+            edge, header = match.group(1), index
             continue
-        match = re.match(r'(\s*values\(")([-0-9.eE+]+)("\);.*)', line, re.S)
+        match = re.match(r'(\s*)(values\(")([-0-9.eE+]+)("\);.*)', line, re.S)
         if match and kind and edge:
             key = (pin, clock, kind, edge)
-            model = float(match.group(2))
-            if key not in checks["plain"] or key not in checks["derated"]:
+            model = float(match.group(3))
+            timed = [checks["plain"]] + (list(slews.values()) if slews else [checks["derated"]])
+            if any(key not in table for table in timed):
                 missing.append(key)
             else:
                 if abs(checks["plain"][key] - model) > TOLERANCE_PS:
                     mismatches.append((key, model, checks["plain"][key]))
-                value = checks["derated"][key]
-                shift[kind].append(value - model)
-                lines[index] = f"{match.group(1)}{value:.5f}{match.group(3)}"
+                indent = match.group(1)
+                if slews:
+                    values = [table[key] for table in slews.values()]
+                    lines[header] = lines[header].replace("(scalar)", f"({TEMPLATE})")
+                    lines[index] = (f'{indent}index_1("{numbers(slews)}");\n'
+                                    f'{indent}{match.group(2)}{numbers(values)}{match.group(4)}')
+                else:
+                    values = [checks["derated"][key]]
+                    lines[index] = f"{indent}{match.group(2)}{values[0]:.5f}{match.group(4)}"
+                shift[kind].extend(value - model for value in values)
                 replaced += 1
             edge = None
 
@@ -81,6 +117,18 @@ def main():
         sys.exit(f"derate_view: FAIL {args.view}: {replaced} values, "
                  f"{len(mismatches)} off the model by over {TOLERANCE_PS} ps, {len(missing)} not timed")
 
+    # The table's template goes in ahead of the first cell, after the
+    # library's units, which scale its index.
+    if slews:
+        for position, line in enumerate(lines):
+            if re.match(r"\s*cell\s*\(", line):
+                lines[position:position] = [f"  lu_table_template({TEMPLATE}) {{\n",
+                                            "    variable_1 : constrained_pin_transition;\n",
+                                            f'    index_1("{numbers(slews)}");\n',
+                                            "  }\n"]
+                break
+        else:
+            sys.exit(f"derate_view: FAIL {args.view}: no cell")
     for position, line in enumerate(lines):
         if line.lstrip().startswith("library"):
             lines.insert(position + 1, "  /* input setup and hold checks derated by scripts/derate_view.py */\n")
@@ -90,7 +138,8 @@ def main():
     for kind, values in shift.items():
         if values:
             print(f"derate_view: {len(values)} {kind} values, change {min(values):+.2f} to {max(values):+.2f} ps")
-    print(f"derate_view: PASS {args.view}: {replaced} input checks derated")
+    form = f"tables over input transitions {numbers(slews)} ps" if slews else "scalars"
+    print(f"derate_view: PASS {args.view}: {replaced} input checks derated, as {form}")
 
 
 if __name__ == "__main__":

@@ -153,7 +153,6 @@ export HPF_ECO_R2_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R 10 25 HB2xp67_ASAP7_75t_R 15
 # 0.90% and 1.14% for M8 at 6.25 um. The round also balances setup against
 # hold at the pins left under the setup margin through their delay cells,
 # for the ingress input that r28c missed by 1.4 ps.
-export HPF_ECO_ROUNDS ?= 3
 export HPF_ECO_R3_CLOCK ?= 0
 export HPF_ECO_R3_SETUP_MARGIN ?= 25
 export HPF_ECO_R3_HOLD_MARGIN ?= 10
@@ -169,6 +168,24 @@ export HPF_ECO_R3_WINDOW_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp6
 	HB4xp67_ASAP7_75t_SL
 export HPF_ECO_R3_WINDOW_TARGETS ?= 12 5
 export HPF_ECO_R3_DENSE_GRID ?= 1
+# A fourth round repairs the top against the partitions' views with input
+# checks tabled over the input transition (flow/abstract.tcl). hpf_top-r30,
+# repaired against scalar checks timed at 37 ps, read hold +5.9 ps at the
+# filter's fv_data[73], which the top drives at 9.5 ps, and flat timing read
+# -2.0 ps there. The round keeps the third round's margins, and the grid that
+# the third round built (no HPF_ECO_R4_DENSE_GRID).
+export HPF_ECO_ROUNDS ?= 4
+export HPF_ECO_R4_CLOCK ?= 0
+export HPF_ECO_R4_SETUP_MARGIN ?= $(HPF_ECO_R3_SETUP_MARGIN)
+export HPF_ECO_R4_HOLD_MARGIN ?= $(HPF_ECO_R3_HOLD_MARGIN)
+export HPF_ECO_R4_SLEW_MARGIN ?= $(HPF_ECO_R3_SLEW_MARGIN)
+export HPF_ECO_R4_PORT_HOLD_MARGIN ?= $(HPF_ECO_R3_PORT_HOLD_MARGIN)
+export HPF_ECO_R4_PORT_HOLD_INPUTS ?= $(HPF_ECO_R2_PORT_HOLD_INPUTS)
+export HPF_ECO_R4_ESTIMATE ?= placement
+export HPF_ECO_R4_SETUP_ARGS ?= -skip_buffer_removal
+export HPF_ECO_R4_HOLD_CELLS ?= $(HPF_ECO_R2_HOLD_CELLS)
+export HPF_ECO_R4_WINDOW_CELLS ?= $(HPF_ECO_R3_WINDOW_CELLS)
+export HPF_ECO_R4_WINDOW_TARGETS ?= $(HPF_ECO_R3_WINDOW_TARGETS)
 
 # The top's own timing views keep their input checks without the derate
 # (flow/abstract.tcl), because its input delays refer to a reference pin,

@@ -20,8 +20,26 @@ else
   failed=$((failed + 1))
 fi
 
+# checks timed at three input transitions become tables that OpenSTA reads
+echo "derate_view case accepted_table.checks: must pass"
+cp "$cases/view.lib" "$work/view.lib"
+printf 'read_liberty %s\nreport_lib_cell block/block\nputs "derate_view: read"\n' "$work/view.lib" > "$work/read.tcl"
+if python3 scripts/derate_view.py "$work/view.lib" "$cases/accepted_table.checks" &&
+   grep -q 'values("166.00000, 163.00000, 160.00000")' "$work/view.lib" &&
+   grep -q 'lu_table_template(hpf_input_transition)' "$work/view.lib" &&
+   ! grep -q '"148.00000"' "$work/view.lib" &&
+   sta -no_init -no_splash -exit "$work/read.tcl" > "$work/read.log" 2>&1 &&
+   grep -q "derate_view: read" "$work/read.log" && ! grep -qi "error" "$work/read.log"; then
+  passed=$((passed + 1))
+else
+  echo "  refused, not applied or not readable, but must be accepted"
+  cat "$work/read.log" 2>/dev/null | tail -5
+  failed=$((failed + 1))
+fi
+
 # run every bad set of checks, and a file that does not exist
-for checks in off_model.checks not_timed.checks unreadable.checks missing.checks; do
+for checks in off_model.checks not_timed.checks unreadable.checks missing.checks \
+  table_gap.checks table_one.checks table_mixed.checks; do
   echo "derate_view case $checks: must fail"
   cp "$cases/view.lib" "$work/view.lib"
   if python3 scripts/derate_view.py "$work/view.lib" "$cases/$checks"; then
