@@ -117,8 +117,9 @@ if {!$derate_view} {
     return $count
   }
   # The derated checks are timed at each data transition of
-  # HPF_VIEW_INPUT_TRANSITIONS (ps) and become tables over it, since the
-  # model's one value holds at 37 ps alone. On hpf_top-r30 the top drove the
+  # HPF_VIEW_INPUT_TRANSITIONS (ps, up to the kit's 320 ps limit, at the
+  # cells' own index points) and become tables over it, since the model's
+  # one value holds at 37 ps alone. On hpf_top-r30 the top drove the
   # filter's fv_data[73] at 9.5 ps, where its hold check is 8.6 ps larger
   # than at 37 ps with the clock at 12.7 ps: flat timing read -2.0 ps there
   # and the top +5.9 ps. The underated checks are timed at the model's own
@@ -126,7 +127,7 @@ if {!$derate_view} {
   set checks [open $view.checks w]
   set derated 0
   set slews [expr {[info exists ::env(HPF_VIEW_INPUT_TRANSITIONS)] ?
-    $::env(HPF_VIEW_INPUT_TRANSITIONS) : {5 20 40}}]
+    $::env(HPF_VIEW_INPUT_TRANSITIONS) : {5 20 40 80 160 320}}]
   foreach slew $slews {
     set_input_transition $slew $inputs
     incr derated [input_checks $checks derated@$slew $inputs]
@@ -136,6 +137,10 @@ if {!$derate_view} {
   set plain [input_checks $checks plain $inputs]
   close $checks
   utl::info FLW 933 "input checks of [llength $inputs] inputs timed: $plain without the derate, $derated with it at transitions of $slews ps"
-  exec python3 [file dirname $::env(FLOW_DIR)]/scripts/derate_view.py $view $view.checks >@ stdout 2>@ stderr
+  # the kit's cells' slew limit (default_max_transition, 320 ps at every
+  # corner), which the port buffers inside hold the top's driver to in flat
+  # timing
+  exec python3 [file dirname $::env(FLOW_DIR)]/scripts/derate_view.py $view $view.checks \
+    --max-transition 320 >@ stdout 2>@ stderr
 }
 utl::info FLW 932 "wrote $::env(DESIGN_NAME)_$corner.lib from $source_stage"

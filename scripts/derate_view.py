@@ -7,7 +7,8 @@
 # check becomes a table over the constrained pin's transition, so that the
 # top reads it at the slew that its own driver gives. Checks tagged
 # 'derated' alone stay scalars. A view whose own values the underated timing
-# ('plain') does not give back is refused and left unchanged.
+# ('plain') does not give back is refused and left unchanged. With
+# --max-transition, the view also gives every pin the kit's slew limit.
 
 import argparse
 import re
@@ -52,6 +53,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("view", help="Liberty view written by write_timing_model")
     parser.add_argument("checks", help="input checks timed with and without the derate")
+    parser.add_argument("--max-transition", type=float,
+                        help="slew limit (ps) that the view gives every pin, the kit's cells' own")
     args = parser.parse_args()
 
     checks, slews = read_checks(args.checks)
@@ -129,6 +132,27 @@ def main():
                 break
         else:
             sys.exit(f"derate_view: FAIL {args.view}: no cell")
+    # write_timing_model gives the pins no slew limit, so the top would never
+    # see the slew at a partition's input, which reaches the port buffer
+    # inside; hpf_top-r30 drove the lane's hdr_data[165] at 853 ps at SS.
+    # OpenSTA takes a library's default_max_transition for output pins alone,
+    # so each input pin gets max_transition of its own, and the outputs get
+    # the default.
+    limited = 0
+    if args.max_transition is not None:
+        if any(re.match(r"\s*(default_)?max_transition\s*:", line) for line in lines):
+            sys.exit(f"derate_view: FAIL {args.view}: the view has a slew limit already")
+        for position in range(len(lines) - 1, -1, -1):
+            match = re.match(r"(\s*)direction\s*:\s*input\s*;", lines[position])
+            if match:
+                lines.insert(position + 1, f"{match.group(1)}max_transition : {args.max_transition:.5f};\n")
+                limited += 1
+        for position, line in enumerate(lines):
+            if re.match(r"\s*time_unit\s*:", line):
+                lines.insert(position + 1, f"  default_max_transition : {args.max_transition:.5f};\n")
+                break
+        else:
+            sys.exit(f"derate_view: FAIL {args.view}: no time_unit")
     for position, line in enumerate(lines):
         if line.lstrip().startswith("library"):
             lines.insert(position + 1, "  /* input setup and hold checks derated by scripts/derate_view.py */\n")
@@ -139,7 +163,9 @@ def main():
         if values:
             print(f"derate_view: {len(values)} {kind} values, change {min(values):+.2f} to {max(values):+.2f} ps")
     form = f"tables over input transitions {numbers(slews)} ps" if slews else "scalars"
-    print(f"derate_view: PASS {args.view}: {replaced} input checks derated, as {form}")
+    limit = "" if args.max_transition is None else \
+        f", {limited} inputs and every output limited to {args.max_transition:g} ps of slew"
+    print(f"derate_view: PASS {args.view}: {replaced} input checks derated, as {form}{limit}")
 
 
 if __name__ == "__main__":

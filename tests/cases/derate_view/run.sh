@@ -24,8 +24,10 @@ fi
 echo "derate_view case accepted_table.checks: must pass"
 cp "$cases/view.lib" "$work/view.lib"
 printf 'read_liberty %s\nreport_lib_cell block/block\nputs "derate_view: read"\n' "$work/view.lib" > "$work/read.tcl"
-if python3 scripts/derate_view.py "$work/view.lib" "$cases/accepted_table.checks" &&
+if python3 scripts/derate_view.py "$work/view.lib" "$cases/accepted_table.checks" --max-transition 320 &&
    grep -q 'values("166.00000, 163.00000, 160.00000")' "$work/view.lib" &&
+   grep -q 'default_max_transition : 320.00000;' "$work/view.lib" &&
+   test "$(grep -c '^ *max_transition : 320.00000;' "$work/view.lib")" -eq 2 &&
    grep -q 'lu_table_template(hpf_input_transition)' "$work/view.lib" &&
    ! grep -q '"148.00000"' "$work/view.lib" &&
    sta -no_init -no_splash -exit "$work/read.tcl" > "$work/read.log" 2>&1 &&
@@ -52,6 +54,19 @@ for checks in off_model.checks not_timed.checks unreadable.checks missing.checks
     passed=$((passed + 1))
   fi
 done
+
+# a view that has a slew limit of its own already must be refused
+echo "derate_view case limited.lib with --max-transition: must fail"
+cp "$cases/limited.lib" "$work/view.lib"
+if python3 scripts/derate_view.py "$work/view.lib" "$cases/accepted_table.checks" --max-transition 320; then
+  echo "  accepted, but must be refused"
+  failed=$((failed + 1))
+elif ! cmp -s "$cases/limited.lib" "$work/view.lib"; then
+  echo "  refused, but the view was changed"
+  failed=$((failed + 1))
+else
+  passed=$((passed + 1))
+fi
 
 echo "derate_view cases: $passed passed, $failed failed"
 test "$failed" -eq 0
