@@ -100,6 +100,28 @@ with ``HPF_VIEW_DERATE = 0`` and keep the model's values, because the top's
 input delays refer to a reference pin and OpenSTA stops on a second
 ``set_input_delay`` on such a port.
 
+``write_timing_model`` writes every arc as one value, timed at the session's
+slews. The derated input checks are therefore timed at data transitions of
+5, 20, 40, 80, 160 and 320 ps (``HPF_VIEW_INPUT_TRANSITIONS``, the kit's own
+index points up to its 320 ps limit) and go into the view as tables over the
+constrained pin's transition, so that the top reads each check at the slew
+of its own driver and wire. The one value held at 37 ps alone: hpf_top-r30
+drove the filter's ``fv_data[73]`` at 9.5 ps, where the fast view's hold
+check is 8.6 ps larger than at 37 ps, and the top read hold +5.9 ps there
+where flat timing read -2.0 ps. The clock port is timed at the transition
+that the top's clock pin buffers give (``HPF_VIEW_CLOCK_TRANSITION``: 30 ps
+slow, 18 ps fast, 22 ps typical, against 30.9 to 31.9 ps at SS and 12.7 to
+22.9 ps at FF in hpf_top-r30's flat timing), since the output arcs stay
+scalars in it; 10 ps there moves the filter's input checks by about 1 ps.
+The view also gives every pin the kit's slew limit of 320 ps, which the
+port buffers inside hold the top's driver to in flat timing: each input gets
+``max_transition`` of its own, since OpenSTA takes a library's
+``default_max_transition`` for outputs alone. Without it, hpf_top-r30 drove
+206 partition inputs over 320 ps at SS (580 over 256 ps, the repair's 20%
+margin), the worst the lane's ``hdr_data[9]`` at 933 ps and ``hdr_data[165]``
+at 853 ps, through 76.5 fF of wire from one INVx5, and neither the top's
+repair nor its sign-off saw them.
+
 The timing ECO runs on the routed database ahead of fill. ``flow/eco.tcl``
 extracts the parasitics and swaps every cell on a failing setup path to its
 SLVT flavour, pass by pass, until no path fails or no cell is left to swap.
@@ -269,6 +291,21 @@ setup less 12 ps and hold less 5 ps (``HPF_ECO_WINDOW_TARGETS``) is kept
 setup at SS and hold at FF is about 14 ps. The second round's delay cells
 left it at setup 6.7 ps and hold 7.3 ps by the stage's own timing, and
 sign-off read setup -1.4 ps on hpf_top-r28c.
+
+The top's fourth round repairs it against the partitions' views with their
+input checks tabled over the transition and their inputs limited to 320 ps
+(above), with the third round's margins and the grid that the third round
+built. ``HPF_ECO_PIN_SLEW_SPLIT`` then splits the wire in front of each
+partition input that stays over the limit less the slew margin on its routed
+parasitics after ``repair_design``: a repeater (``HPF_ECO_REPEATER``) goes in
+front of that pin alone, halfway between the net's driver and the pin
+(``FLW-0968``). ``repair_design`` judges a net that it leaves unchanged on
+its Steiner tree and misses a routed detour. On hpf_top-r30 the wire from
+``u_east_header_station`` to ``u_lane3/hdr_data[165]`` ran about 395 um,
+south and then north over the west lanes on M7, for 80 um between its pins,
+and read 853 ps at SS; the repair buffered 386 nets and left 28 such pins,
+all on the header bus to ``u_lane3``, which climbs the channel between the
+lane columns past ``u_lane1``.
 
 ``HPF_ECO_DENSE_GRID`` builds the power grid again with ``HPF_DENSE_GRID``
 set to its value, after every signal wire is destroyed and before detailed

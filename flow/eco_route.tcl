@@ -90,6 +90,109 @@ if {$balance} {
   hpf_balance::report_routed "after the repair's estimate" [list [[$block findBTerm core_clk] getNet]]
 }
 
+# the input net of a cell, and the Manhattan span from a net's driver to a
+# point with the midpoint between them
+proc input_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+proc wire_span {net load} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [list 0 0 0]
+  }
+  lassign [$driver getAvgXY] ok x0 y0
+  lassign $load x1 y1
+  return [list [expr {abs($x1 - $x0) + abs($y1 - $y0)}] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+
+# HPF_ECO_PIN_SLEW_SPLIT = 1 splits the wire in front of each partition input
+# that stays over the slew limit on its routed parasitics. repair_design
+# judges a net that it has not changed on its Steiner tree, which misses a
+# routed detour: on hpf_top-r30 the wire from u_east_header_station to
+# u_lane3/hdr_data[165] ran about 395 um, south and then north over the west
+# lanes on M7, for 80 um between its pins, and read 853 ps at SS, where the
+# repair saw no miss and left 28 such pins. A repeater (HPF_ECO_REPEATER)
+# goes in front of the pin alone, halfway between the net's driver and the
+# pin, so that each of the two wires carries about a quarter of the RC. The
+# limit is the partitions' views' (HPF_ECO_PIN_SLEW_LIMIT, ps, the kit's
+# 320), less the slew margin.
+proc new_cell {name} {
+  # insert_buffer may number the name that it is given, and an earlier round
+  # can have left a cell of the same name
+  set found {}
+  foreach cell [get_cells -quiet ${name}*] {
+    if {![dict exists $::masters [get_full_name $cell]]} {
+      lappend found $cell
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 993 "eco route: no single new cell named ${name}* after insert_buffer"
+  }
+  return [sta::sta_to_db_inst [lindex $found 0]]
+}
+if {[setting HPF_ECO_PIN_SLEW_SPLIT 0]} {
+  set threshold [expr {[setting HPF_ECO_PIN_SLEW_LIMIT 320] * (1.0 - $slew_margin / 100.0)}]
+  set repeater [setting HPF_ECO_REPEATER BUFx6f_ASAP7_75t_SL]
+  # take the pins first, since each insertion changes the netlist
+  set over {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set name [$inst getName]/[[$iterm getMTerm] getName]
+      set slew [get_property [get_pins $name] slew_max]
+      if {[string is double -strict $slew] && $slew > $threshold} {
+        lappend over [list $name $slew]
+      }
+    }
+  }
+  if {[llength $over]} {
+    legalize
+  }
+  set pin_split 0
+  set unsplit {}
+  foreach entry $over {
+    lassign $entry name slew
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    lassign [$iterm getAvgXY] ok px py
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      utl::warn FLW 966 "eco route: $name at [format %.1f $slew] ps has no driving cell, left unsplit"
+      lappend unsplit $name
+      continue
+    }
+    lassign [wire_span $net [list $px $py]] span x y
+    set buffer_name eco_pin_split[eco_suffix]_[expr {$pin_split + 1}]
+    insert_buffer -load_pins $pin -buffer_cell $repeater -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net
+    # the repeater is the new driver of the pin's net
+    set new_driver [[$iterm getNet] getFirstOutput]
+    if {$new_driver eq "NULL" || [$new_driver getInst] eq [$driver getInst]} {
+      utl::warn FLW 966 "eco route: insert_buffer put no repeater in front of $name, left unsplit"
+      lappend unsplit $name
+      continue
+    }
+    incr pin_split
+    [$new_driver getInst] setLocation [expr {round($x)}] [expr {round($y)}]
+    utl::info FLW 968 [format "eco route: %s at %.1f ps split by %s at (%.1f, %.1f) um, %.1f um from its driver" \
+      $name $slew [[$new_driver getInst] getName] [expr {$x / [$block getDbUnitsPerMicron]}] \
+      [expr {$y / [$block getDbUnitsPerMicron]}] [expr {$span / [$block getDbUnitsPerMicron]}]]
+  }
+  utl::info FLW 967 "eco route: $pin_split partition inputs over [format %.0f $threshold] ps split, [llength $unsplit] left"
+  summary "after the partition inputs were split"
+}
+
 # The registers with a later clock start paths that it can leave under the
 # margin: swap their cells to SLVT first, which keeps their wires.
 if {$skew} {
@@ -112,23 +215,6 @@ summary "after setup repair"
 # the port buffers at their pins (hpf_lane-r9).
 set repeater [setting HPF_ECO_REPEATER BUFx6f_ASAP7_75t_SL]
 set reach [expr {[setting HPF_ECO_REPEATER_REACH 40] * [$block getDbUnitsPerMicron]}]
-proc input_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-proc wire_span {net load} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return [list 0 0 0]
-  }
-  lassign [$driver getAvgXY] ok x0 y0
-  lassign $load x1 y1
-  return [list [expr {abs($x1 - $x0) + abs($y1 - $y0)}] [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
-}
 set split 0
 foreach port [all_outputs] {
   set slack [get_property $port slack_max]
@@ -157,19 +243,7 @@ foreach port [all_outputs] {
   incr split
   set name eco_split[eco_suffix]_${split}_buffer
   insert_buffer -net [$net getName] -buffer_cell $repeater -buffer_name $name -net_name ${name}_net
-  # Find the buffer among the cells that this stage added, because
-  # insert_buffer may number the name that it is given and an earlier
-  # round can have left a cell of the same name.
-  set buffer {}
-  foreach cell [get_cells -quiet ${name}*] {
-    if {![dict exists $masters [get_full_name $cell]]} {
-      lappend buffer $cell
-    }
-  }
-  if {[llength $buffer] != 1} {
-    utl::error FLW 993 "eco route: no single new cell named ${name}* after insert_buffer"
-  }
-  [sta::sta_to_db_inst [lindex $buffer 0]] setLocation [expr {round($x)}] [expr {round($y)}]
+  [new_cell $name] setLocation [expr {round($x)}] [expr {round($y)}]
   utl::info FLW 992 [format "eco route: %s split at (%.1f, %.1f) um, %.1f um of wire in front of %s (setup %.1f ps)" \
     [$net getName] [expr {$x / [$block getDbUnitsPerMicron]}] [expr {$y / [$block getDbUnitsPerMicron]}] \
     [expr {$span / [$block getDbUnitsPerMicron]}] [get_name $port] $slack]

@@ -186,6 +186,10 @@ export HPF_ECO_R4_SETUP_ARGS ?= -skip_buffer_removal
 export HPF_ECO_R4_HOLD_CELLS ?= $(HPF_ECO_R2_HOLD_CELLS)
 export HPF_ECO_R4_WINDOW_CELLS ?= $(HPF_ECO_R3_WINDOW_CELLS)
 export HPF_ECO_R4_WINDOW_TARGETS ?= $(HPF_ECO_R3_WINDOW_TARGETS)
+# The views now give each partition input the kit's slew limit, and the
+# repair left 28 lane inputs over it on routed detours (hpf_top-r30: up to
+# 853 ps at SS), which the round splits with a repeater halfway.
+export HPF_ECO_R4_PIN_SLEW_SPLIT ?= 1
 
 # The top's own timing views keep their input checks without the derate
 # (flow/abstract.tcl), because its input delays refer to a reference pin,
