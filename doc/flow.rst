@@ -305,7 +305,13 @@ its Steiner tree and misses a routed detour. On hpf_top-r30 the wire from
 south and then north over the west lanes on M7, for 80 um between its pins,
 and read 853 ps at SS; the repair buffered 386 nets and left 28 such pins,
 all on the header bus to ``u_lane3``, which climbs the channel between the
-lane columns past ``u_lane1``.
+lane columns past ``u_lane1``. The fourth round is not run
+(``HPF_ECO_ROUNDS = 3``). On hpf_top-r31 it met every limit by its own
+timing, but once every net was routed again the header buses to the upper
+lanes detoured as before: setup -241.6 ps and 268 pins over the slew limit,
+190 of them on the repair's new buffers (``runs/hpf_top-r31.rst``). Those
+buses need room in the floorplan or repair before global routing, not
+repair on the routed database.
 
 ``HPF_ECO_DENSE_GRID`` builds the power grid again with ``HPF_DENSE_GRID``
 set to its value, after every signal wire is destroyed and before detailed

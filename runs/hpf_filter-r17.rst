@@ -184,3 +184,20 @@ checks rose by 10.7 to 14.9 ps at FF and 15.9 to 23.1 ps at SS, and the
 setup checks by 10.6 to 18.8 ps at FF and 15.7 to 27.2 ps at SS.
 hpf_top-r30 was repaired and signed off against these views. The LEF did
 not change.
+
+Views written a third time
+--------------------------
+
+r17's views were written again with ``flow/abstract.tcl`` of commit
+8c01138, one session a corner. The derated input checks are now tables over
+the input transition (5, 20, 40, 80, 160 and 320 ps), the clock port is
+timed at 30 ps (slow), 18 ps (fast) and 22 ps (typical), and every pin
+carries the kit's 320 ps slew limit. All 4,512 checks of each view timed
+without the derate gave back the model's own values within 0.5 ps. Against
+the model's scalars, the tabled hold checks moved by -19.0 to +23.7 ps at FF
+and -30.5 to +34.3 ps at SS over the six transitions, and the setup checks
+by +1.8 to +48.4 ps at FF and +4.8 to +75.3 ps at SS. At ``fv_data[73]``,
+which hpf_top-r30 drove at 9.5 ps, the fast view's hold check (fall) reads
+about 165.6 ps, where flat timing required 165.0 ps and the scalar view
+156.4 ps. hpf_top-r31 was repaired against these views. The LEF did not
+change.

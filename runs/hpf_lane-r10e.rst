@@ -102,3 +102,18 @@ checks). All 2,360 input checks of each view were timed without the derate
 to the model's own values within 0.5 ps. The hold checks rose by 7.3 to
 11.6 ps at FF and 11.2 to 16.7 ps at SS. hpf_top-r30 was repaired and
 signed off against these views. The LEF did not change.
+
+Views written a third time
+--------------------------
+
+r10e's views were written again with ``flow/abstract.tcl`` of commit
+8c01138, one session a corner. The derated input checks are now tables over
+the input transition (5, 20, 40, 80, 160 and 320 ps), the clock port is
+timed at 30 ps (slow), 18 ps (fast) and 22 ps (typical), and every pin
+carries the kit's 320 ps slew limit. All 2,360 checks of each view timed
+without the derate gave back the model's own values within 0.5 ps. Against
+the model's scalars, the tabled hold checks moved by -23.5 to +18.6 ps at FF
+and -34.7 to +27.6 ps at SS over the six transitions, and the setup checks
+by -1.3 to +47.3 ps at FF and +0.4 to +68.6 ps at SS (the large values at
+320 ps). hpf_top-r31 was repaired against these views. The LEF did not
+change.

@@ -62,3 +62,4 @@ hpf_lane-r10e,hpf_lane,SIGNOFF PASS: second ECO round on r10d (setup margin 25 p
 hpf_top-r29,hpf_top,global route with HPF_DENSE_GRID (no overflow; setup -64.9 ps on 1060 endpoints after the repair at global route; not routed in detail),-64.9,,,0,,,
 hpf_top-r28c,hpf_top,signed off OPEN (27 pass; open ir slack): second ECO round on r28b with the routed clock (delay cells where hold repair stopped) and every net routed again,-1.4,,0.4,,0,11052,71845
 hpf_top-r30,hpf_top,SIGNOFF PASS (29 pass): third ECO round on r28c that builds the dense grid on the routed database and balances setup against hold through delay cells; repaired against derated partition views; flat hold -2.0 ps at FF,6.3,0,4.3,,0,11073,72046
+hpf_top-r31,hpf_top,stopped after routing: fourth ECO round on r30 against the tabled and slew-limited partition views (458 repair buffers and 51 partition inputs split); routed again the header buses to the upper lanes detoured (268 pins over 320 ps; not finished),-241.6,-2057.5,-3.7,,0,,

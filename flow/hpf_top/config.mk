@@ -168,13 +168,16 @@ export HPF_ECO_R3_WINDOW_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp6
 	HB4xp67_ASAP7_75t_SL
 export HPF_ECO_R3_WINDOW_TARGETS ?= 12 5
 export HPF_ECO_R3_DENSE_GRID ?= 1
+export HPF_ECO_ROUNDS ?= 3
 # A fourth round repairs the top against the partitions' views with input
 # checks tabled over the input transition (flow/abstract.tcl). hpf_top-r30,
 # repaired against scalar checks timed at 37 ps, read hold +5.9 ps at the
 # filter's fv_data[73], which the top drives at 9.5 ps, and flat timing read
 # -2.0 ps there. The round keeps the third round's margins, and the grid that
-# the third round built (no HPF_ECO_R4_DENSE_GRID).
-export HPF_ECO_ROUNDS ?= 4
+# the third round built (no HPF_ECO_R4_DENSE_GRID). It is not run
+# (HPF_ECO_ROUNDS = 3): on hpf_top-r31 it buffered the header buses to the
+# upper lanes, and routed again they detoured as before, to setup -241.6 ps
+# and 268 pins over the slew limit.
 export HPF_ECO_R4_CLOCK ?= 0
 export HPF_ECO_R4_SETUP_MARGIN ?= $(HPF_ECO_R3_SETUP_MARGIN)
 export HPF_ECO_R4_HOLD_MARGIN ?= $(HPF_ECO_R3_HOLD_MARGIN)
