@@ -226,10 +226,16 @@ handoff:
 # Every level from the sources to GDS, then the sign-off command at every
 # level and the own checks. The partitions are built side by side.
 SIGNOFF_CORES ?= 7
+# Each partition has a rule of its own, since make searches no pattern rule
+# for a phony target: with partition-% alone, make signoff found nothing to
+# do for either partition and went on to the top.
 .PHONY: signoff partition-hpf_lane partition-hpf_filter
-partition-%:
-	$(MAKE) --no-print-directory finish LEVEL=$* RUN=main NUM_CORES=$(SIGNOFF_CORES)
-	$(MAKE) --no-print-directory abstract LEVEL=$* RUN=main NUM_CORES=$(SIGNOFF_CORES)
+PARTITION = $(MAKE) --no-print-directory finish LEVEL=$(1) RUN=main NUM_CORES=$(SIGNOFF_CORES) && \
+	$(MAKE) --no-print-directory abstract LEVEL=$(1) RUN=main NUM_CORES=$(SIGNOFF_CORES)
+partition-hpf_lane:
+	$(call PARTITION,hpf_lane)
+partition-hpf_filter:
+	$(call PARTITION,hpf_filter)
 signoff:
 	$(MAKE) --no-print-directory -j 2 partition-hpf_lane partition-hpf_filter
 	$(MAKE) --no-print-directory finish LEVEL=hpf_top RUN=main NUM_CORES=$$(( 2 * $(SIGNOFF_CORES) ))
