@@ -70,13 +70,17 @@ The slice's timing views include its insertion delay, so their arcs run
 from the ``core_clk`` pin. For example, ``core_clk`` to ``egr_tvalid`` at
 5.76 fF rises in 1,195 ps in ``hpf_top_slow.lib`` and in 792 ps in
 ``hpf_top_fast.lib``. The partitions' views carry the 5% derate in their
-input checks, but the slice's own views do not: the slice's input delays
-refer to a reference pin, which OpenSTA can neither replace nor unset, so
-``flow/abstract.tcl`` cannot time them from zero (``HPF_VIEW_DERATE = 0``).
-Their input setup and hold checks are therefore about 5% of the slice's
-clock insertion optimistic, and the chip should time the slice's inputs
-with that margin or flat. The figures below are for planning the chip's
-tree.
+input checks, as tables over the input transition from 5 to 320 ps, are
+timed with the clock pin at the slew of the top's clock pin buffers, and
+limit every pin to the kit's 320 ps. The slice's own views have none of
+this: the slice's input delays refer to a reference pin, which OpenSTA can
+neither replace nor unset, so ``flow/abstract.tcl`` cannot time them from
+zero (``HPF_VIEW_DERATE = 0``). Their input setup and hold checks are
+scalars, timed at the slews of the SDC's driving cells, about 5% of the
+slice's clock insertion optimistic, and their pins carry no slew limit. The
+chip should time the slice's inputs with that margin or flat, and hold the
+slew at each of the slice's inputs to 320 ps itself. The figures below are
+for planning the chip's tree.
 
 =================================  ==============  ==============  =========================
 clock insertion of ``core_clk``    SS              FF              run
@@ -302,9 +306,10 @@ therefore estimates, and so are the slice's timing views.
 Status
 ------
 
-The design is not signed off. Every level passes sign-off, but flat timing
-across the levels still fails, and the one ``make signoff`` from a clean
-checkout that signs the design off has not been run. Each open item is
+The design is not signed off. The partitions pass sign-off; the top passed
+it against the partitions' earlier views and fails it against the corrected
+ones (below), flat timing across the levels fails hold, and no ``make
+signoff`` from a clean checkout has finished. Each open item is
 listed in ``signoff/pending`` and under Open items in the README.
 
 ==============  =======  ==================================================  ==============
@@ -312,15 +317,20 @@ level           verdict  misses                                              run
 ==============  =======  ==================================================  ==============
 ``hpf_lane``    PASS     none                                                hpf_lane-r10e
 ``hpf_filter``  PASS     none                                                hpf_filter-r17
-``hpf_top``     PASS     none                                                hpf_top-r30
+``hpf_top``     FAIL     hold -3.0 ps; 208 pins over 320 ps                  hpf_top-r30
 ==============  =======  ==================================================  ==============
 
 At the top, setup is met by 6.3 ps and hold by 4.3 ps, the port skew is
-46.1 ps against 47.05 ps, and ``levels`` passes. The top times the
-partitions through their views, whose input checks now carry the 5% derate
-(``scripts/derate_view.py``). Flat timing (``scripts/flat_timing.sh``)
-passes every mode at SS and fails hold at FF by 2.0 ps on 26 endpoints, from
-``u_vector_station0`` into the filter's lane 0 queue, which the top reads at
-+5.9 ps through the filter's view. Keep this in mind if you time the slice
-through its views. The partitions' clock insertion is within 38.7 ps of the
-top's mean at both corners against 47 ps allowed (``scripts/port_clock.sh``).
+46.1 ps against 47.05 ps, and ``levels`` passes, all timed through the
+partitions' earlier views. Those views held every input check at 37 ps of
+input slew and gave their pins no slew limit. Through the corrected views
+(input checks tabled over the transition, each pin limited to 320 ps), the
+same database fails: hold -3.0 ps at FF on 27 endpoints into the filter's
+``fv_data`` inputs, and 208 pins over the slew limit at SS, most of them the
+header buses to the upper lanes, which detour in the channels beside the
+lower lanes (worst ``u_lane3/hdr_data[9]``, 933 ps). Flat timing
+(``scripts/flat_timing.sh``) passes every mode at SS and fails hold at FF by
+2.0 ps on 26 endpoints at the same filter inputs. Keep this in mind if you
+time the slice through its views. The partitions' clock insertion is within
+38.7 ps of the top's mean at both corners against 47 ps allowed
+(``scripts/port_clock.sh``, earlier views).

@@ -21,7 +21,8 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 | target | limit | measured | run |
 |---|---|---|---|
 | routed setup at SS, signoff | 0 ps | lane +4.8 ps, filter +14.0 ps, top +6.3 ps (hpf_top-r28c: -1.4 ps on one endpoint) | hpf_lane-r10e, hpf_filter-r17, hpf_top-r30 (signoff runs) |
-| routed hold, signoff | 0 ps | lane +7.4 ps, filter +1.6 ps, top +4.3 ps, timed through partition views whose input checks carry the derate | same |
+| routed hold, signoff | 0 ps | lane +7.4 ps, filter +1.6 ps, top +4.3 ps through the earlier partition views and -3.0 ps (FF) through the corrected ones | same; the top's second figure from `build/so/r30-newviews` |
+| slew at every pin, signoff | 320 ps | lane and filter none over; top none over through the earlier views, 208 pins over at SS through the corrected ones (worst 933 ps at `u_lane3/hdr_data[9]`) | same |
 | placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -21.7 ps (`make report`, SS, ideal clocks) | hpf_lane-r6, hpf_filter-r8, hpf_top-r12 |
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
 | minimum-size packets, six steps | at least 560 per 1,000 cycles | 571 | bench run six_step |
@@ -43,26 +44,33 @@ slacks are estimates.
 
 ## Sign-off status
 
-**The design is not signed off.** All three levels pass `signoff run`
-(`--record`, figures in `runs/signoff.csv`), but flat timing, one of the
-project's own checks, still fails, and the sign-off's `lef` check cannot run
-on ASAP7. Both are listed in `signoff/pending` with their figures. The
-design counts as signed off only when one `make signoff` from a clean
-checkout passes every level and every own check, and that run has not been
-made.
+**The design is not signed off.** hpf_top-r30 passed `signoff run` (29
+checks) against partition views that were wrong in two ways, both found and
+fixed in the views since: their input checks were scalars timed at 37 ps of
+input slew, 8.6 ps optimistic for hold where the top drives an input fast,
+and their pins carried no slew limit. Timed against the corrected views
+(`signoff run --only slack,electrical`, `build/so/r30-newviews`), r30 fails:
+hold -3.0 ps at FF on 27 endpoints into the filter's `fv_data` (flat timing:
+-2.0 ps at the same inputs), and 208 pins over the 320 ps slew limit at SS,
+206 of them partition inputs, worst `u_lane3/hdr_data[9]` at 933 ps. A
+fourth ECO round (hpf_top-r31) made both worse once it routed again. The
+partitions pass on their own; the `lef` check cannot run on ASAP7. The
+misses are listed in `signoff/pending`. No `make signoff` from a clean
+checkout has finished: the first attempt found that the target skipped both
+partitions (fixed in `afb5e06`), and a run of `afb5e06` was started.
 
 | level | verdict | misses | run |
 |---|---|---|---|
 | `hpf_lane` | **SIGNOFF PASS**: 27 checks pass | none: setup +4.8 ps, hold +7.4 ps, no pin over the slew limit, IR 0.38% | hpf_lane-r10e |
 | `hpf_filter` | **SIGNOFF PASS**: 27 checks pass | none: setup +14.0 ps, hold +1.6 ps, no pin over the slew limit, IR 0.44% | hpf_filter-r17 |
-| `hpf_top` | **SIGNOFF PASS**: 29 checks pass, `levels`, `clocks`, `electrical`, DRC and LVS among them | none: setup +6.3 ps, hold +4.3 ps, IR 0.90% VDD and 1.14% VSS at the bump array | hpf_top-r30 |
+| `hpf_top` | **SIGNOFF PASS** against the earlier views (29 checks); against the corrected views **FAIL** on `slack` and `electrical` | hold -3.0 ps (FF, 27 endpoints); 208 pins over 320 ps (SS); setup +6.3 ps | hpf_top-r30 (`build/so/hpf_top-r30`, `build/so/r30-newviews`) |
 
 | own check | result | run |
 |---|---|---|
 | flat timing (`scripts/flat_timing.sh`) | fails hold at FF by 2.0 ps on 26 endpoints in every mode, from `u_vector_station0` into the filter's lane 0 queue; passes setup and hold at SS in all four modes | hpf_top-r30 with hpf_lane-r10e and hpf_filter-r17 |
-| the top's abstract (`scripts/lef_abstract_check.py`, standing in for the sign-off's `lef` check) | passes against the routed database; the `lef` check itself refuses ASAP7 | `make handoff-lef` on hpf_top-r30 |
+| the top's abstract (`scripts/lef_abstract_check.py`, standing in for the sign-off's `lef` check) | passes against the routed database; the `lef` check itself refuses ASAP7 (tried again with 1.6d) | `make handoff-lef` on hpf_top-r30 |
 | IR split (`scripts/ir_split.py`) | passes, at most 1.29% | the same runs |
-| port clock (`scripts/port_clock.sh`) | passes, worst +38.7 ps (filter, FF) against 47 ps | the same runs |
+| port clock (`scripts/port_clock.sh`) | passes, worst +38.7 ps (filter, FF) against 47 ps | the same runs, with the earlier views |
 | scan shift, BIST (`make scan-sim`, `make bist-sim`) | 112 of 112 chains, the broken chain refused; all 26 macros, the stuck bit flags `u_lane2.u_actions` alone | the same runs |
 | SLVT share, bump sources | pass | the same runs |
 
@@ -72,28 +80,44 @@ sizing ECO on the routed database (`runs/hpf_lane-r10d.rst`,
 `runs/hpf_lane-r10e.rst`). hpf_top-r30 is hpf_top-r28c after a third ECO
 round that builds the denser power grid on the routed database, balances
 setup against hold through the delay cells of the ingress inputs, and
-routes every net again (`runs/hpf_top-r30.rst`). Its repair and sign-off
-read the partitions' views written again with derated input checks. The
-third round ran the flow of commit `c182016`; the figures of this README come
-from the runs named in each row.
+routes every net again (`runs/hpf_top-r30.rst`). The partitions' views were
+written a third time from r10e and r17 with the corrected view script
+(commit `8c01138`); r30 was repaired and signed off against the second
+ones. The third round ran the flow of commit `c182016`; the figures of this
+README come from the runs named in each row.
 
 ## Open items
 
+* Slew at the partition inputs (hpf_top-r30, corrected views): 208 pins
+  over 320 ps at SS, 137 at FF. Most are the header buses to the upper
+  lanes (`u_lane3` 108 pins, `u_lane2` 19 over the limit), whose routes
+  climb the channels beside the lower lanes and detour: the wire to
+  `u_lane3/hdr_data[165]` runs about 395 um for 80 um between its pins.
+  The fourth ECO round (hpf_top-r31) buffered and split them by its own
+  timing, but routed again they detoured as before, to setup -241.6 ps and
+  268 pins over the limit, and the round is not run (`HPF_ECO_ROUNDS = 3`).
+  The next step is a new top run judged at global route, with the corrected
+  views read from placement on and room for the upper lanes' header buses
+  (repeaters in the channels at half height, or header stations beside the
+  upper lanes).
 * Flat hold at FF (hpf_top-r30): -2.0 ps on 26 endpoints across the
-  boundary from `u_vector_station0` into the filter's lane 0 queue. The
-  top's sign-off reads the same inputs at +5.9 ps through the filter's
-  derated view, 7.9 ps above flat timing; at r28c's `fv_data[442]` the two
-  agreed within 2 ps once the views were derated. A hold margin of about
-  8 ps at the filter's vector inputs in the top's ECO is the next step.
-* The partition views were optimistic for hold at their inputs until this
-  run: the model counted the input's driving cell (20.6 ps at the filter's
-  `fv_data[442]`) and left out the 5% derate (11.9 ps), so the top had read
-  +13.0 ps where flat timing read -8.5 ps (hpf_top-r28c). The views now
+  boundary from `u_vector_station0` into the filter's lane 0 queue. Cause
+  found: the filter's view held its input checks at 37 ps of input slew and
+  an ideal clock pin, where the top drives `fv_data[73]` at 9.5 ps and its
+  clock pin at 12.7 ps; the hold check there is 8.6 ps larger than the
+  view's scalar (probe on hpf_filter-r17, `runs/hpf_top-r31.rst`). The
+  views' input checks are now tables over the input transition, and the top
+  reads -3.0 ps there against them, as flat timing does. The top is not yet
+  repaired against them.
+* The partition views were optimistic for hold at their inputs until
+  hpf_top-r30: the model counted the input's driving cell (20.6 ps at the
+  filter's `fv_data[442]`) and left out the 5% derate (11.9 ps). The views
   take the driving cell's slew without its delay, and
   `scripts/derate_view.py` puts the derated input checks into them. The
-  top's own hand-off views still leave the derate out of their input
-  checks, because its input delays refer to a reference pin that OpenSTA
-  cannot replace (`HPF_VIEW_DERATE = 0`, see the integration notes).
+  top's own hand-off views still leave the derate, the input-slew tables
+  and the pin slew limits out, because its input delays refer to a
+  reference pin that OpenSTA cannot replace (`HPF_VIEW_DERATE = 0`, see the
+  integration notes).
 * The ingress port registers are the latest of the top's port registers,
   and their inputs are timed from the reference register with no clock path
   in common, so their window between setup at SS and hold at FF is narrow
@@ -121,7 +145,11 @@ from the runs named in each row.
   hpf_top-r22 (`tb/cells/ICGx1_ASAP7_75t_L_SL.sv`).
 * The packet throughput sits exactly on its limit (666.7 packets per 1,000
   cycles, printed as 666).
-* Release 1.0 is not made, because flat timing still fails.
+* Release 1.0 is not made: the top fails against the corrected views, and
+  no `make signoff` from a clean checkout has finished. A run of commit
+  `afb5e06` was started from an empty build folder; its partitions are built
+  by the same rules whatever later commit resumes it, as long as their
+  inputs keep their content.
 
 `RULE_WAYS` is 8, and that question is closed: six ways would move the cell
 total by about 1% and drop the slice to 24 macros and 384 rules.
