@@ -228,10 +228,14 @@ handoff:
 SIGNOFF_CORES ?= 7
 # Each partition has a rule of its own, since make searches no pattern rule
 # for a phony target: with partition-% alone, make signoff found nothing to
-# do for either partition and went on to the top.
+# do for either partition and went on to the top. Each partition's flow runs
+# serially (-j1), because the flow's makefile names some stage files only as
+# side effects, and under the parallel make that builds the two partitions
+# side by side it stopped at once ("No rule to make target
+# 2_1_floorplan.sdc").
 .PHONY: signoff partition-hpf_lane partition-hpf_filter
-PARTITION = $(MAKE) --no-print-directory finish LEVEL=$(1) RUN=main NUM_CORES=$(SIGNOFF_CORES) && \
-	$(MAKE) --no-print-directory abstract LEVEL=$(1) RUN=main NUM_CORES=$(SIGNOFF_CORES)
+PARTITION = $(MAKE) -j1 --no-print-directory finish LEVEL=$(1) RUN=main NUM_CORES=$(SIGNOFF_CORES) && \
+	$(MAKE) -j1 --no-print-directory abstract LEVEL=$(1) RUN=main NUM_CORES=$(SIGNOFF_CORES)
 partition-hpf_lane:
 	$(call PARTITION,hpf_lane)
 partition-hpf_filter:
