@@ -57,7 +57,9 @@ fourth ECO round (hpf_top-r31) made both worse once it routed again. The
 partitions pass on their own; the `lef` check cannot run on ASAP7. The
 misses are listed in `signoff/pending`. No `make signoff` from a clean
 checkout has finished: the first attempt found that the target skipped both
-partitions (fixed in `afb5e06`), and a run of `afb5e06` was started.
+partitions (fixed in `afb5e06`), the second that the flow's makefile cannot
+run in parallel under it (fixed in `054ae0f`), and a run of `054ae0f` was
+started.
 
 | level | verdict | misses | run |
 |---|---|---|---|
@@ -147,7 +149,7 @@ README come from the runs named in each row.
   cycles, printed as 666).
 * Release 1.0 is not made: the top fails against the corrected views, and
   no `make signoff` from a clean checkout has finished. A run of commit
-  `afb5e06` was started from an empty build folder; its partitions are built
+  `054ae0f` was started from an empty build folder; its partitions are built
   by the same rules whatever later commit resumes it, as long as their
   inputs keep their content.
 
