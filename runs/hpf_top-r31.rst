@@ -73,6 +73,24 @@ the main run.
 Open
 ----
 
+The detours are measured on r30's routed layout: the routed length of each
+of the 1,025 header nets (its segments in ``6_final.def``) against the
+half-perimeter of its pins' bounding box (from the database):
+
+=============  ======  ========  ========  =========  =========
+column         nets    routed    HPWL      over 1.5x  over 2x
+=============  ======  ========  ========  =========  =========
+east (1, 3)    513     65.3 mm   35.4 mm   170        109
+west (0, 2)    512     46.1 mm   35.2 mm   82         25
+=============  ======  ========  ========  =========  =========
+
+Each header net drives the same bit into the lower and the upper lane of a
+column, whose pins stand about 70 um apart on the column channel's edge; the
+east station, placed freely, stands at the south end (about y 90 to 126
+um), so every bit to ``u_lane3`` climbs the 10.8 um column channel past
+``u_lane1``'s pins. The ad hoc scripts that made this table and the probes
+above were run by hand and are not in the repository.
+
 The header buses to the upper lanes need room, not repair on the routed
 database: every round that routes them again in the same channels detours
 them again. The next step is judged at global route on a new top run: the
