@@ -72,15 +72,15 @@ from the ``core_clk`` pin. For example, ``core_clk`` to ``egr_tvalid`` at
 ``hpf_top_fast.lib``. The partitions' views carry the 5% derate in their
 input checks, as tables over the input transition from 5 to 320 ps, are
 timed with the clock pin at the slew of the top's clock pin buffers, and
-limit every pin to the kit's 320 ps. The slice's own views have none of
-this: the slice's input delays refer to a reference pin, which OpenSTA can
-neither replace nor unset, so ``flow/abstract.tcl`` cannot time them from
-zero (``HPF_VIEW_DERATE = 0``). Their input setup and hold checks are
-scalars, timed at the slews of the SDC's driving cells, about 5% of the
-slice's clock insertion optimistic, and their pins carry no slew limit. The
-chip should time the slice's inputs with that margin or flat, and hold the
-slew at each of the slice's inputs to 320 ps itself. The figures below are
-for planning the chip's tree.
+limit every pin to the kit's 320 ps. The slice's own views carry the pin
+limit (``max_transition`` on each input, ``default_max_transition`` for the
+outputs), but not the rest: the slice's input delays refer to a reference
+pin, which OpenSTA can neither replace nor unset, so ``flow/abstract.tcl``
+cannot time them from zero (``HPF_VIEW_DERATE = 0``). Their input setup and
+hold checks are scalars, timed at the slews of the SDC's driving cells and
+about 5% of the slice's clock insertion optimistic. The chip should time
+the slice's inputs with that margin or flat. The figures below are for
+planning the chip's tree.
 
 =================================  ==============  ==============  =========================
 clock insertion of ``core_clk``    SS              FF              run

@@ -81,6 +81,9 @@ write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME
 # that has timed anything writes derated output arcs.
 if {!$derate_view} {
   utl::warn FLW 934 "input checks of $view left without the derate and at the SDC's slews (HPF_VIEW_DERATE = 0)"
+  # its pins still get the kit's slew limit
+  exec python3 [file dirname $::env(FLOW_DIR)]/scripts/derate_view.py $view \
+    --limits-only --max-transition 320 >@ stdout 2>@ stderr
 } else {
   set_clock_uncertainty -setup 0 [all_clocks]
   set_clock_uncertainty -hold 0 [all_clocks]

@@ -52,73 +52,84 @@ def numbers(values):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("view", help="Liberty view written by write_timing_model")
-    parser.add_argument("checks", help="input checks timed with and without the derate")
+    parser.add_argument("checks", nargs="?", help="input checks timed with and without the derate")
     parser.add_argument("--max-transition", type=float,
                         help="slew limit (ps) that the view gives every pin, the kit's cells' own")
+    parser.add_argument("--limits-only", action="store_true",
+                        help="give the pins the slew limit alone, with no checks to put in")
     args = parser.parse_args()
 
-    checks, slews = read_checks(args.checks)
     with open(args.view) as file:
         lines = file.readlines()
 
-    # walk the pins' timing groups and replace each scalar check value
-    pin = clock = kind = edge = None
-    header = None
+    slews = {}
     replaced = 0
-    mismatches = []
-    missing = []
     shift = {"setup": [], "hold": []}
-    for index, line in enumerate(lines):
-        match = re.match(r'\s*pin\("?([^")]+)"?\)\s*{', line)
-        if match:
-            pin, kind = match.group(1), None
-            continue
-        match = re.match(r'\s*related_pin\s*:\s*"?([^";]+)"?\s*;', line)
-        if match:
-            clock = match.group(1)
-            continue
-        match = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
-        if match:
-            timing_type = match.group(1)
-            if timing_type.startswith(("setup", "hold", "recovery", "removal")) and timing_type not in TYPES:
-                sys.exit(f"derate_view: FAIL {pin}: check {timing_type} is not handled")
-            kind = TYPES.get(timing_type)
-            continue
-        match = re.match(r"\s*(rise|fall)_constraint\(scalar\)", line)
-        if match:
-            edge, header = match.group(1), index
-            continue
-        match = re.match(r'(\s*)(values\(")([-0-9.eE+]+)("\);.*)', line, re.S)
-        if match and kind and edge:
-            key = (pin, clock, kind, edge)
-            model = float(match.group(3))
-            timed = [checks["plain"]] + (list(slews.values()) if slews else [checks["derated"]])
-            if any(key not in table for table in timed):
-                missing.append(key)
-            else:
-                if abs(checks["plain"][key] - model) > TOLERANCE_PS:
-                    mismatches.append((key, model, checks["plain"][key]))
-                indent = match.group(1)
-                if slews:
-                    values = [table[key] for table in slews.values()]
-                    lines[header] = lines[header].replace("(scalar)", f"({TEMPLATE})")
-                    lines[index] = (f'{indent}index_1("{numbers(slews)}");\n'
-                                    f'{indent}{match.group(2)}{numbers(values)}{match.group(4)}')
+    if args.limits_only:
+        # a view whose input checks cannot be timed again (the top's) still
+        # gets the pins' slew limit
+        if args.checks or args.max_transition is None:
+            sys.exit(f"derate_view: FAIL {args.view}: --limits-only takes --max-transition and no checks")
+    else:
+        if not args.checks:
+            sys.exit(f"derate_view: FAIL {args.view}: no checks given")
+        checks, slews = read_checks(args.checks)
+        # walk the pins' timing groups and replace each scalar check value
+        pin = clock = kind = edge = None
+        header = None
+        mismatches = []
+        missing = []
+        for index, line in enumerate(lines):
+            match = re.match(r'\s*pin\("?([^")]+)"?\)\s*{', line)
+            if match:
+                pin, kind = match.group(1), None
+                continue
+            match = re.match(r'\s*related_pin\s*:\s*"?([^";]+)"?\s*;', line)
+            if match:
+                clock = match.group(1)
+                continue
+            match = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
+            if match:
+                timing_type = match.group(1)
+                if timing_type.startswith(("setup", "hold", "recovery", "removal")) and timing_type not in TYPES:
+                    sys.exit(f"derate_view: FAIL {pin}: check {timing_type} is not handled")
+                kind = TYPES.get(timing_type)
+                continue
+            match = re.match(r"\s*(rise|fall)_constraint\(scalar\)", line)
+            if match:
+                edge, header = match.group(1), index
+                continue
+            match = re.match(r'(\s*)(values\(")([-0-9.eE+]+)("\);.*)', line, re.S)
+            if match and kind and edge:
+                key = (pin, clock, kind, edge)
+                model = float(match.group(3))
+                timed = [checks["plain"]] + (list(slews.values()) if slews else [checks["derated"]])
+                if any(key not in table for table in timed):
+                    missing.append(key)
                 else:
-                    values = [checks["derated"][key]]
-                    lines[index] = f"{indent}{match.group(2)}{values[0]:.5f}{match.group(4)}"
-                shift[kind].extend(value - model for value in values)
-                replaced += 1
-            edge = None
+                    if abs(checks["plain"][key] - model) > TOLERANCE_PS:
+                        mismatches.append((key, model, checks["plain"][key]))
+                    indent = match.group(1)
+                    if slews:
+                        values = [table[key] for table in slews.values()]
+                        lines[header] = lines[header].replace("(scalar)", f"({TEMPLATE})")
+                        lines[index] = (f'{indent}index_1("{numbers(slews)}");\n'
+                                        f'{indent}{match.group(2)}{numbers(values)}{match.group(4)}')
+                    else:
+                        values = [checks["derated"][key]]
+                        lines[index] = f"{indent}{match.group(2)}{values[0]:.5f}{match.group(4)}"
+                    shift[kind].extend(value - model for value in values)
+                    replaced += 1
+                edge = None
 
-    # Refuse a view whose own values the underated timing does not give back.
-    for key, model, plain in mismatches[:10]:
-        print(f"derate_view: {' '.join(key)}: model {model:.3f} ps, timed {plain:.3f} ps")
-    for key in missing[:10]:
-        print(f"derate_view: {' '.join(key)}: no timed path")
-    if mismatches or missing or replaced == 0:
-        sys.exit(f"derate_view: FAIL {args.view}: {replaced} values, "
-                 f"{len(mismatches)} off the model by over {TOLERANCE_PS} ps, {len(missing)} not timed")
+        # Refuse a view whose own values the underated timing does not give back.
+        for key, model, plain in mismatches[:10]:
+            print(f"derate_view: {' '.join(key)}: model {model:.3f} ps, timed {plain:.3f} ps")
+        for key in missing[:10]:
+            print(f"derate_view: {' '.join(key)}: no timed path")
+        if mismatches or missing or replaced == 0:
+            sys.exit(f"derate_view: FAIL {args.view}: {replaced} values, "
+                     f"{len(mismatches)} off the model by over {TOLERANCE_PS} ps, {len(missing)} not timed")
 
     # The table's template goes in ahead of the first cell, after the
     # library's units, which scale its index.
@@ -164,8 +175,12 @@ def main():
             print(f"derate_view: {len(values)} {kind} values, change {min(values):+.2f} to {max(values):+.2f} ps")
     form = f"tables over input transitions {numbers(slews)} ps" if slews else "scalars"
     limit = "" if args.max_transition is None else \
-        f", {limited} inputs and every output limited to {args.max_transition:g} ps of slew"
-    print(f"derate_view: PASS {args.view}: {replaced} input checks derated, as {form}{limit}")
+        f"{limited} inputs and every output limited to {args.max_transition:g} ps of slew"
+    if args.limits_only:
+        print(f"derate_view: PASS {args.view}: no check changed, {limit}")
+    else:
+        print(f"derate_view: PASS {args.view}: {replaced} input checks derated, as {form}"
+              f"{', ' + limit if limit else ''}")
 
 
 if __name__ == "__main__":

@@ -55,6 +55,32 @@ for checks in off_model.checks not_timed.checks unreadable.checks missing.checks
   fi
 done
 
+# the slew limit alone, for a view whose checks are not timed again
+echo "derate_view case --limits-only: must pass and change no check"
+cp "$cases/view.lib" "$work/view.lib"
+if python3 scripts/derate_view.py "$work/view.lib" --limits-only --max-transition 320 &&
+   test "$(grep -c '^ *max_transition : 320.00000;' "$work/view.lib")" -eq 2 &&
+   grep -q '"148.00000"' "$work/view.lib" && grep -q '"140.00000"' "$work/view.lib"; then
+  passed=$((passed + 1))
+else
+  echo "  refused or changed a check, but must only add the limits"
+  failed=$((failed + 1))
+fi
+for args in "--limits-only" "$cases/accepted.checks --limits-only --max-transition 320"; do
+  echo "derate_view case $args: must fail"
+  cp "$cases/view.lib" "$work/view.lib"
+  # shellcheck disable=SC2086
+  if python3 scripts/derate_view.py "$work/view.lib" $args; then
+    echo "  accepted, but must be refused"
+    failed=$((failed + 1))
+  elif ! cmp -s "$cases/view.lib" "$work/view.lib"; then
+    echo "  refused, but the view was changed"
+    failed=$((failed + 1))
+  else
+    passed=$((passed + 1))
+  fi
+done
+
 # a view that has a slew limit of its own already must be refused
 echo "derate_view case limited.lib with --max-transition: must fail"
 cp "$cases/limited.lib" "$work/view.lib"

@@ -116,10 +116,10 @@ README come from the runs named in each row.
   filter's `fv_data[442]`) and left out the 5% derate (11.9 ps). The views
   take the driving cell's slew without its delay, and
   `scripts/derate_view.py` puts the derated input checks into them. The
-  top's own hand-off views still leave the derate, the input-slew tables
-  and the pin slew limits out, because its input delays refer to a
-  reference pin that OpenSTA cannot replace (`HPF_VIEW_DERATE = 0`, see the
-  integration notes).
+  top's own hand-off views carry the pins' slew limit but still leave the
+  derate and the input-slew tables out, because its input delays refer to
+  a reference pin that OpenSTA cannot replace (`HPF_VIEW_DERATE = 0`, see
+  the integration notes).
 * The ingress port registers are the latest of the top's port registers,
   and their inputs are timed from the reference register with no clock path
   in common, so their window between setup at SS and hold at FF is narrow
