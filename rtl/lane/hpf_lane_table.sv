@@ -44,6 +44,9 @@ module hpf_lane_table
     logic [25:0] rule;
   } pick_t;
 
+  logic [ENTRIES-1:0] word0_write;
+  logic [ENTRIES-1:0] valid_next;
+  logic [5:0]         state_next [ENTRIES];
   logic [ENTRIES-1:0] state_hit;
   logic [ENTRIES-1:0] match;
   pick_t              pick [2*ENTRIES-1];
@@ -95,21 +98,27 @@ module hpf_lane_table
     assign rule[entry] = entry_rule;
   end
 
-  // keep valid bits on the free-running clock so that reset and the BIST start clear them
-  always_ff @(posedge clk) begin
+  // Each entry's valid bit and state as they stand after this edge. Valid
+  // bits sit on the free-running clock so that reset and the BIST start
+  // clear them.
+  always_comb begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      if (rst || clear) begin
-        valid[entry] <= 1'b0;
-      end else if (write_valid && write_entry == 5'(entry) && write_word == 3'd0) begin
-        valid[entry] <= write_data[31];
-      end
+      word0_write[entry] = write_valid && write_entry == 5'(entry) && write_word == 3'd0;
+      valid_next[entry] = !(rst || clear) && (word0_write[entry] ? write_data[31] : valid[entry]);
+      state_next[entry] = word0_write[entry] ? write_data[5:0] : state[entry];
     end
   end
 
-  // compare states a cycle ahead of the key
+  always_ff @(posedge clk) begin
+    valid <= valid_next;
+  end
+
+  // Compare states a cycle ahead of the key, against the word 0 that the
+  // entry holds in the match cycle, so that the state compare and the next
+  // state come from the same word.
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ENTRIES; entry++) begin
-      state_hit[entry] <= valid[entry] && state[entry] == lookup_state;
+      state_hit[entry] <= valid_next[entry] && state_next[entry] == lookup_state;
     end
   end
 

@@ -158,11 +158,12 @@ module hpf_config (
     end
   end
 
-  // answer reads of the slice registers, zero elsewhere
+  // Answer reads of the slice registers, zero elsewhere. The answer has no
+  // reset: it changes only in CONFIG_EXECUTE, so it holds from before the
+  // acknowledge until the bridge has loaded it, a core reset between the two
+  // included.
   always_ff @(posedge core_clk) begin
-    if (core_reset) begin
-      response_rdata <= '0;
-    end else if (state == CONFIG_EXECUTE) begin
+    if (state == CONFIG_EXECUTE) begin
       response_rdata <= (slice_space && !command_write) ? register_value : 32'd0;
     end
   end

@@ -35,6 +35,8 @@ module hpf_ingress (
   logic         discard;
   logic         port_open;
   logic         port_open_next;
+  logic         stream_open;
+  logic         stream_open_next;
   logic         ready;
   logic         ready_next;
 
@@ -78,14 +80,18 @@ module hpf_ingress (
     end
   end
 
-  // track the packet boundary of the accepted stream
+  // Track the packet boundary of the beats passed on, and of every beat
+  // accepted, the discarded rest of a packet cut by a core reset included.
   assign port_open_next = port_beat ? !port_tlast : port_open;
+  assign stream_open_next = (port_valid && port_ready) ? !port_tlast : stream_open;
 
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       port_open <= 1'b0;
+      stream_open <= 1'b0;
     end else begin
       port_open <= port_open_next;
+      stream_open <= stream_open_next;
     end
   end
 
@@ -157,7 +163,7 @@ module hpf_ingress (
     if (skid_count_next == 2'd2 || (skid_count_next == 2'd1 && ready)) begin
       ready_next = 1'b0;
     end
-    if (!ingress_enable && (!port_open_next || ready)) begin
+    if (!ingress_enable && (!stream_open_next || ready)) begin
       ready_next = 1'b0;
     end
     if (!port_open_next && !admit_first) begin
