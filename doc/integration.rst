@@ -112,8 +112,9 @@ reset              minimum low time
 ``presetn``        4 ``pclk`` cycles and 8 ``core_clk`` cycles
 =================  ===============================================
 
-A core reset loses every packet in the slice and clears the tables held in
-flops, so software must reload them. A packet that is on egress when the
+A core reset loses every packet in the slice and clears the valid bits of
+the transition entries and rules, and the start words, key selects, hash
+mask and default action, so software must reload the tables. A packet that is on egress when the
 core reset arrives ends without ``egr_tlast``, and the capture engine must
 discard it. A packet cut on ingress is discarded inside the slice. The
 statistics bus keeps flowing through either reset. The effect of each reset

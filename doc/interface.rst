@@ -54,7 +54,7 @@ beat counts as 64 bytes whatever its ``tkeep``. The slice forwards the data
 of every beat unchanged and presents a normalized ``tkeep`` on egress (see
 below), so ``tkeep`` gaps are not carried through.
 
-``ing_tready`` is low while any of these holds:
+``ing_tready`` is high unless one of these holds:
 
 * the core domain is in reset (after it, beats up to the next ``tlast`` are
   accepted and discarded, see Resets);
@@ -64,8 +64,13 @@ below), so ``tkeep`` gaps are not carried through.
   no lane has a free header-stack slot;
 * the packet buffer has fewer than two free rows.
 
+While the ingress enable bit is clear in the middle of a packet,
+``ing_tready`` is high only in every other cycle, so the rest of the packet
+enters at half rate and the port closes right after its ``tlast``. The rest
+of a packet that the slice discards after a core reset is taken the same way.
+
 ``ing_tready`` is a register output and does not depend on ``ing_tvalid``
-in the same cycle. It therefore reacts to the last three conditions one
+in the same cycle. It therefore reacts to the last two conditions one
 cycle late, and up to two accepted beats can wait in the ingress stage until
 an ID, a slot or buffer rows are free. With egress stalled, for example, the
 slice holds 64 packets and accepts the first beats of at most two more.
@@ -84,7 +89,9 @@ port                    dir    function
 ``egr_tkeep[63:0]``     out    all ones on non-last beats, ``n`` low ones on
                                the last beat
 ``egr_tlast``           out    last beat of a packet
-``egr_verdict[1:0]``    out    0 drop, 1 forward, 2 copy to capture
+``egr_verdict[1:0]``    out    0 drop, 1 forward, 2 copy to capture; 3, if
+                               written in a table, is passed through
+                               unchanged
 ``egr_tag[15:0]``       out    tag of the rule that matched, or the default
 ======================  =====  =================================================
 
@@ -128,14 +135,21 @@ port                     dir    function
 =======================  =====  ================================================
 
 Every register lives in the core domain. An access crosses to ``core_clk``
-and back, so ``apb_pready`` rises 4 to 8 ``pclk`` cycles after the access
-phase starts when the core is idle. A write to a lane or filter table waits
-for the table's port. Under full traffic every access, read or write,
-completes within 16 ``pclk`` cycles of its access phase.
+and back, so it takes 4 to 8 wait states (``pclk`` edges of the access phase
+at which ``apb_pready`` is low) when the core is idle. A write to a lane or
+filter table waits for the table's port. The access completes only after the
+write has taken effect, so every packet whose first beat is accepted after
+``apb_pready`` sees it. Under full traffic every access, read or write, takes
+at most 16 wait states. ``pclk`` may stop between accesses; traffic is not
+affected.
 
-While the core domain is in reset, and for up to 3 ``pclk`` cycles after it
-leaves reset, an access completes with ``apb_pslverr`` set, reads zero and
-has no effect. No other access sets ``apb_pslverr``.
+An access that overlaps a core reset, from ``core_rst_n`` falling until 8
+``core_clk`` cycles and 3 ``pclk`` cycles after it rises, can complete with
+``apb_pslverr`` set and read zero, within 16 ``pclk`` cycles of its access
+phase. It has no effect, except that a write in flight when ``core_rst_n``
+fell may still have written a macro table, as a write cut by ``presetn`` can.
+Every other access completes normally, and no other access sets
+``apb_pslverr``.
 
 Address map
 -----------
@@ -149,7 +163,7 @@ byte address        contents
 ==================  ===========================================================
 
 Table words are write-only and read as zero. Unmapped addresses read as
-zero and ignore writes.
+zero and ignore writes. Bits outside the fields listed are ignored on write.
 
 Slice registers
 ~~~~~~~~~~~~~~~
@@ -163,13 +177,17 @@ address    name             access  contents
 0x0008     ``STATUS``       RO      bit 0 ``IDLE``, bit 1 ``BIST_BUSY``,
                                     bit 2 ``BIST_DONE``, bit 3 ``BIST_FAIL``
 0x000C     ``BIST_FAIL``    RO      one fail bit per macro (see Memory BIST)
-0x0010     ``BIST_CYCLES``  RO      core cycles of the last BIST, from the
-                                    start of the test after the drain to
-                                    ``BIST_DONE``
+0x0010     ``BIST_CYCLES``  RO      core cycles of the BIST, from the start
+                                    of the test after the drain to
+                                    ``BIST_DONE``; counts up from zero while
+                                    the test runs, and holds the last result
+                                    otherwise
 =========  ===============  ======  ============================================
 
 ``IDLE`` is 1 when the packet buffer, the lanes, the filter and the verdict
-table hold no packet and ingress is at a packet boundary.
+table hold no packet and ingress is at a packet boundary. While the slice
+discards beats after a core reset it holds no packet, so ``IDLE`` reads 1 and
+a BIST started then does not wait for the ``tlast``.
 
 ``STATUS.BIST_FAIL`` is the OR of the ``BIST_FAIL`` register. Writing 1 to
 ``BIST_START`` clears ``ING_ENABLE``, sets ``BIST_BUSY`` and clears
@@ -326,10 +344,16 @@ lookups                                            write sees the old contents, 
                                                     after it the new; the write waits at most
                                                     16 cycles for a free slot
 two writes to one table word                       applied in APB order
+table write while ``BIST_BUSY`` is set             completes, but can wait until the engines
+                                                    finish; macro words it writes are undefined
+                                                    after the BIST, valid bits written before
+                                                    the test starts are cleared with the
+                                                    others, and other flop table words keep
+                                                    the written value
 BIST start during traffic                          ingress closes after the next ``tlast``;
                                                     the BIST starts once the slice is idle
 reads of ``STATUS`` during a BIST                  allowed, ``BIST_BUSY`` reads 1
-APB access while the core is in reset              ``apb_pslverr``, no effect
+APB access while the core is in reset              ``apb_pslverr``, see APB
 =================================================  ===========================================
 
 Memory BIST
@@ -384,9 +408,12 @@ A core reset alone:
   A beat accepted before that edge belongs to a packet that is lost.
 * Egress stops within 6 cycles. A packet cut on egress ends without
   ``tlast``; the capture engine must discard it.
-* Every packet in the slice is lost. Every table word held in flops returns
-  to zero (transition entries and rules invalid, start words, key selects,
-  hash mask and default action zero), and the BIST results clear. The
+* Every packet in the slice is lost. The valid bits of the transition
+  entries and of the rules clear, and the start words, key selects, hash
+  mask and default action return to zero. The other words of the transition
+  entries and the rule staging words are not reset, so write every word of
+  an entry before you set its valid bit, and all eight staging words before
+  a commit. The BIST results clear. The
   contents of the macros (extract actions, rule values and masks, actions)
   are kept but must be reloaded after power-up, when they are undefined.
 * ``ing_tready`` rises at most 8 cycles after ``core_rst_n`` rises. After

@@ -306,8 +306,8 @@ pending or running. The slice then waits in hardware until the packet
 buffer, the lanes, the filter and the verdict table are empty, clears every
 transition entry's valid bit and every rule valid bit, and only then hands
 the macros to the engines. With egress taking a beat in every cycle the
-drain takes at most the buffer's 512 beats plus the rest of the packet in
-progress on ingress. With egress stalled it lasts until egress resumes, so
+drain takes at most the buffer's 512 beats plus two cycles for each
+remaining beat of the packet in progress on ingress. With egress stalled it lasts until egress resumes, so
 the limit applies to a BIST started in an idle slice. Ingress stays closed
 after the BIST until you have reloaded the tables and set ``ING_ENABLE``.
 
@@ -460,8 +460,12 @@ Budgets
 Verdict latency
 ~~~~~~~~~~~~~~~
 
-The latency runs from a packet's first beat at ingress to the egress beat
-that carries its verdict, for a packet sent into an idle slice.
+The latency is counted in ``core_clk`` edges, from the edge at which
+ingress accepts a packet's first beat to the edge at which egress takes that
+beat with ``egr_tready`` high, for a packet sent into an idle slice. The
+worst case that bench run ``latency`` measures by this count is 39 cycles,
+for eight-step packets of 193 and 256 bytes, against the specification's
+limit of 40 cycles.
 
 ================================================  ===========  ============
 part                                              64 bytes,    256 bytes,
@@ -473,12 +477,12 @@ header steps, two cycles each                     10           16
 field vector out and transport (one top station)  2            2
 filter, queue register to verdict register        10           10
 release input register and egress register        2            2
-total                                             28           37
+register stages                                   28           37
 ================================================  ===========  ============
 
-The specification's limit is 40 cycles. These totals are derived from the
-pipeline structure above and are replaced by the figure that bench run
-``latency`` measures.
+The table counts the register stages on the path. They come to two cycles
+fewer than the count above, by which bench run ``latency`` measures 30 and
+39 cycles for these two packets.
 
 Throughput
 ~~~~~~~~~~
@@ -498,7 +502,8 @@ Minimum-size 400GbE traffic is 595 Mpps (64 bytes plus 20 bytes of preamble
 and gap), or 0.56 packets a cycle at 1.0625 GHz. The specification's targets
 are at least 666 packets per 1,000 cycles with five steps and at least 560
 with six. Frames with seven or more steps are parsed at a lower rate under
-backpressure.
+backpressure. The rates are sustained averages over a long run with the
+lanes busy; a single window of 1,000 cycles can hold a few packets fewer.
 
 Release rate
 ~~~~~~~~~~~~
@@ -527,7 +532,8 @@ Packet IDs and buffer
 ~~~~~~~~~~~~~~~~~~~~~
 
 A packet holds its ID from its first beat until egress takes its last beat.
-Without egress backpressure at most 0.667 x 36 = 24 packets hold an ID. The
+Without egress backpressure, and when packets arrive no faster than the
+lanes parse them, at most 0.667 x 36 = 24 packets hold an ID. The
 buffer takes at most one row every two cycles, so at most 18 rows are
 written during the longest walk, and the release queue holds three more.
 Under egress backpressure the rest of both fills up, and ingress closes when

@@ -44,9 +44,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 export PDN_TCL = $(FLOW_DIR)/hpf_top/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/hpf_top/pdn_post.tcl
-# The denser M8 and M9 grid of flow/hpf_top/pdn.tcl, first built in
-# hpf_top-r29 (placed and globally routed, not yet signed off). The main run
-# hpf_top-r28c and the committed bump sources are on the grid without it.
+# The denser M8 and M9 grid of flow/hpf_top/pdn.tcl, built at the floorplan.
+# The main run hpf_top-r30 starts on the sparser grid and builds the dense one
+# on the routed database in the third ECO round (HPF_ECO_R3_DENSE_GRID), and
+# the committed bump sources come from that grid.
 export HPF_DENSE_GRID ?= 0
 # the SDC again once the chains are stitched
 export PRE_RESIZE_TCL = $(FLOW_DIR)/hpf_top/pre_resize.tcl

@@ -32,6 +32,7 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 | static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%; top 0.90% VDD and 1.14% VSS fed at the bump array (hpf_top-r28c on the sparser grid: 1.65% and 1.90%); summed at each partition at most 1.29% (the filter, VSS) | signoff runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30; `scripts/ir_split.py` on the same runs |
 | DRC, LVS | clean | clean at every level (`drc`, `lvs` pass) | same |
 | utilization | lane 54%, filter 52% at the start | lane 60.0%, filter 55.3% routed (sign-off `utilisation_pct`) | hpf_lane-r10e, hpf_filter-r17 |
+| placed cells | about 113,000 (an estimate of the requirements) | 295,629: the top's own 72,046, four lanes of 46,727 and the filter's 36,675, about twice the estimate because the four lanes carry most of the cells (first synthesis) | hpf_top-r30, hpf_lane-r10, hpf_filter-r17 (run records, placed cells) |
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
 | scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 444; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r10e, hpf_filter-r17, hpf_top-r30 (`make scan-sim`) |
 | mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 (`mutants` passes on hpf_top-r30) | sign-off runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30 |
