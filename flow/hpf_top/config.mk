@@ -93,6 +93,10 @@ export HPF_GRT_SETUP_ONLY = 1
 # the filter). A few are left to detailed routing.
 export HPF_GRT_UPPER_ADJUSTMENT = M6-M7 0.05
 export HPF_GRT_ALLOW_CONGESTION = 1
+# Report the partition inputs over the kit's slew limit and the header buses'
+# global routes against their pins' half-perimeter (grt_probe.rpt).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_probe.tcl
+export HPF_PROBE_SLEW_LIMIT = 320
 # The kit has no antenna rules. The antenna step at the end of global route
 # left hpf_top-r26 without global routes after an incremental route that
 # ended congested, and the stage stopped with EST-0005.
