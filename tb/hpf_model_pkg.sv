@@ -85,6 +85,7 @@ package hpf_model_pkg;
     // bench bookkeeping
     longint accept_cycle;
     longint egress_cycle;
+    logic [15:0] seen_tag;
 
     function int beats();
       return data.size();

@@ -402,6 +402,7 @@ module hpf_tb;
     end
     if (beat == 0) begin
       packet.egress_cycle = cycle;
+      packet.seen_tag = egress_tag;
       packet_verdict = egress_verdict;
       packet_tag = egress_tag;
       if (!packet.is_allowed(egress_verdict, egress_tag)) begin
@@ -1567,6 +1568,55 @@ module hpf_tb;
     wait_cycles(random.range(20, 120));
   endtask
 
+  // A read cut by a core reset ends either with the register or with
+  // pslverr and zero data, whichever edge the reset meets.
+  task automatic reads_across_core_reset();
+    logic [15:0] addresses[2];
+    logic [31:0] masks[2];
+    logic [31:0] registers[2];
+    string names[2];
+    int answered;
+    int refused;
+
+    addresses = '{ADDR_ID, ADDR_CONTROL};
+    masks = '{32'hFFFF_FFFF, 32'h3};
+    registers = '{ID_VALUE, 32'h1};
+    names = '{"ID", "CONTROL"};
+    answered = 0;
+    refused = 0;
+    $display("resets: core reset swept across ID and CONTROL reads, from cycle %0d", cycle);
+    for (int step = 0; step < 20; step++) begin
+      logic [31:0] value;
+      bit error;
+      bit aborted;
+      real delay;
+      int r;
+      r = step % 2;
+      delay = 16.0 + 2.0 * real'(step);
+      wait_cycles(3);
+      fork
+        apb(1'b0, addresses[r], 32'h0, value, error, aborted);
+        begin
+          // psel rises 1 ns after the setup edge
+          wait (apb_psel === 1'b1);
+          #(delay - 1.0);
+          core_reset_now(core_reset_minimum());
+        end
+      join
+      if (error) begin
+        refused++;
+      end else if ((value & masks[r]) !== (registers[r] & masks[r])) begin
+        fail($sformatf("%s read with core_rst_n falling %0.0f ns after its setup edge: %08h without pslverr",
+                       names[r], delay, value));
+      end else begin
+        answered++;
+      end
+      read_id_after_reset("core reset across a read");
+      wait_cycles(20);
+    end
+    $display("resets: %0d cut reads returned their register, %0d ended with pslverr", answered, refused);
+  endtask
+
   task automatic test_resets();
     logic [31:0] value;
     bit error;
@@ -1638,6 +1688,8 @@ module hpf_tb;
         reset_in_transfer(kind, index);
       end
     end
+
+    reads_across_core_reset();
 
     // full tables again, traffic against the model
     $display("resets: reloading tables at cycle %0d", cycle);
@@ -1826,6 +1878,119 @@ module hpf_tb;
 
     // R5 extended: header boundaries, second polarity
     test_boundaries(1'b1);
+
+    test_entry_rewrite();
+  endtask
+
+  // Word 0 of entry 5, the only way on from state 1, is rewritten between
+  // valid with next state 2 and invalid with next state 62 while one-beat
+  // packets walk. Each state's extract action fills a field-vector byte of
+  // its own and the rules tell the walks apart: accepted after three steps
+  // (old word), rejected after two (new word), or accepted after two, which
+  // only a step that mixes both words can give.
+  task automatic test_entry_rewrite();
+    localparam logic [31:0] OPEN_WORD = 32'h8000_0201;
+    localparam logic [31:0] CLOSED_WORD = 32'h0000_3E01;
+    localparam logic [7:0] MARKER = 8'hA5;
+    localparam logic [15:0] THREE_STEP_TAG = 16'h3003;
+    localparam logic [15:0] TWO_STEP_TAG = 16'h2002;
+    localparam logic [15:0] REJECT_TAG = 16'h1001;
+    table_write_t writes[$];
+    hpf_model scratch;
+    hpf_packet batch[$];
+    int walked[2] = '{0, 5};
+    int bucket;
+    int accepted;
+    int rejected;
+
+    wait_drained(4000, "before the entry rewrite");
+
+    // other entries that could answer in states 1 and 2
+    for (int e = 0; e < ENTRIES; e++) begin
+      bit live;
+      live = 1'b0;
+      foreach (models[m]) begin
+        live |= models[m].entry_word[e][0][31] && models[m].entry_word[e][0][5:0] inside {6'd1, 6'd2};
+      end
+      if (live && !(e inside {0, 5, 6})) begin
+        writes.push_back('{lane_address(8 * e), 32'h0});
+      end
+    end
+
+    // three steps of 8 bytes: entries 0, 5 and 6
+    writes.push_back('{lane_address('h140), next_offsets(0, 0)});
+    writes.push_back('{lane_address('h141), length_rule(8, 0, 0, 0, 0)});
+    foreach (walked[i]) begin
+      writes.push_back('{lane_address(8 * walked[i] + 2), 32'h0});
+      writes.push_back('{lane_address(8 * walked[i] + 3), next_offsets(0, 0)});
+      writes.push_back('{lane_address(8 * walked[i] + 4), length_rule(8, 0, 0, 0, 0)});
+    end
+    writes.push_back('{lane_address(8 * 6 + 2), 32'h0});
+    writes.push_back('{lane_address(0), {1'b1, 17'd0, 6'd1, 2'd0, 6'd0}});
+    writes.push_back('{lane_address(8 * 5), OPEN_WORD});
+    writes.push_back('{lane_address(8 * 6), {1'b1, 17'd0, 6'(STATE_ACCEPT), 2'd0, 6'd2}});
+    for (int state = 0; state < 3; state++) begin
+      writes.push_back('{lane_address('h100 + state), {4'd0, 14'd0, extract_command(0, state, 1)}});
+    end
+
+    // one bucket: the marker in key byte 2 in way 0, a catch-all in way 7
+    writes.push_back('{filter_address('h010), {3'd0, 5'd3, 3'd0, 5'd2, 3'd0, 5'd1, 3'd0, 5'd0}});
+    hash_mask_writes(writes, '0);
+    writes.push_back('{filter_address('h018), {14'd0, 2'd0, REJECT_TAG}});
+    scratch = models[0].copy();
+    foreach (writes[i]) begin
+      scratch.write(writes[i].address, writes[i].value);
+    end
+    bucket = scratch.bucket_of('0);
+    stage_rule(writes, random, '0, '0);
+    writes.push_back('{filter_address('h008), {20'd0, 4'(RULE_WAYS - 1), 2'd0, 6'(bucket)}});
+    writes.push_back('{filter_address('h400 + bucket * RULE_WAYS + RULE_WAYS - 1), {13'd0, 1'b1, 2'd1, TWO_STEP_TAG}});
+    writes.push_back('{filter_address(0), {8'd0, MARKER, 16'd0}});
+    writes.push_back('{filter_address(4), 32'h00FF_0000});
+    writes.push_back('{filter_address('h008), {20'd0, 4'd0, 2'd0, 6'(bucket)}});
+    writes.push_back('{filter_address('h400 + bucket * RULE_WAYS), {13'd0, 1'b1, 2'd2, THREE_STEP_TAG}});
+    writes.push_back('{filter_address('h040 + bucket), 32'h81});
+    $display("review: entry rewrite tables, %0d APB writes, bucket %0d", writes.size(), bucket);
+    foreach (writes[i]) begin
+      apb_write(writes[i].address, writes[i].value);
+    end
+
+    // rewrite word 0 of entry 5 with the lanes busy
+    $display("review: word 0 of entry 5 rewritten 32 times under one-beat packets, from cycle %0d", cycle);
+    for (int i = 0; i < 32; i++) begin
+      while (send_queue.size() < 80) begin
+        byte unsigned text[$];
+        hpf_packet packet;
+        int total;
+        total = random.range(40, 64);
+        for (int k = 0; k < total; k++) begin
+          text.push_back(8'(random.next()));
+        end
+        text[16] = MARKER;
+        packet = new();
+        packet.from_bytes(text, total, '0, 1'b0);
+        packet.label = "three-step probe";
+        traffic.serial++;
+        packet.serial = traffic.serial;
+        batch.push_back(packet);
+        send_queue.push_back(packet);
+      end
+      apb_write(lane_address(8 * 5), (i % 2 == 0) ? CLOSED_WORD : OPEN_WORD);
+    end
+    wait_drained(4000, "entry rewrite");
+
+    // both words must have been seen
+    accepted = 0;
+    rejected = 0;
+    foreach (batch[i]) begin
+      accepted += (batch[i].seen_tag == THREE_STEP_TAG);
+      rejected += (batch[i].seen_tag == REJECT_TAG);
+    end
+    $display("review: %0d probes accepted after three steps, %0d rejected after two, %0d others", accepted, rejected,
+             batch.size() - accepted - rejected);
+    if (accepted == 0 || rejected == 0) begin
+      fail("test set-up: the probes did not see both words of entry 5");
+    end
   endtask
 
   task automatic expect_status(hpf_packet packet, int status);
@@ -1840,6 +2005,79 @@ module hpf_tb;
                      status_name(status)));
     end
     send_queue.push_back(packet);
+  endtask
+
+  // CONTROL write retried while the core is fresh out of reset
+  task automatic write_control_after_reset(logic [31:0] value);
+    logic [31:0] ignored;
+    bit error;
+    bit aborted;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      apb(1'b1, ADDR_CONTROL, value, ignored, error, aborted);
+      if (!error && !aborted) begin
+        return;
+      end
+    end
+    fail("CONTROL write still refused after 20 accesses");
+  endtask
+
+  // ING_ENABLE cleared while ingress discards the rest of a packet cut by a
+  // core reset: the port takes that packet up to its tlast and closes there.
+  // With held set, the rest of the packet waits at beat 60 until the write.
+  task automatic disable_during_discard(bit held);
+    hpf_packet cut;
+    hpf_packet next;
+    int waited;
+    string pause;
+
+    wait_drained(4000, "before the discard");
+    pause = held ? ", tvalid low at beat 60" : "";
+    $display("errors: ING_ENABLE cleared during the discard after a core reset%s, cycle %0d", pause, cycle);
+    cut = traffic.plain(12000);
+    cut.label = "cut by a core reset";
+    next = traffic.five_step();
+    if (held) begin
+      hold_beat = 60;
+      hold_packet = cut;
+      hold_active = 1'b1;
+    end
+    send_queue.push_back(cut);
+    send_queue.push_back(next);
+
+    // reset after the fifth beat
+    while (!(ingress_packet == cut && ingress_beat >= 5)) begin
+      @(posedge core_clk);
+    end
+    core_reset_pulse(core_phase(), core_reset_minimum());
+    if (held) begin
+      wait_holding(cut, 400, "discard");
+    end else begin
+      wait (ing_tready === 1'b1);
+    end
+    write_control_after_reset(32'h0);
+    if (ingress_packet != cut) begin
+      fail("test set-up: the cut packet ended before ING_ENABLE was cleared");
+    end
+    hold_active = 1'b0;
+
+    // the rest of the cut packet, then nothing
+    waited = 0;
+    while (ingress_packet == cut && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (ingress_packet == cut) begin
+      fail($sformatf("ingress closed at beat %0d of %0d of a packet discarded after a core reset", ingress_beat,
+                     cut.beats()));
+    end else begin
+      wait_cycles(100);
+      if (!(ingress_packet == next && ingress_beat == 0)) begin
+        fail("ingress took a packet after the discard with ING_ENABLE clear");
+      end
+    end
+    expect_register(ADDR_CONTROL, 32'h3, 32'h0, "CONTROL with ING_ENABLE clear");
+    apb_write(ADDR_CONTROL, 32'h1);
+    wait_drained(4000, "after the discard");
   endtask
 
   task automatic test_errors();
@@ -1952,6 +2190,10 @@ module hpf_tb;
 
     // header boundaries, first polarity
     test_boundaries(1'b0);
+
+    // enable cleared in the discard after a core reset, streaming and paused
+    disable_during_discard(1'b0);
+    disable_during_discard(1'b1);
   endtask
 
   // note the entries and status of a packet's walk
