@@ -91,14 +91,23 @@ report:
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_timing_$(MODE)
 
 # Timing views and LEF of a placed partition, one session for each corner
-# (from the routed database unless ABSTRACT_SOURCE names an earlier stage)
+# (from the routed database unless ABSTRACT_SOURCE names an earlier stage).
+# The three sessions run side by side on one thread each, about 30 minutes
+# for the filter, and the slow one writes the LEF.
 ABSTRACT_SOURCE ?= 6_final
 abstract:
-	for corner in slow fast typ; do \
+	pids=""; for corner in slow fast typ; do \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
-	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
-	  grep -q FLW-0932 $(RUN_HOME)/logs/asap7/$(LEVEL)/base/abstract_$$corner.log || exit 1; \
-	done
+	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner NUM_CORES=1 \
+	    HPF_WRITE_LEF=$$([ $$corner = slow ] && echo 1 || echo 0) \
+	    > $(RUN_HOME)/abstract_$$corner.out 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow fast typ; do \
+	  grep -q FLW-0932 $(RUN_HOME)/logs/asap7/$(LEVEL)/base/abstract_$$corner.log || \
+	    { echo "abstract: no view of corner $$corner, see $(RUN_HOME)/abstract_$$corner.out"; status=1; }; \
+	done; \
+	exit $$status
 
 # A check script leaves NAME.pass in the reports only when it passed, since
 # the ORFS run target does not return the tool's exit status.

@@ -68,7 +68,10 @@ if {$derate_view} {
 # write the view of this corner and the abstract
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner $view
-write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+# The corners' sessions run side by side, and only one writes the abstract.
+if {![info exists ::env(HPF_WRITE_LEF)] || $::env(HPF_WRITE_LEF)} {
+  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+}
 
 # Put the on-chip variation into the input checks. write_timing_model leaves
 # out set_timing_derate, and the top derates only cell and net delays, not a
