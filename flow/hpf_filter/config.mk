@@ -44,3 +44,10 @@ export HPF_GRT_UPPER_ADJUSTMENT = M3-M5 0.15
 # queue inputs (-199 to -150 ps, hpf_filter-r13) came from the strip's clock
 # wires round the way column, and the ECO after routing mends setup alone.
 export HPF_GRT_SETUP_ONLY = 0
+
+# ECO after routing
+# The ECO routes every signal net again along its guides. Routed
+# incrementally, the first round of hpf_filter-r18 destroyed the wires of
+# three more nets for DRT-1231 and stalled at 337 violations after 64
+# iterations, 117 of them against VDD and VSS.
+export HPF_ECO_ROUTE_ALL ?= 1
