@@ -159,8 +159,8 @@ total by about 1% and drop the slice to 24 macros and 384 rules.
 
 ## RTL freeze
 
-The RTL is frozen at commit `d5f560c`, the last commit that changed `rtl/`.
-From here, an RTL change needs a reason from a sign-off report, a review
+The RTL was frozen at commit `d5f560c`; the last commit that changed `rtl/`
+is `0ac44b5`. An RTL change needs a reason from a sign-off report, a review
 finding or a failing test, and its commit message gives it. With the freeze,
 the outline of 668.30 x 334.26 um (223,387 um2) becomes a limit.
 
@@ -169,6 +169,7 @@ RTL changes since the freeze, each with its reason:
 | commit | change | reason |
 |---|---|---|
 | `a8a4474` | a header bus station for each lane column (`u_west_header_station`, `u_east_header_station`) in place of one for all four lanes | hpf_top-r18, repair after global routing: setup -202.6 ps at `u_lane1/hdr_data[160]`; one station register drove the header pins of both lane columns, more than one partition width from the lanes of the east column |
+| `0ac44b5` | `hpf_config` keeps the read answer through a core reset; `hpf_lane_table` compares an entry's state against the word 0 that the match cycle uses; `hpf_ingress` counts the discarded rest of a cut packet as a packet in progress when the enable bit is clear | three failing bench tests (commit `1f20bd2`, runs `resets`, `review` and `errors`): a read cut by a core reset returned zero without `apb_pslverr`, a step saw the old state with the new next state of a rewritten entry, and ingress closed in the middle of the packet that it was discarding |
 
 Gate simulation had failed from random and all-ones power-up values at every
 level. The bench started the power-up reset's closing window one edge before
