@@ -39,10 +39,11 @@ target                          result
 ``make finish``                 fill, final database, GDS, netlist and SPEF
 ``make report``                 setup and hold after placement with the
                                 sign-off derates, and the worst paths
-``make abstract``               LEF and slow and fast Liberty of a partition,
-                                one session a corner (``flow/abstract.tcl``),
-                                from ``6_final`` unless ``ABSTRACT_SOURCE``
-                                names an earlier stage
+``make abstract``               LEF and slow, fast and typical Liberty of a
+                                partition, one session a corner
+                                (``flow/abstract.tcl``), the three side by
+                                side, from ``6_final`` unless
+                                ``ABSTRACT_SOURCE`` names an earlier stage
 ``make handoff``                every hand-off view of the level in
                                 ``build/handoff/LEVEL`` (also ``make gds``,
                                 ``lef``, ``liberty``, ``netlist-final``,
@@ -75,7 +76,8 @@ Timing views and ECO
 --------------------
 
 A partition's Liberty views are written by ``flow/abstract.tcl``, once for
-each corner with only that corner loaded. With both loaded, the fast view
+each corner with only that corner loaded. The three sessions run side by
+side, and only the slow one writes the LEF. With both loaded, the fast view
 takes the slow corner's clock-to-output. The session reads the level's SDC
 afresh with ``HPF_VIEW_SDC`` set, which leaves out the clock port's driving
 cell, because ``write_timing_model`` would add that cell's delay to every arc.
@@ -542,6 +544,17 @@ iterations; held in the row channel's west part (r21), its outputs crossed
 lanes 0 and 2 on M6 and overflowed over them. Placed freely (r22), it
 settled in and beside the column channel and global routing converged after
 23 iterations. The west copy settles beside the west lanes' header pins.
+Held in the column channel 30 um each side of the row channel
+(``centre``, hpf_top-xb), where each bit's two pins are centred, it left six
+times the overflow of the free placement after five extra iterations
+(4,638 against 775), most of it horizontal over the lanes' edges beside the
+channel, where the pins of lanes 1 and 3 and of lanes 0 and 2 enter on M4
+(``runs/hpf_top-xa.rst``).
+
+After global routing, ``flow/grt_probe.tcl`` writes ``grt_probe.rpt``: each
+partition's inputs over the 320 ps slew limit on the global route's
+parasitics, and the header buses' global routes against their pins'
+half-perimeter, for each lane column.
 
 The rest of the top's logic is placed freely. Held in the ingress strip
 (hpf_top-r15b to r17), the ingress logic, the dispatcher and the header

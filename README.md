@@ -45,8 +45,25 @@ slacks are estimates.
 
 ## Sign-off status
 
-**The design is not signed off.** hpf_top-r30 passed `signoff run` (29
-checks) against partition views that were wrong in two ways, both found and
+**The design is not signed off.** Commit `0ac44b5` mends three RTL defects
+that bench tests found (see RTL freeze), two of them in the top's own logic
+and one in the lane's transition table. Every layout signed off so far
+(hpf_lane-r10e, hpf_filter-r17, hpf_top-r30) is of the RTL before the mends
+(commit `7455ee3`), so it no longer covers the RTL, and the figures in the
+tables of this README that name those runs belong to that RTL. Their
+databases are not on the build machine that now runs the flow.
+
+The layout of the mended RTL is being built by `make` from an empty build
+folder, at the `make signoff` thread count:
+
+| level | run | stage | record |
+|---|---|---|---|
+| `hpf_filter` | hpf_filter-r18 (its RTL is unchanged) | first round of the routed ECO, every net routed again; its incremental route had stalled at 337 violations | `runs/hpf_filter-r18.rst` |
+| `hpf_lane` | hpf_lane-r11 | first round of the routed ECO (routed setup -152.6 ps, +10.2 ps at the round's repair), every net routed again | `runs/hpf_lane-r11.rst` |
+| `hpf_top` | not started; it needs both partitions' views | two experiments to global route on early views: the free east station converged (hpf_top-xa), held at the channel's centre it overflowed six times as much (hpf_top-xb) | `runs/hpf_top-xa.rst` |
+
+Before the mends, hpf_top-r30 passed `signoff run` (29 checks) against
+partition views that were wrong in two ways, both found and
 fixed in the views since: their input checks were scalars timed at 37 ps of
 input slew, 8.6 ps optimistic for hold where the top drives an input fast,
 and their pins carried no slew limit. Timed against the corrected views
@@ -55,12 +72,8 @@ hold -3.0 ps at FF on 27 endpoints into the filter's `fv_data` (flat timing:
 -2.0 ps at the same inputs), and 208 pins over the 320 ps slew limit at SS,
 206 of them partition inputs, worst `u_lane3/hdr_data[9]` at 933 ps. A
 fourth ECO round (hpf_top-r31) made both worse once it routed again. The
-partitions pass on their own; the `lef` check cannot run on ASAP7. The
-misses are listed in `signoff/pending`. No `make signoff` from a clean
-checkout has finished: the first attempt found that the target skipped both
-partitions (fixed in `afb5e06`), the second that the flow's makefile cannot
-run in parallel under it (fixed in `054ae0f`), and a run of `054ae0f` was
-started.
+misses are listed in `signoff/pending`. The sign-off of the RTL of
+`7455ee3`:
 
 | level | verdict | misses | run |
 |---|---|---|---|
@@ -77,8 +90,8 @@ started.
 | scan shift, BIST (`make scan-sim`, `make bist-sim`) | 112 of 112 chains, the broken chain refused; all 26 macros, the stuck bit flags `u_lane2.u_actions` alone | the same runs |
 | SLVT share, bump sources | pass | the same runs |
 
-The `main` runs are hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30, all on
-the current RTL. hpf_lane-r10e is hpf_lane-r10 after two more rounds of the
+The runs of that sign-off were hpf_lane-r10e, hpf_filter-r17 and
+hpf_top-r30, on the RTL of `7455ee3`. hpf_lane-r10e is hpf_lane-r10 after two more rounds of the
 sizing ECO on the routed database (`runs/hpf_lane-r10d.rst`,
 `runs/hpf_lane-r10e.rst`). hpf_top-r30 is hpf_top-r28c after a third ECO
 round that builds the denser power grid on the routed database, balances
@@ -99,10 +112,14 @@ README come from the runs named in each row.
   The fourth ECO round (hpf_top-r31) buffered and split them by its own
   timing, but routed again they detoured as before, to setup -241.6 ps and
   268 pins over the limit, and the round is not run (`HPF_ECO_ROUNDS = 3`).
-  The next step is a new top run judged at global route, with the corrected
-  views read from placement on and room for the upper lanes' header buses
-  (repeaters in the channels at half height, or header stations beside the
-  upper lanes).
+  The corrected views are now read from placement on: on the mended RTL
+  (hpf_top-xa, early partition views) the repair buffered 618 nets for slew
+  at placement and 683 at global route, and global routing converged with
+  no overflow. Holding the east station at the centre of the column channel
+  overflowed six times as much (hpf_top-xb). The overflow of both lies where
+  the lanes' M4 pins enter the column channel, so room for the header buses
+  there is still the open question; the routed detours are measured only
+  once the top is routed in detail on the partitions' final views.
 * Flat hold at FF (hpf_top-r30): -2.0 ps on 26 endpoints across the
   boundary from `u_vector_station0` into the filter's lane 0 queue. Cause
   found: the filter's view held its input checks at 37 ps of input slew and
@@ -148,11 +165,28 @@ README come from the runs named in each row.
   hpf_top-r22 (`tb/cells/ICGx1_ASAP7_75t_L_SL.sv`).
 * The packet throughput sits exactly on its limit (666.7 packets per 1,000
   cycles, printed as 666).
-* Release 1.0 is not made: the top fails against the corrected views, and
-  no `make signoff` from a clean checkout has finished. A run of commit
-  `054ae0f` was started from an empty build folder; its partitions are built
-  by the same rules whatever later commit resumes it, as long as their
-  inputs keep their content.
+* Release 1.0 is not made: no layout of the mended RTL is finished, and the
+  top failed against the corrected views before the mends. `make signoff`
+  from an empty build folder is under way (hpf_lane-r11, hpf_filter-r18);
+  the lane's routing with two ECO rounds that each route every net again
+  takes about nine hours at 7 threads, and the top follows it. A stage
+  resumes when its inputs keep their content.
+* Bench tests of the mends: the ingress test checks that the port takes
+  the cut packet to its `tlast` and no first beat after it, but not the
+  half rate of `ing_tready` on the way; the rest of a cut packet still
+  waits on the free-ID and free-slot condition, which no test drives; the
+  entry-rewrite test relies on writes that land at a step's edge (it failed
+  from the first write on the RTL before the mend, and its set-up check
+  only shows that both words were seen).
+* The bench's twelve runs took 38.7 s of simulation together beside place
+  and route (35.0 s on an idle machine before the new tests), against the
+  40 s that the sign-off's bench asks for.
+* The lane's threshold-voltage ECO swapped 2,066 cells to SLVT on
+  hpf_lane-r11 (setup -152.6 ps before it); its SLVT share against the 28%
+  limit is measured only at sign-off.
+* A routed ECO round that fails leaves the earlier ECO stages unmarked, so
+  the next `make` runs them again on the database that they already
+  changed (on hpf_filter-r18 the swap ECO then swapped nothing).
 
 `RULE_WAYS` is 8, and that question is closed: six ways would move the cell
 total by about 1% and drop the slice to 24 macros and 384 rules.
