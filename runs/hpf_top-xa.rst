@@ -41,12 +41,12 @@ global route (5_1)                 693              1,066 in 683 nets
 
 Global routing overflow (sum over the congestion reports' gcells):
 
-==========  ========  ========  ========  ========  ========  =======
-run         iter. 5   iter. 10  iter. 15  iter. 20  iter. 25  end
-==========  ========  ========  ========  ========  ========  =======
-xa (free)   775       270       48        7         9         0
-xb (centre) 4,638     stopped
-==========  ========  ========  ========  ========  ========  =======
+============  ========  ========  ========  ========  ========  =======
+run           iter. 5   iter. 10  iter. 15  iter. 20  iter. 25  end
+============  ========  ========  ========  ========  ========  =======
+xa (free)     775       270       48        7         9         0
+xb (centre)   4,638     stopped
+============  ========  ========  ========  ========  ========  =======
 
 The overflow of both runs lies where the lane columns meet the column
 channel (iteration 5, by region):

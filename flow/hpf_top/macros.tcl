@@ -118,6 +118,8 @@ hold_in_region payload_station {u_payload_station.*} [list \
 #             lanes 0 and 2 on M6
 #   free      not held (the default): hpf_top-r22, 613, then 0 after 23
 #             iterations; the placer put it in and beside the column channel
+#   centre    in the column channel, 30 um each side of the row channel,
+#             where the upper and lower lanes' pins of each bit are centred
 # In hpf_top-r18 a single station served all four lanes, its registers
 # drove both columns, and the bus to lane 1 missed setup by 408 ps at
 # sign-off.
@@ -128,6 +130,10 @@ switch $east_station {
   column {
     set box [list [expr {$column_channel_x + 2.0}] [expr {$row_channel_y - 48.9}] \
       [expr {$column_channel_x + $channel - 2.0}] [expr {$row_channel_y + $channel + 48.8}]]
+  }
+  centre {
+    set box [list [expr {$column_channel_x + 1.0}] [expr {$row_channel_y - 30.0}] \
+      [expr {$column_channel_x + $channel - 1.0}] [expr {$row_channel_y + $channel + 30.0}]]
   }
   junction {
     set box [list [expr {$column_channel_x - 50.0}] [expr {$row_channel_y + 2.0}] \
