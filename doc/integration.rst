@@ -10,9 +10,11 @@ and connect it to the APB, test and power networks. Behaviour at every port
 is given in the interface document, and this note covers what you need to
 place, time and power the slice.
 
-Unless a figure names another run, it comes from the main runs
+Unless a figure names another run, it comes from the runs
 hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30, and from the views that
-``make handoff`` built from them.
+``make handoff`` built from them. These runs are of the RTL before commit
+``0ac44b5``, whose three mends change the top's own logic and the lane's
+transition table but no port, pin or constraint.
 
 Outline and pins
 ----------------
@@ -307,10 +309,12 @@ therefore estimates, and so are the slice's timing views.
 Status
 ------
 
-The design is not signed off. The partitions pass sign-off; the top passed
-it against the partitions' earlier views and fails it against the corrected
-ones (below), flat timing across the levels fails hold, and no ``make
-signoff`` from a clean checkout has finished. Each open item is
+The design is not signed off. The layout of the current RTL (commit
+``0ac44b5`` onwards) is not finished: the partitions are in their routed
+ECO rounds and the top waits for their views. On the RTL before it, the
+partitions passed sign-off, the top passed it against the partitions'
+earlier views and failed it against the corrected ones (below), and flat
+timing across the levels failed hold. Each open item is
 listed in ``signoff/pending`` and under Open items in the README.
 
 ==============  =======  ==================================================  ==============
