@@ -223,8 +223,8 @@ The test command, which CI runs (`.ci/run`), is:
 It takes about 20 minutes on this machine at its default of ten threads
 (`CI_THREADS`; 1,337 s at six threads on a clean clone of commit a990b6b,
 with an empty HOME and the top's hand-off views being built beside it;
-3,195 s at three threads on a clean clone of 054ae0f, beside the clean
-`make signoff` building both partitions on 14 threads), most of it in the
+3,374 s at three threads on a clean clone of 5ee9792, beside both
+partitions' routing on 14 threads and a top run on 4), most of it in the
 mutant runs.
 It runs the sign-off groups `lock`, `design`, `bench`, `mutants` and
 `coverage` at every level, the lane through global placement with the landing
