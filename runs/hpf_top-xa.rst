@@ -79,6 +79,11 @@ Timing on xa (early views, so these figures are estimates):
    global route, repair_timing (setup):   1,337 endpoints, WNS -125.4 ps at the start,
                                           -116.1 ps at iteration 940 when stopped
 
+The overflow by region was summed from the global router's congestion
+reports (``congestion-5.rpt`` and on), and the station positions were read
+from each run's ``3_place.odb``, by short scripts run by hand that are not
+in the repository.
+
 Not done
 --------
 
