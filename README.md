@@ -9,7 +9,7 @@ built in ASAP7 at 1.0625 GHz as a top level (`hpf_top`) with two hardened
 partitions: the parser lane (`hpf_lane`, placed four times) and the filter
 (`hpf_filter`).
 
-![Routed top level, run hpf_top-r30: the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_routed.png)
+![Routed top level, run hpf_top-r30 (the RTL before 0ac44b5): the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_routed.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the review
