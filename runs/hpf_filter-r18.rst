@@ -5,8 +5,8 @@ Verdict: not finished. The run is ``make partition-hpf_filter`` at 7 threads
 (``SIGNOFF_CORES``, the ``make signoff`` default) on a new machine, the
 build folder empty, with the filter's RTL and scripts as they were for
 hpf_filter-r17 (the mends of commit 0ac44b5 do not reach the filter). It
-stood in the first round of the routed ECO, routing every net again, when
-this record was written.
+stopped in the first round of the routed ECO, one violation short of a
+clean route with every net routed again.
 
 Route
 -----
@@ -52,8 +52,23 @@ setup +0.7 ps) and the reroute stage too, before the round:
    eco route after setup repair:  setup WNS 11.4 ps (slow); no slew violation
    eco route: wires of 38,992 more signal nets destroyed, every net routed again along its guides
 
+Routed whole, the round came within one violation of clean and stopped:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1.        (iterations 30 to 64, stubborn tiles)
+   [ERROR FLW-0989] eco route: detailed routing left 1 violations
+   violation type: Metal Spacing
+     srcs: inst:g_way\[1\].u_way.u_macro net:net14770
+     bbox = (24.5030, 70.6860) - (24.5160, 70.7040) on Layer M2
+
 Open
 ----
 
-The round's detailed routing, fill, GDS, the three views and the sign-off
-run are still to come, in the same build folder.
+The one M2 spacing violation lies between ``net14770`` and the M2
+obstruction of way macro 1. At the same thread count ``make`` gives the same
+route, so the stage needs a mend before it can pass. The next step is to
+destroy the wires of the nets that a few leftover violations name and to
+route again on the routed database, as the stage already does for DRT-1231.
+Fill, GDS, the three views and the sign-off run follow, in the same build
+folder.

@@ -58,7 +58,7 @@ folder, at the `make signoff` thread count:
 
 | level | run | stage | record |
 |---|---|---|---|
-| `hpf_filter` | hpf_filter-r18 (its RTL is unchanged) | first round of the routed ECO, every net routed again; its incremental route had stalled at 337 violations | `runs/hpf_filter-r18.rst` |
+| `hpf_filter` | hpf_filter-r18 (its RTL is unchanged) | stopped in the first round of the routed ECO: routed incrementally it stalled at 337 violations, routed whole at one (M2 spacing to way macro 1), so the stage needs a mend before `make` can pass it | `runs/hpf_filter-r18.rst` |
 | `hpf_lane` | hpf_lane-r11 | first round of the routed ECO (routed setup -152.6 ps, +10.2 ps at the round's repair), every net routed again | `runs/hpf_lane-r11.rst` |
 | `hpf_top` | not started; it needs both partitions' views | two experiments to global route on early views: the free east station converged (hpf_top-xa), held at the channel's centre it overflowed six times as much (hpf_top-xb) | `runs/hpf_top-xa.rst` |
 
