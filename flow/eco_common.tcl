@@ -250,6 +250,61 @@ proc release_route_lock {} {
   }
 }
 
+# The violations of a detailed routing report: their count, the nets that
+# they name, and their boxes in microns.
+proc drc_report_nets {drc_report} {
+  if {![file exists $drc_report]} {
+    return [list 0 {} {}]
+  }
+  set file [open $drc_report]
+  set text [read $file]
+  close $file
+  set count [regexp -all {violation type:} $text]
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    lappend nets $name
+  }
+  set boxes {}
+  foreach {match x0 y0 x1 y1} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list $x0 $y0 $x1 $y1]
+  }
+  if {[llength $boxes] != $count} {
+    utl::error FLW 979 "eco route: $count violations but [llength $boxes] boxes in $drc_report"
+  }
+  return [list $count [lsort -unique $nets] $boxes]
+}
+
+# Signal nets of the standard cells that lie within halo microns of a box
+proc nets_near {boxes halo} {
+  if {$halo <= 0 || [llength $boxes] == 0} {
+    return {}
+  }
+  set dbu [$::block getDbUnitsPerMicron]
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$bbox xMax] < ($x0 - $halo) * $dbu || [$bbox xMin] > ($x1 + $halo) * $dbu ||
+          [$bbox yMax] < ($y0 - $halo) * $dbu || [$bbox yMin] > ($y1 + $halo) * $dbu} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          lappend nets [$net getName]
+        }
+      }
+      break
+    }
+  }
+  return $nets
+}
+
 # Route the nets without wires. A pin that detailed routing finds without
 # access (DRT-1231) sits among wires that the ECO did not touch, so the wires
 # of its net are destroyed as well and routing runs again.
@@ -304,6 +359,43 @@ proc route_detailed {stem} {
 
   # Add diodes where the new routes break an antenna rule, and route again.
   if {[repair_antennas]} {
+    detailed_route -output_drc $drc_report -output_maze $maze {*}$route_args -verbose 1
+  }
+
+  # A few violations that the search left unchanged through its last
+  # iterations are routed again from scratch: the wires of the nets that the
+  # report names are destroyed, on the later tries with those of the
+  # standard cells around each violation too, and detailed routing runs
+  # again. On hpf_filter-r18 one M2 spacing against a way macro's obstruction
+  # stayed from iteration 30 to 64, and a second run at the same thread count
+  # repeats it. More than HPF_ECO_ROUTE_MEND_LIMIT violations are not mended
+  # here and stop the stage below.
+  set mends [setting HPF_ECO_ROUTE_MENDS 3]
+  set mend_limit [setting HPF_ECO_ROUTE_MEND_LIMIT 20]
+  for {set mend 1} {$mend <= $mends} {incr mend} {
+    set found [drc_report_nets $drc_report]
+    set count [lindex $found 0]
+    if {$count == 0 || $count > $mend_limit} {
+      break
+    }
+    set halo [expr {($mend - 1) * 2.0}]
+    set names [lsort -unique [concat [lindex $found 1] [nets_near [lindex $found 2] $halo]]]
+    set destroyed 0
+    foreach name $names {
+      set net [$::block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$::block findNet [string map {"\\" ""} $name]]
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [destroy_wire $net]} {
+        incr destroyed
+      }
+    }
+    if {$destroyed == 0} {
+      utl::warn FLW 999 "eco route: $count violations left, but none of their nets has a wire to destroy"
+      break
+    }
+    utl::info FLW 998 [format "eco route: %d violations left, wires of %d nets within %.1f um destroyed, routing again (mend %d of %d)" \
+      $count $destroyed $halo $mend $mends]
     detailed_route -output_drc $drc_report -output_maze $maze {*}$route_args -verbose 1
   }
   release_route_lock
