@@ -213,7 +213,13 @@ access still has its net's wires destroyed before routing runs again, up to
 ``HPF_ECO_ROUTE_ATTEMPTS`` (4) attempts in all. The top routes every signal
 net again along its guides (``HPF_ECO_ROUTE_ALL``): routed incrementally, the
 443 nets of hpf_top-r28b's first clock ECO, many of them upper tree nets,
-stopped at 1,146 violations after 64 iterations. With no net changed, the
+stopped at 1,146 violations after 64 iterations. Where at most
+``HPF_ECO_ROUTE_MEND_LIMIT`` (20) violations are left, the wires of the nets
+that the routing report names are destroyed and detailed routing runs again,
+up to ``HPF_ECO_ROUTE_MENDS`` (3) times, the second and third time with the
+wires of the standard cells within 2 and 4 um of each violation as well:
+hpf_filter-r18's first round ended on one M2 spacing against a way macro's
+obstruction that stayed from iteration 30 to 64. With no net changed, the
 routing is left as it was. The stage
 fails on any violation or unrouted net left by detailed routing, logs the
 slacks and the slew and capacitance violations before and after

@@ -50,7 +50,13 @@ proc probe_header_wires {report} {
     puts $report "header nets: none found"
     return
   }
-  report_wire_length -net $names -global_route -file $wires
+  # Each net is passed as its database object: by name, report_wire_length
+  # looks nets up through get_nets, which missed the 688 whose names hold
+  # escaped bus brackets on hpf_top-xc.
+  grt::create_wl_report_file $wires 0
+  foreach net_name $names {
+    grt::report_net_wire_length [$block findNet $net_name] 1 0 0 $wires
+  }
   set routed [dict create]
   set handle [open $wires]
   foreach line [split [read $handle] "\n"] {
@@ -96,12 +102,53 @@ proc probe_header_wires {report} {
   }
 }
 
+# The worst setup endpoints on the global routes, counted by the first part
+# of their names (the top's unit or partition), and the worst three paths in
+# full in grt_paths.rpt.
+proc probe_paths {report} {
+  set paths $::env(REPORTS_DIR)/grt_paths.rpt
+  sta::redirect_file_begin $paths
+  report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -format end
+  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+  sta::redirect_file_end
+  set handle [open $paths]
+  set text [read $handle]
+  close $handle
+  set failing [dict create]
+  set total 0
+  set worst 0.0
+  set parsed 0
+  foreach line [split $text "\n"] {
+    if {[string match "Startpoint:*" $line]} {
+      break
+    }
+    if {[regexp {^(\S+)(?:\s+\([^)]*\))?\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> endpoint required arrival slack]} {
+      incr parsed
+      if {$slack < 0} {
+        incr total
+        set worst [expr {min($worst, $slack)}]
+        set unit [lindex [split $endpoint "/."] 0]
+        dict incr failing $unit
+      }
+    }
+  }
+  if {$parsed == 0} {
+    error "no endpoint line read from $paths"
+  }
+  puts $report [format "setup: %d endpoints under 0 among the %d worst, worst %.1f ps (paths in grt_paths.rpt)" $total $parsed $worst]
+  foreach unit [lsort [dict keys $failing]] {
+    puts $report [format "setup %-28s %5d endpoints under 0" $unit [dict get $failing $unit]]
+  }
+}
+
 # A failed probe leaves its error in the report and stops nothing.
 set report_name $::env(REPORTS_DIR)/grt_probe.rpt
 set report [open $report_name w]
-if {[catch {probe_header_wires $report} message]} {
-  puts $report "probe FAILED: $message"
-  utl::warn FLW 995 "grt probe failed: $message"
+foreach probe {probe_header_wires probe_paths} {
+  if {[catch {$probe $report} message]} {
+    puts $report "$probe FAILED: $message"
+    utl::warn FLW 995 "grt probe failed: $message"
+  }
 }
 close $report
 utl::info FLW 996 "grt probe in $report_name"
