@@ -251,10 +251,11 @@ proc release_route_lock {} {
 }
 
 # The violations of a detailed routing report: their count, the nets that
-# they name, and their boxes in microns.
+# they name, their boxes in microns, and for each violation its layer, box
+# and the instances that it names.
 proc drc_report_nets {drc_report} {
   if {![file exists $drc_report]} {
-    return [list 0 {} {}]
+    return [list 0 {} {} {}]
   }
   set file [open $drc_report]
   set text [read $file]
@@ -265,14 +266,81 @@ proc drc_report_nets {drc_report} {
     lappend nets $name
   }
   set boxes {}
-  foreach {match x0 y0 x1 y1} [regexp -all -inline \
-      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+  set records {}
+  foreach {match x0 y0 x1 y1 layer} [regexp -all -inline \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
     lappend boxes [list $x0 $y0 $x1 $y1]
   }
-  if {[llength $boxes] != $count} {
+  foreach part [lrange [split [string map {"violation type:" "\x01"} $text] "\x01"] 1 end] {
+    set insts {}
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $part] {
+      lappend insts $name
+    }
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $part \
+        match x0 y0 x1 y1 layer]} {
+      utl::error FLW 979 "eco route: a violation without a box and layer in $drc_report"
+    }
+    lappend records [list $layer [list $x0 $y0 $x1 $y1] $insts]
+  }
+  if {[llength $boxes] != $count || [llength $records] != $count} {
     utl::error FLW 979 "eco route: $count violations but [llength $boxes] boxes in $drc_report"
   }
-  return [list $count [lsort -unique $nets] $boxes]
+  return [list $count [lsort -unique $nets] $boxes $records]
+}
+
+# Keep-outs for the mend: a routing obstruction on the violation's layer over
+# its box, grown by HPF_ECO_MEND_KEEPOUT microns, where the violation names a
+# macro, lies outside it and meets no standard cell. Returns the
+# obstructions made.
+proc mend_keepouts {records} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set grow [setting HPF_ECO_MEND_KEEPOUT 0.05]
+  set made {}
+  foreach record $records {
+    lassign $record layer_name box insts
+    set macro NULL
+    foreach name $insts {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$::block findInst [string map {"\\" ""} $name]]
+      }
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        set macro $inst
+      }
+    }
+    if {$macro eq "NULL"} {
+      continue
+    }
+    lassign $box x0 y0 x1 y1
+    set lx [expr {round(($x0 - $grow) * $dbu)}]
+    set ly [expr {round(($y0 - $grow) * $dbu)}]
+    set ux [expr {round(($x1 + $grow) * $dbu)}]
+    set uy [expr {round(($y1 + $grow) * $dbu)}]
+    set mb [$macro getBBox]
+    if {round($x0 * $dbu) >= [$mb xMin] && round($x1 * $dbu) <= [$mb xMax] &&
+        round($y0 * $dbu) >= [$mb yMin] && round($y1 * $dbu) <= [$mb yMax]} {
+      continue
+    }
+    set clear 1
+    foreach inst [$::block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set ib [$inst getBBox]
+      if {[$ib xMax] > $lx && [$ib xMin] < $ux && [$ib yMax] > $ly && [$ib yMin] < $uy} {
+        set clear 0
+        break
+      }
+    }
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {!$clear || $layer eq "NULL"} {
+      continue
+    }
+    lappend made [odb::dbObstruction_create $::block $layer $lx $ly $ux $uy]
+    utl::info FLW 927 [format "eco route: keep-out on %s at (%.3f, %.3f) - (%.3f, %.3f) beside %s" \
+      $layer_name [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}] [expr {$ux / double($dbu)}] [expr {$uy / double($dbu)}] [$macro getName]]
+  }
+  return $made
 }
 
 # Signal nets of the standard cells that lie within halo microns of a box
@@ -366,20 +434,24 @@ proc route_detailed {stem} {
   # iterations are routed again from scratch: the wires of the nets that the
   # report names are destroyed, on the later tries with those of the
   # standard cells around each violation too, and detailed routing runs
-  # again. On hpf_filter-r18 one M2 spacing against a way macro's obstruction
-  # stayed from iteration 30 to 64, and a second run at the same thread count
-  # repeats it. More than HPF_ECO_ROUTE_MEND_LIMIT violations are not mended
-  # here and stop the stage below.
-  set mends [setting HPF_ECO_ROUTE_MENDS 3]
+  # again. A violation against a macro, outside it, also gets a keep-out on
+  # its layer for these routes, taken away once they end. On hpf_filter-r18
+  # one M2 spacing beside way macro 1's west edge stayed from iteration 30
+  # to 64, and routed again without a keep-out it came back 3 um further
+  # south on another net. More than HPF_ECO_ROUTE_MEND_LIMIT violations are
+  # not mended here and stop the stage below.
+  set mends [setting HPF_ECO_ROUTE_MENDS 5]
   set mend_limit [setting HPF_ECO_ROUTE_MEND_LIMIT 20]
+  set keepouts {}
   for {set mend 1} {$mend <= $mends} {incr mend} {
     set found [drc_report_nets $drc_report]
     set count [lindex $found 0]
     if {$count == 0 || $count > $mend_limit} {
       break
     }
-    set halo [expr {($mend - 1) * 2.0}]
+    set halo [expr {min($mend - 1, 2) * 2.0}]
     set names [lsort -unique [concat [lindex $found 1] [nets_near [lindex $found 2] $halo]]]
+    set keepouts [concat $keepouts [mend_keepouts [lindex $found 3]]]
     set destroyed 0
     foreach name $names {
       set net [$::block findNet $name]
@@ -394,9 +466,12 @@ proc route_detailed {stem} {
       utl::warn FLW 999 "eco route: $count violations left, but none of their nets has a wire to destroy"
       break
     }
-    utl::info FLW 998 [format "eco route: %d violations left, wires of %d nets within %.1f um destroyed, routing again (mend %d of %d)" \
-      $count $destroyed $halo $mend $mends]
+    utl::info FLW 998 [format "eco route: %d violations left, wires of %d nets within %.1f um destroyed, %d keep-outs, routing again (mend %d of %d)" \
+      $count $destroyed $halo [llength $keepouts] $mend $mends]
     detailed_route -output_drc $drc_report -output_maze $maze {*}$route_args -verbose 1
+  }
+  foreach obstruction $keepouts {
+    odb::dbObstruction_destroy $obstruction
   }
   release_route_lock
   check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
