@@ -102,14 +102,15 @@ proc probe_header_wires {report} {
   }
 }
 
-# The worst setup endpoints on the global routes, counted by the first part
-# of their names (the top's unit or partition), and the worst three paths in
-# full in grt_paths.rpt.
-proc probe_paths {report} {
-  set paths $::env(REPORTS_DIR)/grt_paths.rpt
+# The worst setup and hold endpoints on the global routes, counted by the
+# first part of their names (the top's unit or partition), and the worst
+# three paths of each in full in grt_paths_max.rpt and grt_paths_min.rpt.
+proc probe_paths {report delay} {
+  set check [dict get {max setup min hold} $delay]
+  set paths $::env(REPORTS_DIR)/grt_paths_$delay.rpt
   sta::redirect_file_begin $paths
-  report_checks -path_delay max -group_path_count 1000 -endpoint_path_count 1 -format end
-  report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+  report_checks -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 -format end
+  report_checks -path_delay $delay -group_path_count 3 -fields {slew cap fanout} -digits 1
   sta::redirect_file_end
   set handle [open $paths]
   set text [read $handle]
@@ -135,17 +136,18 @@ proc probe_paths {report} {
   if {$parsed == 0} {
     error "no endpoint line read from $paths"
   }
-  puts $report [format "setup: %d endpoints under 0 among the %d worst, worst %.1f ps (paths in grt_paths.rpt)" $total $parsed $worst]
+  puts $report [format "%s: %d endpoints under 0 among the %d worst, worst %.1f ps (paths in %s)" \
+    $check $total $parsed $worst [file tail $paths]]
   foreach unit [lsort [dict keys $failing]] {
-    puts $report [format "setup %-28s %5d endpoints under 0" $unit [dict get $failing $unit]]
+    puts $report [format "%s %-28s %5d endpoints under 0" $check $unit [dict get $failing $unit]]
   }
 }
 
 # A failed probe leaves its error in the report and stops nothing.
 set report_name $::env(REPORTS_DIR)/grt_probe.rpt
 set report [open $report_name w]
-foreach probe {probe_header_wires probe_paths} {
-  if {[catch {$probe $report} message]} {
+foreach probe {probe_header_wires {probe_paths max} {probe_paths min}} {
+  if {[catch {{*}$probe $report} message]} {
     puts $report "$probe FAILED: $message"
     utl::warn FLW 995 "grt probe failed: $message"
   }
