@@ -584,12 +584,11 @@ channels is about 236 x 200 um. Every lane is placed in R0 or MX, so that
 one pin order and one constraint set serve all four. The header bus enters
 each lane on its west edge and the field vector leaves on its east edge.
 The west pair's field vectors cross the east pair on M6.
-The header bus station has one copy for each lane column. The west copy
-stands beside the west lanes' header pins and the east copy in the channel
-between the columns, beside the east lanes' header pins, so that every lane
-port reaches a station within one partition width. Both copies register the
-dispatch register on the same edge, so every lane sees the bus one station
-from the dispatcher, as before.
+The header bus station has one copy for each lane, beside that lane's
+header pins: the copies of lanes 0 and 2 west of the array, those of lanes
+1 and 3 in the channel between the columns. No station register drives the
+pins of two lanes. The four copies register the dispatch register on the
+same edge, so every lane sees the bus one station from the dispatcher.
 
 Inside the lane the macros sit along the south edge, so nothing blocks the
 flow from west to east, which has only M5 above a macro. The two

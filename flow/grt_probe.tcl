@@ -105,7 +105,7 @@ proc probe_header_wires {report} {
 # The worst setup and hold endpoints on the global routes, counted by the
 # first part of their names (the top's unit or partition), and the worst
 # three paths of each in full in grt_paths_max.rpt and grt_paths_min.rpt.
-proc probe_paths {report delay} {
+proc probe_paths {delay report} {
   set check [dict get {max setup min hold} $delay]
   set paths $::env(REPORTS_DIR)/grt_paths_$delay.rpt
   sta::redirect_file_begin $paths

@@ -105,10 +105,12 @@ hold_in_region payload_station {u_payload_station.*} [list \
   [list [expr {$filter_x + 30.0}] $core_ly [expr {$filter_x + $filter_width - 10.0}] [expr {$filter_y - 3.0}]]]
 
 
-# The east header station drives the header pins of lanes 1 and 3, on their
-# west edges facing the column channel. HPF_EAST_STATION picks where it is
-# held (global route overflow, total over the gcells, in the congestion
-# report of the fifth extra iteration and at the end):
+# The header stations of lanes 1 and 3 drive those lanes' header pins, on
+# their west edges facing the column channel. HPF_EAST_STATION picks where
+# they are held. The figures below (global route overflow, total over the
+# gcells, in the congestion report of the fifth extra iteration and at the
+# end) were measured with one east station for both lanes, before each lane
+# had a station of its own:
 #   column    in the column channel beside those pins: hpf_top-r19, 2,420,
 #             then 1,165 after 25 iterations
 #   junction  in the row channel, 50 um each side of the column channel:
@@ -151,9 +153,9 @@ switch $east_station {
   }
 }
 if {$box ne {}} {
-  hold_in_region east_header_station {u_east_header_station.*} [list $box]
+  hold_in_region east_header_station {u_lane1_header_station.* u_lane3_header_station.*} [list $box]
 } else {
-  utl::info FLW 937 "east_header_station: placed freely"
+  utl::info FLW 937 "east header stations: placed freely"
 }
 
 # The packet buffer's March engine and the release logic are placed freely.

@@ -66,19 +66,13 @@ module hpf_top
   logic          dispatch_payload_valid;
   logic          ids_empty;
 
-  // header bus stations, one for each lane column: west serves lanes 0 and 2,
-  // east serves lanes 1 and 3
+  // header bus stations, one for each lane
   logic [3:0]    station_hdr_valid;
-  logic          west_hdr_first;
-  logic          west_hdr_tlast;
-  logic [6:0]    west_hdr_bytes;
-  logic [5:0]    west_hdr_id;
-  logic [511:0]  west_hdr_data;
-  logic          east_hdr_first;
-  logic          east_hdr_tlast;
-  logic [6:0]    east_hdr_bytes;
-  logic [5:0]    east_hdr_id;
-  logic [511:0]  east_hdr_data;
+  logic [3:0]    lane_hdr_first;
+  logic [3:0]    lane_hdr_tlast;
+  logic [6:0]    lane_hdr_bytes [4];
+  logic [5:0]    lane_hdr_id [4];
+  logic [511:0]  lane_hdr_data [4];
 
   // payload bus station
   logic          payload_valid;
@@ -209,31 +203,55 @@ module hpf_top
     .ids_empty     (ids_empty)
   );
 
-  // header bus stations, one depth for all four lanes. Each lane column has
-  // its own copy, beside its lanes' header pins, so that no station flop
-  // drives both columns.
+  // header bus stations, one depth for all four lanes. Each lane has its
+  // own copy, beside its header pins, so that no station flop drives the
+  // pins of two lanes.
   hpf_station #(
-    .CONTROL_BITS (2),
+    .CONTROL_BITS (1),
     .DATA_BITS    (527)
-  ) u_west_header_station (
+  ) u_lane0_header_station (
     .core_clk    (core_clk),
     .core_reset  (core_reset),
-    .control_in  ({dispatch_hdr_valid[2], dispatch_hdr_valid[0]}),
+    .control_in  (dispatch_hdr_valid[0]),
     .data_in     ({dispatch_hdr_first, dispatch_hdr_tlast, dispatch_hdr_bytes, dispatch_hdr_id, dispatch_hdr_data}),
-    .control_out ({station_hdr_valid[2], station_hdr_valid[0]}),
-    .data_out    ({west_hdr_first, west_hdr_tlast, west_hdr_bytes, west_hdr_id, west_hdr_data})
+    .control_out (station_hdr_valid[0]),
+    .data_out    ({lane_hdr_first[0], lane_hdr_tlast[0], lane_hdr_bytes[0], lane_hdr_id[0], lane_hdr_data[0]})
   );
 
   hpf_station #(
-    .CONTROL_BITS (2),
+    .CONTROL_BITS (1),
     .DATA_BITS    (527)
-  ) u_east_header_station (
+  ) u_lane1_header_station (
     .core_clk    (core_clk),
     .core_reset  (core_reset),
-    .control_in  ({dispatch_hdr_valid[3], dispatch_hdr_valid[1]}),
+    .control_in  (dispatch_hdr_valid[1]),
     .data_in     ({dispatch_hdr_first, dispatch_hdr_tlast, dispatch_hdr_bytes, dispatch_hdr_id, dispatch_hdr_data}),
-    .control_out ({station_hdr_valid[3], station_hdr_valid[1]}),
-    .data_out    ({east_hdr_first, east_hdr_tlast, east_hdr_bytes, east_hdr_id, east_hdr_data})
+    .control_out (station_hdr_valid[1]),
+    .data_out    ({lane_hdr_first[1], lane_hdr_tlast[1], lane_hdr_bytes[1], lane_hdr_id[1], lane_hdr_data[1]})
+  );
+
+  hpf_station #(
+    .CONTROL_BITS (1),
+    .DATA_BITS    (527)
+  ) u_lane2_header_station (
+    .core_clk    (core_clk),
+    .core_reset  (core_reset),
+    .control_in  (dispatch_hdr_valid[2]),
+    .data_in     ({dispatch_hdr_first, dispatch_hdr_tlast, dispatch_hdr_bytes, dispatch_hdr_id, dispatch_hdr_data}),
+    .control_out (station_hdr_valid[2]),
+    .data_out    ({lane_hdr_first[2], lane_hdr_tlast[2], lane_hdr_bytes[2], lane_hdr_id[2], lane_hdr_data[2]})
+  );
+
+  hpf_station #(
+    .CONTROL_BITS (1),
+    .DATA_BITS    (527)
+  ) u_lane3_header_station (
+    .core_clk    (core_clk),
+    .core_reset  (core_reset),
+    .control_in  (dispatch_hdr_valid[3]),
+    .data_in     ({dispatch_hdr_first, dispatch_hdr_tlast, dispatch_hdr_bytes, dispatch_hdr_id, dispatch_hdr_data}),
+    .control_out (station_hdr_valid[3]),
+    .data_out    ({lane_hdr_first[3], lane_hdr_tlast[3], lane_hdr_bytes[3], lane_hdr_id[3], lane_hdr_data[3]})
   );
 
   // payload bus station on the way to the buffer
@@ -257,11 +275,11 @@ module hpf_top
     .scan_in    (scan_in[0*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out   (scan_out[0*LANE_CHAINS +: LANE_CHAINS]),
     .hdr_valid  (station_hdr_valid[0]),
-    .hdr_first  (west_hdr_first),
-    .hdr_tlast  (west_hdr_tlast),
-    .hdr_bytes  (west_hdr_bytes),
-    .hdr_id     (west_hdr_id),
-    .hdr_data   (west_hdr_data),
+    .hdr_first  (lane_hdr_first[0]),
+    .hdr_tlast  (lane_hdr_tlast[0]),
+    .hdr_bytes  (lane_hdr_bytes[0]),
+    .hdr_id     (lane_hdr_id[0]),
+    .hdr_data   (lane_hdr_data[0]),
     .slot_free  (slot_free[0]),
     .fv_valid   (lane_fv_valid[0]),
     .fv_id      (lane_fv_id[5:0]),
@@ -285,11 +303,11 @@ module hpf_top
     .scan_in    (scan_in[1*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out   (scan_out[1*LANE_CHAINS +: LANE_CHAINS]),
     .hdr_valid  (station_hdr_valid[1]),
-    .hdr_first  (east_hdr_first),
-    .hdr_tlast  (east_hdr_tlast),
-    .hdr_bytes  (east_hdr_bytes),
-    .hdr_id     (east_hdr_id),
-    .hdr_data   (east_hdr_data),
+    .hdr_first  (lane_hdr_first[1]),
+    .hdr_tlast  (lane_hdr_tlast[1]),
+    .hdr_bytes  (lane_hdr_bytes[1]),
+    .hdr_id     (lane_hdr_id[1]),
+    .hdr_data   (lane_hdr_data[1]),
     .slot_free  (slot_free[1]),
     .fv_valid   (lane_fv_valid[1]),
     .fv_id      (lane_fv_id[11:6]),
@@ -313,11 +331,11 @@ module hpf_top
     .scan_in    (scan_in[2*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out   (scan_out[2*LANE_CHAINS +: LANE_CHAINS]),
     .hdr_valid  (station_hdr_valid[2]),
-    .hdr_first  (west_hdr_first),
-    .hdr_tlast  (west_hdr_tlast),
-    .hdr_bytes  (west_hdr_bytes),
-    .hdr_id     (west_hdr_id),
-    .hdr_data   (west_hdr_data),
+    .hdr_first  (lane_hdr_first[2]),
+    .hdr_tlast  (lane_hdr_tlast[2]),
+    .hdr_bytes  (lane_hdr_bytes[2]),
+    .hdr_id     (lane_hdr_id[2]),
+    .hdr_data   (lane_hdr_data[2]),
     .slot_free  (slot_free[2]),
     .fv_valid   (lane_fv_valid[2]),
     .fv_id      (lane_fv_id[17:12]),
@@ -341,11 +359,11 @@ module hpf_top
     .scan_in    (scan_in[3*LANE_CHAINS +: LANE_CHAINS]),
     .scan_out   (scan_out[3*LANE_CHAINS +: LANE_CHAINS]),
     .hdr_valid  (station_hdr_valid[3]),
-    .hdr_first  (east_hdr_first),
-    .hdr_tlast  (east_hdr_tlast),
-    .hdr_bytes  (east_hdr_bytes),
-    .hdr_id     (east_hdr_id),
-    .hdr_data   (east_hdr_data),
+    .hdr_first  (lane_hdr_first[3]),
+    .hdr_tlast  (lane_hdr_tlast[3]),
+    .hdr_bytes  (lane_hdr_bytes[3]),
+    .hdr_id     (lane_hdr_id[3]),
+    .hdr_data   (lane_hdr_data[3]),
     .slot_free  (slot_free[3]),
     .fv_valid   (lane_fv_valid[3]),
     .fv_id      (lane_fv_id[23:18]),
