@@ -204,7 +204,7 @@ RTL changes since the freeze, each with its reason:
 |---|---|---|
 | `a8a4474` | a header bus station for each lane column (`u_west_header_station`, `u_east_header_station`) in place of one for all four lanes | hpf_top-r18, repair after global routing: setup -202.6 ps at `u_lane1/hdr_data[160]`; one station register drove the header pins of both lane columns, more than one partition width from the lanes of the east column |
 | `0ac44b5` | `hpf_config` keeps the read answer through a core reset; `hpf_lane_table` compares an entry's state against the word 0 that the match cycle uses; `hpf_ingress` counts the discarded rest of a cut packet as a packet in progress when the enable bit is clear | three failing bench tests (commit `1f20bd2`, runs `resets`, `review` and `errors`): a read cut by a core reset returned zero without `apb_pslverr`, a step saw the old state with the new next state of a rewritten entry, and ingress closed in the middle of the packet that it was discarding |
-| (this change) | a header bus station for each lane (`u_lane0_header_station` to `u_lane3_header_station`) in place of one for each lane column | hpf_top-xc, global route on early partition views: the east column's header nets ran 1.72 times their pins' half-perimeter, and 95 header inputs of lanes 1 and 3 were over 320 ps before repair (worst 1,373 ps), because lanes 1 and 3 face each other's header pins across the row channel and one register drove both; with a station for each lane (hpf_top-xe) the header nets total 30.8 mm against 109.9 mm, and 19 inputs are over 320 ps (worst 508 ps) |
+| `19edbb8` | a header bus station for each lane (`u_lane0_header_station` to `u_lane3_header_station`) in place of one for each lane column | hpf_top-xc, global route on early partition views: the east column's header nets ran 1.72 times their pins' half-perimeter, and 95 header inputs of lanes 1 and 3 were over 320 ps before repair (worst 1,373 ps), because lanes 1 and 3 face each other's header pins across the row channel and one register drove both; with a station for each lane (hpf_top-xe) the header nets total 30.8 mm against 109.9 mm, and 19 inputs are over 320 ps (worst 508 ps) |
 
 Gate simulation had failed from random and all-ones power-up values at every
 level. The bench started the power-up reset's closing window one edge before
