@@ -67,3 +67,5 @@ hpf_filter-r18,hpf_filter,"routed ECO, first round (stopped): make from an empty
 hpf_lane-r11,hpf_lane,"routed ECO, first round (not finished): RTL of 0ac44b5 from an empty build folder; setup -152.6 ps routed, -57.0 after the SLVT swaps, +10.2 at the round's repair",10.2,0,3.3,0,,,
 hpf_top-xa,hpf_top,"global route on early partition views, east station free: no overflow after 25 iterations; stopped in the setup repair (-116.1 ps at iteration 940)",-116.1,-14834.2,,0,,,
 hpf_top-xb,hpf_top,"global route on early partition views, east station at the column channel's centre: 4,638 overflow after 5 iterations (xa 775); stopped",,,,4638,,,
+hpf_top-xc,hpf_top,"global route of hpf_top-xa's clock tree without repair: no overflow after 25 iterations; east header nets 1.72 times their half-perimeter, 95 header inputs of lanes 1 and 3 over 320 ps (worst 1,373 ps)",,,,0,,,
+hpf_top-xe,hpf_top,"global route without repair on a header station for each lane (19edbb8): header nets 30.8 mm against xc's 109.9 mm, 19 header inputs over 320 ps (worst 508 ps), no overflow after 19 iterations",,,,0,,,48633
