@@ -288,58 +288,48 @@ proc drc_report_nets {drc_report} {
   return [list $count [lsort -unique $nets] $boxes $records]
 }
 
-# Keep-outs for the mend: a routing obstruction on the violation's layer over
-# its box, grown by HPF_ECO_MEND_KEEPOUT microns, where the violation names a
-# macro, lies outside it and meets no standard cell. Returns the
-# obstructions made.
-proc mend_keepouts {records} {
+# Strips of routing obstruction just outside the edges of every macro, on
+# the layers HPF_ECO_MACRO_KEEPOUT_LAYERS (M2), HPF_ECO_MACRO_KEEPOUT
+# microns wide (0, none, unless the level sets it). Detailed routing of
+# hpf_filter-r18's first ECO round left one M2 spacing between a via's pad
+# on the last M3 track beside way macro 1 (13 nm from its west edge) and the
+# macro's obstruction, unchanged from iteration 30 to 64, and routed again it
+# came back 3 um further south on another net. Detailed routing reads
+# obstructions once a session, at its first call: on the gcd design, a
+# route of the second call crossed an M3 obstruction made after the first
+# call without a violation. So the strips are made before the first call.
+# Returns the obstructions made.
+proc macro_keepouts {} {
+  set width [setting HPF_ECO_MACRO_KEEPOUT 0]
+  if {$width <= 0} {
+    return {}
+  }
   set dbu [$::block getDbUnitsPerMicron]
-  set grow [setting HPF_ECO_MEND_KEEPOUT 0.05]
+  set w [expr {round($width * $dbu)}]
   set made {}
-  foreach record $records {
-    lassign $record layer_name box insts
-    set macro NULL
-    foreach name $insts {
-      set inst [$::block findInst $name]
-      if {$inst eq "NULL"} {
-        set inst [$::block findInst [string map {"\\" ""} $name]]
-      }
-      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-        set macro $inst
-      }
+  foreach layer_name [setting HPF_ECO_MACRO_KEEPOUT_LAYERS M2] {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      utl::error FLW 928 "eco route: no layer $layer_name for the macro keep-outs"
     }
-    if {$macro eq "NULL"} {
-      continue
-    }
-    lassign $box x0 y0 x1 y1
-    set lx [expr {round(($x0 - $grow) * $dbu)}]
-    set ly [expr {round(($y0 - $grow) * $dbu)}]
-    set ux [expr {round(($x1 + $grow) * $dbu)}]
-    set uy [expr {round(($y1 + $grow) * $dbu)}]
-    set mb [$macro getBBox]
-    if {round($x0 * $dbu) >= [$mb xMin] && round($x1 * $dbu) <= [$mb xMax] &&
-        round($y0 * $dbu) >= [$mb yMin] && round($y1 * $dbu) <= [$mb yMax]} {
-      continue
-    }
-    set clear 1
     foreach inst [$::block getInsts] {
-      if {[[$inst getMaster] isBlock]} {
+      if {![[$inst getMaster] isBlock]} {
         continue
       }
-      set ib [$inst getBBox]
-      if {[$ib xMax] > $lx && [$ib xMin] < $ux && [$ib yMax] > $ly && [$ib yMin] < $uy} {
-        set clear 0
-        break
+      set b [$inst getBBox]
+      set lx [$b xMin]
+      set ly [$b yMin]
+      set ux [$b xMax]
+      set uy [$b yMax]
+      foreach box [list \
+          [list [expr {$lx - $w}] $ly $lx $uy] [list $ux $ly [expr {$ux + $w}] $uy] \
+          [list $lx [expr {$ly - $w}] $ux $ly] [list $lx $uy $ux [expr {$uy + $w}]]] {
+        lappend made [odb::dbObstruction_create $::block $layer {*}$box]
       }
     }
-    set layer [[ord::get_db_tech] findLayer $layer_name]
-    if {!$clear || $layer eq "NULL"} {
-      continue
-    }
-    lappend made [odb::dbObstruction_create $::block $layer $lx $ly $ux $uy]
-    utl::info FLW 927 [format "eco route: keep-out on %s at (%.3f, %.3f) - (%.3f, %.3f) beside %s" \
-      $layer_name [expr {$lx / double($dbu)}] [expr {$ly / double($dbu)}] [expr {$ux / double($dbu)}] [expr {$uy / double($dbu)}] [$macro getName]]
   }
+  utl::info FLW 927 [format "eco route: %d keep-out strips %.3f um wide beside the macros on %s" \
+    [llength $made] $width [setting HPF_ECO_MACRO_KEEPOUT_LAYERS M2]]
   return $made
 }
 
@@ -387,6 +377,7 @@ proc route_detailed {stem} {
   set maze $::env(RESULTS_DIR)/maze_${stem}.log
   set log $::env(LOG_DIR)/${stem}.log
   set attempts [setting HPF_ECO_ROUTE_ATTEMPTS 4]
+  set keepouts [macro_keepouts]
   take_route_lock
   for {set attempt 1} {1} {incr attempt} {
     set failed [catch {
@@ -432,26 +423,20 @@ proc route_detailed {stem} {
 
   # A few violations that the search left unchanged through its last
   # iterations are routed again from scratch: the wires of the nets that the
-  # report names are destroyed, on the later tries with those of the
-  # standard cells around each violation too, and detailed routing runs
-  # again. A violation against a macro, outside it, also gets a keep-out on
-  # its layer for these routes, taken away once they end. On hpf_filter-r18
-  # one M2 spacing beside way macro 1's west edge stayed from iteration 30
-  # to 64, and routed again without a keep-out it came back 3 um further
-  # south on another net. More than HPF_ECO_ROUTE_MEND_LIMIT violations are
-  # not mended here and stop the stage below.
-  set mends [setting HPF_ECO_ROUTE_MENDS 5]
+  # report names are destroyed, the second time with those of the standard
+  # cells within 2 um of each violation too, and detailed routing runs
+  # again. More than HPF_ECO_ROUTE_MEND_LIMIT violations are not mended here
+  # and stop the stage below.
+  set mends [setting HPF_ECO_ROUTE_MENDS 2]
   set mend_limit [setting HPF_ECO_ROUTE_MEND_LIMIT 20]
-  set keepouts {}
   for {set mend 1} {$mend <= $mends} {incr mend} {
     set found [drc_report_nets $drc_report]
     set count [lindex $found 0]
     if {$count == 0 || $count > $mend_limit} {
       break
     }
-    set halo [expr {min($mend - 1, 2) * 2.0}]
+    set halo [expr {($mend - 1) * 2.0}]
     set names [lsort -unique [concat [lindex $found 1] [nets_near [lindex $found 2] $halo]]]
-    set keepouts [concat $keepouts [mend_keepouts [lindex $found 3]]]
     set destroyed 0
     foreach name $names {
       set net [$::block findNet $name]
@@ -466,8 +451,8 @@ proc route_detailed {stem} {
       utl::warn FLW 999 "eco route: $count violations left, but none of their nets has a wire to destroy"
       break
     }
-    utl::info FLW 998 [format "eco route: %d violations left, wires of %d nets within %.1f um destroyed, %d keep-outs, routing again (mend %d of %d)" \
-      $count $destroyed $halo [llength $keepouts] $mend $mends]
+    utl::info FLW 998 [format "eco route: %d violations left, wires of %d nets within %.1f um destroyed, routing again (mend %d of %d)" \
+      $count $destroyed $halo $mend $mends]
     detailed_route -output_drc $drc_report -output_maze $maze {*}$route_args -verbose 1
   }
   foreach obstruction $keepouts {
