@@ -112,14 +112,16 @@ README come from the runs named in each row.
   The fourth ECO round (hpf_top-r31) buffered and split them by its own
   timing, but routed again they detoured as before, to setup -241.6 ps and
   268 pins over the limit, and the round is not run (`HPF_ECO_ROUNDS = 3`).
-  The corrected views are now read from placement on: on the mended RTL
-  (hpf_top-xa, early partition views) the repair buffered 618 nets for slew
-  at placement and 683 at global route, and global routing converged with
-  no overflow. Holding the east station at the centre of the column channel
-  overflowed six times as much (hpf_top-xb). The overflow of both lies where
-  the lanes' M4 pins enter the column channel, so room for the header buses
-  there is still the open question; the routed detours are measured only
-  once the top is routed in detail on the partitions' final views.
+  Cause: lane 3 is placed mirrored, so the header pins of lanes 1 and 3
+  face each other across the row channel, and one station register drove
+  both pins of each bit, up to 96 um apart (hpf_top-xc: the east header
+  nets ran 1.72 times their half-perimeter on the global routes, and 95
+  header inputs were over 320 ps before repair). Since `19edbb8` each lane
+  has its own header station; at global route on early partition views
+  (hpf_top-xe) the header nets take 30.8 mm against 109.9 mm and 19 inputs
+  are over 320 ps before repair, worst 508 ps. The routed slews are
+  measured only once the top is routed in detail on the partitions' final
+  views.
 * Flat hold at FF (hpf_top-r30): -2.0 ps on 26 endpoints across the
   boundary from `u_vector_station0` into the filter's lane 0 queue. Cause
   found: the filter's view held its input checks at 37 ps of input slew and
@@ -194,7 +196,7 @@ total by about 1% and drop the slice to 24 macros and 384 rules.
 ## RTL freeze
 
 The RTL was frozen at commit `d5f560c`; the last commit that changed `rtl/`
-is `0ac44b5`. An RTL change needs a reason from a sign-off report, a review
+is `19edbb8`. An RTL change needs a reason from a sign-off report, a review
 finding or a failing test, and its commit message gives it. With the freeze,
 the outline of 668.30 x 334.26 um (223,387 um2) becomes a limit.
 
