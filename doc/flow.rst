@@ -216,15 +216,20 @@ net again along its guides (``HPF_ECO_ROUTE_ALL``): routed incrementally, the
 stopped at 1,146 violations after 64 iterations. Where at most
 ``HPF_ECO_ROUTE_MEND_LIMIT`` (20) violations are left, the wires of the nets
 that the routing report names are destroyed and detailed routing runs again,
-up to ``HPF_ECO_ROUTE_MENDS`` (5) times, from the second time on with the
-wires of the standard cells within 2 and then 4 um of each violation as
-well. A violation against a macro, outside it and clear of every standard
-cell, gets a routing obstruction on its layer over its box grown by
-``HPF_ECO_MEND_KEEPOUT`` (0.05 um) for these routes, and the obstructions
-are taken away after them. hpf_filter-r18's first round ended on one M2
-spacing beside way macro 1's west edge that stayed from iteration 30 to 64;
-routed again without a keep-out, it came back 3 um further south on another
-net. With no net changed, the
+up to ``HPF_ECO_ROUTE_MENDS`` (2) times, the second time with the wires of
+the standard cells within 2 um of each violation as well. A level can set
+``HPF_ECO_MACRO_KEEPOUT``: strips of routing obstruction that wide on
+``HPF_ECO_MACRO_KEEPOUT_LAYERS`` (M2) just outside every macro's edges,
+made before the stage's first detailed route and taken away after its last.
+The filter sets 0.02 um. Routed whole, its first ECO round on hpf_filter-r18
+left an M2 spacing between a via's pad on the last M3 track beside way
+macro 1 and the macro's obstruction. The search could not mend it, and
+routed again it came back 3 um further south on another net. Detailed
+routing reads obstructions only at its first call in a session: on the
+flow's asap7 gcd example, a route made by a second call crossed an M3
+obstruction made after the first call without a violation (a probe run by
+hand, not in the repository). So keep-outs made for a mend are not seen.
+With no net changed, the
 routing is left as it was. The stage
 fails on any violation or unrouted net left by detailed routing, logs the
 slacks and the slew and capacitance violations before and after
