@@ -295,9 +295,10 @@ proc drc_report_nets {drc_report} {
 # on the last M3 track beside way macro 1 (13 nm from its west edge) and the
 # macro's obstruction, unchanged from iteration 30 to 64, and routed again it
 # came back 3 um further south on another net. Detailed routing reads
-# obstructions once a session, at its first call: on the gcd design, a
-# route of the second call crossed an M3 obstruction made after the first
-# call without a violation. So the strips are made before the first call.
+# obstructions once a session, at its first call: on the flow's asap7 gcd
+# example (a probe run by hand), a route of the second call crossed an M3
+# obstruction made after the first call without a violation. So the strips
+# are made before the first call.
 # Returns the obstructions made.
 proc macro_keepouts {} {
   set width [setting HPF_ECO_MACRO_KEEPOUT 0]
