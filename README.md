@@ -186,6 +186,12 @@ README come from the runs named in each row.
 * The lane's threshold-voltage ECO swapped 2,066 cells to SLVT on
   hpf_lane-r11 (setup -152.6 ps before it); its SLVT share against the 28%
   limit is measured only at sign-off.
+* The routed ECO stages rerun when `flow/eco_route.tcl` changes in content,
+  but not when `flow/eco_common.tcl` does, which they also source. The
+  mend of leftover violations and the macro keep-out strips went into
+  `eco_common.tcl` while hpf_lane-r11's second round was running; with no
+  leftover violation and no keep-out set for the lane they leave its result
+  as it was, and the lane's rounds were not run again for them.
 * A routed ECO round that fails leaves the earlier ECO stages unmarked, so
   the next `make` runs them again on the database that they already
   changed (on hpf_filter-r18 the swap ECO then swapped nothing).
