@@ -83,6 +83,18 @@ route: synth
 	    done; \
 	  fi; \
 	done
+	if [ "$(ECO_FINAL_SWAP)" = 1 ] && [ ! $(RESULTS)/5_2_eco_final.done -nt $(RESULTS)/5_2_route.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_final \
+	    HPF_ECO_STEM=eco_final SETUP_SLACK_MARGIN=$(ECO_FINAL_MARGIN) && \
+	  grep -q "eco after:" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_final.log && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_final_apply \
+	    HPF_ECO_STEM=eco_final && \
+	  grep -q "FLW-0947" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_final_apply.log || exit 1; \
+	  for stamp in 5_2_eco.done 5_2_reroute.done 5_2_eco_route.done \
+	    $$(for round in $$(seq 2 $(ECO_ROUNDS)); do echo 5_2_eco_route_r$$round.done; done) 5_2_eco_final.done; do \
+	    if [ -f $(RESULTS)/$$stamp ]; then touch $(RESULTS)/$$stamp; fi; \
+	  done; \
+	fi
 finish: route
 	$(ORFS) finish
 
@@ -150,6 +162,12 @@ ci:
 RESULTS = $(RUN_HOME)/results/asap7/$(LEVEL)/base
 # rounds of the routed ECO that the level's config.mk asks for
 ECO_ROUNDS = $(or $(shell sed -n 's/^export HPF_ECO_ROUNDS *?*= *//p' flow/$(LEVEL)/config.mk),1)
+# A level whose config.mk sets HPF_ECO_FINAL_SWAP to 1 gets threshold-voltage
+# swaps on the last round's routed database, on the paths under
+# HPF_ECO_FINAL_MARGIN ps (flow/eco.tcl with HPF_ECO_STEM = eco_final). The
+# swaps keep every cell's outline and pins, so the routing stands.
+ECO_FINAL_SWAP = $(shell sed -n 's/^export HPF_ECO_FINAL_SWAP *?*= *//p' flow/$(LEVEL)/config.mk)
+ECO_FINAL_MARGIN = $(or $(shell sed -n 's/^export HPF_ECO_FINAL_MARGIN *?*= *//p' flow/$(LEVEL)/config.mk),0)
 HANDOFF = $(PROJECT_HOME)/build/handoff/$(LEVEL)
 HANDOFF_WORK = $(PROJECT_HOME)/build/handoff/work/$(LEVEL)
 HANDOFF_LEVELS = hpf_lane hpf_filter hpf_top

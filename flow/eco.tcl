@@ -6,9 +6,12 @@
 # Extraction reorders the wires of the database it reads, which dropped
 # eight M2 shapes from the GDS when this session wrote it back.
 source $::env(SCRIPTS_DIR)/util.tcl
+# HPF_ECO_STEM names the stage's files: eco for the swaps after detailed
+# routing, eco_final for those after the last routed ECO round.
+set eco_stem [expr {[info exists ::env(HPF_ECO_STEM)] ? $::env(HPF_ECO_STEM) : "eco"}]
 set routed $::env(RESULTS_DIR)/5_2_route.odb
-set kept $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
-set stamp $::env(RESULTS_DIR)/5_2_eco.done
+set kept $::env(RESULTS_DIR)/5_2_route_pre_${eco_stem}.odb
+set stamp $::env(RESULTS_DIR)/5_2_${eco_stem}.done
 if {[file exists $stamp] && [file mtime $stamp] >= [file mtime $routed]} {
   utl::info FLW 942 "eco: already applied to $routed"
   exit
@@ -22,7 +25,7 @@ source $::env(FLOW_DIR)/eco_common.tcl
 
 # annotate extracted parasitics at both corners
 proc annotate {tag} {
-  set spef $::env(RESULTS_DIR)/eco_$tag.spef
+  set spef $::env(RESULTS_DIR)/${::eco_stem}_$tag.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
@@ -41,7 +44,7 @@ read_sdc $::env(HPF_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/${eco_stem}_before.spef
 }
 
 proc summary {tag} {
@@ -82,7 +85,7 @@ annotate after
 summary after
 
 # write the swaps for the apply session
-set file [open $::env(RESULTS_DIR)/eco_swaps.tcl w]
+set file [open $::env(RESULTS_DIR)/${eco_stem}_swaps.tcl w]
 foreach swap $swaps {
   puts $file [list swap {*}$swap]
 }

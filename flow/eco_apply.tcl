@@ -4,9 +4,12 @@
 # that flow/eco.tcl chose, and write it back for fill. Nothing else in the
 # database changes.
 source $::env(SCRIPTS_DIR)/util.tcl
+# HPF_ECO_STEM names the stage's files: eco for the swaps after detailed
+# routing, eco_final for those after the last routed ECO round.
+set eco_stem [expr {[info exists ::env(HPF_ECO_STEM)] ? $::env(HPF_ECO_STEM) : "eco"}]
 set routed $::env(RESULTS_DIR)/5_2_route.odb
-set kept $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
-set stamp $::env(RESULTS_DIR)/5_2_eco.done
+set kept $::env(RESULTS_DIR)/5_2_route_pre_${eco_stem}.odb
+set stamp $::env(RESULTS_DIR)/5_2_${eco_stem}.done
 if {[file exists $stamp] && [file mtime $stamp] >= [file mtime $routed]} {
   utl::info FLW 942 "eco: already applied to $routed"
   exit
@@ -26,7 +29,7 @@ proc swap {name master} {
   incr ::applied
 }
 set applied 0
-source $::env(RESULTS_DIR)/eco_swaps.tcl
+source $::env(RESULTS_DIR)/${eco_stem}_swaps.tcl
 
 write_db $routed
 close [open $stamp w]

@@ -54,3 +54,10 @@ export HPF_ECO_ROUNDS ?= 2
 export HPF_ECO_R2_SKEW ?= 0
 export HPF_ECO_R2_SETUP_MARGIN ?= 25
 export HPF_ECO_R2_HOLD_MARGIN ?= 8
+# Threshold-voltage swaps on the second round's routed database, on the
+# paths under 10 ps. Each round that routes every net again lost its repair's
+# gain: hpf_lane-r11 read +10.2 ps at the first round's repair and -28.8 ps
+# routed, +25.2 ps at the second round's repair and -27.0 ps routed, with RVT
+# cells still on the worst path (fv_data[13]). The swaps need no routing.
+export HPF_ECO_FINAL_SWAP ?= 1
+export HPF_ECO_FINAL_MARGIN ?= 10
