@@ -5,8 +5,8 @@ Verdict: not finished. The run is ``make partition-hpf_filter`` at 7 threads
 (``SIGNOFF_CORES``, the ``make signoff`` default) on a new machine, the
 build folder empty, with the filter's RTL and scripts as they were for
 hpf_filter-r17 (the mends of commit 0ac44b5 do not reach the filter). It
-stopped in the first round of the routed ECO, one violation short of a
-clean route with every net routed again.
+stopped in the first round of the routed ECO: routed whole it ends one or
+two violations short of clean in every run, beside way macro 1's west edge.
 
 Route
 -----
@@ -62,13 +62,54 @@ Routed whole, the round came within one violation of clean and stopped:
      srcs: inst:g_way\[1\].u_way.u_macro net:net14770
      bbox = (24.5030, 70.6860) - (24.5160, 70.7040) on Layer M2
 
+Mends
+-----
+
+Three more runs of the round, each from the same routed database at 7
+threads:
+
+1. With the mend of commit a6a1aa7, which destroys the wires of the nets
+   that the routing report names and routes again: the first route ended
+   at one M2 spacing again, as before. After the nets it named were routed
+   again, the report named ``g_way[0].macro_rdata[45]`` at (24.503, 67.536)
+   um, 3 um south of the first violation. The second try, which also destroys the
+   wires of standard cells within 2 um, found no cell there. The run was
+   stopped.
+2. With keep-outs made for the mend (commit 7809bec), a routing obstruction
+   on M2 over the violation's box: the first route of this run ended at
+   (24.503, 67.536) on ``g_way[0].macro_rdata[45]`` itself, and the mend's
+   route left it there, unchanged, as if the obstruction were not there.
+   A probe on the flow's asap7 gcd example, run by hand, then showed that
+   detailed routing reads obstructions only at its first call in a
+   session. The run was stopped.
+3. With strips of obstruction 0.02 um wide on M2 beside every macro's edge,
+   made before the first route (commit 8543fe0, ``HPF_ECO_MACRO_KEEPOUT``):
+   the route ended at 2 violations on the same net, at (24.503, 71.316) um:
+   the M2 spacing to way macro 1 and a short with the strip. The search
+   put the via's pad on the last M3 track beside the macro through the
+   strip rather than anywhere else.
+
+Cause, as far as it was read: the west way column (ways 0 to 3, x 24.5 to
+57.8 um, pins on their east edges) can be crossed below M5 only through the
+13 um gap between ways 1 and 2 (y 94.3 to 107.5 um), since ways 0 and 1,
+and ways 2 and 3, stand 0.14 to 0.19 um apart, and M5 is the partition's
+top layer. ``g_way[0].macro_rdata[45]`` runs from way 0's ``rd_out[45]`` at
+(57.73, 2.78) um to ``g_way[0].u_rule.rule[45]`` at (21.29, 17.39) um, west of the
+column. Its global route crosses in the gap and runs south on M3 along the
+column's west edge (``5_2_route_pre_eco_route.odb``). The rule registers of
+the west ways stand west of the column, away from their macros' pins, so
+their read data share the few M3 tracks between the column and the logic
+strip. The count of those nets was not taken.
+
 Open
 ----
 
-The one M2 spacing violation lies between ``net14770`` and the M2
-obstruction of way macro 1. At the same thread count ``make`` gives the same
-route, so the stage needs a mend before it can pass. The next step is to
-destroy the wires of the nets that a few leftover violations name and to
-route again on the routed database, as the stage already does for DRT-1231.
-Fill, GDS, the three views and the sign-off run follow, in the same build
-folder.
+The first ECO round does not route clean with every net routed again: the
+last M3 track beside way macro 1's west edge is taken by a read-data net of
+way 0 in every run. Routed incrementally, the round stalled at 337
+violations. Next steps, in the order they would be tried: route the round
+incrementally with the DRT-1231 loop (the original route of this run was
+clean), or hold the west ways' rule registers east of their column, beside
+the macros' pins, which needs the filter placed again. Fill, GDS, the three
+views and the sign-off run follow, in the same build folder. The lane and
+the top wait on the filter's views.
