@@ -96,10 +96,12 @@ and ways 2 and 3, stand 0.14 to 0.19 um apart, and M5 is the partition's
 top layer. ``g_way[0].macro_rdata[45]`` runs from way 0's ``rd_out[45]`` at
 (57.73, 2.78) um to ``g_way[0].u_rule.rule[45]`` at (21.29, 17.39) um, west of the
 column. Its global route crosses in the gap and runs south on M3 along the
-column's west edge (``5_2_route_pre_eco_route.odb``). The rule registers of
-the west ways stand west of the column, away from their macros' pins, so
-their read data share the few M3 tracks between the column and the logic
-strip. The count of those nets was not taken.
+column's west edge (``5_2_route_pre_eco_route.odb``). Of way 0's 326 rule
+cells, 30 stand west of the column (x 19.1 um and up), away from its pins,
+and 30 read-data nets of ways 0 and 1 have a pin west of the column; the
+other ways' rule cells stand in the centre column, at most 2 of them west
+(``5_2_route_pre_eco_route.odb``, read by a script run by hand). Those nets
+share the few M3 tracks between the column and the logic strip.
 
 Open
 ----
@@ -109,7 +111,8 @@ last M3 track beside way macro 1's west edge is taken by a read-data net of
 way 0 in every run. Routed incrementally, the round stalled at 337
 violations. Next steps, in the order they would be tried: route the round
 incrementally with the DRT-1231 loop (the original route of this run was
-clean), or hold the west ways' rule registers east of their column, beside
-the macros' pins, which needs the filter placed again. Fill, GDS, the three
+clean), or move way 0's 30 rule cells east of the column in the round
+before it routes every net again, or hold the west ways' rule registers east
+of their column from placement on, which needs the filter placed again. Fill, GDS, the three
 views and the sign-off run follow, in the same build folder. The lane and
 the top wait on the filter's views.
