@@ -51,9 +51,11 @@ export HPF_GRT_SETUP_ONLY = 0
 # three more nets for DRT-1231 and stalled at 337 violations after 64
 # iterations, 117 of them against VDD and VSS.
 export HPF_ECO_ROUTE_ALL ?= 1
-# Routing obstruction strips 0.02 um wide on M2 beside every macro's edges
-# for the ECO's detailed routing (flow/eco_common.tcl): routed whole, the
-# first round of hpf_filter-r18 left an M2 spacing between a via's pad on
-# the last M3 track beside way macro 1 and the macro's obstruction, twice at
-# different places, that the search could not mend.
+# Routing obstruction strips 0.02 um wide on M2 and M3 beside every macro's
+# edges for the ECO's detailed routing (flow/eco_common.tcl), which take the
+# last M3 track beside a macro out of use. Routed whole, the first round of
+# hpf_filter-r18 left an M2 spacing between a via's pad on that track beside
+# way macro 1 and the macro's obstruction in every run; with a strip on M2
+# alone, the pad went through the strip.
 export HPF_ECO_MACRO_KEEPOUT ?= 0.02
+export HPF_ECO_MACRO_KEEPOUT_LAYERS ?= M2 M3
