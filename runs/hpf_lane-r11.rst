@@ -1,8 +1,7 @@
 hpf_lane-r11: the lane on the mended RTL, from an empty build folder
 ====================================================================
 
-Verdict: routed, finished and given its views; see the sign-off section for
-its verdict. The run is ``make partition-hpf_lane`` at 7 threads
+Verdict: **SIGNOFF PASS** (27 checks), setup +10.1 ps, hold +4.8 ps. The run is ``make partition-hpf_lane`` at 7 threads
 (``SIGNOFF_CORES``, the ``make signoff`` default) on the RTL of commit
 0ac44b5, whose transition table compares each entry's state against the
 word 0 that the match cycle uses. Both routed ECO rounds routed every net
@@ -55,14 +54,32 @@ the placement estimate, the worst path into ``u_table.state_hit`` has
 (``fv_data[245]``). As in hpf_lane-r9 and r10, the setup loss comes from
 the incremental global routes after the repair and from detailed routing.
 
+Sign-off
+--------
+
+``signoff run signoff/hpf_lane.toml --record -j 6 --out build/so/hpf_lane-r11``
+(signoff 1.6d, 1,322 s, beside the filter's routing and a CI rehearsal):
+
+.. code-block:: text
+
+   SIGNOFF PASS hpf_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   setup_slack_ns=0.010144 hold_slack_ns=0.004844 timed_endpoints=52623
+   electrical: 0 pins over; worst slew _69803_/C 0.2924 ns (at most 0.32)
+   ir: 0.38% (2.68 mV); utilisation 60.0%; coverage 100% of lines and branches
+   mutants: 26 of 30 caught, 16 of 20 in control
+
+SLVT share (``scripts/slvt_share.py`` on ``6_final.v``): 11,050 of 46,788
+cells, 23.62% against the limit of 28%.
+
+Picture: ``doc/images/hpf_lane_routed.png`` (``scripts/layout_picture.py`` on
+this run's ``6_final.def``).
+
 Open
 ----
 
-* The first round's detailed routing, the second round, fill, GDS, the
-  three views and the sign-off run are still to come, in the same build
-  folder. Each round routes every net again, and the first detailed route
-  took about three hours beside the filter's, so the two rounds take about
-  six more hours.
-* The threshold-voltage ECO swapped 2,066 cells to SLVT, far more than on
-  r10 (the sign-off of r10e read a SLVT share of 20.0% against the limit of
-  28%). The share of this run is not yet measured.
+* Each routed ECO round loses its repair's gain once every net is routed
+  again (39 and 52 ps here). The final swaps closed this run without
+  routing, but a round that needs sizing or buffers after them would meet
+  the same loss.
+* The views were written from ``6_final`` one session a corner; the top has
+  not yet been built on them.

@@ -17,18 +17,18 @@ hpf_filter,wire_length_um,543100
 hpf_lane,bench_mbist_cycles,2567
 hpf_lane,bench_packets_per_kcycle,666
 hpf_lane,bench_verdict_latency_cycles,39
-hpf_lane,cell_area_um2,6434.24
+hpf_lane,cell_area_um2,6441.39
 hpf_lane,core_area_um2,16150
 hpf_lane,die_area_um2,16439.2
 hpf_lane,excepted_endpoints,0
 hpf_lane,exceptions,3
-hpf_lane,hold_slack_ns,0.007388
+hpf_lane,hold_slack_ns,0.004844
 hpf_lane,period_ns,0.941
-hpf_lane,power_mw,29.3919
-hpf_lane,setup_slack_ns,0.004753
-hpf_lane,synth_cells,39841
+hpf_lane,power_mw,29.8665
+hpf_lane,setup_slack_ns,0.010144
+hpf_lane,synth_cells,40286
 hpf_lane,timed_endpoints,52623
-hpf_lane,wire_length_um,377612
+hpf_lane,wire_length_um,394493
 hpf_top,bench_mbist_cycles,2567
 hpf_top,bench_packets_per_kcycle,666
 hpf_top,bench_verdict_latency_cycles,39
