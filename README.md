@@ -20,23 +20,23 @@ and the flow in [doc/flow.rst](doc/flow.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| routed setup at SS, signoff | 0 ps | lane +4.8 ps, filter +14.0 ps, top +6.3 ps (hpf_top-r28c: -1.4 ps on one endpoint) | hpf_lane-r10e, hpf_filter-r17, hpf_top-r30 (signoff runs) |
-| routed hold, signoff | 0 ps | lane +7.4 ps, filter +1.6 ps, top +4.3 ps through the earlier partition views and -3.0 ps (FF) through the corrected ones | same; the top's second figure from `build/so/r30-newviews` |
-| slew at every pin, signoff | 320 ps | lane and filter none over; top none over through the earlier views, 208 pins over at SS through the corrected ones (worst 933 ps at `u_lane3/hdr_data[9]`) | same |
+| routed setup at SS, signoff | 0 ps | lane +10.1 ps, filter +14.0 ps, top +6.3 ps (hpf_top-r28c: -1.4 ps on one endpoint) | hpf_lane-r11, hpf_filter-r17, hpf_top-r30 (signoff runs; r17 and r30 are of the RTL of `7455ee3`) |
+| routed hold, signoff | 0 ps | lane +4.8 ps, filter +1.6 ps, top +4.3 ps through the earlier partition views and -3.0 ps (FF) through the corrected ones | same; the top's second figure from `build/so/r30-newviews` |
+| slew at every pin, signoff | 320 ps | lane none over (worst 292.4 ps), filter none over; top none over through the earlier views, 208 pins over at SS through the corrected ones (worst 933 ps at `u_lane3/hdr_data[9]`) | same |
 | placed WNS within about 5% of the period | -47 ps at every level | lane -27.0 ps, filter -3.2 ps, top -21.7 ps (`make report`, SS, ideal clocks) | hpf_lane-r6, hpf_filter-r8, hpf_top-r12 |
 | minimum-size packets, five steps | at least 666 per 1,000 cycles | 666 | bench run workload |
 | minimum-size packets, six steps | at least 560 per 1,000 cycles | 571 | bench run six_step |
 | verdict latency | at most 40 cycles | 39 (193- and 256-byte eight-step packets) | bench run latency |
 | March C- on every macro | at most 20,000 cycles | 2,567 (RTL); on the routed netlists, `BIST_DONE` reads 2,675 cycles after the APB start | bench run mbist; `make bist-sim` on hpf_top-r30 with hpf_lane-r10e and hpf_filter-r17 |
-| SLVT share | at most 28% at each level | lane 20.0%, filter 6.9%, top 9.7% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r10e, hpf_filter-r17, hpf_top-r30 |
-| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%; top 0.90% VDD and 1.14% VSS fed at the bump array (hpf_top-r28c on the sparser grid: 1.65% and 1.90%); summed at each partition at most 1.29% (the filter, VSS) | signoff runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30; `scripts/ir_split.py` on the same runs |
+| SLVT share | at most 28% at each level | lane 23.62%, filter 6.9%, top 9.7% (routed netlists, `scripts/slvt_share.py`) | hpf_lane-r11, hpf_filter-r17, hpf_top-r30 |
+| static IR drop | 0.6% in a partition, 1.4% at the top, 2% summed | lane 0.38%, filter 0.44%; top 0.90% VDD and 1.14% VSS fed at the bump array (hpf_top-r28c on the sparser grid: 1.65% and 1.90%); summed at each partition at most 1.29% (the filter, VSS) | signoff runs of hpf_lane-r11, hpf_filter-r17 and hpf_top-r30; `scripts/ir_split.py` on hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30 |
 | DRC, LVS | clean | clean at every level (`drc`, `lvs` pass) | same |
-| utilization | lane 54%, filter 52% at the start | lane 60.0%, filter 55.3% routed (sign-off `utilisation_pct`) | hpf_lane-r10e, hpf_filter-r17 |
+| utilization | lane 54%, filter 52% at the start | lane 60.0%, filter 55.3% routed (sign-off `utilisation_pct`) | hpf_lane-r11, hpf_filter-r17 |
 | placed cells | about 113,000 (an estimate of the requirements) | 295,629: the top's own 72,046, four lanes of 46,727 and the filter's 36,675, about twice the estimate because the four lanes carry most of the cells (first synthesis) | hpf_top-r30, hpf_lane-r10, hpf_filter-r17 (run records, placed cells) |
 | outline | about 2:1 | 668.30 x 334.26 um (2.0:1), 223,387 um2, derived in the specification (Outline) | hpf_top-r4 onwards |
 | scan chains | at most 450 flops | lane 16 of at most 380, filter 16 of at most 396, top 32 of at most 444; shift simulation passes through all 112 chains of the routed netlists | hpf_lane-r10e, hpf_filter-r17, hpf_top-r30 (`make scan-sim`) |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 (`mutants` passes on hpf_top-r30) | sign-off runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30 |
-| RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30, and `--only coverage` in CI |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 26/30 and 16/20, filter 28/30 and 18/20, top 27/30 and 20/20 (`mutants` passes on hpf_top-r30) | sign-off runs of hpf_lane-r11, hpf_filter-r17 and hpf_top-r30 |
+| RTL coverage | 90% of lines and branches | lane 100% and 100%, filter 100% and 100%, top 100% and 99.6% | signoff runs of hpf_lane-r11, hpf_filter-r17 and hpf_top-r30, and `--only coverage` in CI |
 
 Every bench figure comes from `signoff run signoff/hpf_top.toml --only bench`
 on the RTL, with the macros' behavioural models. SRAM timing in every figure
@@ -47,20 +47,23 @@ slacks are estimates.
 
 **The design is not signed off.** Commit `0ac44b5` mends three RTL defects
 that bench tests found (see RTL freeze), two of them in the top's own logic
-and one in the lane's transition table. Every layout signed off so far
-(hpf_lane-r10e, hpf_filter-r17, hpf_top-r30) is of the RTL before the mends
-(commit `7455ee3`), so it no longer covers the RTL, and the figures in the
-tables of this README that name those runs belong to that RTL. Their
+and one in the lane's transition table, and commit `19edbb8` gives each lane
+its own header station. The lane of the mended RTL is signed off
+(hpf_lane-r11). The filter's RTL is unchanged, but its layout is being
+built again on this machine and is not finished, and the top of the
+current RTL is not built. The earlier layouts (hpf_lane-r10e,
+hpf_filter-r17, hpf_top-r30) are of the RTL of `7455ee3`, so the figures
+in the tables of this README that name them belong to that RTL. Their
 databases are not on the build machine that now runs the flow.
 
-The layout of the mended RTL is being built by `make` from an empty build
+The layout of the current RTL is built by `make` from an empty build
 folder, at the `make signoff` thread count:
 
 | level | run | stage | record |
 |---|---|---|---|
-| `hpf_filter` | hpf_filter-r18 (its RTL is unchanged) | stopped in the first round of the routed ECO: routed incrementally it stalled at 337 violations, routed whole at one (M2 spacing to way macro 1), so the stage needs a mend before `make` can pass it | `runs/hpf_filter-r18.rst` |
-| `hpf_lane` | hpf_lane-r11 | first round of the routed ECO (routed setup -152.6 ps, +10.2 ps at the round's repair), every net routed again | `runs/hpf_lane-r11.rst` |
-| `hpf_top` | not started; it needs both partitions' views | two experiments to global route on early views: the free east station converged (hpf_top-xa), held at the channel's centre it overflowed six times as much (hpf_top-xb) | `runs/hpf_top-xa.rst` |
+| `hpf_lane` | hpf_lane-r11 | **SIGNOFF PASS** (27 checks, `build/so/hpf_lane-r11`): setup +10.1 ps, hold +4.8 ps, no pin over 320 ps (worst 292.4 ps), IR 0.38%, SLVT share 23.62%, coverage 100% and 100%, mutants 26/30 and 16/20 | `runs/hpf_lane-r11.rst` |
+| `hpf_filter` | hpf_filter-r18 (its RTL is unchanged) | the first routed ECO round, routed whole, ends one or two violations short of clean beside way macro 1's west edge in every run so far; a run with keep-out strips on M2 and M3 beside the macros is routing | `runs/hpf_filter-r18.rst` |
+| `hpf_top` | not started; it needs the filter's views | experiments to global route on early views: hpf_top-xc (the header nets detour 1.72 times their half-perimeter, 95 header inputs over 320 ps before repair) and hpf_top-xe (a header station for each lane: 19 over, header wire 30.8 mm against 109.9 mm) | `runs/hpf_top-xc.rst`, `runs/hpf_top-xe.rst` |
 
 Before the mends, hpf_top-r30 passed `signoff run` (29 checks) against
 partition views that were wrong in two ways, both found and
