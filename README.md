@@ -170,12 +170,11 @@ README come from the runs named in each row.
   hpf_top-r22 (`tb/cells/ICGx1_ASAP7_75t_L_SL.sv`).
 * The packet throughput sits exactly on its limit (666.7 packets per 1,000
   cycles, printed as 666).
-* Release 1.0 is not made: no layout of the mended RTL is finished, and the
-  top failed against the corrected views before the mends. `make signoff`
-  from an empty build folder is under way (hpf_lane-r11, hpf_filter-r18);
-  the lane's routing with two ECO rounds that each route every net again
-  takes about nine hours at 7 threads, and the top follows it. A stage
-  resumes when its inputs keep their content.
+* Release 1.0 is not made: the filter and the top of the current RTL are
+  not finished. `make` builds the layouts from an empty build folder at the
+  `make signoff` thread count; the lane took about 3 h 30 min for its two
+  routed ECO rounds and the final swaps once routed, and a stage resumes
+  when its inputs keep their content.
 * Bench tests of the mends: the ingress test checks that the port takes
   the cut packet to its `tlast` and no first beat after it, but not the
   half rate of `ing_tready` on the way; the rest of a cut packet still
@@ -186,9 +185,10 @@ README come from the runs named in each row.
 * The bench's twelve runs took 38.7 s of simulation together beside place
   and route (35.0 s on an idle machine before the new tests), against the
   40 s that the sign-off's bench asks for.
-* The lane's threshold-voltage ECO swapped 2,066 cells to SLVT on
-  hpf_lane-r11 (setup -152.6 ps before it); its SLVT share against the 28%
-  limit is measured only at sign-off.
+* Each routed ECO round of the lane lost its repair's gain once every net
+  was routed again (hpf_lane-r11: +10.2 to -28.8 ps, +25.2 to -27.0 ps);
+  the final threshold-voltage swaps closed it without routing (101 cells,
+  SLVT share 23.62% of the 28% limit).
 * The routed ECO stages rerun when `flow/eco_route.tcl` changes in content,
   but not when `flow/eco_common.tcl` does, which they also source. The
   mend of leftover violations and the macro keep-out strips went into
