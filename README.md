@@ -172,9 +172,9 @@ README come from the runs named in each row.
   cycles, printed as 666).
 * Release 1.0 is not made: the filter and the top of the current RTL are
   not finished. `make` builds the layouts from an empty build folder at the
-  `make signoff` thread count; the lane took about 3 h 30 min for its two
-  routed ECO rounds and the final swaps once routed, and a stage resumes
-  when its inputs keep their content.
+  `make signoff` thread count; from its first routed ECO round to its views
+  the lane took about 3 h 50 min here, and a stage resumes when its inputs
+  keep their content.
 * Bench tests of the mends: the ingress test checks that the port takes
   the cut packet to its `tlast` and no first beat after it, but not the
   half rate of `ing_tready` on the way; the rest of a cut packet still
