@@ -95,6 +95,19 @@ route: synth
 	    if [ -f $(RESULTS)/$$stamp ]; then touch $(RESULTS)/$$stamp; fi; \
 	  done; \
 	fi
+	if [ "$(ECO_FINAL_HOLD_SWAP)" = 1 ] && [ ! $(RESULTS)/5_2_eco_final_hold.done -nt $(RESULTS)/5_2_route.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_final_hold \
+	    HPF_ECO_STEM=eco_final_hold HPF_ECO_MODE=hold HPF_ECO_HOLD_MARGIN=$(or $(ECO_FINAL_HOLD_MARGIN),0) && \
+	  grep -q "eco after:" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_final_hold.log && \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_final_hold_apply \
+	    HPF_ECO_STEM=eco_final_hold && \
+	  grep -q "FLW-0947" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_final_hold_apply.log || exit 1; \
+	  for stamp in 5_2_eco.done 5_2_reroute.done 5_2_eco_route.done \
+	    $$(for round in $$(seq 2 $(ECO_ROUNDS)); do echo 5_2_eco_route_r$$round.done; done) \
+	    5_2_eco_final.done 5_2_eco_final_hold.done; do \
+	    if [ -f $(RESULTS)/$$stamp ]; then touch $(RESULTS)/$$stamp; fi; \
+	  done; \
+	fi
 finish: route
 	$(ORFS) finish
 
@@ -168,6 +181,11 @@ ECO_ROUNDS = $(or $(shell sed -n 's/^export HPF_ECO_ROUNDS *?*= *//p' flow/$(LEV
 # swaps keep every cell's outline and pins, so the routing stands.
 ECO_FINAL_SWAP = $(shell sed -n 's/^export HPF_ECO_FINAL_SWAP *?*= *//p' flow/$(LEVEL)/config.mk)
 ECO_FINAL_MARGIN = $(or $(shell sed -n 's/^export HPF_ECO_FINAL_MARGIN *?*= *//p' flow/$(LEVEL)/config.mk),0)
+# HPF_ECO_FINAL_HOLD_SWAP = 1 adds a stage after it that mends hold by swaps
+# to a slower flavour on the paths under HPF_ECO_FINAL_HOLD_MARGIN ps at the
+# fast corner (flow/eco.tcl with HPF_ECO_MODE = hold, a session of its own).
+ECO_FINAL_HOLD_SWAP = $(shell sed -n 's/^export HPF_ECO_FINAL_HOLD_SWAP *?*= *//p' flow/$(LEVEL)/config.mk)
+ECO_FINAL_HOLD_MARGIN = $(shell sed -n 's/^export HPF_ECO_FINAL_HOLD_MARGIN *?*= *//p' flow/$(LEVEL)/config.mk)
 HANDOFF = $(PROJECT_HOME)/build/handoff/$(LEVEL)
 HANDOFF_WORK = $(PROJECT_HOME)/build/handoff/work/$(LEVEL)
 HANDOFF_LEVELS = hpf_lane hpf_filter hpf_top

@@ -62,9 +62,14 @@ summary before
 # share its outline and pins, so the routing and the extracted parasitics
 # stand as they are. Sizing or buffering would need the touched nets routed
 # again. Each pass swaps every cell on a failing path to its SLVT flavour.
+# HPF_ECO_MODE picks the session's swaps: setup (the default) or hold.
+set mode [setting HPF_ECO_MODE setup]
+if {$mode ni {setup hold}} {
+  utl::error FLW 929 "eco: HPF_ECO_MODE is $mode, not setup or hold"
+}
 set swapped 0
 set swaps {}
-for {set pass 1} {$pass <= 20} {incr pass} {
+for {set pass 1} {$mode eq "setup" && $pass <= 20} {incr pass} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 5000 \
     -endpoint_path_count 1 -slack_max [expr {$::env(SETUP_SLACK_MARGIN) + 0.0}]]
   if {[llength $paths] == 0} {
@@ -79,7 +84,63 @@ for {set pass 1} {$pass <= 20} {incr pass} {
     break
   }
 }
-utl::info FLW 941 "eco: $swapped cells swapped to SLVT"
+if {$mode eq "setup"} {
+  utl::info FLW 941 "eco: $swapped cells swapped to SLVT"
+}
+
+# In hold mode, mend hold the same way: each cell on a path under
+# HPF_ECO_HOLD_MARGIN ps at the fast corner goes one flavour slower (SLVT to
+# LVT, LVT to RVT) where the setup slack at each of its outputs keeps
+# HPF_ECO_HOLD_SWAP_ROOM ps (30). The endpoint's register is left as it is.
+# A hold repair with delay cells would need the touched nets routed again,
+# and on hpf_filter-r18 the round that routed every net again left one hold
+# endpoint at -4.2 ps. The pass runs once, in a session of its own, on paths
+# and slacks all read before the first swap: reading hold paths after swaps
+# in the same session crashed it twice on hpf_filter-r18 (in
+# sta::PathExpanded, signals 11 and 6).
+if {$mode eq "hold"} {
+  set db [ord::get_db]
+  set room [setting HPF_ECO_HOLD_SWAP_ROOM 30]
+  set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max [expr {[setting HPF_ECO_HOLD_MARGIN 0] + 0.0}]]
+  set candidates [dict create]
+  foreach path $paths {
+    foreach point [lrange [get_property $path points] 0 end-1] {
+      set pin [get_property $point pin]
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {[dict exists $candidates $inst]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower] == 0 &&
+          [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower] == 0} {
+        continue
+      }
+      set target [$db findMaster $slower]
+      if {$target eq "NULL"} {
+        continue
+      }
+      set setup 1e9
+      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set setup [expr {min($setup, [pin_slack $output max])}]
+      }
+      dict set candidates $inst [list $target $slower $setup]
+    }
+  }
+  dict for {inst candidate} $candidates {
+    lassign $candidate target slower setup
+    if {$setup < $room} {
+      continue
+    }
+    $inst swapMaster $target
+    lappend swaps [list [$inst getName] $slower]
+    incr swapped
+  }
+  utl::info FLW 944 "eco: [llength $paths] endpoints under the hold margin, $swapped of [dict size $candidates] cells on their paths made slower"
+}
 
 annotate after
 summary after

@@ -69,9 +69,11 @@ proc read_constraints {odb tag} {
 
 # Swap every cell on PATHS to its SLVT flavour, which keeps its outline, pins
 # and wires. Returns the swaps, each {instance master}.
+# Every path is read before the first swap, since a swap leaves the paths
+# found before it invalid (reading one afterwards crashed a session).
 proc swap_to_slvt {paths} {
   set db [ord::get_db]
-  set swaps {}
+  set chosen [dict create]
   foreach path $paths {
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -80,16 +82,21 @@ proc swap_to_slvt {paths} {
       }
       set inst [sta::sta_to_db_inst $cell]
       set master [[$inst getMaster] getName]
-      if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} {
+      if {[dict exists $chosen $inst] || ![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} faster]} {
         continue
       }
       set target [$db findMaster $faster]
       if {$target eq "NULL"} {
         continue
       }
-      $inst swapMaster $target
-      lappend swaps [list [$inst getName] $faster]
+      dict set chosen $inst [list $target $faster]
     }
+  }
+  set swaps {}
+  dict for {inst choice} $chosen {
+    lassign $choice target faster
+    $inst swapMaster $target
+    lappend swaps [list [$inst getName] $faster]
   }
   return $swaps
 }

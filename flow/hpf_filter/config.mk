@@ -59,3 +59,14 @@ export HPF_ECO_ROUTE_ALL ?= 1
 # alone, the pad went through the strip.
 export HPF_ECO_MACRO_KEEPOUT ?= 0.02
 export HPF_ECO_MACRO_KEEPOUT_LAYERS ?= M2 M3
+# Threshold-voltage swaps on the routed ECO round's database, for setup on
+# the paths under 10 ps. Routed whole, hpf_filter-r18's round read setup
+# +11.4 ps at its repair and -8.0 ps once routed, and hold -4.2 ps at FF on
+# one endpoint (action macro 0's wd_in[7]). The hold swaps stay off: their
+# session stopped twice while reading the hold paths (signal 6 in
+# sta::Path::prevArc), though the same paths read cleanly in a plain
+# timing session.
+export HPF_ECO_FINAL_SWAP ?= 1
+export HPF_ECO_FINAL_MARGIN ?= 10
+export HPF_ECO_FINAL_HOLD_SWAP ?= 0
+export HPF_ECO_FINAL_HOLD_MARGIN ?= 3
