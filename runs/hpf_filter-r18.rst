@@ -5,8 +5,10 @@ Verdict: not finished. The run is ``make partition-hpf_filter`` at 7 threads
 (``SIGNOFF_CORES``, the ``make signoff`` default) on a new machine, the
 build folder empty, with the filter's RTL and scripts as they were for
 hpf_filter-r17 (the mends of commit 0ac44b5 do not reach the filter). It
-stopped in the first round of the routed ECO: routed whole it ends one or
-two violations short of clean in every run, beside way macro 1's west edge.
+routed clean through its first ECO round in the fourth run of that round,
+with keep-out strips on M2 and M3 beside the macros, and its setup was then
+closed by threshold-voltage swaps; hold misses by 4.2 ps at FF on one
+endpoint.
 
 Route
 -----
@@ -103,16 +105,35 @@ other ways' rule cells stand in the centre column, at most 2 of them west
 (``5_2_route_pre_eco_route.odb``, read by a script run by hand). Those nets
 share the few M3 tracks between the column and the logic strip.
 
+4. With the strips on M2 and M3 (commit ae8caf4), which take the last M3
+   track beside every macro out of use: detailed routing ended with no
+   violation (3,889 after the second iteration, 16 after the tenth, 0 at
+   the end), in about 30 minutes of detailed routing.
+
+.. code-block:: text
+
+   eco route: 221 cells placed, every net routed again along its guides, 80 keep-out strips
+   eco route after: setup WNS -8.0 ps TNS -44.3 ps (slow), hold WNS -4.2 ps (fast), no slew violation
+   eco final (threshold-voltage swaps, commit 1c0bbb0):
+     before: setup WNS -4.2 ps TNS -7.9 ps (slow), hold WNS -4.2 ps (fast)
+     18 endpoints under 10 ps, 69 cells swapped to SLVT
+     after:  setup WNS +17.6 ps (slow), hold WNS -4.2 ps (fast)
+
+The two "before" figures differ because the round's own summary and the
+swap stage extract the database in different sessions. The hold miss is one
+endpoint: ``u_action_stage.macro_wdata[7]`` into action macro 0's
+``wd_in[7]`` (flop, INVx1 RVT, BUFx5 LVT, then the macro's 50 ps hold),
+-4.2 ps at FF. A hold mode of the swap stage, which slows the cells on such
+paths by one flavour, stopped twice while reading the hold paths (signal 11,
+then signal 6 in ``sta::Path::prevArc``), and is left off.
+
 Open
 ----
 
-The first ECO round does not route clean with every net routed again: the
-last M3 track beside way macro 1's west edge is taken by a read-data net of
-way 0 in every run. Routed incrementally, the round stalled at 337
-violations. Next steps, in the order they would be tried: route the round
-incrementally with the DRT-1231 loop (the original route of this run was
-clean), or move way 0's 30 rule cells east of the column in the round
-before it routes every net again, or hold the west ways' rule registers east
-of their column from placement on, which needs the filter placed again. Fill, GDS, the three
-views and the sign-off run follow, in the same build folder. The lane and
-the top wait on the filter's views.
+* Hold: -4.2 ps at FF at action macro 0's ``wd_in[7]``. It needs a delay
+  cell there in a routed round, or a way to read the hold paths in the
+  swap stage.
+* Fill, GDS and the three views were being written when this record was
+  written; the sign-off run has not been made.
+* Each routed round that routes every net again loses its repair's gain
+  (+11.4 to -8.0 ps here), as on the lane.
