@@ -63,8 +63,8 @@ hpf_top-r29,hpf_top,global route with HPF_DENSE_GRID (no overflow; setup -64.9 p
 hpf_top-r28c,hpf_top,signed off OPEN (27 pass; open ir slack): second ECO round on r28b with the routed clock (delay cells where hold repair stopped) and every net routed again,-1.4,,0.4,,0,11052,71845
 hpf_top-r30,hpf_top,SIGNOFF PASS (29 pass): third ECO round on r28c that builds the dense grid on the routed database and balances setup against hold through delay cells; repaired against derated partition views; flat hold -2.0 ps at FF,6.3,0,4.3,,0,11073,72046
 hpf_top-r31,hpf_top,stopped after routing: fourth ECO round on r30 against the tabled and slew-limited partition views (458 repair buffers and 51 partition inputs split); routed again the header buses to the upper lanes detoured (268 pins over 320 ps; not finished),-241.6,-2057.5,-3.7,,0,,
-hpf_filter-r18,hpf_filter,"routed ECO, first round (stopped): make from an empty build folder; routed incrementally it stalled at 337 violations, routed whole at 1 (M2 spacing to way macro 1)",11.4,0,-4.0,0,,,
-hpf_lane-r11,hpf_lane,"routed ECO, first round (not finished): RTL of 0ac44b5 from an empty build folder; setup -152.6 ps routed, -57.0 after the SLVT swaps, +10.2 at the round's repair",10.2,0,3.3,0,,,
+hpf_filter-r18,hpf_filter,"routed ECO round clean with M2 and M3 keep-out strips beside the macros; final SLVT swaps (69 cells) to setup +17.6 ps; hold -4.2 ps at FF (flow timing); not signed off",17.6,0,-4.2,0,0,,
+hpf_lane-r11,hpf_lane,"SIGNOFF PASS (27 checks): RTL of 0ac44b5 from an empty build folder; two routed ECO rounds (each -28.8 and -27.0 ps once routed) and final SLVT swaps (101 cells)",10.1,0,4.8,0,0,,46788
 hpf_top-xa,hpf_top,"global route on early partition views, east station free: no overflow after 25 iterations; stopped in the setup repair (-116.1 ps at iteration 940)",-116.1,-14834.2,,0,,,
 hpf_top-xb,hpf_top,"global route on early partition views, east station at the column channel's centre: 4,638 overflow after 5 iterations (xa 775); stopped",,,,4638,,,
 hpf_top-xc,hpf_top,"global route of hpf_top-xa's clock tree without repair: no overflow after 25 iterations; east header nets 1.72 times their half-perimeter, 95 header inputs of lanes 1 and 3 over 320 ps (worst 1,373 ps)",,,,0,,,
