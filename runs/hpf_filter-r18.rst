@@ -127,6 +127,11 @@ endpoint: ``u_action_stage.macro_wdata[7]`` into action macro 0's
 paths by one flavour, stopped twice while reading the hold paths (signal 11,
 then signal 6 in ``sta::Path::prevArc``), and is left off.
 
+Picture: ``doc/images/hpf_filter_routed.png`` (``scripts/layout_picture.py``
+on this run's ``6_final.def``, after the final swaps). The band across the
+west way column is the gap between ways 1 and 2 through which the column is
+crossed below M5.
+
 Open
 ----
 
