@@ -127,6 +127,24 @@ endpoint: ``u_action_stage.macro_wdata[7]`` into action macro 0's
 paths by one flavour, stopped twice while reading the hold paths (signal 11,
 then signal 6 in ``sta::Path::prevArc``), and is left off.
 
+Sign-off
+--------
+
+``signoff run signoff/hpf_filter.toml -j 6 --out build/so/hpf_filter-r18``
+(signoff 1.6d, without ``--record``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL hpf_filter (not signed off): 26 passed; failed: slack, record
+   fail hold/func/FF: -0.004152 ns, u_action_stage.macro_wdata[7]$_DFF_P_/QN to
+        g_action[0].u_action.u_macro/wd_in[7]; 1 of 14872 endpoints miss (the same in mbist, shift, capture)
+   fail wire_length_um: 5.5409e+05, recorded as 5.431e+05 (within 1.09e+04)
+   setup_slack_ns=0.018907 hold_slack_ns=-0.004152 timed_endpoints=59707
+
+The hold miss is the one that the flow's own timing read. The wire length
+is that of this route, 2.0% over hpf_filter-r17's recorded figure; it is to
+be recorded with the run that passes.
+
 Picture: ``doc/images/hpf_filter_routed.png`` (``scripts/layout_picture.py``
 on this run's ``6_final.def``, after the final swaps). The band across the
 west way column is the gap between ways 1 and 2 through which the column is
@@ -138,7 +156,6 @@ Open
 * Hold: -4.2 ps at FF at action macro 0's ``wd_in[7]``. It needs a delay
   cell there in a routed round, or a way to read the hold paths in the
   swap stage.
-* Fill, GDS and the three views were being written when this record was
-  written; the sign-off run has not been made.
+* The three views were being written when this record was written.
 * Each routed round that routes every net again loses its repair's gain
   (+11.4 to -8.0 ps here), as on the lane.
