@@ -156,6 +156,8 @@ Open
 * Hold: -4.2 ps at FF at action macro 0's ``wd_in[7]``. It needs a delay
   cell there in a routed round, or a way to read the hold paths in the
   swap stage.
-* The three views were being written when this record was written.
+* The three views are written (one session a corner, from ``6_final``),
+  from the database with the hold miss; a mend of it changes a path inside
+  the filter, so they are to be written again with it.
 * Each routed round that routes every net again loses its repair's gain
   (+11.4 to -8.0 ps here), as on the lane.

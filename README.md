@@ -62,8 +62,8 @@ folder, at the `make signoff` thread count:
 | level | run | stage | record |
 |---|---|---|---|
 | `hpf_lane` | hpf_lane-r11 | **SIGNOFF PASS** (27 checks, `build/so/hpf_lane-r11`): setup +10.1 ps, hold +4.8 ps, no pin over 320 ps (worst 292.4 ps), IR 0.38%, SLVT share 23.62%, coverage 100% and 100%, mutants 26/30 and 16/20 | `runs/hpf_lane-r11.rst` |
-| `hpf_filter` | hpf_filter-r18 (its RTL is unchanged) | the first routed ECO round routed clean with keep-out strips on M2 and M3 beside the macros; threshold-voltage swaps then gave setup +17.6 ps on the flow's own extraction; **SIGNOFF FAIL** on `slack` (hold -4.2 ps at FF, one endpoint: action macro 0's `wd_in[7]`) and `record` (wire length 2.0% over r17's) with 26 checks passing, setup +18.9 ps (`build/so/hpf_filter-r18`) | `runs/hpf_filter-r18.rst` |
-| `hpf_top` | not started; it needs the filter's views | experiments to global route on early views: hpf_top-xc (the header nets detour 1.72 times their half-perimeter, 95 header inputs over 320 ps before repair) and hpf_top-xe (a header station for each lane: 19 over, header wire 30.8 mm against 109.9 mm) | `runs/hpf_top-xc.rst`, `runs/hpf_top-xe.rst` |
+| `hpf_filter` | hpf_filter-r18 (its RTL is unchanged) | the first routed ECO round routed clean with keep-out strips on M2 and M3 beside the macros; threshold-voltage swaps then gave setup +17.6 ps on the flow's own extraction; **SIGNOFF FAIL** on `slack` (hold -4.2 ps at FF, one endpoint: action macro 0's `wd_in[7]`) and `record` (wire length 2.0% over r17's) with 26 checks passing, setup +18.9 ps (`build/so/hpf_filter-r18`); its views are written | `runs/hpf_filter-r18.rst` |
+| `hpf_top` | not started; it waits for the filter's hold mend and views | experiments to global route on early views: hpf_top-xc (the header nets detour 1.72 times their half-perimeter, 95 header inputs over 320 ps before repair) and hpf_top-xe (a header station for each lane: 19 over, header wire 30.8 mm against 109.9 mm) | `runs/hpf_top-xc.rst`, `runs/hpf_top-xe.rst` |
 
 Before the mends, hpf_top-r30 passed `signoff run` (29 checks) against
 partition views that were wrong in two ways, both found and
@@ -235,11 +235,10 @@ The test command, which CI runs (`.ci/run`), is:
     make ci
 
 It takes about 20 minutes on this machine at its default of ten threads
-(`CI_THREADS`; 1,337 s at six threads on a clean clone of commit a990b6b,
-with an empty HOME and the top's hand-off views being built beside it;
-3,374 s at three threads on a clean clone of 5ee9792, beside both
-partitions' routing on 14 threads and a top run on 4), most of it in the
-mutant runs.
+(`CI_THREADS`; 2,048 s at four threads on a clean clone of commit
+1c0bbb0, with an empty HOME, beside the filter's views and sign-off run;
+2,644 s at three threads on a clean clone of 4e9ea5d, beside both
+partitions' routing on 14 threads), most of it in the mutant runs.
 It runs the sign-off groups `lock`, `design`, `bench`, `mutants` and
 `coverage` at every level, the lane through global placement with the landing
 checks, the floorplan check and its failing cases, `signoff run --early` at
