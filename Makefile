@@ -119,8 +119,14 @@ report:
 # (from the routed database unless ABSTRACT_SOURCE names an earlier stage).
 # The three sessions run side by side on one thread each, about 30 minutes
 # for the filter, and the slow one writes the LEF.
+# A LEF that comes out the same as before keeps its date, since the top's
+# stages from 1_synth on depend on it by date: the top is then not built
+# again for a partition change inside the block.
 ABSTRACT_SOURCE ?= 6_final
+ABSTRACT_LEF = $(RESULTS)/$(LEVEL).lef
 abstract:
+	rm -f $(RUN_HOME)/abstract_previous.lef; \
+	if [ -f $(ABSTRACT_LEF) ]; then cp -p $(ABSTRACT_LEF) $(RUN_HOME)/abstract_previous.lef; fi; \
 	pids=""; for corner in slow fast typ; do \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/abstract.tcl RUN_LOG_NAME_STEM=abstract_$$corner \
 	    ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) CORNERS=$$corner NUM_CORES=1 \
@@ -132,6 +138,11 @@ abstract:
 	  grep -q FLW-0932 $(RUN_HOME)/logs/asap7/$(LEVEL)/base/abstract_$$corner.log || \
 	    { echo "abstract: no view of corner $$corner, see $(RUN_HOME)/abstract_$$corner.out"; status=1; }; \
 	done; \
+	if [ $$status = 0 ] && [ -f $(RUN_HOME)/abstract_previous.lef ] && \
+	   cmp -s $(RUN_HOME)/abstract_previous.lef $(ABSTRACT_LEF); then \
+	  touch -r $(RUN_HOME)/abstract_previous.lef $(ABSTRACT_LEF); \
+	  echo "abstract: $(ABSTRACT_LEF) unchanged, its date kept"; \
+	fi; \
 	exit $$status
 
 # A check script leaves NAME.pass in the reports only when it passed, since

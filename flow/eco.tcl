@@ -94,52 +94,62 @@ if {$mode eq "setup"} {
 # HPF_ECO_HOLD_SWAP_ROOM ps (30). The endpoint's register is left as it is.
 # A hold repair with delay cells would need the touched nets routed again,
 # and on hpf_filter-r18 the round that routed every net again left one hold
-# endpoint at -4.2 ps. The pass runs once, in a session of its own, on paths
-# and slacks all read before the first swap: reading hold paths after swaps
-# in the same session crashed it twice on hpf_filter-r18 (in
-# sta::PathExpanded, signals 11 and 6).
+# endpoint at -4.2 ps. The pass runs once, on paths and slacks all read
+# before the first swap. Every path's cells are read before any setup slack
+# is asked for: with the setup slacks asked for between paths, the session
+# stopped in the next path's points on hpf_filter-r18 (sta::Path::prevArc,
+# signals 11 and 6), since a slack query searches again and frees the paths
+# found before it.
 if {$mode eq "hold"} {
   set db [ord::get_db]
   set room [setting HPF_ECO_HOLD_SWAP_ROOM 30]
   set paths [find_timing_paths -path_delay min -corner fast -group_path_count 1000 \
     -endpoint_path_count 1 -slack_max [expr {[setting HPF_ECO_HOLD_MARGIN 0] + 0.0}]]
-  set candidates [dict create]
+  set path_count [llength $paths]
+  set names {}
   foreach path $paths {
     foreach point [lrange [get_property $path points] 0 end-1] {
       set pin [get_property $point pin]
       if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} {
         continue
       }
-      set inst [sta::sta_to_db_inst $cell]
-      if {[dict exists $candidates $inst]} {
-        continue
+      set name [get_full_name $cell]
+      if {$name ni $names} {
+        lappend names $name
       }
-      set master [[$inst getMaster] getName]
-      if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower] == 0 &&
-          [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower] == 0} {
-        continue
-      }
-      set target [$db findMaster $slower]
-      if {$target eq "NULL"} {
-        continue
-      }
-      set setup 1e9
-      foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-        set setup [expr {min($setup, [pin_slack $output max])}]
-      }
-      dict set candidates $inst [list $target $slower $setup]
     }
+  }
+  set candidates [dict create]
+  foreach name $names {
+    set cell [get_cells $name]
+    set inst [sta::sta_to_db_inst $cell]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} slower] == 0 &&
+        [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_R} slower] == 0} {
+      continue
+    }
+    set target [$db findMaster $slower]
+    if {$target eq "NULL"} {
+      continue
+    }
+    set setup 1e9
+    foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+      set setup [expr {min($setup, [pin_slack $output max])}]
+    }
+    dict set candidates $inst [list $target $slower $setup]
   }
   dict for {inst candidate} $candidates {
     lassign $candidate target slower setup
     if {$setup < $room} {
+      utl::info FLW 943 [format "eco: %s kept, setup slack %.1f ps under the room of %s ps" \
+        [$inst getName] $setup $room]
       continue
     }
     $inst swapMaster $target
     lappend swaps [list [$inst getName] $slower]
     incr swapped
   }
-  utl::info FLW 944 "eco: [llength $paths] endpoints under the hold margin, $swapped of [dict size $candidates] cells on their paths made slower"
+  utl::info FLW 944 "eco: $path_count endpoints under the hold margin, $swapped of [dict size $candidates] cells on their paths made slower"
 }
 
 annotate after

@@ -62,11 +62,14 @@ export HPF_ECO_MACRO_KEEPOUT_LAYERS ?= M2 M3
 # Threshold-voltage swaps on the routed ECO round's database, for setup on
 # the paths under 10 ps. Routed whole, hpf_filter-r18's round read setup
 # +11.4 ps at its repair and -8.0 ps once routed, and hold -4.2 ps at FF on
-# one endpoint (action macro 0's wd_in[7]). The hold swaps stay off: their
-# session stopped twice while reading the hold paths (signal 6 in
-# sta::Path::prevArc), though the same paths read cleanly in a plain
-# timing session.
+# one endpoint (action macro 0's wd_in[7]). A second swap stage then makes
+# the cells on the paths under 5 ps of hold at FF one flavour slower. Its
+# session had stopped twice while reading the hold paths (signal 6 in
+# sta::Path::prevArc), since it asked for setup slacks between paths; read
+# first, the paths of hpf_filter-r18 gave 6 swaps on 5 endpoints and hold
+# -4.2 to +2.0 ps at FF, setup unchanged at +17.6 ps (eco.tcl on r18's
+# routed database, log probe_holdswap.log).
 export HPF_ECO_FINAL_SWAP ?= 1
 export HPF_ECO_FINAL_MARGIN ?= 10
-export HPF_ECO_FINAL_HOLD_SWAP ?= 0
-export HPF_ECO_FINAL_HOLD_MARGIN ?= 3
+export HPF_ECO_FINAL_HOLD_SWAP ?= 1
+export HPF_ECO_FINAL_HOLD_MARGIN ?= 5
