@@ -69,3 +69,4 @@ hpf_top-xa,hpf_top,"global route on early partition views, east station free: no
 hpf_top-xb,hpf_top,"global route on early partition views, east station at the column channel's centre: 4,638 overflow after 5 iterations (xa 775); stopped",,,,4638,,,
 hpf_top-xc,hpf_top,"global route of hpf_top-xa's clock tree without repair: no overflow after 25 iterations; east header nets 1.72 times their half-perimeter, 95 header inputs of lanes 1 and 3 over 320 ps (worst 1,373 ps)",,,,0,,,
 hpf_top-xe,hpf_top,"global route without repair on a header station for each lane (19edbb8): header nets 30.8 mm against xc's 109.9 mm, 19 header inputs over 320 ps (worst 508 ps), no overflow after 19 iterations",,,,0,,,48633
+hpf_filter-r19,hpf_filter,"SIGNOFF PASS (27 checks): hpf_filter-r18 with hold swaps on its routed database (6 cells one flavour slower, no net routed again)",18.9,0,3.4,0,0,5307,36631

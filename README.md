@@ -49,9 +49,9 @@ slacks are estimates.
 that bench tests found (see RTL freeze), two of them in the top's own logic
 and one in the lane's transition table, and commit `19edbb8` gives each lane
 its own header station. The lane of the mended RTL is signed off
-(hpf_lane-r11). The filter's RTL is unchanged, but its layout is being
-built again on this machine and is not finished, and the top of the
-current RTL is not built. The earlier layouts (hpf_lane-r10e,
+(hpf_lane-r11), and the filter, whose RTL is unchanged, is signed off
+again on a layout built on this machine (hpf_filter-r19). The top of the
+current RTL is being built (the `main` run) and is not finished. The earlier layouts (hpf_lane-r10e,
 hpf_filter-r17, hpf_top-r30) are of the RTL of `7455ee3`, so the figures
 in the tables of this README that name them belong to that RTL. Their
 databases are not on the build machine that now runs the flow.
@@ -62,7 +62,7 @@ folder, at the `make signoff` thread count:
 | level | run | stage | record |
 |---|---|---|---|
 | `hpf_lane` | hpf_lane-r11 | **SIGNOFF PASS** (27 checks, `build/so/hpf_lane-r11`): setup +10.1 ps, hold +4.8 ps, no pin over 320 ps (worst 292.4 ps), IR 0.38%, SLVT share 23.62%, coverage 100% and 100%, mutants 26/30 and 16/20 | `runs/hpf_lane-r11.rst` |
-| `hpf_filter` | hpf_filter-r18 (its RTL is unchanged) | the first routed ECO round routed clean with keep-out strips on M2 and M3 beside the macros; threshold-voltage swaps then gave setup +17.6 ps on the flow's own extraction; **SIGNOFF FAIL** on `slack` (hold -4.2 ps at FF, one endpoint: action macro 0's `wd_in[7]`) and `record` (wire length 2.0% over r17's) with 26 checks passing, setup +18.9 ps (`build/so/hpf_filter-r18`); its views are written | `runs/hpf_filter-r18.rst` |
+| `hpf_filter` | hpf_filter-r19 (its RTL is unchanged; hpf_filter-r18 with hold swaps on its routed database) | **SIGNOFF PASS** (27 checks, `build/so/hpf_filter-r19`): setup +18.9 ps, hold +3.4 ps, IR 0.46%, utilisation 55.3%, coverage 100% and 100%, mutants 28/30 and 18/20; its views are written from it | `runs/hpf_filter-r18.rst`, `runs/hpf_filter-r19.rst` |
 | `hpf_top` | not started; it waits for the filter's hold mend and views | experiments to global route on early views: hpf_top-xc (the header nets detour 1.72 times their half-perimeter, 95 header inputs over 320 ps before repair) and hpf_top-xe (a header station for each lane: 19 over, header wire 30.8 mm against 109.9 mm) | `runs/hpf_top-xc.rst`, `runs/hpf_top-xe.rst` |
 
 Before the mends, hpf_top-r30 passed `signoff run` (29 checks) against
