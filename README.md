@@ -165,8 +165,9 @@ README come from the runs named in each row.
   handoff-lef`). The lane's hand-off views and tables were built again from
   hpf_lane-r11 (`make handoff-level LEVEL=hpf_lane`; the tables name its
   build folder, `hpf_lane-main`, and their pins and budgets are unchanged
-  from hpf_lane-r10e). The filter's are still those of hpf_filter-r17, and
-  the top's those of hpf_top-r30.
+  from hpf_lane-r10e). The filter's were built again from hpf_filter-r19
+  (`make handoff-level LEVEL=hpf_filter`; pins and budgets unchanged from
+  hpf_filter-r17). The top's are still those of hpf_top-r30.
 * The timing ECO swaps clock gates to SLVT along with other cells; the scan
   shift simulation needed models of the LVT and SLVT clock gates for
   hpf_top-r22 (`tb/cells/ICGx1_ASAP7_75t_L_SL.sv`).
