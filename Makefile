@@ -83,6 +83,14 @@ route: synth
 	    done; \
 	  fi; \
 	done
+	if [ "$(ECO_WINDOW)" = 1 ] && [ ! $(RESULTS)/5_2_eco_window.done -nt $(RESULTS)/5_2_route.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco_window.tcl RUN_LOG_NAME_STEM=5_2_eco_window && \
+	  grep -q "FLW-1010" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_window.log || exit 1; \
+	  for stamp in 5_2_eco.done 5_2_reroute.done 5_2_eco_route.done \
+	    $$(for round in $$(seq 2 $(ECO_ROUNDS)); do echo 5_2_eco_route_r$$round.done; done) 5_2_eco_window.done; do \
+	    if [ -f $(RESULTS)/$$stamp ]; then touch $(RESULTS)/$$stamp; fi; \
+	  done; \
+	fi
 	if [ "$(ECO_FINAL_SWAP)" = 1 ] && [ ! $(RESULTS)/5_2_eco_final.done -nt $(RESULTS)/5_2_route.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT_HOME)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_final \
 	    HPF_ECO_STEM=eco_final SETUP_SLACK_MARGIN=$(ECO_FINAL_MARGIN) && \
@@ -91,7 +99,7 @@ route: synth
 	    HPF_ECO_STEM=eco_final && \
 	  grep -q "FLW-0947" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_final_apply.log || exit 1; \
 	  for stamp in 5_2_eco.done 5_2_reroute.done 5_2_eco_route.done \
-	    $$(for round in $$(seq 2 $(ECO_ROUNDS)); do echo 5_2_eco_route_r$$round.done; done) 5_2_eco_final.done; do \
+	    $$(for round in $$(seq 2 $(ECO_ROUNDS)); do echo 5_2_eco_route_r$$round.done; done) 5_2_eco_window.done 5_2_eco_final.done; do \
 	    if [ -f $(RESULTS)/$$stamp ]; then touch $(RESULTS)/$$stamp; fi; \
 	  done; \
 	fi
@@ -104,7 +112,7 @@ route: synth
 	  grep -q "FLW-0947" $(RUN_HOME)/logs/asap7/$(LEVEL)/base/5_2_eco_final_hold_apply.log || exit 1; \
 	  for stamp in 5_2_eco.done 5_2_reroute.done 5_2_eco_route.done \
 	    $$(for round in $$(seq 2 $(ECO_ROUNDS)); do echo 5_2_eco_route_r$$round.done; done) \
-	    5_2_eco_final.done 5_2_eco_final_hold.done; do \
+	    5_2_eco_window.done 5_2_eco_final.done 5_2_eco_final_hold.done; do \
 	    if [ -f $(RESULTS)/$$stamp ]; then touch $(RESULTS)/$$stamp; fi; \
 	  done; \
 	fi
@@ -186,6 +194,10 @@ ci:
 RESULTS = $(RUN_HOME)/results/asap7/$(LEVEL)/base
 # rounds of the routed ECO that the level's config.mk asks for
 ECO_ROUNDS = $(or $(shell sed -n 's/^export HPF_ECO_ROUNDS *?*= *//p' flow/$(LEVEL)/config.mk),1)
+# A level whose config.mk sets HPF_ECO_WINDOW to 1 gets, after the rounds,
+# SLVT delay cells on the input ports' hold paths (flow/eco_window.tcl),
+# with the touched nets routed again.
+ECO_WINDOW = $(shell sed -n 's/^export HPF_ECO_WINDOW *?*= *//p' flow/$(LEVEL)/config.mk)
 # A level whose config.mk sets HPF_ECO_FINAL_SWAP to 1 gets threshold-voltage
 # swaps on the last round's routed database, on the paths under
 # HPF_ECO_FINAL_MARGIN ps (flow/eco.tcl with HPF_ECO_STEM = eco_final). The

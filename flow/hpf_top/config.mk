@@ -199,6 +199,28 @@ export HPF_ECO_R4_WINDOW_TARGETS ?= $(HPF_ECO_R3_WINDOW_TARGETS)
 # 853 ps at SS), which the round splits with a repeater halfway.
 export HPF_ECO_R4_PIN_SLEW_SPLIT ?= 1
 
+# After the rounds, the ingress inputs' hold windows (flow/eco_window.tcl).
+# After three rounds, hpf_top-r32 read hold -0.1 to -18.9 ps at FF on 278 of
+# the 578 ingress inputs, with 45 to 56 ps of setup slack at SS, behind
+# chains of RVT delay cells (own probe on its 6_final.odb,
+# probe_ingress.txt). The stage swaps the chains to SLVT and adds SLVT delay
+# cells, each with a first guess of its delay at FF and SS in ps: the kit's
+# values at 15 ps and 1 fF, with the derates and 20% more at SS for the
+# slower slews there.
+export HPF_ECO_WINDOW ?= 1
+export HPF_ECO_WINDOW_INPUTS ?= $(HPF_ECO_R2_PORT_HOLD_INPUTS)
+export HPF_ECO_WINDOW_HOLD_MARGIN ?= 10
+export HPF_ECO_WINDOW_SETUP_MARGIN ?= 15
+export HPF_ECO_WINDOW_CELLS ?= HB1xp67_ASAP7_75t_SL 11 25 HB2xp67_ASAP7_75t_SL 16 38 \
+	HB3xp67_ASAP7_75t_SL 22 53 HB4xp67_ASAP7_75t_SL 29 70
+
+# Threshold-voltage swaps on the last routed database, for setup on the
+# paths under 10 ps, as in the partitions. hpf_top-r32 read setup -8.5 ps at
+# SS on 4 endpoints after three rounds (u_dispatcher.hdr_data into
+# u_payload_station, build/so/hpf_top-r32a), at an SLVT share of 9.18%.
+export HPF_ECO_FINAL_SWAP ?= 1
+export HPF_ECO_FINAL_MARGIN ?= 10
+
 # The top's own timing views keep their input checks without the derate
 # (flow/abstract.tcl), because its input delays refer to a reference pin,
 # which OpenSTA can neither replace nor unset to time them from zero.

@@ -63,7 +63,7 @@ folder, at the `make signoff` thread count:
 |---|---|---|---|
 | `hpf_lane` | hpf_lane-r11 | **SIGNOFF PASS** (27 checks, `build/so/hpf_lane-r11`): setup +10.1 ps, hold +4.8 ps, no pin over 320 ps (worst 292.4 ps), IR 0.38%, SLVT share 23.62%, coverage 100% and 100%, mutants 26/30 and 16/20 | `runs/hpf_lane-r11.rst` |
 | `hpf_filter` | hpf_filter-r19 (its RTL is unchanged; hpf_filter-r18 with hold swaps on its routed database) | **SIGNOFF PASS** (27 checks, `build/so/hpf_filter-r19`): setup +18.9 ps, hold +3.4 ps, IR 0.46%, utilisation 55.3%, coverage 100% and 100%, mutants 28/30 and 18/20; its views are written from it | `runs/hpf_filter-r18.rst`, `runs/hpf_filter-r19.rst` |
-| `hpf_top` | not started; it waits for the filter's hold mend and views | experiments to global route on early views: hpf_top-xc (the header nets detour 1.72 times their half-perimeter, 95 header inputs over 320 ps before repair) and hpf_top-xe (a header station for each lane: 19 over, header wire 30.8 mm against 109.9 mm) | `runs/hpf_top-xc.rst`, `runs/hpf_top-xe.rst` |
+| `hpf_top` | hpf_top-r32 (the `main` run: RTL of `19edbb8`, on the views of hpf_lane-r11 and hpf_filter-r18, then r19) | routed clean through three ECO rounds with no pin over the slew limit; `signoff run --only slack,electrical,clocks,routing` (`build/so/hpf_top-r32a`): `electrical` passes, `slack` misses hold by 18.4 ps at FF on 267 ingress inputs and setup by 8.5 ps at SS on 4 endpoints into `u_payload_station`; the hold window stage and the final swaps are built for those misses and not yet run through routing | `runs/hpf_top-r32.rst` |
 
 Before the mends, hpf_top-r30 passed `signoff run` (29 checks) against
 partition views that were wrong in two ways, both found and
