@@ -143,8 +143,19 @@ Sign-off of the three rounds' result
 Every partition input and every other pin is within its slew and
 capacitance limits: the header stations took the slew misses of hpf_top-r30
 away, and the ``hpf_top:electrical`` row is removed from
-``signoff/pending``. The run was stopped before its ``clocks`` check had
-ended, for the stage below, which writes ``6_final`` again.
+``signoff/pending``. The ``clocks`` check fails on two items:
+
+.. code-block:: text
+
+   FAIL  clocks       24 of 32 items passed
+         fail port_skew/func/FF/core_clk: 0.053254 ns (at most 0.04705), u_ingress.port_data[184]$_DFF_P_/CLK
+              at 0.6784, mean 0.6252; 45 of 2328 port registers over (TT: 0.048699 ns, 31 over)
+         fail slew/func/TT: 74.408 ps (at most 60), u_reset.u_apb_sync.sync_out$_DFF_P_/CLK; 2 of 14880 pins over
+
+The first is the cause of the ingress hold misses seen from the clock: the
+port registers sit 53 ps after the mean at FF, where the balance, done at
+SS, leaves them within the limit. The second is a pclk leaf. Neither is
+mended by the stage below; both are listed in ``signoff/pending``.
 
 An own probe of the ingress inputs on ``6_final.odb`` (``probe_ingress.txt``,
 a timing session run by hand at both corners) read 278 of the 578 under 0

@@ -63,7 +63,7 @@ folder, at the `make signoff` thread count:
 |---|---|---|---|
 | `hpf_lane` | hpf_lane-r11 | **SIGNOFF PASS** (27 checks, `build/so/hpf_lane-r11`): setup +10.1 ps, hold +4.8 ps, no pin over 320 ps (worst 292.4 ps), IR 0.38%, SLVT share 23.62%, coverage 100% and 100%, mutants 26/30 and 16/20 | `runs/hpf_lane-r11.rst` |
 | `hpf_filter` | hpf_filter-r19 (its RTL is unchanged; hpf_filter-r18 with hold swaps on its routed database) | **SIGNOFF PASS** (27 checks, `build/so/hpf_filter-r19`): setup +18.9 ps, hold +3.4 ps, IR 0.46%, utilisation 55.3%, coverage 100% and 100%, mutants 28/30 and 18/20; its views are written from it | `runs/hpf_filter-r18.rst`, `runs/hpf_filter-r19.rst` |
-| `hpf_top` | hpf_top-r32 (the `main` run: RTL of `19edbb8`, on the views of hpf_lane-r11 and hpf_filter-r18, then r19) | routed clean through three ECO rounds with no pin over the slew limit; `signoff run --only slack,electrical,clocks,routing` (`build/so/hpf_top-r32a`): `electrical` passes, `slack` misses hold by 18.4 ps at FF on 267 ingress inputs and setup by 8.5 ps at SS on 4 endpoints into `u_payload_station`; the hold window stage and the final swaps are built for those misses and not yet run through routing | `runs/hpf_top-r32.rst` |
+| `hpf_top` | hpf_top-r32 (the `main` run: RTL of `19edbb8`, on the views of hpf_lane-r11 and hpf_filter-r18, then r19) | routed clean through three ECO rounds with no pin over the slew limit; `signoff run --only slack,electrical,clocks,routing` (`build/so/hpf_top-r32a`): `electrical` passes, `slack` misses hold by 18.4 ps at FF on 267 ingress inputs and setup by 8.5 ps at SS on 4 endpoints into `u_payload_station`, and `clocks` fails (the ingress port registers up to 53.3 ps after the mean at FF against 47.05, two pclk pins at 74.4 ps of slew at TT against 60); the hold window stage and the final swaps are built for those misses and not yet run through routing | `runs/hpf_top-r32.rst` |
 
 Before the mends, hpf_top-r30 passed `signoff run` (29 checks) against
 partition views that were wrong in two ways, both found and
@@ -107,24 +107,26 @@ README come from the runs named in each row.
 
 ## Open items
 
-* Slew at the partition inputs (hpf_top-r30, corrected views): 208 pins
-  over 320 ps at SS, 137 at FF. Most are the header buses to the upper
-  lanes (`u_lane3` 108 pins, `u_lane2` 19 over the limit), whose routes
-  climb the channels beside the lower lanes and detour: the wire to
-  `u_lane3/hdr_data[165]` runs about 395 um for 80 um between its pins.
-  The fourth ECO round (hpf_top-r31) buffered and split them by its own
-  timing, but routed again they detoured as before, to setup -241.6 ps and
-  268 pins over the limit, and the round is not run (`HPF_ECO_ROUNDS = 3`).
-  Cause: lane 3 is placed mirrored, so the header pins of lanes 1 and 3
-  face each other across the row channel, and one station register drove
-  both pins of each bit, up to 96 um apart (hpf_top-xc: the east header
-  nets ran 1.72 times their half-perimeter on the global routes, and 95
-  header inputs were over 320 ps before repair). Since `19edbb8` each lane
-  has its own header station; at global route on early partition views
-  (hpf_top-xe) the header nets take 30.8 mm against 109.9 mm and 19 inputs
-  are over 320 ps before repair, worst 508 ps. The routed slews are
-  measured only once the top is routed in detail on the partitions' final
-  views.
+* Slew at the partition inputs: hpf_top-r30 had 208 pins over 320 ps at
+  SS against the corrected views, most of them the header buses to the
+  upper lanes, which one station register drove for both lanes of a row
+  (hpf_top-xc). With a header station for each lane (`19edbb8`),
+  hpf_top-r32 has no pin over its slew or capacitance limit once routed
+  (`electrical` passes, `build/so/hpf_top-r32a`).
+* Hold at the ingress inputs (hpf_top-r32): -18.4 ps at FF on 267 inputs
+  after the three ECO rounds, with 45 to 56 ps of setup slack at SS. The
+  port registers are clocked 66 ps after the inputs' reference pin at FF
+  and 17 ps after it at SS, and the RVT delay cells in front of them cost
+  about three times their FF delay at SS. The hold window stage
+  (`flow/eco_window.tcl`) swaps those cells to SLVT and adds SLVT ones; run
+  by hand up to its routing, it brought all 370 inputs under 10 ps to the
+  margin. Its routed result is not yet signed off. Setup misses by 8.5 ps
+  at SS on 4 endpoints into `u_payload_station`, left to the final swaps.
+* Port clock skew and clock slew (hpf_top-r32, `clocks`): the same ingress
+  port registers sit up to 53.3 ps after the mean clock arrival at FF,
+  against 5% of the period (47.05 ps), since the clock balance brings the
+  groups together at SS only; and two pclk pins of `u_reset.u_apb_sync`
+  see 74.4 ps of slew at TT, against 60. No stage mends either yet.
 * Flat hold at FF (hpf_top-r30): -2.0 ps on 26 endpoints across the
   boundary from `u_vector_station0` into the filter's lane 0 queue. Cause
   found: the filter's view held its input checks at 37 ps of input slew and
