@@ -51,7 +51,9 @@ and one in the lane's transition table, and commit `19edbb8` gives each lane
 its own header station. The lane of the mended RTL is signed off
 (hpf_lane-r11), and the filter, whose RTL is unchanged, is signed off
 again on a layout built on this machine (hpf_filter-r19). The top of the
-current RTL is being built (the `main` run) and is not finished. The earlier layouts (hpf_lane-r10e,
+current RTL (hpf_top-r32, the `main` run) is routed through its ECO rounds
+and is not signed off: it misses hold at the ingress inputs and the port
+clock skew limit at FF (see Open items). The earlier layouts (hpf_lane-r10e,
 hpf_filter-r17, hpf_top-r30) are of the RTL of `7455ee3`, so the figures
 in the tables of this README that name them belong to that RTL. Their
 databases are not on the build machine that now runs the flow.
@@ -175,8 +177,8 @@ README come from the runs named in each row.
   hpf_top-r22 (`tb/cells/ICGx1_ASAP7_75t_L_SL.sv`).
 * The packet throughput sits exactly on its limit (666.7 packets per 1,000
   cycles, printed as 666).
-* Release 1.0 is not made: the filter and the top of the current RTL are
-  not finished. `make` builds the layouts from an empty build folder at the
+* Release 1.0 is not made: the top of the current RTL is not signed off.
+  `make` builds the layouts from an empty build folder at the
   `make signoff` thread count; from its first routed ECO round to its views
   the lane took about 3 h 50 min here, and a stage resumes when its inputs
   keep their content.
@@ -238,10 +240,9 @@ The test command, which CI runs (`.ci/run`), is:
     make ci
 
 It takes about 20 minutes on this machine at its default of ten threads
-(`CI_THREADS`; 2,048 s at four threads on a clean clone of commit
-1c0bbb0, with an empty HOME, beside the filter's views and sign-off run;
-2,644 s at three threads on a clean clone of 4e9ea5d, beside both
-partitions' routing on 14 threads), most of it in the mutant runs.
+(`CI_THREADS`; with an empty HOME on clean clones: 2,002 s at four
+threads on commit 627043d and 2,712 s at three on 5b3eae5, each beside
+the top's routing on 14 threads), most of it in the mutant runs.
 It runs the sign-off groups `lock`, `design`, `bench`, `mutants` and
 `coverage` at every level, the lane through global placement with the landing
 checks, the floorplan check and its failing cases, `signoff run --early` at
