@@ -189,3 +189,18 @@ The setup misses into ``u_payload_station`` are left to threshold-voltage
 swaps on the routed database after it (``HPF_ECO_FINAL_SWAP = 1``, 10 ps),
 as in the partitions; the top's SLVT share was 9.18% on r32's
 ``6_final.v`` (``scripts/slvt_share.py``), against 28%.
+
+The stage then ran as the make stage on r32's routed database at 14
+threads (log ``5_2_eco_window.log``), with the same edits, and routed every
+net again:
+
+.. code-block:: text
+
+   eco window: 703 cells placed, wires of 374 of 1077 touched nets destroyed
+   eco window: wires of 77982 more signal nets destroyed, every net routed again along its guides
+   DRT: 28,371 violations after the first pass, 0 at the end (48 minutes beside CI)
+   eco route window after: setup WNS -5.8 ps TNS -10.3 ps (slow), hold WNS 2.7 ps (slow), 4.1 ps (fast);
+                           no slew or capacitance violation
+
+Hold is met on the flow's own extraction, at every corner. The figures are
+the flow's, not the sign-off's.
