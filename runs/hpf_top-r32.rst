@@ -204,3 +204,15 @@ net again:
 
 Hold is met on the flow's own extraction, at every corner. The figures are
 the flow's, not the sign-off's.
+
+The final threshold-voltage swaps (``5_2_eco_final.log``):
+
+.. code-block:: text
+
+   eco before: setup WNS -5.8 TNS -10.3 ps (slow), hold WNS 4.1 ps (fast)
+   eco pass 1: 8 failing endpoints, 65 cells swapped
+   eco after:  setup WNS 11.6 TNS 0.0 ps (slow), hold WNS -4.7 TNS -4.7 ps (fast)
+
+One hold endpoint at FF went under 0 with them. The hold swaps of the
+filter (``HPF_ECO_FINAL_HOLD_SWAP = 1``, 5 ps) are now set for the top too,
+and were not run on r32 in this session.

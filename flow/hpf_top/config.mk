@@ -220,6 +220,12 @@ export HPF_ECO_WINDOW_CELLS ?= HB1xp67_ASAP7_75t_SL 11 25 HB2xp67_ASAP7_75t_SL 1
 # u_payload_station, build/so/hpf_top-r32a), at an SLVT share of 9.18%.
 export HPF_ECO_FINAL_SWAP ?= 1
 export HPF_ECO_FINAL_MARGIN ?= 10
+# On hpf_top-r32 the swaps took setup from -5.8 to +11.6 ps (65 cells) and
+# hold at FF from +4.1 to -4.7 ps on one endpoint, so the hold swaps follow,
+# as in the filter: cells on the paths under 5 ps of hold at FF go one
+# flavour slower where their setup slack keeps 30 ps.
+export HPF_ECO_FINAL_HOLD_SWAP ?= 1
+export HPF_ECO_FINAL_HOLD_MARGIN ?= 5
 
 # The top's own timing views keep their input checks without the derate
 # (flow/abstract.tcl), because its input delays refer to a reference pin,
