@@ -1,7 +1,9 @@
 hpf_top-r32: the top of the current RTL on the partitions' signed-off views
 ==========================================================================
 
-Verdict: not finished. r32 is ``make finish LEVEL=hpf_top RUN=main
+Verdict: not signed off. On the final database, ``slack`` misses hold by
+4.3 ps at FF on one ingress input, ``clocks`` fails on the ingress port
+registers' skew at FF, and the other checks have not run. r32 is ``make finish LEVEL=hpf_top RUN=main
 NUM_CORES=14`` (the ``make signoff`` thread count) from an empty build
 folder (``build/flow/hpf_top/main``), on the RTL of commit 19edbb8 (a
 header station for each lane) and the flow of commit 17979d0, against the
@@ -216,3 +218,31 @@ The final threshold-voltage swaps (``5_2_eco_final.log``):
 One hold endpoint at FF went under 0 with them. The hold swaps of the
 filter (``HPF_ECO_FINAL_HOLD_SWAP = 1``, 5 ps) are now set for the top too,
 and were not run on r32 in this session.
+
+Fill, the final report and the GDS followed. Sign-off of that database,
+``signoff run signoff/hpf_top.toml -j 8 --only slack,electrical --out
+build/so/hpf_top-r32b``:
+
+.. code-block:: text
+
+   PASS  electrical   25 of 25 items passed
+   OPEN  slack        68 of 72 items passed
+         fail hold/func/FF: -0.004323 ns, ing_tdata[180] to u_ingress.port_data[180]$_DFF_P_/D;
+              1 of 34314 endpoints miss (the same in mbist, shift and capture)
+   setup/func/SS: 0.011557 ns, u_buffer.u_march.phase[0]$_SDFFE_PP0P_/QN to u_buffer.write_second[281]$_DFF_P_/D
+   hold/func/SS:  0.0027 ns
+
+The layout picture (``doc/images/hpf_top_routed.png``, ``scripts/layout_picture.py``
+on this ``6_final.def``) is of this database.
+
+Open
+----
+
+* The final hold swaps (set in ``flow/hpf_top/config.mk``), then the whole
+  sign-off, flat timing and the own checks.
+* The ``clocks`` misses: the ingress port registers' skew at FF and TT, and
+  the two pclk pins' slew at TT. They need a clock change; the balance
+  works at SS alone.
+* The partition views used here: the lane's of hpf_lane-r11, the filter's
+  of hpf_filter-r18 up to detailed routing and of r19 from the first ECO
+  round on.

@@ -65,7 +65,7 @@ folder, at the `make signoff` thread count:
 |---|---|---|---|
 | `hpf_lane` | hpf_lane-r11 | **SIGNOFF PASS** (27 checks, `build/so/hpf_lane-r11`): setup +10.1 ps, hold +4.8 ps, no pin over 320 ps (worst 292.4 ps), IR 0.38%, SLVT share 23.62%, coverage 100% and 100%, mutants 26/30 and 16/20 | `runs/hpf_lane-r11.rst` |
 | `hpf_filter` | hpf_filter-r19 (its RTL is unchanged; hpf_filter-r18 with hold swaps on its routed database) | **SIGNOFF PASS** (27 checks, `build/so/hpf_filter-r19`): setup +18.9 ps, hold +3.4 ps, IR 0.46%, utilisation 55.3%, coverage 100% and 100%, mutants 28/30 and 18/20; its views are written from it | `runs/hpf_filter-r18.rst`, `runs/hpf_filter-r19.rst` |
-| `hpf_top` | hpf_top-r32 (the `main` run: RTL of `19edbb8`, on the views of hpf_lane-r11 and hpf_filter-r18, then r19) | routed clean through three ECO rounds with no pin over the slew limit; `signoff run --only slack,electrical,clocks,routing` (`build/so/hpf_top-r32a`): `electrical` passes, `slack` misses hold by 18.4 ps at FF on 267 ingress inputs and setup by 8.5 ps at SS on 4 endpoints into `u_payload_station`, and `clocks` fails (the ingress port registers up to 53.3 ps after the mean at FF against 47.05, two pclk pins at 74.4 ps of slew at TT against 60); the hold window stage then routed clean with hold +4.1 ps at FF and setup -5.8 ps on the flow's extraction, and the final setup swaps gave setup +11.6 ps and hold -4.7 ps on one endpoint; the final hold swaps and the sign-off of the result are still to run | `runs/hpf_top-r32.rst` |
+| `hpf_top` | hpf_top-r32 (the `main` run: RTL of `19edbb8`, on the views of hpf_lane-r11 and hpf_filter-r18, then r19) | routed clean through three ECO rounds with no pin over the slew limit; `signoff run --only slack,electrical,clocks,routing` (`build/so/hpf_top-r32a`): `electrical` passes, `slack` misses hold by 18.4 ps at FF on 267 ingress inputs and setup by 8.5 ps at SS on 4 endpoints into `u_payload_station`, and `clocks` fails (the ingress port registers up to 53.3 ps after the mean at FF against 47.05, two pclk pins at 74.4 ps of slew at TT against 60); the hold window stage then routed clean with hold +4.1 ps at FF and setup -5.8 ps on the flow's extraction, and the final setup swaps gave setup +11.6 ps and hold -4.7 ps on one endpoint; on that database `signoff run --only slack,electrical` (`build/so/hpf_top-r32b`): `electrical` passes, setup +11.6 ps, hold -4.3 ps at FF on 1 ingress input; the final hold swaps and the whole sign-off are still to run | `runs/hpf_top-r32.rst` |
 
 Before the mends, hpf_top-r30 passed `signoff run` (29 checks) against
 partition views that were wrong in two ways, both found and
@@ -124,8 +124,9 @@ README come from the runs named in each row.
   (699 cells on 370 inputs); routed again, the top read hold +4.1 ps at FF
   on the flow's extraction. Setup missed by 8.5 ps at SS on 4 endpoints
   into `u_payload_station`; the final swaps took it to +11.6 ps and one
-  hold endpoint to -4.7 ps at FF, which the final hold swaps are set to
-  mend. None of this is signed off yet.
+  hold endpoint to -4.7 ps at FF (the sign-off reads -4.3 ps,
+  `build/so/hpf_top-r32b`), which the final hold swaps are set to mend;
+  they have not run yet.
 * Port clock skew and clock slew (hpf_top-r32, `clocks`): the same ingress
   port registers sit up to 53.3 ps after the mean clock arrival at FF,
   against 5% of the period (47.05 ps), since the clock balance brings the
