@@ -68,6 +68,13 @@ While the ingress enable bit is clear in the middle of a packet,
 ``ing_tready`` is high only in every other cycle, so the rest of the packet
 enters at half rate and the port closes right after its ``tlast``. The rest
 of a packet that the slice discards after a core reset is taken the same way.
+A core reset does not change whether the port is inside a packet: after a
+reset that cut a packet, the port stays open at half rate for the rest of
+that packet even when the enable bit is cleared before the rest arrives.
+After power-up the port does not know whether the MAC is inside a packet
+until it has accepted a beat, so an enable bit cleared before the first
+accepted beat can leave the port open at half rate until it has accepted a
+beat with ``tlast``.
 
 ``ing_tready`` is a register output and does not depend on ``ing_tvalid``
 in the same cycle. It therefore reacts to the last two conditions one

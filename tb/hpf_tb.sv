@@ -2080,6 +2080,56 @@ module hpf_tb;
     wait_drained(4000, "after the discard");
   endtask
 
+  // ING_ENABLE cleared after a core reset that cut a packet while the MAC
+  // paused inside it, before any beat of the rest has arrived: the previous
+  // accepted beat had no tlast, so the port stays open at half rate for the
+  // rest and closes after its tlast.
+  task automatic disable_after_paused_reset(int pause_beat, int resume_cycles);
+    hpf_packet cut;
+    hpf_packet next;
+    int waited;
+
+    wait_drained(4000, "before the paused packet");
+    $display("errors: ING_ENABLE cleared after a core reset in a pause at beat %0d, rest %0d cycles later, cycle %0d",
+             pause_beat, resume_cycles, cycle);
+    cut = traffic.plain(random.range(3000, 6000));
+    cut.label = "paused and cut by a core reset";
+    next = traffic.five_step();
+    hold_beat = pause_beat;
+    hold_packet = cut;
+    hold_active = 1'b1;
+    send_queue.push_back(cut);
+    send_queue.push_back(next);
+    wait_holding(cut, 400, "pause before the reset");
+    wait_cycles(5);
+    core_reset_pulse(core_phase(), core_reset_minimum());
+    write_control_after_reset(32'h0);
+    wait_cycles(resume_cycles);
+    if (!(ingress_packet == cut && ingress_beat == pause_beat)) begin
+      fail("test set-up: the paused packet moved before its rest was offered");
+    end
+    hold_active = 1'b0;
+
+    // the rest of the cut packet, then nothing
+    waited = 0;
+    while (ingress_packet == cut && waited < 2000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (ingress_packet == cut) begin
+      fail($sformatf("ingress closed at beat %0d of %0d of a packet paused and cut by a core reset", ingress_beat,
+                     cut.beats()));
+    end else begin
+      wait_cycles(100);
+      if (!(ingress_packet == next && ingress_beat == 0)) begin
+        fail("ingress took a packet after the paused packet's rest with ING_ENABLE clear");
+      end
+    end
+    expect_register(ADDR_CONTROL, 32'h3, 32'h0, "CONTROL with ING_ENABLE clear after the pause");
+    apb_write(ADDR_CONTROL, 32'h1);
+    wait_drained(4000, "after the paused packet");
+  endtask
+
   task automatic test_errors();
     hpf_packet packet;
     hpf_packet later;
@@ -2194,6 +2244,10 @@ module hpf_tb;
     // enable cleared in the discard after a core reset, streaming and paused
     disable_during_discard(1'b0);
     disable_during_discard(1'b1);
+
+    // enable cleared after a core reset in a pause inside a packet
+    disable_after_paused_reset(3, 10);
+    disable_after_paused_reset(21, 200);
   endtask
 
   // note the entries and status of a packet's walk

@@ -88,11 +88,18 @@ module hpf_ingress (
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       port_open <= 1'b0;
-      stream_open <= 1'b0;
     end else begin
       port_open <= port_open_next;
-      stream_open <= stream_open_next;
     end
+  end
+
+  // The boundary of the accepted stream has no reset, like the port's
+  // capture registers: a core reset that cuts a packet leaves it open, so
+  // the port stays open for the rest of that packet even before its first
+  // beat arrives. Only accepted beats change it. It is undefined after
+  // power-up until the first accepted beat.
+  always_ff @(posedge core_clk) begin
+    stream_open <= stream_open_next;
   end
 
   // queue beats that the dispatcher cannot take
