@@ -772,8 +772,115 @@ proc hpf_balance::repeat_far {net sinks} {
   set y [expr {($driver_y + $y / $count) / 2}]
   set name [fresh_name clock_repeater repeaters]
   drive_from $repeater_master $name $net [lmap sink $sinks { lindex $sink 0 }] $x $y
-  utl::info FLW 952 [format "clock balance: %s drives %d registers of %s from (%.1f, %.1f) um" \
+  utl::info FLW 952 [format "clock balance: %s drives %d clock pins of %s from (%.1f, %.1f) um" \
     $name $count [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
+# Long clock wires. On hpf_top-r32 the tree builder's last buffers above the
+# leaves at the west edge (clkbuf_6_0__f to clkbuf_6_3__f) each drove 17 to
+# 24 loads along a spine of up to 150 um, from y = 11 to 164 um: their far
+# pins saw up to 225 ps of slew and 70 ps of wire delay at SS, and the leaf
+# of two pclk synchronizer registers gave them 75 ps of slew. Wire delay
+# does not scale with the corner, so once balanced at SS those branches,
+# which clock the ingress port registers, ran 53 ps after the port
+# registers' mean at FF. Each pass walks every clock net below ROOTS and
+# drives the input pins of a net that see more than LIMIT ps of slew, 15 um
+# or more from its driver, from one repeater on each side of the driver,
+# halfway between the driver and their centre; the next pass looks at the
+# new nets too. Partition clock pins have buffers of their
+# own and are left out. Returns the number of repeaters.
+proc hpf_balance::clock_nets {net} {
+  set result [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_buffer $inst]} {
+      set out [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set out [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    if {$out ne "NULL"} {
+      lappend result {*}[clock_nets $out]
+    }
+  }
+  return $result
+}
+
+proc hpf_balance::repeat_branches {roots limit passes} {
+  # pins nearer to the driver than 15 um, in DBU
+  set near [expr {15 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set count 0
+    set worst 0.0
+    foreach root $roots {
+      foreach net [clock_nets $root] {
+        if {[driver $net] eq ""} {
+          continue
+        }
+        set far {}
+        lassign [[driver $net] getAvgXY] found driver_x driver_y
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+            continue
+          }
+          # a pin beside the driver gains nothing from a repeater (on
+          # hpf_top-r32, a leaf's pin at 64 ps took one in each pass)
+          lassign [$iterm getAvgXY] found x y
+          if {abs($x - $driver_x) + abs($y - $driver_y) < $near} {
+            continue
+          }
+          set value [slew $iterm]
+          if {$value > $limit} {
+            lappend far [list $iterm $value far]
+            set worst [expr {max($worst, $value)}]
+          }
+        }
+        if {![llength $far]} {
+          continue
+        }
+        # one repeater for each side of the driver along the wider spread,
+        # since a centre between far pins on both sides is the driver itself
+        set dxs {}
+        set dys {}
+        foreach sink $far {
+          lassign [[lindex $sink 0] getAvgXY] found x y
+          lappend dxs [expr {$x - $driver_x}]
+          lappend dys [expr {$y - $driver_y}]
+        }
+        set spread_x [expr {[tcl::mathfunc::max {*}$dxs] - [tcl::mathfunc::min {*}$dxs]}]
+        set spread_y [expr {[tcl::mathfunc::max {*}$dys] - [tcl::mathfunc::min {*}$dys]}]
+        set offsets [expr {$spread_x >= $spread_y ? $dxs : $dys}]
+        set low {}
+        set high {}
+        foreach sink $far offset $offsets {
+          if {$offset < 0} {
+            lappend low $sink
+          } else {
+            lappend high $sink
+          }
+        }
+        foreach side [list $low $high] {
+          if {[llength $side]} {
+            repeat_far $net $side
+            incr count
+          }
+        }
+      }
+    }
+    utl::info FLW 1011 [format "clock balance: repeat pass %d, %d repeaters for pins over %.1f ps of slew (worst %.1f ps)" \
+      $pass $count $limit $worst]
+    incr total $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $total
 }
 
 # mean arrival of the registers below the roots, at SS
@@ -829,8 +936,26 @@ proc hpf_balance_routed {offset {trim 1}} {
   set mean [hpf_balance::report_routed before $roots]
   set hpf_balance::planned {}
 
-  # repeaters for the far registers first
+  # HPF_ECO_CLOCK_REPEAT_SLEW, in ps (0: off): repeaters on the long wires of
+  # core_clk and of the clocks in HPF_ECO_CLOCK_REPEAT_ROOTS first, in up to
+  # HPF_ECO_CLOCK_REPEAT_PASSES passes
   set far 0
+  set repeat_slew [setting HPF_ECO_CLOCK_REPEAT_SLEW 0]
+  if {$repeat_slew > 0} {
+    set repeat_roots $roots
+    foreach clock [setting HPF_ECO_CLOCK_REPEAT_ROOTS ""] {
+      set port [$block findBTerm $clock]
+      if {$port eq "NULL"} {
+        utl::error FLW 1012 "clock balance: no $clock port to repeat"
+      }
+      lappend repeat_roots [$port getNet]
+    }
+    set far [hpf_balance::repeat_branches $repeat_roots $repeat_slew [setting HPF_ECO_CLOCK_REPEAT_PASSES 4]]
+    set hpf_balance::arrivals {}
+    set mean [hpf_balance::report_routed "after the repeaters" $roots]
+  }
+
+  # repeaters for the far registers
   foreach root $roots {
     foreach group [hpf_balance::groups $root] {
       lassign $group net sinks

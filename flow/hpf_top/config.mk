@@ -113,6 +113,24 @@ export SKIP_ANTENNA_REPAIR = 1
 export HPF_ECO_CLOCK ?= 1
 export HPF_ECO_CLOCK_TARGET ?= 60
 export HPF_ECO_CLOCK_TRIM ?= 0
+# Ahead of that balance, repeaters on the long wires of core_clk and pclk:
+# clock pins 15 um or more from their driver with over 50 ps of slew at SS
+# (flow/clock_balance.tcl, hpf_balance::repeat_branches). On hpf_top-r32 the
+# tree builder's last buffers above the west edge's leaves drove spines of
+# up to 150 um, with up to 216 ps of slew at their far pins; that wire delay,
+# which does not scale with the corner, left the ingress port registers
+# 53.3 ps after the port registers' mean at FF once balanced at SS, and a
+# pclk leaf gave two synchronizer registers 74.4 ps of slew at TT, against
+# the sign-off's 60. Run by hand on r32's routed database before its first
+# round (a session up to the balance, no database written), the step put in
+# 68 repeaters in one pass (worst pin 216.1 ps), after which no pin 15 um or
+# more from its driver was over 50 ps; the register mean went from 938.2 to
+# 918.6 ps at SS, and the groups from -80.2 to +123.6 ps about it to -77.1
+# to +76.1 ps. Without the 15 um bound, one leaf's pins beside their driver
+# (64.0 ps) took 5 repeaters in three more passes.
+export HPF_ECO_CLOCK_REPEAT_SLEW ?= 50
+export HPF_ECO_CLOCK_REPEAT_ROOTS ?= pclk
+export HPF_ECO_CLOCK_REPEAT_PASSES ?= 4
 # The ECO routes every signal net again along its guides. Routed
 # incrementally, the nets of hpf_top-r28b's clock changes (443, many of them
 # upper tree nets) stopped at 1,146 violations after 64 iterations, and the
