@@ -787,8 +787,9 @@ proc hpf_balance::repeat_far {net sinks} {
 # drives the input pins of a net that see more than LIMIT ps of slew, 15 um
 # or more from its driver, from one repeater on each side of the driver,
 # halfway between the driver and their centre; the next pass looks at the
-# new nets too. Partition clock pins have buffers of their
-# own and are left out. Returns the number of repeaters.
+# new nets too. Nets that lead to a partition clock pin are left as they
+# are (the pins have buffers of their own). Returns the number of
+# repeaters.
 proc hpf_balance::clock_nets {net} {
   set result [list $net]
   foreach iterm [$net getITerms] {
@@ -811,6 +812,32 @@ proc hpf_balance::clock_nets {net} {
   return $result
 }
 
+# whether a clock net reaches a partition clock pin (hpf_lane, hpf_filter;
+# not an SRAM), through buffers and clock gates
+proc hpf_balance::feeds_partition {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] && ![string match fakeram7_* [$master getName]]} {
+      return 1
+    }
+    if {[is_buffer $inst]} {
+      set out [[$inst findITerm Y] getNet]
+    } elseif {[string match ICG* [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set out [[$inst findITerm GCLK] getNet]
+    } else {
+      continue
+    }
+    if {$out ne "NULL" && [feeds_partition $out]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc hpf_balance::repeat_branches {roots limit passes} {
   # pins nearer to the driver than 15 um, in DBU
   set near [expr {15 * [[ord::get_db_block] getDbUnitsPerMicron]}]
@@ -821,6 +848,13 @@ proc hpf_balance::repeat_branches {roots limit passes} {
     foreach root $roots {
       foreach net [clock_nets $root] {
         if {[driver $net] eq ""} {
+          continue
+        }
+        # The partitions' branches keep their wires: with repeaters on them,
+        # timed on estimated wires, hpf_top-r33's first round clocked the
+        # lanes and the filter late at FF once routed, and hold missed by
+        # 59.6 ps on about 1,500 partition inputs.
+        if {[feeds_partition $net]} {
           continue
         }
         set far {}

@@ -127,7 +127,12 @@ export HPF_ECO_CLOCK_TRIM ?= 0
 # more from its driver was over 50 ps; the register mean went from 938.2 to
 # 918.6 ps at SS, and the groups from -80.2 to +123.6 ps about it to -77.1
 # to +76.1 ps. Without the 15 um bound, one leaf's pins beside their driver
-# (64.0 ps) took 5 repeaters in three more passes.
+# (64.0 ps) took 5 repeaters in three more passes. The branches that lead to
+# the partitions' clock pins are left out: with repeaters on them too, the
+# first round of hpf_top-r33 read hold -59.6 ps at FF on about 1,500
+# partition inputs once routed, the second round put 4,056 cells in for
+# them, and its incremental global route had not ended after 85 minutes.
+# Left out, the step put 58 repeaters in one pass on r33's routed database.
 export HPF_ECO_CLOCK_REPEAT_SLEW ?= 50
 export HPF_ECO_CLOCK_REPEAT_ROOTS ?= pclk
 export HPF_ECO_CLOCK_REPEAT_PASSES ?= 4
