@@ -9,7 +9,7 @@ built in ASAP7 at 1.0625 GHz as a top level (`hpf_top`) with two hardened
 partitions: the parser lane (`hpf_lane`, placed four times) and the filter
 (`hpf_filter`).
 
-![Routed top level, run hpf_top-r30 (the RTL before 0ac44b5): the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_routed.png)
+![Routed top level, run hpf_top-r32 (the RTL of 19edbb8, final database): the 2 x 2 lane array at the west, the filter, and the release strip and packet buffer at the east, with rows for the top's logic north and south](doc/images/hpf_top_routed.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -47,16 +47,19 @@ slacks are estimates.
 
 **The design is not signed off.** Commit `0ac44b5` mends three RTL defects
 that bench tests found (see RTL freeze), two of them in the top's own logic
-and one in the lane's transition table, and commit `19edbb8` gives each lane
-its own header station. The lane of the mended RTL is signed off
+and one in the lane's transition table, commit `19edbb8` gives each lane
+its own header station, and commit `2cd59b8` keeps the ingress port's
+packet state through a core reset. The lane of the mended RTL is signed off
 (hpf_lane-r11), and the filter, whose RTL is unchanged, is signed off
 again on a layout built on this machine (hpf_filter-r19). The top of the
-current RTL (hpf_top-r32, the `main` run) is routed through its ECO rounds
-and is not signed off: it misses hold at the ingress inputs and the port
-clock skew limit at FF (see Open items). The earlier layouts (hpf_lane-r10e,
-hpf_filter-r17, hpf_top-r30) are of the RTL of `7455ee3`, so the figures
-in the tables of this README that name them belong to that RTL. Their
-databases are not on the build machine that now runs the flow.
+current RTL (hpf_top-r33, the `main` run) is in its routed ECO rounds and
+is not signed off. hpf_top-r32, the top of the RTL of `19edbb8`, was
+routed and finished but missed hold at one ingress input and the port
+clock skew limit at FF; its build folder is kept as
+`build/flow/hpf_top/r32` (see Open items). The earlier layouts
+(hpf_lane-r10e, hpf_filter-r17, hpf_top-r30) are of the RTL of `7455ee3`,
+so the figures in the tables of this README that name them belong to that
+RTL. Their databases are not on the build machine that now runs the flow.
 
 The layout of the current RTL is built by `make` from an empty build
 folder, at the `make signoff` thread count:
@@ -65,7 +68,8 @@ folder, at the `make signoff` thread count:
 |---|---|---|---|
 | `hpf_lane` | hpf_lane-r11 | **SIGNOFF PASS** (27 checks, `build/so/hpf_lane-r11`): setup +10.1 ps, hold +4.8 ps, no pin over 320 ps (worst 292.4 ps), IR 0.38%, SLVT share 23.62%, coverage 100% and 100%, mutants 26/30 and 16/20 | `runs/hpf_lane-r11.rst` |
 | `hpf_filter` | hpf_filter-r19 (its RTL is unchanged; hpf_filter-r18 with hold swaps on its routed database) | **SIGNOFF PASS** (27 checks, `build/so/hpf_filter-r19`): setup +18.9 ps, hold +3.4 ps, IR 0.46%, utilisation 55.3%, coverage 100% and 100%, mutants 28/30 and 18/20; its views are written from it | `runs/hpf_filter-r18.rst`, `runs/hpf_filter-r19.rst` |
-| `hpf_top` | hpf_top-r32 (the `main` run: RTL of `19edbb8`, on the views of hpf_lane-r11 and hpf_filter-r18, then r19) | routed clean through three ECO rounds with no pin over the slew limit; `signoff run --only slack,electrical,clocks,routing` (`build/so/hpf_top-r32a`): `electrical` passes, `slack` misses hold by 18.4 ps at FF on 267 ingress inputs and setup by 8.5 ps at SS on 4 endpoints into `u_payload_station`, and `clocks` fails (the ingress port registers up to 53.3 ps after the mean at FF against 47.05, two pclk pins at 74.4 ps of slew at TT against 60); the hold window stage then routed clean with hold +4.1 ps at FF and setup -5.8 ps on the flow's extraction, and the final setup swaps gave setup +11.6 ps and hold -4.7 ps on one endpoint; on that database `signoff run --only slack,electrical` (`build/so/hpf_top-r32b`): `electrical` passes, setup +11.6 ps, hold -4.3 ps at FF on 1 ingress input; the final hold swaps and the whole sign-off are still to run | `runs/hpf_top-r32.rst` |
+| `hpf_top` | hpf_top-r33 (the `main` run: RTL of `2cd59b8`, on the views of hpf_lane-r11 and hpf_filter-r19) | routed clean from an empty build folder (0 violations, no global-route overflow); first ECO round started again by hand from the routed database (see the record) with the clock repeaters kept off the partitions' branches (commit `7578184`); not signed off | `runs/hpf_top-r33.rst` |
+| `hpf_top` (RTL of `19edbb8`) | hpf_top-r32 (`build/flow/hpf_top/r32`) | finished; `signoff run --only slack,electrical,clocks,routing` after its ECO rounds (`build/so/hpf_top-r32a`): `clocks` fails (the ingress port registers up to 53.3 ps after the mean at FF against 47.05, two pclk pins at 74.4 ps of slew at TT against 60); on the final database (`build/so/hpf_top-r32b`): `electrical` passes, setup +11.6 ps, hold -4.3 ps at FF on 1 ingress input | `runs/hpf_top-r32.rst` |
 
 Before the mends, hpf_top-r30 passed `signoff run` (29 checks) against
 partition views that were wrong in two ways, both found and
@@ -115,23 +119,25 @@ README come from the runs named in each row.
   (hpf_top-xc). With a header station for each lane (`19edbb8`),
   hpf_top-r32 has no pin over its slew or capacitance limit once routed
   (`electrical` passes, `build/so/hpf_top-r32a`).
-* Hold at the ingress inputs (hpf_top-r32): -18.4 ps at FF on 267 inputs
-  after the three ECO rounds, with 45 to 56 ps of setup slack at SS. The
-  port registers are clocked 66 ps after the inputs' reference pin at FF
-  and 17 ps after it at SS, and the RVT delay cells in front of them cost
-  about three times their FF delay at SS. The hold window stage
-  (`flow/eco_window.tcl`) swaps those cells to SLVT and adds SLVT ones
-  (699 cells on 370 inputs); routed again, the top read hold +4.1 ps at FF
-  on the flow's extraction. Setup missed by 8.5 ps at SS on 4 endpoints
-  into `u_payload_station`; the final swaps took it to +11.6 ps and one
-  hold endpoint to -4.7 ps at FF (the sign-off reads -4.3 ps,
-  `build/so/hpf_top-r32b`), which the final hold swaps are set to mend;
-  they have not run yet.
-* Port clock skew and clock slew (hpf_top-r32, `clocks`): the same ingress
-  port registers sit up to 53.3 ps after the mean clock arrival at FF,
-  against 5% of the period (47.05 ps), since the clock balance brings the
-  groups together at SS only; and two pclk pins of `u_reset.u_apb_sync`
-  see 74.4 ps of slew at TT, against 60. No stage mends either yet.
+* Hold at the ingress inputs and the port clock skew (hpf_top-r32): after
+  its three ECO rounds, hold missed by 18.4 ps at FF on 267 ingress inputs,
+  and the `clocks` check read the ingress port registers up to 53.3 ps
+  after the port registers' mean at FF (45 of 2,328 over 47.05 ps) and two
+  pclk pins of `u_reset.u_apb_sync` at 74.4 ps of slew at TT against 60
+  (`build/so/hpf_top-r32a`). Cause, from own timing sessions on r32: the
+  tree builder's last buffers above the west edge's leaves drove spines of
+  up to 150 um, whose far pins saw up to 216 ps of slew at SS and about
+  70 ps of wire delay, which does not scale with the corner, so a branch
+  balanced at SS ran late at FF. The hold window stage
+  (`flow/eco_window.tcl`) and the final swaps took r32 to hold -4.3 ps at
+  FF on one input (`build/so/hpf_top-r32b`). The first ECO round now puts
+  repeaters on those wires ahead of the clock balance
+  (`hpf_balance::repeat_branches`, commits `c3174d7` and `7578184`); on the
+  first attempt in hpf_top-r33, an own session at FF read the ingress port
+  registers at most 27.0 ps after the mean of the port registers that it
+  found (not the sign-off's set), but the repeaters on the partitions'
+  branches made the partition inputs miss hold, and the step now leaves
+  those branches alone. The `clocks` check has not run on r33.
 * Flat hold at FF (hpf_top-r30): -2.0 ps on 26 endpoints across the
   boundary from `u_vector_station0` into the filter's lane 0 queue. Cause
   found: the filter's view held its input checks at 37 ps of input slew and
@@ -185,16 +191,21 @@ README come from the runs named in each row.
   `make signoff` thread count; from its first routed ECO round to its views
   the lane took about 3 h 50 min here, and a stage resumes when its inputs
   keep their content.
-* Bench tests of the mends: the ingress test checks that the port takes
-  the cut packet to its `tlast` and no first beat after it, but not the
-  half rate of `ing_tready` on the way; the rest of a cut packet still
+* Bench tests of the mends: the ingress tests (`ING_ENABLE` cleared during
+  the discard after a core reset, with the rest streaming or held at beat
+  60, and cleared after a reset in a pause at beat 3 or 21, before the rest
+  arrives) check that the port takes the cut packet to its `tlast` and no
+  first beat after it, but not the half rate of `ing_tready` on the way,
+  nor the port's state after power-up, which the interface leaves
+  undefined until the first accepted beat; the rest of a cut packet still
   waits on the free-ID and free-slot condition, which no test drives; the
   entry-rewrite test relies on writes that land at a step's edge (it failed
   from the first write on the RTL before the mend, and its set-up check
   only shows that both words were seen).
-* The bench's twelve runs took 38.7 s of simulation together beside place
-  and route (35.0 s on an idle machine before the new tests), against the
-  40 s that the sign-off's bench asks for.
+* The bench's twelve runs took 18.7 s of wall time together by the
+  simulator's own count in the CI rehearsal of c3174d7 (455 us simulated,
+  beside the top's routing), against the 40 s that the sign-off's bench
+  asks for; the `bench` step itself took 190 s with its compile.
 * Each routed ECO round of the lane lost its repair's gain once every net
   was routed again (hpf_lane-r11: +10.2 to -28.8 ps, +25.2 to -27.0 ps);
   the final threshold-voltage swaps closed it without routing (101 cells,
@@ -215,7 +226,7 @@ total by about 1% and drop the slice to 24 macros and 384 rules.
 ## RTL freeze
 
 The RTL was frozen at commit `d5f560c`; the last commit that changed `rtl/`
-is `19edbb8`. An RTL change needs a reason from a sign-off report, a review
+is `2cd59b8`. An RTL change needs a reason from a sign-off report, a review
 finding or a failing test, and its commit message gives it. With the freeze,
 the outline of 668.30 x 334.26 um (223,387 um2) becomes a limit.
 
@@ -226,6 +237,7 @@ RTL changes since the freeze, each with its reason:
 | `a8a4474` | a header bus station for each lane column (`u_west_header_station`, `u_east_header_station`) in place of one for all four lanes | hpf_top-r18, repair after global routing: setup -202.6 ps at `u_lane1/hdr_data[160]`; one station register drove the header pins of both lane columns, more than one partition width from the lanes of the east column |
 | `0ac44b5` | `hpf_config` keeps the read answer through a core reset; `hpf_lane_table` compares an entry's state against the word 0 that the match cycle uses; `hpf_ingress` counts the discarded rest of a cut packet as a packet in progress when the enable bit is clear | three failing bench tests (commit `1f20bd2`, runs `resets`, `review` and `errors`): a read cut by a core reset returned zero without `apb_pslverr`, a step saw the old state with the new next state of a rewritten entry, and ingress closed in the middle of the packet that it was discarding |
 | `19edbb8` | a header bus station for each lane (`u_lane0_header_station` to `u_lane3_header_station`) in place of one for each lane column | hpf_top-xc, global route on early partition views: the east column's header nets ran 1.72 times their pins' half-perimeter, and 95 header inputs of lanes 1 and 3 were over 320 ps before repair (worst 1,373 ps), because lanes 1 and 3 face each other's header pins across the row channel and one register drove both; with a station for each lane (hpf_top-xe) the header nets total 30.8 mm against 109.9 mm, and 19 inputs are over 320 ps (worst 508 ps) |
+| `2cd59b8` | `hpf_ingress` keeps the accepted stream's packet boundary (`stream_open`) through a core reset | a failing bench test (the `errors` run, two cases added in the same commit): after a core reset that cut a packet while the MAC paused inside it, a clear of `ING_ENABLE` before the rest arrived closed the port in mid-packet (at beat 3 of 80 and beat 21 of 76), while the slice still waited to discard the rest up to its `tlast` |
 
 Gate simulation had failed from random and all-ones power-up values at every
 level. The bench started the power-up reset's closing window one edge before
@@ -244,8 +256,9 @@ The test command, which CI runs (`.ci/run`), is:
 
 It takes about 20 minutes on this machine at its default of ten threads
 (`CI_THREADS`; with an empty HOME on clean clones: 2,002 s at four
-threads on commit 627043d and 2,712 s at three on 5b3eae5, each beside
-the top's routing on 14 threads), most of it in the mutant runs.
+threads on commit 627043d, 2,712 s at three on 5b3eae5 and 4,576 s at one
+on c3174d7, each beside the top's routing on 14 threads), most of it in the
+mutant runs.
 It runs the sign-off groups `lock`, `design`, `bench`, `mutants` and
 `coverage` at every level, the lane through global placement with the landing
 checks, the floorplan check and its failing cases, `signoff run --early` at
