@@ -158,9 +158,18 @@ every endpoint came within 0.8 ps (run record of hpf_filter-r17).
 The clock changes come first, where the level's ``config.mk`` asks for them:
 
 * ``HPF_ECO_CLOCK = 1`` (the top) balances the clock again on the extracted
-  arrivals (``hpf_balance_routed`` in ``flow/clock_balance.tcl``). Registers
-  whose clock pin sees more than 55 ps of slew at SS first get a BUFx12
-  halfway between their leaf's driver and their centre. The target stands
+  arrivals (``hpf_balance_routed`` in ``flow/clock_balance.tcl``). With
+  ``HPF_ECO_CLOCK_REPEAT_SLEW`` above 0 (the top: 50 ps), the long wires of
+  ``core_clk`` and of the clocks in ``HPF_ECO_CLOCK_REPEAT_ROOTS`` (the
+  top: ``pclk``) come first: in up to ``HPF_ECO_CLOCK_REPEAT_PASSES``
+  passes, the clock pins of a net that see more than that slew at SS, 15 um
+  or more from the net's driver, are driven from a BUFx12 on each side of
+  the driver, halfway between it and their centre (``FLW-1011`` per pass).
+  Nets that lead to a partition clock pin keep their wires. Wire delay does
+  not scale with the corner, so a long wire left in a branch that is
+  balanced at SS makes it late at FF. Registers whose clock pin still sees
+  more than 55 ps of slew at SS then get a BUFx12 halfway between their
+  leaf's driver and their centre. The target stands
   ``HPF_ECO_CLOCK_TARGET`` from the register mean at SS. Walking the tree
   from the root, with each arrival read once before any change, a branch
   whose groups are all ahead of the target by more than 8 ps gets BUFx4f
