@@ -105,9 +105,28 @@ router for 85 minutes without a message, and the run was stopped there.
 The repeaters on the branches to the partition clock pins were the cause
 of the partition hold misses, so the step now leaves every net that leads
 to a partition clock pin as it is (commit 7578184). By hand on r33's routed
-database (``probe_rep3.log``) it then put 58 repeaters in one pass, with
-the register mean from 889.8 to 880.3 ps at SS and the groups from -71.9 to
-+115.3 ps about it to -78.8 to +78.6 ps. The routed database before the
+database (``probe_rep3.log``) it then put 58 repeaters in one pass. That
+session called the step with odb edits in place of the stage's
+``insert_buffer``, so the new nets carried no parasitics and the later
+passes saw no slew on them; its "one pass" and its arrivals do not hold for
+the stage, which found 31 and 8 more in its second and third passes (below). The routed database before the
 first round (``5_2_route_pre_eco_route.odb``) was put back as
 ``5_2_route.odb``, the swap ECO's stamp kept newer than it, and ``make
 finish`` started again from the first round.
+
+ECO round 1 again (flow of 7578184, ``5_2_eco_route.log``):
+
+.. code-block:: text
+
+   clock balance before: register mean 889.8 ps at SS, 1223 groups from -71.9 to 115.3 ps about it
+   clock balance: repeat pass 1, 58 repeaters for pins over 50.0 ps of slew (worst 275.4 ps)
+   clock balance: repeat pass 2, 31 repeaters (worst 209.4 ps)
+   clock balance: repeat pass 3, 8 repeaters (worst 88.6 ps)
+   clock balance: repeat pass 4, 0 repeaters
+   clock balance after the repeaters: register mean 903.0 ps at SS, 1228 groups from -48.5 to 108.2 ps about it
+   clock balance: target 963.0 ps at SS, 741 delay buffers of 17.6 ps added, 98 repeaters for slew
+   clock balance planned: 1228 groups from -8.8 to 48.2 ps about the target
+   clock balance after the repair's estimate: 1228 groups from -30.1 to 46.7 ps about the target
+   eco route after setup repair: setup WNS -27.3 ps (slow); 5 slew violations, worst slack -239.5 ps
+   eco route after hold repair:  hold WNS 3.1 ps (slow), -17.1 ps (fast)
+   eco route: 1758 cells new or resized; every net routed again along its guides

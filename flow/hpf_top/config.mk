@@ -122,17 +122,17 @@ export HPF_ECO_CLOCK_TRIM ?= 0
 # 53.3 ps after the port registers' mean at FF once balanced at SS, and a
 # pclk leaf gave two synchronizer registers 74.4 ps of slew at TT, against
 # the sign-off's 60. Run by hand on r32's routed database before its first
-# round (a session up to the balance, no database written), the step put in
-# 68 repeaters in one pass (worst pin 216.1 ps), after which no pin 15 um or
-# more from its driver was over 50 ps; the register mean went from 938.2 to
-# 918.6 ps at SS, and the groups from -80.2 to +123.6 ps about it to -77.1
-# to +76.1 ps. Without the 15 um bound, one leaf's pins beside their driver
-# (64.0 ps) took 5 repeaters in three more passes. The branches that lead to
-# the partitions' clock pins are left out: with repeaters on them too, the
-# first round of hpf_top-r33 read hold -59.6 ps at FF on about 1,500
-# partition inputs once routed, the second round put 4,056 cells in for
-# them, and its incremental global route had not ended after 85 minutes.
-# Left out, the step put 58 repeaters in one pass on r33's routed database.
+# round, with odb edits in place of the stage's insert_buffer (so the new
+# nets carried no parasitics), the step put in 68 repeaters (worst pin 216.1
+# ps); without the 15 um bound, one leaf's pins beside their driver (64.0
+# ps) took 5 more in three passes. The branches that lead to the
+# partitions' clock pins are left out: with repeaters on them too, the first
+# round of hpf_top-r33 read hold -59.6 ps at FF on about 1,500 partition
+# inputs once routed, the second round put 4,056 cells in for them, and its
+# incremental global route had not ended after 85 minutes. Left out, r33's
+# first round put 58, 31 and 8 repeaters in three passes (worst pin 275.4,
+# 209.4 and 88.6 ps before each), and the register mean went from 889.8 to
+# 903.0 ps at SS.
 export HPF_ECO_CLOCK_REPEAT_SLEW ?= 50
 export HPF_ECO_CLOCK_REPEAT_ROOTS ?= pclk
 export HPF_ECO_CLOCK_REPEAT_PASSES ?= 4
