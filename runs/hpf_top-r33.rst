@@ -130,3 +130,25 @@ ECO round 1 again (flow of 7578184, ``5_2_eco_route.log``):
    eco route after setup repair: setup WNS -27.3 ps (slow); 5 slew violations, worst slack -239.5 ps
    eco route after hold repair:  hold WNS 3.1 ps (slow), -17.1 ps (fast)
    eco route: 1758 cells new or resized; every net routed again along its guides
+   DRT: 24,091 violations after the first pass, 0 at the end
+   eco route after: setup WNS -15.0 ps TNS -135.5 ps (slow), hold WNS -33.9 ps (slow), -53.2 ps TNS -16,357.4 ps (fast);
+                    10 slew violations, worst slack -125.1 ps
+
+A timing session run by hand at FF on that database (``probe_h2.log``, one
+corner loaded, the round's SPEF) read 959 hold paths under 0, none of them
+into a partition: the worst, ``u_buffer.u_march.check_pipe[2]`` into
+``u_buffer.write_first[507]``, at -53.2 ps, the rest mostly the release
+strip's row registers into its egress registers and a few ingress inputs.
+Port register clock arrivals at FF, as above (``probe_ps2_fast.log``, the
+same 1,109 registers):
+
+.. code-block:: text
+
+   FF  core_clk: mean 632.6 ps, from -19.2 to +30.8 ps about it; u_ingress.port_data +8.3 ps on average, +30.8 ps at most
+   FF  pclk:     83 registers from 85.7 to 89.6 ps
+
+ECO round 2 (``5_2_eco_route_r2.log``), on its estimate before routing:
+
+.. code-block:: text
+
+   eco route after balancing: setup WNS 19.9 ps (slow), hold WNS 9.7 ps (fast); 3 slew violations, worst slack -85.3 ps
