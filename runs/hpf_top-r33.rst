@@ -152,3 +152,22 @@ ECO round 2 (``5_2_eco_route_r2.log``), on its estimate before routing:
 .. code-block:: text
 
    eco route after balancing: setup WNS 19.9 ps (slow), hold WNS 9.7 ps (fast); 3 slew violations, worst slack -85.3 ps
+   eco route: hold margin 15 ps at 578 registers reached from 578 inputs
+   eco route: 175 delay cells in front of 189 pins under the hold margin, 180 of them mended
+   eco route: 2956 cells new or resized; every net routed again along its guides
+   DRT: 0 violations at the end
+   eco route after: setup WNS -37.1 ps TNS -100.1 ps (slow), hold WNS 5.1 ps (slow), -6.6 ps TNS -20.7 ps (fast);
+                    4 slew violations, worst slack -88.5 ps
+
+The same point of hpf_top-r32 read setup -18.0 ps (TNS -48.5 ps) and hold
+-15.0 ps at FF (TNS -1,119.0 ps). Its incremental global route ended
+normally.
+
+State at the end of this record
+-------------------------------
+
+The third round had started on the second round's routed database; the
+window stage, the final swaps, finish and every sign-off check of r33 have
+not run. ``make finish LEVEL=hpf_top RUN=main NUM_CORES=14`` resumes from the
+second round's stamps. The figures above are the flow's and the own
+sessions', not the sign-off's.

@@ -52,8 +52,8 @@ its own header station, and commit `2cd59b8` keeps the ingress port's
 packet state through a core reset. The lane of the mended RTL is signed off
 (hpf_lane-r11), and the filter, whose RTL is unchanged, is signed off
 again on a layout built on this machine (hpf_filter-r19). The top of the
-current RTL (hpf_top-r33, the `main` run) is in its second routed ECO
-round and is not signed off. hpf_top-r32, the top of the RTL of `19edbb8`, was
+current RTL (hpf_top-r33, the `main` run) is through its second routed
+ECO round and is not signed off. hpf_top-r32, the top of the RTL of `19edbb8`, was
 routed and finished but missed hold at one ingress input and the port
 clock skew limit at FF; its build folder is kept as
 `build/flow/hpf_top/r32` (see Open items). The earlier layouts
@@ -68,7 +68,7 @@ folder, at the `make signoff` thread count:
 |---|---|---|---|
 | `hpf_lane` | hpf_lane-r11 | **SIGNOFF PASS** (27 checks, `build/so/hpf_lane-r11`): setup +10.1 ps, hold +4.8 ps, no pin over 320 ps (worst 292.4 ps), IR 0.38%, SLVT share 23.62%, coverage 100% and 100%, mutants 26/30 and 16/20 | `runs/hpf_lane-r11.rst` |
 | `hpf_filter` | hpf_filter-r19 (its RTL is unchanged; hpf_filter-r18 with hold swaps on its routed database) | **SIGNOFF PASS** (27 checks, `build/so/hpf_filter-r19`): setup +18.9 ps, hold +3.4 ps, IR 0.46%, utilisation 55.3%, coverage 100% and 100%, mutants 28/30 and 18/20; its views are written from it | `runs/hpf_filter-r18.rst`, `runs/hpf_filter-r19.rst` |
-| `hpf_top` | hpf_top-r33 (the `main` run: RTL of `2cd59b8`, on the views of hpf_lane-r11 and hpf_filter-r19) | routed clean from an empty build folder (0 violations, no global-route overflow); the first ECO round, started again by hand from the routed database with the clock repeaters kept off the partitions' branches (commit `7578184`, see the record), routed clean with setup -15.0 ps and hold -53.2 ps at FF on the flow's extraction, no hold miss into a partition, and the ingress port registers at most 30.8 ps after the port registers' mean at FF (own session, not the sign-off's set); the second round is routing; not signed off | `runs/hpf_top-r33.rst` |
+| `hpf_top` | hpf_top-r33 (the `main` run: RTL of `2cd59b8`, on the views of hpf_lane-r11 and hpf_filter-r19) | routed clean from an empty build folder (0 violations, no global-route overflow); the first ECO round, started again by hand from the routed database with the clock repeaters kept off the partitions' branches (commit `7578184`, see the record), routed clean with setup -15.0 ps and hold -53.2 ps at FF on the flow's extraction, no hold miss into a partition, and the ingress port registers at most 30.8 ps after the port registers' mean at FF (own session, not the sign-off's set); the second round routed clean with setup -37.1 ps (TNS -100.1 ps) and hold -6.6 ps at FF (TNS -20.7 ps) on the flow's extraction; the third round, the window stage, the final swaps and finish have not run; not signed off | `runs/hpf_top-r33.rst` |
 | `hpf_top` (RTL of `19edbb8`) | hpf_top-r32 (`build/flow/hpf_top/r32`) | finished; `signoff run --only slack,electrical,clocks,routing` after its ECO rounds (`build/so/hpf_top-r32a`): `clocks` fails (the ingress port registers up to 53.3 ps after the mean at FF against 47.05, two pclk pins at 74.4 ps of slew at TT against 60); on the final database (`build/so/hpf_top-r32b`): `electrical` passes, setup +11.6 ps, hold -4.3 ps at FF on 1 ingress input | `runs/hpf_top-r32.rst` |
 
 Before the mends, hpf_top-r30 passed `signoff run` (29 checks) against
