@@ -54,12 +54,9 @@ summary annotated
 #   HPF_ECO_SKEW = 1   give the capturing registers of the endpoints under the
 #                      setup margin a later clock (flow/useful_skew.tcl)
 # The new cells go in and out through the resizer (insert_buffer and
-# remove_buffers), and the repair that follows times the changed clock nets
-# on their incremental global routes, as it does the nets that it changes
-# itself. After the same changes made by odb edits, the repair stopped with
-# EST-0104 (inconsistent parasitics state) on the first attempts at
-# hpf_top-r28b and hpf_lane-r10d, and on a small test on hpf_lane-r10 whose
-# one odb buffer insertion did the same where insert_buffer did not.
+# remove_buffers), so that the repair that follows times the changed clock
+# nets on their incremental global routes. After the same changes made by odb
+# edits, the repair stops with EST-0104 (inconsistent parasitics state).
 set balance [setting HPF_ECO_CLOCK 0]
 set skew [setting HPF_ECO_SKEW 0]
 if {$balance || $skew} {
@@ -111,16 +108,13 @@ proc wire_span {net load} {
 }
 
 # HPF_ECO_PIN_SLEW_SPLIT = 1 splits the wire in front of each partition input
-# that stays over the slew limit on its routed parasitics. repair_design
-# judges a net that it has not changed on its Steiner tree, which misses a
-# routed detour: on hpf_top-r30 the wire from u_east_header_station to
-# u_lane3/hdr_data[165] ran about 395 um, south and then north over the west
-# lanes on M7, for 80 um between its pins, and read 853 ps at SS, where the
-# repair saw no miss and left 28 such pins. A repeater (HPF_ECO_REPEATER)
-# goes in front of the pin alone, halfway between the net's driver and the
-# pin, so that each of the two wires carries about a quarter of the RC. The
-# limit is the partitions' views' (HPF_ECO_PIN_SLEW_LIMIT, ps, the kit's
-# 320), less the slew margin.
+# that stays over the slew limit on its routed parasitics, because
+# repair_design judges a net that it has not changed on its Steiner tree and
+# misses a routed detour. A repeater (HPF_ECO_REPEATER) goes in front of the
+# pin alone, halfway between the net's driver and the pin, so that each of
+# the two wires carries about a quarter of the RC. The limit is the
+# partitions' views' (HPF_ECO_PIN_SLEW_LIMIT, ps), less the slew margin. No
+# level sets it.
 proc new_cell {name} {
   # insert_buffer may number the name that it is given, and an earlier round
   # can have left a cell of the same name
@@ -210,9 +204,8 @@ log_cmd repair_timing -setup -setup_margin $setup_margin {*}$setup_args -verbose
 summary "after setup repair"
 
 # Split the long wire in front of each output that setup repair left under
-# its margin, then repair again. Sizing and rebuffering keep a single load's
-# wire whole, and the lane's field-vector registers stand up to 95 um from
-# the port buffers at their pins (hpf_lane-r9).
+# its margin, then repair again, since sizing and rebuffering keep a single
+# load's wire whole.
 set repeater [setting HPF_ECO_REPEATER BUFx6f_ASAP7_75t_SL]
 set reach [expr {[setting HPF_ECO_REPEATER_REACH 40] * [$block getDbUnitsPerMicron]}]
 set split 0
@@ -256,8 +249,7 @@ if {$split > 0} {
 # the inputs matching HPF_ECO_PORT_HOLD_INPUTS reach. An input's launch clock
 # is the reference pin's arrival, with no clock path in common with the
 # capture, so the whole insertion's derate counts and a route change to the
-# capturing leaf moves the slack in full: on hpf_top-r28b the ingress inputs
-# went from -7.4 ps at the repair to -29.0 ps after detailed routing (FF).
+# capturing leaf moves the slack in full.
 # The margin goes in as a hold uncertainty on those registers' clock pins;
 # since a pin's uncertainty replaces the clock's for setup as well, the
 # clock's setup uncertainty is set on them again, as write_sdc gives it.
@@ -338,10 +330,8 @@ if {$port_margin > 0} {
 log_cmd repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
 # Mend the hold misses that the repair leaves (RSZ-0064) with delay cells in
-# front of the failing pins, where their setup slack leaves room. On
-# hpf_top-r28c the repair put in 7 buffers and left the ingress port
-# registers at -15.3 ps at FF, although their setup slack at SS was 90 ps.
-# Each cell's delay is taken as its measured effect on the last pin that it
+# front of the failing pins, where their setup slack leaves room. Each cell's
+# delay is taken as its measured effect on the last pin that it
 # went in front of, and a first guess before that.
 set hold_cells [setting HPF_ECO_HOLD_CELLS {}]
 if {[llength $hold_cells]} {
@@ -411,10 +401,8 @@ if {[llength $port_pins]} {
 summary "after hold repair"
 
 # Balance setup against hold at the pins that are still under the setup
-# margin and whose worst path runs through delay cells. On hpf_top-r28c,
-# u_ingress.port_data[442] read setup 6.7 ps and hold 7.3 ps in the second
-# round and -1.4 ps of setup at sign-off, with four delay cells in front of
-# it, so the room between its setup and hold misses is only about 14 ps.
+# margin and whose worst path runs through delay cells, since the ingress
+# inputs leave only a narrow window between their setup and hold limits.
 # Each delay cell that drives that pin's path alone is tried in every master
 # of HPF_ECO_WINDOW_CELLS, and the one that gives the largest of the smaller
 # of setup less its target and hold less its target (HPF_ECO_WINDOW_TARGETS,
@@ -509,10 +497,9 @@ foreach net [$block getNets] {
 }
 utl::info FLW 985 "eco route: $wired of [llength [$block getNets]] nets keep their wires"
 
-# HPF_ECO_ROUTE_ALL = 1 routes every signal net again along its guides. On
-# hpf_lane-r10b the incremental route of the touched nets stopped at 1,135
-# violations after 64 iterations, in the band where the wires of a scan
-# enable net were destroyed for DRT-1231.
+# HPF_ECO_ROUTE_ALL = 1 routes every signal net again along its guides,
+# because the incremental route of the touched nets can stall where the wires
+# of a net were destroyed for DRT-1231.
 if {[setting HPF_ECO_ROUTE_ALL 0]} {
   set destroyed 0
   foreach net [$block getNets] {
