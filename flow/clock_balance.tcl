@@ -776,14 +776,10 @@ proc hpf_balance::repeat_far {net sinks} {
     $name $count [$net getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
-# Long clock wires. On hpf_top-r32 the tree builder's last buffers above the
-# leaves at the west edge (clkbuf_6_0__f to clkbuf_6_3__f) each drove 17 to
-# 24 loads along a spine of up to 150 um, from y = 11 to 164 um: their far
-# pins saw up to 225 ps of slew and 70 ps of wire delay at SS, and the leaf
-# of two pclk synchronizer registers gave them 75 ps of slew. Wire delay
+# Long clock wires. The tree builder's last buffers above the leaves at the
+# west edge drive their loads along spines of up to 150 um, whose wire delay
 # does not scale with the corner, so once balanced at SS those branches,
-# which clock the ingress port registers, ran 53 ps after the port
-# registers' mean at FF. Each pass walks every clock net below ROOTS and
+# which clock the ingress port registers, run late at FF. Each pass walks every clock net below ROOTS and
 # drives the input pins of a net that see more than LIMIT ps of slew, 15 um
 # or more from its driver, from one repeater on each side of the driver,
 # halfway between the driver and their centre; the next pass looks at the
@@ -850,10 +846,9 @@ proc hpf_balance::repeat_branches {roots limit passes} {
         if {[driver $net] eq ""} {
           continue
         }
-        # The partitions' branches keep their wires: with repeaters on them,
-        # timed on estimated wires, hpf_top-r33's first round clocked the
-        # lanes and the filter late at FF once routed, and hold missed by
-        # 59.6 ps on about 1,500 partition inputs.
+        # Keep the partitions' branches as routed, since repeaters timed on
+        # estimated wires there clock the partitions late at FF once routed
+        # and their inputs miss hold.
         if {[feeds_partition $net]} {
           continue
         }
@@ -863,8 +858,7 @@ proc hpf_balance::repeat_branches {roots limit passes} {
           if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
             continue
           }
-          # a pin beside the driver gains nothing from a repeater (on
-          # hpf_top-r32, a leaf's pin at 64 ps took one in each pass)
+          # a pin beside the driver gains nothing from a repeater
           lassign [$iterm getAvgXY] found x y
           if {abs($x - $driver_x) + abs($y - $driver_y) < $near} {
             continue

@@ -2,16 +2,12 @@
 #
 # The input delays of the top refer to the reference pin, the register
 # nearest the mean clock arrival, so launch and capture share no clock path
-# and the early and late derates apply to the whole latency of both. On
-# hpf_top-r32, 278 of the 578 ingress inputs were left at hold -0.1 to -18.9
-# ps at FF after three rounds, with 45 to 56 ps of setup slack at SS: their
-# port registers are clocked 66 ps after the reference pin at FF on the
-# nominal delays and only 17 ps after it at SS, since their branch carries
-# more wire delay, which does not scale with the corner. The delay cells in
-# front of them came from the hold repairs of the flow and of the rounds,
-# mostly RVT HB4xp67, which cost about three times their FF delay at SS on
-# those paths. The SLVT delay cells cost about 1.75 times (the kit's
-# Liberty at 15 ps and 1 fF).
+# and the early and late derates apply to the whole latency of both. The
+# ingress port registers' branch carries more wire delay than the reference
+# pin's, which does not scale with the corner, so their inputs can miss hold
+# at FF with setup slack to spare at SS. The RVT delay cells that the hold
+# repairs put in front of them cost about three times their FF delay at SS,
+# and the SLVT ones about 1.75 times (the kit's Liberty at 15 ps and 1 fF).
 #
 # This stage takes each input in HPF_ECO_WINDOW_INPUTS whose worst hold path
 # is under HPF_ECO_WINDOW_HOLD_MARGIN ps, swaps the RVT and LVT delay cells

@@ -1,11 +1,8 @@
 # Useful skew on the routed database
 #
-# On hpf_lane-r10 setup missed by up to 15.2 ps at SS on 15 endpoints, the
-# read_walk to key_q and length_q paths, whose capturing registers were
-# clocked about 40 ps before the read_walk registers. Sizing and buffering
-# after routing gained 25 ps by the global-route estimate three times, and
-# detailed routing took it back each time (hpf_lane-r10, r10b, r10c). Here
-# the capturing registers of the failing endpoints take their clock from a
+# The read_walk to key_q and length_q paths of the lane capture about 40 ps
+# before the read_walk registers are clocked, and the gain of sizing after
+# routing is lost again in detailed routing. Here the capturing registers of the failing endpoints take their clock from a
 # buffer of their own on the same leaf instead, so that no data net changes.
 # Each cell on a path that such a register starts, and that the later clock
 # would leave under the margin, is swapped to its SLVT flavour, which keeps

@@ -44,10 +44,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 60}
 export PDN_TCL = $(FLOW_DIR)/hpf_top/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/hpf_top/pdn_post.tcl
-# The denser M8 and M9 grid of flow/hpf_top/pdn.tcl, built at the floorplan.
-# The main run hpf_top-r30 starts on the sparser grid and builds the dense one
-# on the routed database in the third ECO round (HPF_ECO_R3_DENSE_GRID), and
-# the committed bump sources come from that grid.
+# The floorplan builds the sparser M8 and M9 grid of flow/hpf_top/pdn.tcl,
+# and the third ECO round builds the denser one on the routed database
+# (HPF_ECO_R3_DENSE_GRID). The bump sources follow the denser grid.
 export HPF_DENSE_GRID ?= 0
 # the SDC again once the chains are stitched
 export PRE_RESIZE_TCL = $(FLOW_DIR)/hpf_top/pre_resize.tcl
@@ -69,118 +68,82 @@ export SCAN_ASYNC_INPUTS = core_rst_n presetn
 export POST_CTS_TCL = $(FLOW_DIR)/hpf_top/post_cts.tcl
 export HPF_SCAN_ENABLE_FANOUT = 16
 export HPF_CLOCK_BALANCE_PASSES = 3
-# The balance at global route (flow/pre_global_route.tcl) is off: on
-# hpf_top-r26 the repair after it stopped with EST-0104 (inconsistent
-# parasitics state) after two passes had lifted the earliest groups from
-# 874 to 959 ps.
+# Keep the balance at global route off, since the repair after it stops
+# with EST-0104 (inconsistent parasitics state).
 export HPF_GRT_CLOCK_BALANCE_PASSES = 0
 # Repair slew and capacitance after the tree and at global route with a
-# margin. Repaired at global route to the limits alone, 295 pins were over
-# 320 ps once routed (hpf_top-r22). Placement keeps the stock repair.
+# margin, because routing adds to what the repair sees on its estimates.
+# Placement keeps the stock repair.
 export HPF_REPAIR_SLEW_MARGIN = 20
 export HPF_REPAIR_CAP_MARGIN = 15
-# Hold repair after the tree needs more buffers than the resizer's stock cap
-# (12,939 at the cap in hpf_top-r7, hold WNS still -183 ps on scan inputs).
+# Hold repair after the tree needs more buffers than the resizer's stock cap.
 export HPF_HOLD_BUFFER_PERCENT = 60
-# The repair after global routing rebuffers long nets on the global route's
-# parasitics. Without it (hpf_top-r12) the payload bus repeaters drove routed
-# nets of 60 to 85 fF at 417 to 429 ps each, and setup missed by 853 ps.
-# Hold is repaired after the tree only. At global route hpf_top-r13 spent
-# about 7 s an iteration on 2,308 hold endpoints (460 done in 30 minutes).
+# Repair setup after global routing, which rebuffers long nets on the global
+# routes' parasitics. Hold is repaired after the tree only, since the hold
+# repair at global route takes hours on the top's thousands of endpoints.
 export HPF_GRT_SETUP_ONLY = 1
-# M6 carried 5,428 of 7,054 overflows at the platform's 25% allowance, and
-# 3,444 of 4,394 at 10% (global routes of hpf_top-r9, over the lane array and
-# the filter). A few are left to detailed routing.
+# Give M6 and M7 almost their whole capacity, since M6 over the lane array
+# and the filter carries most of the overflow at the platform's allowance.
+# A few overflows are left to detailed routing.
 export HPF_GRT_UPPER_ADJUSTMENT = M6-M7 0.05
 export HPF_GRT_ALLOW_CONGESTION = 1
 # Report the partition inputs over the kit's slew limit and the header buses'
 # global routes against their pins' half-perimeter (grt_probe.rpt).
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_probe.tcl
 export HPF_PROBE_SLEW_LIMIT = 320
-# The kit has no antenna rules. The antenna step at the end of global route
-# left hpf_top-r26 without global routes after an incremental route that
-# ended congested, and the stage stopped with EST-0005.
+# Skip the antenna step, since the kit has no antenna rules and the step's
+# incremental route can end congested and leave the stage without global
+# routes (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
-# The ECO after routing balances the clock again on the extracted arrivals
-# (flow/clock_balance.tcl, hpf_balance_routed) before it repairs the data
-# paths. Routed, hpf_top-r28a had its groups from 80 ps ahead of the register
-# mean to 126 ps after it at SS. No delay buffer comes out
-# (HPF_ECO_CLOCK_TRIM = 0), since remove_buffers stopped with GRT-0013 on
-# hpf_top-r28b, so the target stands 60 ps over the mean: on a model of the
-# plan over r28a's arrivals (buffers added only, 18 ps each), that put the
-# port registers within -12 and +19 ps of their new mean for 458 delay
-# buffers, against -29 and +63 ps with the target at the mean.
+# Balance the clock again on the extracted arrivals in the first routed ECO
+# round (flow/clock_balance.tcl, hpf_balance_routed), since routing moves the
+# groups apart. No delay buffer comes out, because remove_buffers stops the
+# incremental global route (GRT-0013), so the target stands 60 ps over the
+# register mean and the early groups are brought up to it.
 export HPF_ECO_CLOCK ?= 1
 export HPF_ECO_CLOCK_TARGET ?= 60
 export HPF_ECO_CLOCK_TRIM ?= 0
-# Ahead of that balance, repeaters on the long wires of core_clk and pclk:
-# clock pins 15 um or more from their driver with over 50 ps of slew at SS
-# (flow/clock_balance.tcl, hpf_balance::repeat_branches). On hpf_top-r32 the
-# tree builder's last buffers above the west edge's leaves drove spines of
-# up to 150 um, with up to 216 ps of slew at their far pins; that wire delay,
-# which does not scale with the corner, left the ingress port registers
-# 53.3 ps after the port registers' mean at FF once balanced at SS, and a
-# pclk leaf gave two synchronizer registers 74.4 ps of slew at TT, against
-# the sign-off's 60. Run by hand on r32's routed database before its first
-# round, with odb edits in place of the stage's insert_buffer (so the new
-# nets carried no parasitics), the step put in 68 repeaters (worst pin 216.1
-# ps); without the 15 um bound, one leaf's pins beside their driver (64.0
-# ps) took 5 more in three passes. The branches that lead to the
-# partitions' clock pins are left out: with repeaters on them too, the first
-# round of hpf_top-r33 read hold -59.6 ps at FF on about 1,500 partition
-# inputs once routed, the second round put 4,056 cells in for them, and its
-# incremental global route had not ended after 85 minutes. Left out, r33's
-# first round put 58, 31 and 8 repeaters in three passes (worst pin 275.4,
-# 209.4 and 88.6 ps before each), and the register mean went from 889.8 to
-# 903.0 ps at SS.
+# Put repeaters on the long wires of core_clk and pclk ahead of that
+# balance: clock pins 15 um or more from their driver with over 50 ps of
+# slew at SS (hpf_balance::repeat_branches). The tree builder's last buffers
+# above the west edge's leaves drive long spines, whose wire delay does not
+# scale with the corner, so a branch balanced at SS runs late at FF. The
+# branches to the partitions' clock pins are left as routed, because
+# repeaters there move the partition inputs' hold at FF.
 export HPF_ECO_CLOCK_REPEAT_SLEW ?= 50
 export HPF_ECO_CLOCK_REPEAT_ROOTS ?= pclk
 export HPF_ECO_CLOCK_REPEAT_PASSES ?= 4
-# The ECO routes every signal net again along its guides. Routed
-# incrementally, the nets of hpf_top-r28b's clock changes (443, many of them
-# upper tree nets) stopped at 1,146 violations after 64 iterations, and the
-# sizing ECO of hpf_top-r28 stopped twice on DRT-1231.
+# Route every signal net again along its guides, since the incremental
+# route of the clock changes' nets stalls in detailed routing.
 export HPF_ECO_ROUTE_ALL ?= 1
-# A second round of the ECO on the first round's routed database
-# (HPF_ECO_ROUND = 2, settings HPF_ECO_R2_*), with the clock left as routed.
-# The first round repaired hpf_top-r28b to setup +10.1 ps and hold -7.4 ps on
-# estimated wires for its 445 new clock buffers; routed, it read setup -9.5
-# ps, hold -29.0 ps at FF on the ingress inputs and -20.4 ps at SS on scan
-# hops into the latest leaf, and 9 slew pins. The second round times every
-# clock on its routed wires and repairs to wider margins. The ingress inputs
-# get 5 ps more hold margin: their launch clock is the reference pin's
-# arrival, with no clock path in common with the capture, so a route change
-# at the capturing leaf moves them in full. With 20 ps more, the hold repair
-# of hpf_top-r28c put in 13 buffers and left them at -15.3 ps at FF, since
-# u_ingress.port_data[442] had 90 ps of setup slack at SS, and a delay cell
-# that gave the 45 ps needed at FF would have taken it under the setup margin.
+# The second round (settings HPF_ECO_R2_*) times every clock on its routed
+# wires, leaves the clock as routed and repairs to wider margins, since the
+# first round repairs on estimated wires for its new clock buffers. The
+# ingress inputs get 5 ps more hold margin, because their launch clock is
+# the reference pin's arrival, with no clock path in common with the
+# capture, so a route change at the capturing leaf moves them in full.
 export HPF_ECO_R2_CLOCK ?= 0
 export HPF_ECO_R2_SETUP_MARGIN ?= 20
 export HPF_ECO_R2_HOLD_MARGIN ?= 10
 export HPF_ECO_R2_SLEW_MARGIN ?= 20
 export HPF_ECO_R2_PORT_HOLD_MARGIN ?= 5
 export HPF_ECO_R2_PORT_HOLD_INPUTS ?= ing_tvalid ing_tdata* ing_tkeep* ing_tlast
-# The first round's incremental global route left guides that reach only
-# some of a net's pins, and the second round's repair stopped on one of them
-# (RSZ-0074, hpf_top-r28c), so its new nets are timed on Steiner trees.
+# Time the new nets on Steiner trees, since the first round's incremental
+# global route can leave guides that reach only some of a net's pins, on
+# which the repair stops (RSZ-0074).
 export HPF_ECO_R2_ESTIMATE ?= placement
-# Removing a buffer then stopped the incremental global route (GRT-0703, no
-# segment at a pin), so the second round's setup repair keeps the buffers.
+# Keep the buffers in setup repair, since removing one stops the
+# incremental global route (GRT-0703, no segment at a pin).
 export HPF_ECO_R2_SETUP_ARGS ?= -skip_buffer_removal
-# The hold repair left the ingress port registers at -15.3 ps at FF with 7
-# buffers put in (RSZ-0064), so delay cells go in front of the pins that it
-# leaves: each cell with a first guess of its delay at FF and SS in ps,
+# Put delay cells in front of the pins that the hold repair leaves
+# (RSZ-0064), each cell with a first guess of its delay at FF and SS in ps,
 # smallest first.
 export HPF_ECO_R2_HOLD_CELLS ?= HB1xp67_ASAP7_75t_R 10 25 HB2xp67_ASAP7_75t_R 15 35 \
 	HB3xp67_ASAP7_75t_R 22 50 HB4xp67_ASAP7_75t_R 33 75
-# A third round builds the denser power grid (HPF_DENSE_GRID = 1) on the
-# routed database and routes every signal again around it. hpf_top-r28c
-# missed the drop limit at 1.65% on VDD and 1.90% on VSS with the grid
-# built at the floorplan; an own drop analysis of its database with each
-# grid built again in memory read 1.15% and 1.37% for M8 at 12.5 um, and
-# 0.90% and 1.14% for M8 at 6.25 um. The round also balances setup against
-# hold at the pins left under the setup margin through their delay cells,
-# for the ingress input that r28c missed by 1.4 ps.
+# The third round builds the denser power grid (HPF_DENSE_GRID = 1) on the
+# routed database and routes every signal again around it, since the
+# sparser grid misses the top's drop limit. It also balances setup against
+# hold through the delay cells at the pins left under the setup margin.
 export HPF_ECO_R3_CLOCK ?= 0
 export HPF_ECO_R3_SETUP_MARGIN ?= 25
 export HPF_ECO_R3_HOLD_MARGIN ?= 10
@@ -197,15 +160,8 @@ export HPF_ECO_R3_WINDOW_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp6
 export HPF_ECO_R3_WINDOW_TARGETS ?= 12 5
 export HPF_ECO_R3_DENSE_GRID ?= 1
 export HPF_ECO_ROUNDS ?= 3
-# A fourth round repairs the top against the partitions' views with input
-# checks tabled over the input transition (flow/abstract.tcl). hpf_top-r30,
-# repaired against scalar checks timed at 37 ps, read hold +5.9 ps at the
-# filter's fv_data[73], which the top drives at 9.5 ps, and flat timing read
-# -2.0 ps there. The round keeps the third round's margins, and the grid that
-# the third round built (no HPF_ECO_R4_DENSE_GRID). It is not run
-# (HPF_ECO_ROUNDS = 3): on hpf_top-r31 it buffered the header buses to the
-# upper lanes, and routed again they detoured as before, to setup -241.6 ps
-# and 268 pins over the slew limit.
+# Settings of a fourth round, which the top does not run (HPF_ECO_ROUNDS =
+# 3), because routed again its buffered header buses detour as before.
 export HPF_ECO_R4_CLOCK ?= 0
 export HPF_ECO_R4_SETUP_MARGIN ?= $(HPF_ECO_R3_SETUP_MARGIN)
 export HPF_ECO_R4_HOLD_MARGIN ?= $(HPF_ECO_R3_HOLD_MARGIN)
@@ -217,16 +173,12 @@ export HPF_ECO_R4_SETUP_ARGS ?= -skip_buffer_removal
 export HPF_ECO_R4_HOLD_CELLS ?= $(HPF_ECO_R2_HOLD_CELLS)
 export HPF_ECO_R4_WINDOW_CELLS ?= $(HPF_ECO_R3_WINDOW_CELLS)
 export HPF_ECO_R4_WINDOW_TARGETS ?= $(HPF_ECO_R3_WINDOW_TARGETS)
-# The views now give each partition input the kit's slew limit, and the
-# repair left 28 lane inputs over it on routed detours (hpf_top-r30: up to
-# 853 ps at SS), which the round splits with a repeater halfway.
+# split the routed wire in front of each partition input over its slew limit
 export HPF_ECO_R4_PIN_SLEW_SPLIT ?= 1
 
-# After the rounds, the ingress inputs' hold windows (flow/eco_window.tcl).
-# After three rounds, hpf_top-r32 read hold -0.1 to -18.9 ps at FF on 278 of
-# the 578 ingress inputs, with 45 to 56 ps of setup slack at SS, behind
-# chains of RVT delay cells (own probe on its 6_final.odb,
-# probe_ingress.txt). The stage swaps the chains to SLVT and adds SLVT delay
+# After the rounds, open the ingress inputs' hold windows
+# (flow/eco_window.tcl). Their RVT delay cells cost about three times their
+# FF delay at SS, so the stage swaps the chains to SLVT and adds SLVT delay
 # cells, each with a first guess of its delay at FF and SS in ps: the kit's
 # values at 15 ps and 1 fF, with the derates and 20% more at SS for the
 # slower slews there.
@@ -237,16 +189,14 @@ export HPF_ECO_WINDOW_SETUP_MARGIN ?= 15
 export HPF_ECO_WINDOW_CELLS ?= HB1xp67_ASAP7_75t_SL 11 25 HB2xp67_ASAP7_75t_SL 16 38 \
 	HB3xp67_ASAP7_75t_SL 22 53 HB4xp67_ASAP7_75t_SL 29 70
 
-# Threshold-voltage swaps on the last routed database, for setup on the
-# paths under 10 ps, as in the partitions. hpf_top-r32 read setup -8.5 ps at
-# SS on 4 endpoints after three rounds (u_dispatcher.hdr_data into
-# u_payload_station, build/so/hpf_top-r32a), at an SLVT share of 9.18%.
+# Swap threshold voltages on the last routed database for setup on the
+# paths under 10 ps, as in the partitions, since each routed round loses
+# part of its repair's gain.
 export HPF_ECO_FINAL_SWAP ?= 1
 export HPF_ECO_FINAL_MARGIN ?= 10
-# On hpf_top-r32 the swaps took setup from -5.8 to +11.6 ps (65 cells) and
-# hold at FF from +4.1 to -4.7 ps on one endpoint, so the hold swaps follow,
-# as in the filter: cells on the paths under 5 ps of hold at FF go one
-# flavour slower where their setup slack keeps 30 ps.
+# The setup swaps can take an ingress input under its hold limit, so the
+# hold swaps follow, as in the filter: cells on the paths under 5 ps of hold
+# at FF go one flavour slower where their setup slack keeps 30 ps.
 export HPF_ECO_FINAL_HOLD_SWAP ?= 1
 export HPF_ECO_FINAL_HOLD_MARGIN ?= 5
 

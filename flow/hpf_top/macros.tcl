@@ -88,43 +88,29 @@ proc hold_in_region {name patterns boxes} {
   utl::info FLW 935 "$name: $members instances held in [join $extents {; }]"
 }
 
-# The ingress logic, the dispatcher and the header station are placed
-# freely. Held in the ingress strip (hpf_top-r15b to r17), they took the
-# strip's tracks from the header bus, which is broadcast to the four lanes
-# and runs from each west lane's header pins to its mirror image on the
-# other west lane along the strip, and global routing overflowed there
-# (x 0 to 40 um, y 80 to 240 um).
+# Place the ingress logic, the dispatcher and the header stations freely,
+# since held in the ingress strip they take the strip's tracks from the
+# header bus and global routing overflows there.
 
-# The payload station stands in the free rows south of the filter, so that
+# Hold the payload station in the free rows south of the filter, so that
 # the payload bus runs under the lane array and the filter in rows that can
-# hold its repeaters. In the channel between the array and the filter
-# (hpf_top-r14) the station took the rows that the field vectors need to
-# reach the filter's 1,024 west-edge pins, and global routing overflowed
-# there (3,570 gcells after 20 iterations, x 365 to 380 um).
+# hold its repeaters, and the channel between the array and the filter
+# keeps its rows for the field vectors.
 hold_in_region payload_station {u_payload_station.*} [list \
   [list [expr {$filter_x + 30.0}] $core_ly [expr {$filter_x + $filter_width - 10.0}] [expr {$filter_y - 3.0}]]]
 
 
 # The header stations of lanes 1 and 3 drive those lanes' header pins, on
 # their west edges facing the column channel. HPF_EAST_STATION picks where
-# they are held. The figures below (global route overflow, total over the
-# gcells, in the congestion report of the fifth extra iteration and at the
-# end) were measured with one east station for both lanes, before each lane
-# had a station of its own:
-#   column    in the column channel beside those pins: hpf_top-r19, 2,420,
-#             then 1,165 after 25 iterations
-#   junction  in the row channel, 50 um each side of the column channel:
-#             hpf_top-r20, 2,641, then 862 after 15 iterations
+# they are held, and each choice other than free overflows in global
+# routing (run records of hpf_top-r19 to r22 and hpf_top-xa):
+#   column    in the column channel beside those pins
+#   junction  in the row channel, 50 um each side of the column channel
 #   row_west  in the row channel's west part, over 60 um short of the
-#             column channel: hpf_top-r21, 27,016, its outputs crossing
-#             lanes 0 and 2 on M6
-#   free      not held (the default): hpf_top-r22, 613, then 0 after 23
-#             iterations; the placer put it in and beside the column channel
+#             column channel
+#   free      not held (the default)
 #   centre    in the column channel, 30 um each side of the row channel,
 #             where the upper and lower lanes' pins of each bit are centred
-# In hpf_top-r18 a single station served all four lanes, its registers
-# drove both columns, and the bus to lane 1 missed setup by 408 ps at
-# sign-off.
 set column_channel_x [expr {$array_x + $lane_width}]
 set row_channel_y [expr {$array_y + $lane_height}]
 set east_station [expr {[info exists ::env(HPF_EAST_STATION)] ? $::env(HPF_EAST_STATION) : "free"}]
