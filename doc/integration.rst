@@ -12,9 +12,10 @@ place, time and power the slice.
 
 Unless a figure names another run, it comes from the runs
 hpf_lane-r10e, hpf_filter-r17 and hpf_top-r30, and from the views that
-``make handoff`` built from them. These runs are of the RTL before commit
-``0ac44b5``, whose three mends change the top's own logic and the lane's
-transition table but no port, pin or constraint.
+``make handoff`` built from them. These runs are of the RTL of commit
+``7455ee3``. The RTL changes since then (commits ``0ac44b5``, ``19edbb8``
+and ``2cd59b8``) change the top's own logic and the lane's transition table
+but no port, pin or constraint.
 
 Outline and pins
 ----------------
@@ -289,7 +290,7 @@ level           share       measured                                run
 
 The top's grid has M8 straps every 6.25 um and M9 straps every 12.5 um,
 both 2.0 um wide, and M5 pairs at the row ends beside the packet buffer
-macros (hpf_top-r28c, on the sparser grid, dropped 1.65% and 1.90%). Each
+macros. Each
 partition's own drop and the top's at its pins sum to at most 1.29%, the
 filter's on VSS (``scripts/ir_split.py``). The grid's connection points for
 the chip are the M9 straps, which are the slice's supply pins. The slice takes 286.3 mW on the bench's sustained
@@ -309,13 +310,14 @@ therefore estimates, and so are the slice's timing views.
 Status
 ------
 
-The design is not signed off. The layout of the current RTL (commit
-``0ac44b5`` onwards) is not finished: the partitions are in their routed
-ECO rounds and the top waits for their views. On the RTL before it, the
-partitions passed sign-off, the top passed it against the partitions'
-earlier views and failed it against the corrected ones (below), and flat
-timing across the levels failed hold. Each open item is
-listed in ``signoff/pending`` and under Open items in the README.
+The design is not signed off. The views delivered today are those of the
+runs above, and their RTL has two defects of the top's own logic that the
+current RTL mends. A read in flight when ``core_rst_n`` falls can complete
+with ``apb_pslverr`` low and zero data. With ``ING_ENABLE`` cleared while
+the slice discards the rest of a packet that a core reset cut, the ingress
+port can close before that packet's ``tlast``. Views of the current RTL
+follow once its top is signed off, and the README's sign-off status gives
+how far its layout has come. The verdicts of the delivered runs:
 
 ==============  =======  ==================================================  ==============
 level           verdict  misses                                              run
