@@ -70,3 +70,5 @@ hpf_top-xb,hpf_top,"global route on early partition views, east station at the c
 hpf_top-xc,hpf_top,"global route of hpf_top-xa's clock tree without repair: no overflow after 25 iterations; east header nets 1.72 times their half-perimeter, 95 header inputs of lanes 1 and 3 over 320 ps (worst 1,373 ps)",,,,0,,,
 hpf_top-xe,hpf_top,"global route without repair on a header station for each lane (19edbb8): header nets 30.8 mm against xc's 109.9 mm, 19 header inputs over 320 ps (worst 508 ps), no overflow after 19 iterations",,,,0,,,48633
 hpf_filter-r19,hpf_filter,"SIGNOFF PASS (27 checks): hpf_filter-r18 with hold swaps on its routed database (6 cells one flavour slower, no net routed again)",18.9,0,3.4,0,0,5307,36631
+hpf_top-r32,hpf_top,"finished on the RTL of 19edbb8: three routed ECO rounds, the hold window stage and final SLVT swaps; signoff --only slack,electrical: hold -4.3 ps at FF on one ingress input; clocks failed after the rounds (port skew 53.3 ps at FF, pclk slew 74.4 ps at TT); not signed off",11.6,0,-4.3,0,0,,48633
+hpf_top-r33,hpf_top,"second routed ECO round clean on the RTL of 2cd59b8 (flow timing); database lost with the build machine before the third round; not signed off",-37.1,-100.1,-6.6,0,0,,48681
