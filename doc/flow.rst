@@ -3,8 +3,8 @@ Arauca-HPF physical flow
 
 The slice is built bottom up with OpenROAD-flow-scripts (ORFS). The lane and
 the filter are each synthesized, floorplanned and placed as partitions of their
-own. The top then reads their placed views (LEF and one Liberty file for each
-corner) and places its own logic, the packet buffer and the five partition
+own to a routed, finished database. The top then reads their views (LEF and
+one Liberty file for each corner, written from that database) and places its own logic, the packet buffer and the five partition
 instances. Every step that the design decides is a Tcl hook of the project, so
 that ORFS supplies only the commands between them.
 
@@ -28,14 +28,20 @@ target                          result
 ``make place``                  placed database with stitched scan chains
                                 (``3_place.odb``)
 ``make cts``                    clock tree and the repair after it
-``make route``                  global and detailed routing, then the timing
-                                ECO on the routed database
-                                (``flow/eco.tcl``), where the level has
-                                a ``flow/LEVEL/reroute.tcl``, the routing
-                                ECO (``flow/eco_reroute.tcl``), and last
+``make route``                  global and detailed routing, then the ECO
+                                stages on the routed database in order:
+                                threshold-voltage swaps (``flow/eco.tcl``),
+                                the routing ECO where the level has a
+                                ``flow/LEVEL/reroute.tcl``
+                                (``flow/eco_reroute.tcl``), the rounds of
                                 the clock, sizing and hold ECO with the
                                 touched nets routed again
-                                (``flow/eco_route.tcl``)
+                                (``flow/eco_route.tcl``,
+                                ``HPF_ECO_ROUNDS``), the hold window stage
+                                (``flow/eco_window.tcl``,
+                                ``HPF_ECO_WINDOW``), and the final setup
+                                and hold swaps (``HPF_ECO_FINAL_SWAP``,
+                                ``HPF_ECO_FINAL_HOLD_SWAP``)
 ``make finish``                 fill, final database, GDS, netlist and SPEF
 ``make report``                 setup and hold after placement with the
                                 sign-off derates, and the worst paths

@@ -166,8 +166,10 @@ normally.
 State at the end of this record
 -------------------------------
 
-The third round had started on the second round's routed database; the
-window stage, the final swaps, finish and every sign-off check of r33 have
-not run. ``make finish LEVEL=hpf_top RUN=main NUM_CORES=14`` resumes from the
-second round's stamps. The figures above are the flow's and the own
-sessions', not the sign-off's.
+The third round had started on the second round's routed database when the
+run was stopped. The window stage, the final swaps, finish and every
+sign-off check of r33 have not run. The build machine was then replaced,
+and r33's build folder, with every database and log named above, was lost
+with it, so r33 cannot be resumed. The top of the current RTL is built again
+from an empty build folder as hpf_top-r34. The figures above are the
+flow's and the own sessions', not the sign-off's.
