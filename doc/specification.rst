@@ -584,10 +584,9 @@ channels is about 236 x 200 um. Every lane is placed in R0 or MX, so that
 one pin order and one constraint set serve all four. The header bus enters
 each lane on its west edge and the field vector leaves on its east edge.
 The west pair's field vectors cross the east pair on M6.
-The header bus station has one copy for each lane, beside that lane's
-header pins: the copies of lanes 0 and 2 west of the array, those of lanes
-1 and 3 in the channel between the columns. No station register drives the
-pins of two lanes. The four copies register the dispatch register on the
+The header bus station has one copy for each lane, which the placer puts
+near that lane's header pins. No station register drives the pins of two
+lanes. The four copies register the dispatch register on the
 same edge, so every lane sees the bus one station from the dispatcher.
 
 Inside the lane the macros sit along the south edge, so nothing blocks the
@@ -596,7 +595,7 @@ header-stack macros face each other with their pins towards the logic
 between them. That gap must be at least 45 um wide, because their 1,040
 signals can leave it only northward on M3 and M5, so the pair takes
 2 x 33.25 + 45 = 111.5 um of the lane's width. The extract-action macro
-stays outside the gap, in the south-east corner, with the odd stack against
+stays outside the gap, in the south-east corner, with the odd stack beside
 it. The header and field-vector pins stand only where no macro is behind
 them.
 

@@ -104,3 +104,9 @@ The repair had timed them at +10.1 ps or better on global routes; routing
 every net again moved these paths by about 17 ps. r10d was not signed off
 in this round: the top's sign-off, which needs the machine's memory to
 itself, took the time. The top is still built on hpf_lane-r10's views.
+
+Note
+----
+
+A pin given only a hold uncertainty gained 28 ps of setup slack in this
+run, because a pin's uncertainty replaces the clock's for setup as well.

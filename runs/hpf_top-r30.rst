@@ -114,3 +114,10 @@ refuses the broken chain, ``make bist-sim`` passes all 26 macros
 (``BIST_DONE`` 2,675 cycles after the start, the stuck bit flags
 ``u_lane2.u_actions`` alone), ``scripts/slvt_share.py`` reads 9.72% SLVT,
 and the bump sources match r30's grid.
+
+Note
+----
+
+In r30's flat timing, the top's clock pin buffers gave the partitions'
+``core_clk`` pins 30.9 to 31.9 ps of transition at SS and 12.7 to 22.9 ps
+at FF. Each 10 ps there moves the filter's input checks by about 1 ps.

@@ -64,12 +64,12 @@ balance, on every branch of the tree:
    eco route after setup repair: setup WNS -32.3 ps (slow)
    eco route after hold repair:  setup WNS -32.3 ps, hold WNS -2.1 ps (fast)
    eco route: 1626 cells new or resized; every net routed again along its guides
-
-The same point of hpf_top-r32's first round read hold -31.6 ps at FF and
-setup +3.4 ps.
    DRT: 0 violations at the end
    eco route after: setup WNS -64.7 ps TNS -1,914.2 ps (slow), hold WNS -59.6 ps TNS -45,731.4 ps (fast);
                     2 slew violations, worst slack -33.3 ps
+
+The same point of hpf_top-r32's first round, before routing, read hold
+-31.6 ps at FF and setup +3.4 ps.
 
 Routed, the first round's result misses hold at the partition inputs. A
 timing session run by hand at FF on it (``probe_h1.log``, one corner

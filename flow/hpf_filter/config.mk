@@ -39,8 +39,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # vectors meet the key's crossing, and the incremental global routes after
 # repair then lose their routes (EST-0005).
 export HPF_GRT_UPPER_ADJUSTMENT = M3-M5 0.15
-# Repair hold at global route as well, since the routed ECO of the filter
-# mends setup alone.
+# Repair hold at global route as well, because the strip's clock wires
+# round the way column leave the queue inputs far under hold.
 export HPF_GRT_SETUP_ONLY = 0
 
 # ECO after routing

@@ -33,7 +33,7 @@ export CORE_AREA = 2.16 2.16 666.144 332.1
 export INGRESS_STRIP = 16.2
 export RELEASE_STRIP = 32.4
 export CHANNEL = 10.8
-# where the east header station is held (flow/hpf_top/macros.tcl)
+# where the header stations of lanes 1 and 3 are held (flow/hpf_top/macros.tcl)
 export HPF_EAST_STATION ?= free
 export PLACE_DENSITY = 0.55
 # Routability-driven placement inflated cells beside the partitions, where
