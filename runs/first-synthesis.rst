@@ -8,13 +8,13 @@ the slow corner. Counts are standard cells in the Yosys netlist, before the
 scan swap, taps and repair. The top's count leaves out its five partitions
 and four macros.
 
-=============  =======  =========  =====  ======  ======  ==============
-level          cells    area um2   flops  SLVT    LVT     estimate
-=============  =======  =========  =====  ======  ======  ==============
-``hpf_lane``   39,841   5,035      6,073  16.6%   17.7%   20,000
-``hpf_filter`` 25,355   3,365      6,334  11.2%   27.3%   19,000
-``hpf_top``    39,110   5,532      12,161  7.0%   32.0%   14,000
-=============  =======  =========  =====  ======  ======  ==============
+==============  ======  ========  ======  =====  =====  ========
+level           cells   area um2  flops   SLVT   LVT    estimate
+==============  ======  ========  ======  =====  =====  ========
+``hpf_lane``    39,841  5,035     6,073   16.6%  17.7%  20,000
+``hpf_filter``  25,355  3,365     6,334   11.2%  27.3%  19,000
+``hpf_top``     39,110  5,532     12,161  7.0%   32.0%  14,000
+==============  ======  ========  ======  =====  =====  ========
 
 Every level stays under the 28% SLVT limit. Each level has about twice the
 cells of its estimate, the lane and the top most. Flops alone are 6,000 in a

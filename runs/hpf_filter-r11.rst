@@ -18,14 +18,14 @@ middle:
 
 The repair after global routing stalled at -328 ps, and r11 was stopped.
 
-======  ===========  =================  ============  ==========================
-run     strip (um)   M3 to M5 allowance  overflow      setup after GRT repair
-======  ===========  =================  ============  ==========================
-r11     20           25%                27            -328 ps (stopped)
-r12     28           25%                6,816         not run
-r13     24           25%                94            -101 ps, hold -199 ps
-r14     24           15%                0             +0.2 ps
-======  ===========  =================  ============  ==========================
+===  ==========  ==================  ========  ======================
+run  strip (um)  M3 to M5 allowance  overflow  setup after GRT repair
+===  ==========  ==================  ========  ======================
+r11  20          25%                 27        -328 ps (stopped)
+r12  28          25%                 6,816     not run
+r13  24          25%                 94        -101 ps, hold -199 ps
+r14  24          15%                 0         +0.2 ps
+===  ==========  ==================  ========  ======================
 
 r12 widened the strip to 28 um. The west column then stood under the first
 config pins on the north edge, which have no way out over a macro, and the

@@ -66,21 +66,21 @@ flow wrote it, over the 2,243 registers on port paths. The global-route
 rows come from a fresh global route of each run's ``5_1_grt.odb`` on the
 same layer settings.
 
-==================================  ==================================  ================================
-figure                              r14                                 r15
-==================================  ==================================  ================================
-strip pins behind the column        1,750 of 2,415                      0 of 2,415
-strip clock at CTS                  219 to 257 ps                       220 to 234 ps
-strip clock at global route         246 to 404 ps                       227 to 242 ps
-worst strip clock slew, GRT         489 ps (``clkbuf_leaf_221``)        66 ps (``front_strip_root``)
-port registers over 47 ps, GRT      393 (sign-off on routed: 396)       0
-worst port skew, GRT                114.6 ps                            24.0 ps (``vd_id[2]``)
-hold at global route, FF            -151.7 ps                           +6.2 ps
-setup at global route, SS           -86.2 ps                            -44.8 ps
-after the flow's GRT repair         setup +0.2 ps, hold not repaired    setup -12.2 ps, hold +10.0 ps
-hold buffers after the tree         3,674                               2,661
-routed hold, FF (flow, after ECO)  -126.6 ps                           -10.7 ps
-==================================  ==================================  ================================
+=================================  ================================  =============================
+figure                             r14                               r15
+=================================  ================================  =============================
+strip pins behind the column       1,750 of 2,415                    0 of 2,415
+strip clock at CTS                 219 to 257 ps                     220 to 234 ps
+strip clock at global route        246 to 404 ps                     227 to 242 ps
+worst strip clock slew, GRT        489 ps (``clkbuf_leaf_221``)      66 ps (``front_strip_root``)
+port registers over 47 ps, GRT     393 (sign-off on routed: 396)     0
+worst port skew, GRT               114.6 ps                          24.0 ps (``vd_id[2]``)
+hold at global route, FF           -151.7 ps                         +6.2 ps
+setup at global route, SS          -86.2 ps                          -44.8 ps
+after the flow's GRT repair        setup +0.2 ps, hold not repaired  setup -12.2 ps, hold +10.0 ps
+hold buffers after the tree        3,674                             2,661
+routed hold, FF (flow, after ECO)  -126.6 ps                         -10.7 ps
+=================================  ================================  =============================
 
 The setup figures at global route are before the flow's repair. The worst
 path of r15 there runs from ``u_config.address[0]`` to ``vector[205]``,
@@ -110,16 +110,16 @@ Sign-off
 
 ``signoff run --record`` on r15 (figures in ``runs/signoff.csv``):
 
-================  ==================================  ==================================
-check             r14                                 r15
-================  ==================================  ==================================
-slack             setup -6.3 ps, hold -108.8 ps       setup +4.8 ps, hold +0.5 ps (pass)
-clocks            port skew 130 ps                    pass
-ir                1.14% on VDD                        1.06% on VDD (open)
-electrical        scan-enable slew                    1,003 pins over at SS (open)
-routing, lvs      pass                                one M4 short (fail, listed)
-drc, gatesim      pass                                pass
-================  ==================================  ==================================
+============  =============================  ==================================
+check         r14                            r15
+============  =============================  ==================================
+slack         setup -6.3 ps, hold -108.8 ps  setup +4.8 ps, hold +0.5 ps (pass)
+clocks        port skew 130 ps               pass
+ir            1.14% on VDD                   1.06% on VDD (open)
+electrical    scan-enable slew               1,003 pins over at SS (open)
+routing, lvs  pass                           one M4 short (fail, listed)
+drc, gatesim  pass                           pass
+============  =============================  ==================================
 
 What failed or went unchecked
 -----------------------------

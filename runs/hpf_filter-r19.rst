@@ -45,20 +45,20 @@ The six swaps: the macro path's flop and BUFx5 to RVT, two input buffers
 Results
 -------
 
-======================================  ==================  ==================
-figure (sign-off)                        hpf_filter-r18      hpf_filter-r19
-======================================  ==================  ==================
-setup at SS                              +18.9 ps            +18.9 ps
-hold at FF                               -4.2 ps (1)         +3.4 ps
-worst hold endpoint                      macro 0 wd_in[7]    scan_in[0] to a queue SI
-wire length                              554,093 um          554,093 um
-cell area                                5,307.3 um2         5,307.3 um2
-power (workload)                         74.39 mW            74.39 mW
-IR drop                                  0.46%               0.46%
-utilisation                              55.3%               55.3%
-line and branch coverage                 100% / 100%         100% / 100%
-mutants, control mutants                 28 of 30, 18 of 20  28 of 30, 18 of 20
-======================================  ==================  ==================
+========================  ==================  ========================
+figure (sign-off)         hpf_filter-r18      hpf_filter-r19
+========================  ==================  ========================
+setup at SS               +18.9 ps            +18.9 ps
+hold at FF                -4.2 ps (1)         +3.4 ps
+worst hold endpoint       macro 0 wd_in[7]    scan_in[0] to a queue SI
+wire length               554,093 um          554,093 um
+cell area                 5,307.3 um2         5,307.3 um2
+power (workload)          74.39 mW            74.39 mW
+IR drop                   0.46%               0.46%
+utilisation               55.3%               55.3%
+line and branch coverage  100% / 100%         100% / 100%
+mutants, control mutants  28 of 30, 18 of 20  28 of 30, 18 of 20
+========================  ==================  ========================
 
 The record check compared nothing on this run (``--record`` wrote the 15
 figures to ``runs/signoff.csv``); the wire length of r18's route, 2.0% over

@@ -57,12 +57,12 @@ the select into ``write_first`` that missed setup by 51 ps in r22. Global
 placement then put the egress keep logic in the channel west of the filter,
 230 um from its registers:
 
-====================================  =======  =======
-``u_release.g_egress[1].keep[0]``     r22      r23
-====================================  =======  =======
-setup at placement, ideal clocks      +119.4   -230.5
-placed x of ``_66312_`` (um)          563.3    385.0
-====================================  =======  =======
+=================================  ======  ======
+``u_release.g_egress[1].keep[0]``  r22     r23
+=================================  ======  ======
+setup at placement, ideal clocks   +119.4  -230.5
+placed x of ``_66312_`` (um)       563.3   385.0
+=================================  ======  ======
 
 r24 took the repair margins out of placement and placed the same cells at
 the same places, so the margins were not the cause. r25 also held the
@@ -87,17 +87,17 @@ SE pins in r26.
 After the tree
 --------------
 
-==============================================  ===============  ===============  ===============
-figure (placement estimate)                     r22              r23              r26
-==============================================  ===============  ===============  ===============
-clock groups, mean / min / max at SS (ps)       --               968 / 948 / 1065 933 / 908 / 1006
-delay buffers inserted                          --               841              947
-setup before repair, endpoints                  669              1,242            459
-setup after repair (ps)                         -9.4             -311.9           +0.3
-hold endpoints before repair                    7,755            10,127           9,761
-hold buffers                                    248              11,728           1,346
-hold after repair (ps)                          -39.0            -112.6           -5.8
-==============================================  ===============  ===============  ===============
+=========================================  =====  ================  ================
+figure (placement estimate)                r22    r23               r26
+=========================================  =====  ================  ================
+clock groups, mean / min / max at SS (ps)  --     968 / 948 / 1065  933 / 908 / 1006
+delay buffers inserted                     --     841               947
+setup before repair, endpoints             669    1,242             459
+setup after repair (ps)                    -9.4   -311.9            +0.3
+hold endpoints before repair               7,755  10,127            9,761
+hold buffers                               248    11,728            1,346
+hold after repair (ps)                     -39.0  -112.6            -5.8
+=========================================  =====  ================  ================
 
 Every hold repair ended with ``RSZ-0064`` (unable to repair all hold checks
 within margin). In r26 it stopped at -5.8 ps on ``u_stat_south.stat_out[250]``
@@ -106,17 +106,17 @@ after 162 s, where r22's ran 648 s for 248 buffers.
 Port registers of r26 after the tree, from ``4_cts.odb`` with placement
 parasitics (partition pins counted with their views' mean insertion):
 
-=====================  ================  ================
-group                  SS (ps)           FF (ps)
-=====================  ================  ================
-all, about the mean    -29.2 / +60.2     -26.6 / +80.9
-over 47 ps             147 of 2,328      102 of 2,328
-egress                 -29.2 / +13.6     -23.7 / +16.0
-ingress                -17.8 / +57.6     -21.7 / +46.7
-``u_stat_south``       +11.7 / +60.2     +15.6 / +55.1
-lanes 0 to 3           -4.0 to +6.8      -1.1 to +80.9
-filter                 -14.4             +23.8
-=====================  ================  ================
+===================  =============  =============
+group                SS (ps)        FF (ps)
+===================  =============  =============
+all, about the mean  -29.2 / +60.2  -26.6 / +80.9
+over 47 ps           147 of 2,328   102 of 2,328
+egress               -29.2 / +13.6  -23.7 / +16.0
+ingress              -17.8 / +57.6  -21.7 / +46.7
+``u_stat_south``     +11.7 / +60.2  +15.6 / +55.1
+lanes 0 to 3         -4.0 to +6.8   -1.1 to +80.9
+filter               -14.4          +23.8
+===================  =============  =============
 
 The lanes are balanced at SS and not at FF: the delay chains ahead of lanes
 0 and 2 shrink less from SS to FF than the tree and the lanes' own trees
@@ -131,16 +131,16 @@ Global routing of r26 converged in 28 extra iterations (34 minutes at 4
 threads), the same as r22 (23), with the new grid in place. Total overflow
 in the congestion reports of the extra iterations:
 
-==========  ====  ====
-iterations  r22   r26
-==========  ====  ====
-5           613   741
-10          279   342
-15          42    91
-20          5     21
-25          ..    5
-final       0     0
-==========  ====  ====
+==========  ===  ===
+iterations  r22  r26
+==========  ===  ===
+5           613  741
+10          279  342
+15          42   91
+20          5    21
+25          ..   5
+final       0    0
+==========  ===  ===
 
 The stage has not finished yet. Two attempts stopped after global routing:
 

@@ -33,25 +33,25 @@ nets. No layer's usage is over 18.3% (M2).
 Partition inputs over 320 ps on the global routes, before any repair
 (``grt_probe.rpt``):
 
-==========  ======  ================================
-partition   inputs  worst
-==========  ======  ================================
-u_lane1     39      hdr_data[296], 1,305.6 ps
-u_lane3     56      hdr_data[296], 1,373.2 ps
-u_filter    2       fv_data[766], 485.8 ps
-u_lane0     1       cfg_addr[6], 340.6 ps
-u_lane2     1       cfg_addr[6], 341.3 ps
-==========  ======  ================================
+=========  ======  =========================
+partition  inputs  worst
+=========  ======  =========================
+u_lane1    39      hdr_data[296], 1,305.6 ps
+u_lane3    56      hdr_data[296], 1,373.2 ps
+u_filter   2       fv_data[766], 485.8 ps
+u_lane0    1       cfg_addr[6], 340.6 ps
+u_lane2    1       cfg_addr[6], 341.3 ps
+=========  ======  =========================
 
 Header nets (the nets on the lanes' ``hdr_*`` pins) against their pins'
 half-perimeter:
 
-=======  ====  ===============  =============  =====  =========  =======
-column   nets  global routes    half-perimeter ratio  over 1.5x  over 2x
-=======  ====  ===============  =============  =====  =========  =======
-west     644   49.1 mm          36.2 mm        1.36   142        20
-east     602   60.8 mm          35.3 mm        1.72   165        68
-=======  ====  ===============  =============  =====  =========  =======
+======  ====  =============  ==============  =====  =========  =======
+column  nets  global routes  half-perimeter  ratio  over 1.5x  over 2x
+======  ====  =============  ==============  =====  =========  =======
+west    644   49.1 mm        36.2 mm         1.36   142        20
+east    602   60.8 mm        35.3 mm         1.72   165        68
+======  ====  =============  ==============  =====  =========  =======
 
 The probe of this commit measured only the 558 nets whose names hold no
 escaped bus bracket, since ``report_wire_length`` looks nets up by name. The
