@@ -2,18 +2,18 @@ name,figure,value
 hpf_filter,bench_mbist_cycles,2567
 hpf_filter,bench_packets_per_kcycle,666
 hpf_filter,bench_verdict_latency_cycles,39
-hpf_filter,cell_area_um2,5307.31
+hpf_filter,cell_area_um2,5307.82
 hpf_filter,core_area_um2,33550.3
 hpf_filter,die_area_um2,33949.2
 hpf_filter,excepted_endpoints,0
 hpf_filter,exceptions,2
-hpf_filter,hold_slack_ns,0.003374
+hpf_filter,hold_slack_ns,0.005367
 hpf_filter,period_ns,0.941
-hpf_filter,power_mw,74.3889
-hpf_filter,setup_slack_ns,0.018907
+hpf_filter,power_mw,74.3878
+hpf_filter,setup_slack_ns,0.019192
 hpf_filter,synth_cells,30494
 hpf_filter,timed_endpoints,59707
-hpf_filter,wire_length_um,554093
+hpf_filter,wire_length_um,553961
 hpf_lane,bench_mbist_cycles,2567
 hpf_lane,bench_packets_per_kcycle,666
 hpf_lane,bench_verdict_latency_cycles,39
