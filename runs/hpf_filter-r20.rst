@@ -66,8 +66,8 @@ Sign-off
 
 The ``record`` check compared the run with hpf_filter-r19's recorded
 figures and passed. A second run with ``--record``
-(``build/so/hpf_filter-r20rec``) writes r20's figures to
-``runs/signoff.csv``.
+(``build/so/hpf_filter-r20rec``, SIGNOFF PASS, 27 checks with ``record``
+not applicable) wrote r20's figures to ``runs/signoff.csv``.
 
 ======================================  ==================  ==================
 figure (sign-off)                       hpf_filter-r19      hpf_filter-r20

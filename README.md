@@ -25,17 +25,17 @@ Sign-off status).
 
 | target | limit | lane | filter | top | run |
 |---|---|---|---|---|---|
-| routed setup at SS | 0 ps | +10.1 ps | +18.9 ps | +6.3 ps | hpf_lane-r11, hpf_filter-r19, hpf_top-r30 (`signoff run`) |
-| routed hold at FF | 0 ps | +4.8 ps | +3.4 ps | -3.0 ps against the corrected partition views | same |
+| routed setup at SS | 0 ps | +10.1 ps | +19.2 ps | +6.3 ps | hpf_lane-r11, hpf_filter-r20, hpf_top-r30 (`signoff run`) |
+| routed hold at FF | 0 ps | +4.8 ps | +5.4 ps | -3.0 ps against the corrected partition views | same |
 | slew at every pin | 320 ps | none over (worst 292.4 ps) | none over | 208 pins over against the corrected views (worst 933 ps) | same |
 | placed WNS, ideal clocks | -47 ps (about 5% of the period) | -27.0 ps | -3.2 ps | -21.7 ps | hpf_lane-r6, hpf_filter-r8, hpf_top-r12 (`make report`) |
-| SLVT share | at most 28% | 23.62% | 6.9% | 9.7% | hpf_lane-r11, hpf_filter-r17, hpf_top-r30 (`scripts/slvt_share.py`) |
-| static IR drop | 0.6% in a partition, 1.4% at the top | 0.38% | 0.46% | 0.90% VDD, 1.14% VSS | hpf_lane-r11, hpf_filter-r19, hpf_top-r30 (`signoff run`) |
+| SLVT share | at most 28% | 23.62% | 6.53% | 9.7% | hpf_lane-r11, hpf_filter-r20, hpf_top-r30 (`scripts/slvt_share.py`) |
+| static IR drop | 0.6% in a partition, 1.4% at the top | 0.38% | 0.46% | 0.90% VDD, 1.14% VSS | hpf_lane-r11, hpf_filter-r20, hpf_top-r30 (`signoff run`) |
 | IR drop summed at each partition | 2% | | at most 1.29% (VSS) | | hpf_lane-r10e, hpf_filter-r17, hpf_top-r30 (`scripts/ir_split.py`) |
 | DRC, LVS | clean | clean | clean | clean | same |
-| utilization | lane 54%, filter 52% at the start | 60.0% routed | 55.3% routed | | hpf_lane-r11, hpf_filter-r19 |
+| utilization | lane 54%, filter 52% at the start | 60.0% routed | 55.3% routed | | hpf_lane-r11, hpf_filter-r20 |
 | scan chains | at most 450 flops | 16 of at most 380 | 16 of at most 396 | 32 of at most 444 | hpf_top-r30 with hpf_lane-r10e and hpf_filter-r17 (`make scan-sim`, 112 of 112 chains) |
-| mutants caught | 85% of 30, 70% of 20 in control | 26/30, 16/20 | 28/30, 18/20 | 27/30, 20/20 | `signoff run` of hpf_lane-r11, hpf_filter-r19, hpf_top-r30 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26/30, 16/20 | 28/30, 18/20 | 27/30, 20/20 | `signoff run` of hpf_lane-r11, hpf_filter-r20, hpf_top-r30 |
 | RTL coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 99.6% | same |
 
 | target | limit | measured | run |
@@ -62,7 +62,7 @@ commit `2cd59b8`) has no finished layout.
 | level | RTL | last finished layout | verdict |
 |---|---|---|---|
 | `hpf_lane` | current (last changed in `0ac44b5`) | hpf_lane-r11 | **SIGNOFF PASS**, 27 checks |
-| `hpf_filter` | current (unchanged since `d5f560c`) | hpf_filter-r19 | **SIGNOFF PASS**, 27 checks |
+| `hpf_filter` | current (unchanged since `d5f560c`) | hpf_filter-r20, built on the current build machine | **SIGNOFF PASS**, 28 checks |
 | `hpf_top` | `19edbb8`, which carries `0ac44b5` but not `2cd59b8` | hpf_top-r32 | not signed off: hold -4.3 ps at FF on one ingress input, and the `clocks` check fails on the ingress port registers' skew (53.3 ps against 47.05 ps at FF) and two `pclk` pins' slew (74.4 ps against 60 ps at TT) |
 | `hpf_top` hand-off views | `7455ee3`, which carries neither `0ac44b5` nor `2cd59b8` | hpf_top-r30 | passed `signoff run` (29 checks) against the partitions' earlier views, fails hold (-3.0 ps at FF) and slew (208 pins) against the corrected ones |
 
