@@ -72,3 +72,4 @@ hpf_top-xe,hpf_top,"global route without repair on a header station for each lan
 hpf_filter-r19,hpf_filter,"SIGNOFF PASS (27 checks): hpf_filter-r18 with hold swaps on its routed database (6 cells one flavour slower, no net routed again)",18.9,0,3.4,0,0,5307,36631
 hpf_top-r32,hpf_top,"finished on the RTL of 19edbb8: three routed ECO rounds, the hold window stage and final SLVT swaps; signoff --only slack,electrical: hold -4.3 ps at FF on one ingress input; clocks failed after the rounds (port skew 53.3 ps at FF, pclk slew 74.4 ps at TT); not signed off",11.6,0,-4.3,0,0,,48633
 hpf_top-r33,hpf_top,"second routed ECO round clean on the RTL of 2cd59b8 (flow timing); database lost with the build machine before the third round; not signed off",-37.1,-100.1,-6.6,0,0,,48681
+hpf_filter-r20,hpf_filter,"SIGNOFF PASS (28 checks): from an empty build folder by make signoff at 7 threads; one routed ECO round with M2 and M3 keep-out strips, final SLVT swaps (56 cells) and hold swaps (8 cells)",19.2,0,5.4,0,0,5308,36638
