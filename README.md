@@ -50,9 +50,10 @@ Sign-off status).
 The bench figures come from `signoff run signoff/hpf_top.toml --only bench`
 on the RTL, with the macros' behavioural models. SRAM timing in every figure
 rests on the kit's typical-only fakeram views with a 10% derate, so the
-slacks, power and IR figures are estimates. No database of a run named in
-this README is on the build machine. The figures come from the run records
-in `runs/` and the recorded sign-off figures in `runs/signoff.csv`.
+slacks, power and IR figures are estimates. Of the runs named in this
+README, only hpf_filter-r20 has its database on the build machine. The
+figures come from the run records in `runs/` and the recorded sign-off
+figures in `runs/signoff.csv`.
 
 ## Sign-off status
 
@@ -72,13 +73,15 @@ that a core reset cuts can complete with OKAY status and zero data, and the
 ingress port can close in mid-packet when `ING_ENABLE` is cleared while the
 slice discards the rest of a packet that a core reset cut.
 
-The build machine was replaced and its build folder was lost with every
-database above. `make signoff` is rebuilding every level from an empty
-build folder at its default thread count: hpf_lane-r12 and hpf_filter-r20
-side by side on seven threads each, then the top, hpf_top-r34, on
-fourteen. Their records in `runs/` give the stage each has reached. The top
-of the current RTL was last taken through its second routed ECO round
-(hpf_top-r33, `runs/hpf_top-r33.rst`) before its database was lost.
+The build machine was replaced, and its build folder was lost with the
+databases of hpf_lane-r11, hpf_filter-r19 and every top. `make signoff`
+builds every level again from an empty build folder at its default thread
+count, and a stopped run resumes from its last finished stage. hpf_filter-r20 is finished and signed off. hpf_lane-r12 has
+repeated hpf_lane-r11's figures through its first routed ECO round and is
+in its second. The top of the current RTL, hpf_top-r34, follows the lane's
+views on fourteen threads. The top was last taken through its second
+routed ECO round as hpf_top-r33, before its database was lost. The run
+records in `runs/` give each run's stages.
 
 Each open sign-off item stands in `signoff/pending` with its figure.
 
