@@ -87,6 +87,10 @@ SLVT share (``scripts/slvt_share.py``)  not measured        6.53%
 Picture: ``doc/images/hpf_filter_routed.png`` (``scripts/layout_picture.py``
 on this run's ``6_final.def``).
 
+``make handoff-level LEVEL=hpf_filter`` built the filter's hand-off views
+from r20 (113 minutes on one thread). Its pin and budget tables in
+``doc/handoff`` came out the same as the committed ones.
+
 Open
 ----
 
